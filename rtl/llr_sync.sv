@@ -1,0 +1,25 @@
+// Flop synchronizer
+
+module llr_sync #(
+  parameter int WIDTH = 1,
+  parameter int STAGES = 2
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [STAGES-1:0][WIDTH-1:0] stage;
+
+  // Each bit is synchronized on its own, so a bus must be a level that is
+  // held stable, or qualified by a synchronized handshake, while it crosses.
+  always_ff @(posedge clk) begin
+    stage[0] <= d;
+    for (int i = 1; i < STAGES; i++) begin
+      stage[i] <= stage[i-1];
+    end
+  end
+
+  assign q = stage[STAGES-1];
+
+endmodule
