@@ -1,0 +1,160 @@
+Usakos-LLR design review
+========================
+
+The plan was reviewed against the requirements by people who had no part in
+it. Each finding was worked as a concrete case, and the plan was changed as
+the table shows. Rows DR-01 to DR-15 come from the review of the first plan.
+Rows R2-1 to R2-4 come from the review of the later changes to start-up,
+restart and reset. The covering tests are testbench runs (``test=`` names)
+and flow runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 33 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - Egress credits reached the crossbar only when the far end returned
+       some, and the far end returns none before a flit is sent, so every VC
+       stalled at start-up.
+     - serious
+     - Every credit gained, the APB load included, is passed to the
+       crossbar, one per ``clk_sw`` cycle.
+     - ``test=credits``
+   * - DR-02
+     - A two-flit receive store held each flit for longer than two slots,
+       so about one back-to-back flit in three was dropped and NAK'd.
+     - serious
+     - Three-flit store released per 512-bit beat, which absorbs four
+       ``clk_sw`` cycles of ``xb_ig_ready`` low.
+     - ``test=ingress``
+   * - DR-03
+     - A registered ``xb_ig_ready`` acts one cycle late, so a ready pattern
+       of 0, 1, 1 sends a beat twice and the reverse skips one.
+     - serious
+     - The ingress port is a skid buffer, and ``xb_ig_ready`` drives the
+       output registers' clock-gate enables directly.
+     - ``test=ingress``, placed timing
+   * - DR-04
+     - Control cells take whole slots, so with both directions loaded data
+       flits fill only 8 of 9 slots.
+     - serious
+     - The throughput figure counts every flit per slot. The payload,
+       218.67 Gb/s, is above the port's 200 Gb/s, and the data-only figure
+       is reported beside it.
+     - ``test=workload``
+   * - DR-05
+     - The NAK-to-replay count left out the pin register, the decision lead
+       and the table search.
+     - minor
+     - Count derived cycle by cycle over all eight slot phases in the
+       specification.
+     - ``test=goback``, ``test=selective``
+   * - DR-06
+     - With no further flits arriving, the 8-flit trigger never fires and
+       returned ingress credits stay at this end.
+     - minor
+     - The ACK timer sends a cell when the ACK or a credit count has
+       changed.
+     - ``test=credits``
+   * - DR-07
+     - With the divided clocks stopped in reset, the east pin flops kept
+       ``xb_eg_ready`` and credit valid high, and an APB access to a link
+       register never ended.
+     - serious
+     - The domain resets are asserted with the divided clocks running, so
+       the east outputs clear on a ``clk_sw`` edge. The divider stops only
+       after four more ``clk_rb`` edges, and on release the resets are held
+       for four ``clk_rb`` edges with the clocks running. APB ends
+       link-register accesses with ``apb_pslverr`` while the link is in
+       reset.
+     - ``test=resets``, ``test=apb``
+   * - DR-08
+     - ``clk_sw`` had no defined phase against the crossbar's clock and came
+       out 1 ns off after about half of all resets.
+     - serious
+     - ``clk_sw_phase`` input, and the divider starts on its mark at every
+       release.
+     - ``test=resets``
+   * - DR-09
+     - Scan exit or reset entry could raise ``clk_rb`` without ``clk_sw``.
+     - serious
+     - The divider is held at 3, both clocks low, in reset and in scan mode,
+       and ``scan_mode`` changes only with the clocks low.
+     - ``test=resets``
+   * - DR-10
+     - Replayed words reached the gearbox one ``clk_rb`` cycle after fresh
+       words, so a fresh slot after a replay collided or waited four beats.
+     - serious
+     - Fresh words pass through the same word register, so every slot kind
+       reaches the gearbox at one offset.
+     - ``test=goback``, ``test=selective``
+   * - DR-11
+     - Credits returned in a control cell that arrived with an FEC flag were
+       lost for good, and the VC stalled.
+     - serious
+     - Control cells carry cumulative credit counts for each VC, modulo
+       256, and the receiver applies the difference.
+     - ``test=errors``, ``test=credits``
+   * - DR-12
+     - A matching delay on ``clk_link`` put every tree at 405 to 490 ps of
+       insertion against 350 ps.
+     - serious
+     - Generator at the clock pins with no matching delay, divided trees
+       built shorter by the divider delay less about 40 ps, budgets of
+       330, 390, 50 and 60 ps.
+     - clock report
+   * - DR-13
+     - Area was costed with non-scan flops, so the core started at 54 to 55%
+       instead of 52%.
+     - serious
+     - Area restated with scan flops, utilization counted after the scan
+       swap, outline set from the measured area, SRAM hold buffers budgeted
+       outside the synthesis count.
+     - synthesis cell count, floorplan check
+   * - DR-14
+     - The strips, channels and columns came to 156 um in a 150 um core.
+     - minor
+     - Minimum widths are stated and positions come from the measured
+       outline.
+     - floorplan check
+   * - DR-15
+     - M6 and M8 are both horizontal and the grid had no M7, so it could join
+       only through stacked vias against the V6 spacing rule.
+     - minor
+     - M7 straps join M6 to M8, with via cut pitches that the rules allow.
+     - signoff grid, IR and DRC
+   * - R2-1
+     - A lost last control cell with no later traffic left returned credits
+       at this end for good.
+     - serious
+     - The refresh timer sends a cell whenever no cell was sent during its
+       interval.
+     - ``test=credits``
+   * - R2-2
+     - A reset at one end left the two ends out of step. The far end
+       expected 500 while the restarted end sent 0, and a stale credit
+       count gave 219 phantom credits.
+     - serious
+     - INIT and UP link states with an ``init`` and ``init_ack`` exchange
+       that clears both ends before traffic.
+     - ``test=restart``
+   * - R2-3
+     - After a reset of the slice alone, the crossbar kept its old egress
+       credits and got new ones on top, and a flit cut between beats resumed
+       in the middle.
+     - serious
+     - ``xb_eg_link_up`` output. While it is low the crossbar drops its
+       egress credits for the port and any partial flit.
+     - ``test=restart``, ``test=resets``
+   * - R2-4
+     - An asynchronous clear of the east handshake outputs could reach the
+       running crossbar close to its clock edge.
+     - serious
+     - Synchronous clear on a ``clk_sw`` edge with the divided clocks still
+       running, divider stopped only after four ``clk_rb`` edges.
+     - ``test=resets``

@@ -1,0 +1,10 @@
+Usakos-LLR
+==========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review

@@ -1,0 +1,156 @@
+Usakos-LLR integration
+======================
+
+Usakos-LLR is one flat hard block, ``usakos_llr``, placed at the die edge
+for each switch port. Its west edge faces the port's PCS/FEC and its east
+edge faces the run to the central crossbar. This document lists what you
+must provide and respect when you place it in the chip. Port meanings and
+registers are in the interface specification.
+
+Clocks
+------
+
+You supply ``clk_link`` (1.0 GHz, from the port PLL), ``pclk`` (100 MHz,
+asynchronous) and ``scan_clk`` (100 MHz). The block divides ``clk_link`` by
+2 for ``clk_sw`` and by 4 for ``clk_rb``. ``clk_sw`` must match the
+crossbar's core clock, so you also supply ``clk_sw_phase`` on ``clk_link``.
+It is high in the ``clk_link`` cycle before each rising edge of the
+crossbar's clock, and it must keep pulsing while ``clk_link`` runs. After
+every reset release the block starts its divider on that edge. If the
+running divider and ``clk_sw_phase`` ever disagree, the block sets
+``phase_error`` and leaves the divider alone until the next ``rst_n``.
+
+The east ports are timed against ``clk_sw`` as generated inside the block.
+The crossbar's clock at the far end must be balanced to it at the top, with
+the crossbar clock's insertion matched to the block's ``clk_sw`` insertion
+(390 ps budget, 420 ps limit).
+
+``scan_mode`` may change only while ``clk_link`` and ``scan_clk`` are both
+low, and you must apply ``rst_n`` after leaving scan mode.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Reset
+     - Minimum low time
+     - Condition
+   * - ``rst_n``
+     - 32 ``clk_link`` cycles
+     - ``clk_link`` and ``clk_sw_phase`` run during and after the reset.
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - ``pclk`` runs during the reset.
+
+Each may be asserted alone at any time. ``rst_n`` clears the link side and
+all link registers, so software must write ``CREDIT_INIT``, the timers and
+``CTRL`` again afterwards. ``presetn`` clears only the APB side. The link
+side is out of reset at most 22 ``clk_link`` cycles after ``rst_n`` rises,
+and APB accesses to link registers end with ``apb_pslverr`` until
+``STATUS.link_in_reset`` reads 0.
+
+Crossbar duties
+---------------
+
+``xb_eg_link_up`` is low during reset and whenever the link is not UP. When
+the crossbar sees it low, it must:
+
+* drop every egress credit that it holds for this port,
+* drop any partial egress flit and any partial ingress flit,
+* return no ingress credit for a flit that it received before
+  ``xb_eg_link_up`` fell, since such a credit would be counted in the new
+  session.
+
+While ``xb_eg_link_up`` is low the slice offers and accepts nothing on the
+east ports and ignores ``xb_ig_credit_valid``. When it rises, the slice
+passes ``CREDIT_INIT[v]`` egress credits for each VC, one per ``clk_sw``
+cycle, and then every credit gained from the far end. The crossbar sends an
+egress flit on a VC only against such a credit, and it returns one ingress
+credit for each flit that it has taken from the port and freed.
+
+Credits at start-up
+-------------------
+
+Program ``CREDIT_INIT[v]`` at each end with the number of flits of VC *v*
+that the far end's crossbar can hold for its port, then set ``CTRL.enable``
+at both ends. The link comes UP after a few slots of start cells, and the
+egress credits reach the crossbar from then on. A ``CREDIT_INIT`` write
+while the link is UP takes effect at the next start.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 36
+
+   * - Ports
+     - Clock
+     - Outside the block
+     - Note
+   * - ``xb_*``
+     - ``clk_sw``
+     - 1.30 ns
+     - 0.70 ns is left inside. Flop at the pin.
+   * - ``pcs_tx_*``, ``pcs_rx_*``
+     - ``clk_link``
+     - 0.40 ns
+     - Flop at the pin.
+   * - ``clk_sw_phase``
+     - ``clk_link``
+     - 0.40 ns
+     - Flop at the pin.
+   * - ``apb_*``
+     - ``pclk``
+     - 5 ns
+     - Flop at the pin.
+
+The 1.30 ns on the east side covers the 3 mm run to the crossbar and its
+own flop.
+
+Pins and power
+--------------
+
+``pcs_tx_*`` is on the upper half of the west edge and ``pcs_rx_*`` on the
+lower half. ``xb_eg_*`` is on the upper half of the east edge and
+``xb_ig_*`` on the lower half. Clocks, resets, scan and APB are on the north
+edge, with ``clk_link``, ``clk_sw_phase`` and ``scan_clk`` at its centre.
+The block routes signals on M1 to M7. Its ``VDD`` and ``VSS`` pins are on
+M9, and the top grid must connect to them there. The block's static IR
+drop is held within 3% of the supply on each rail, which is its share of
+the chip's drop.
+
+Hand-off views
+--------------
+
+The repository's Makefile builds every view from its own checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Use
+   * - GDS
+     - layout for chip assembly
+   * - LEF
+     - abstract with pins, blockages and M9 power pins
+   * - Liberty
+     - timing model of the ports
+   * - netlist
+     - gate-level Verilog after scan insertion
+   * - SPEF
+     - extracted parasitics
+   * - SDC, ``func``
+     - constraints for the functional mode
+   * - SDC, ``shift``
+     - constraints for scan shift
+   * - crossing-skew report
+     - skew between launch and capture clocks at every crossing among
+       ``clk_link``, ``clk_sw`` and ``clk_rb``, at SS and FF
+
+The SRAM timing model has a typical corner only, so every figure in these
+views that rests on SRAM timing is an estimate.

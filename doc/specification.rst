@@ -1,0 +1,1072 @@
+Usakos-LLR specification
+========================
+
+Usakos-LLR is the link-level retry slice of one port of a scale-up
+accelerator switch. The switch has 144 ports at 200 Gb/s and one slice per
+port. Each slice sits at the die edge between its port's PCS/FEC on the west
+side and the long run to the central crossbar on the east side, about 3 mm
+away across the spine.
+
+Fresh flits from the crossbar get a sequence number and a CRC, are kept in a
+replay buffer until the far end acknowledges them, and are sent again when
+the far end reports a bad or missing flit. Received flits are checked and
+passed to the crossbar, and their acknowledgements and returned credits go
+back to the far end in control cells. The block is built in ASAP7 as one
+flat level named ``usakos_llr``, with a 1.0 GHz link clock at the SS corner
+(0.63 V, 100 C). It holds about 50,000 cells and eight SRAM macros.
+
+The ports, registers and every collision rule that you verify against are
+given in the interface specification. This document describes how the slice works and
+how it is built.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``llr_clock_reset``
+     - link
+     - divider, clock muxes, reset synchronizers and sequencer
+   * - ``llr_eg_port``
+     - sw
+     - egress port registers with a one-beat skid, format check, egress
+       credit returns
+   * - ``llr_flit_builder``
+     - sw
+     - two-flit staging, header, sequence number
+   * - ``llr_tx_issue``
+     - sw
+     - slot decision, link credits, window
+   * - ``llr_replay_ctrl``
+     - sw
+     - NAK range table, go-back pointer, VC table (128 x 3), replay timer
+   * - ``llr_replay_buffer``
+     - rb
+     - eight SRAM wrappers, write word registers, gearbox-side word register
+   * - ``llr_tx_link``
+     - link
+     - gearbox, control cell insertion, CRC-64 generator, output register
+   * - ``llr_rx_link``
+     - link
+     - input register, CRC-64 checker, header decode, sequence check
+   * - ``llr_rx_buffer``
+     - link, sw
+     - three-flit store, 256-to-512-bit gearbox, ingress skid and port
+       registers
+   * - ``llr_ack_ctrl``
+     - link
+     - link state, coalescing, NAK generation, received map, credit counts
+   * - ``llr_apb_regs``
+     - pclk
+     - registers, counters, clock-crossing handshakes
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 10 50
+
+   * - Clock
+     - Source
+     - Period
+     - Drives
+   * - ``clk_link``
+     - port, from the port PLL
+     - 1.0 ns
+     - link datapaths, gearboxes, CRC, receive checks, ACK and NAK
+       generation
+   * - ``clk_sw``
+     - on-block divide by 2
+     - 2.0 ns
+     - crossbar ports, flit builder, issue, replay control
+   * - ``clk_rb``
+     - on-block divide by 4
+     - 4.0 ns
+     - replay buffer SRAMs and their word registers
+   * - ``pclk``
+     - port
+     - 10 ns
+     - APB registers, asynchronous to all others
+   * - ``scan_clk``
+     - port
+     - 10 ns
+     - every flop in scan shift
+
+Both divided clocks come from one two-bit binary counter on ``clk_link``.
+``clk_sw`` is the inverted bit 0 and ``clk_rb`` the inverted bit 1, so both
+rise when the count wraps from 3 to 0. While the counter runs, every
+``clk_rb`` rising edge is also a ``clk_sw`` rising edge and a ``clk_link``
+rising edge.
+
+``clk_sw`` is the crossbar's core clock and must be edge-aligned with it.
+The top supplies ``clk_sw_phase``, a ``clk_link`` input that is high in the
+cycle before each rising edge of the crossbar's clock. The counter is held
+at 3, with both divided clocks low, while the synchronized ``rst_n`` or
+``scan_mode`` is asserted. When released, it waits for ``clk_sw_phase`` and
+takes its first step, from 3 to 0, on the ``clk_link`` edge where the
+crossbar's clock rises, so both divided clocks rise on that edge. A running
+counter that disagrees with ``clk_sw_phase`` is not moved. It sets
+``phase_error`` instead, which stays set until the next ``rst_n``, because
+only a reset realigns the divider.
+
+Each of ``clk_link``, ``clk_sw`` and ``clk_rb`` passes through one
+scan-bypass clock mux (``llr_clock_mux``). The generated clocks are defined
+on the mux outputs, never on a divider flop. In scan shift (``scan_mode``
+high) every mux selects ``scan_clk``, the counter is held at 3, the SRAM
+chip enables are held low, and the reset synchronizers are bypassed so that
+the domain resets follow the ``rst_n`` pin, which the tester holds high.
+``scan_mode`` may change only while ``clk_link`` and ``scan_clk`` are both
+low, so each mux switches between two low clocks. You must apply ``rst_n``
+after leaving scan mode and before any traffic.
+
+Slot phase
+~~~~~~~~~~
+
+A slot is 8 ``clk_link`` cycles, which is 4 ``clk_sw`` cycles and 2
+``clk_rb`` cycles, and carries one flit or control cell each way. Every
+domain keeps its own slot phase counter, cleared by its own domain reset
+(link 0 to 7, sw 0 to 3, rb 0 to 1). All three domain resets release on one
+``clk_rb`` edge, so link phase *p* always coincides with sw phase *p*/2 and
+rb phase *p*/4 (integer division).
+
+``llr_clock_reset`` also gives the ``clk_link`` logic two flags. ``link_sw_end``
+is high when the next ``clk_link`` edge is also a ``clk_sw`` rising edge, and
+``link_rb_end`` when it is also a ``clk_rb`` rising edge.
+
+Crossings among the link clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Paths among ``clk_link``, ``clk_sw`` and ``clk_rb`` are synchronous and are
+timed at their real edge relation, which is 1.0 ns from ``clk_link`` to
+``clk_sw`` and back and 1.0 ns from ``clk_rb`` to ``clk_link``. These hops
+are register to register with no logic between. A ``clk_link`` signal that
+``clk_sw`` logic reads changes only when ``link_sw_end`` is high, so it is
+held for both ``clk_link`` cycles of a ``clk_sw`` period. A one-cycle
+``clk_sw`` pulse read by ``clk_link`` logic spans two ``clk_link`` cycles and
+is counted once, when ``link_sw_end`` is high. A multicycle path is used only
+where an enable qualifies the capture and a testbench assertion shows it.
+
+Resets
+------
+
+``rst_n`` resets the three link domains together, because the replay state
+spans all three. ``presetn`` resets the APB side alone. Both are active low
+and asynchronous to every clock.
+
+The link domains use three synchronous, active-high domain resets
+(``rst_link``, ``rst_sw`` and ``rst_rb``), each registered in its own domain.
+Datapath flops take these as synchronous resets, so they can become scan
+flops. Only the two reset synchronizers use an asynchronous reset. A domain
+never accepts or offers a transfer while it is in reset, and while the link
+side is in reset it also drives ``xb_eg_link_up`` low.
+
+What each reset does
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - State
+     - ``rst_n`` alone
+     - ``presetn`` alone
+   * - link state, sequence numbers, replay buffer pointers, window, credits,
+       receive map, timers
+     - cleared, link state INIT, ``peer_seen`` 0
+     - untouched
+   * - link registers (``CTRL``, timers, ``CREDIT_INIT``, ``IRQ_STATUS``,
+       ``IRQ_ENABLE``, counters)
+     - reset values
+     - untouched
+   * - east handshake outputs, ``xb_eg_link_up``
+     - cleared on a ``clk_sw`` edge, see below
+     - untouched
+   * - ``pcs_tx_valid``
+     - cleared on a ``clk_link`` edge
+     - untouched
+   * - APB-side state (access state, ``apb_pready``, ``apb_pslverr``,
+       ``apb_prdata``, handshake request)
+     - untouched, except that an access to a link register ends with
+       ``apb_pslverr``
+     - cleared
+   * - ``STATUS`` and ``apb_irq`` synchronizers on ``pclk``
+     - follow the link side
+     - keep sampling, so they are valid when ``presetn`` is released
+   * - APB-to-link handshake in flight
+     - the link side drops its acknowledge, and the APB side ends the access
+       with ``apb_pslverr`` once it sees ``link_in_reset``
+     - the APB side drops its request, and the link side drops its
+       acknowledge in turn. A write already seen by the link side may take
+       effect
+
+Register accesses cross between ``pclk`` and ``clk_sw`` through a four-phase
+level handshake. The link side raises its acknowledge after it has done the
+access and drops it when the request drops. The APB side starts no link
+access until it sees the acknowledge low. This rule lets either reset end a
+handshake cleanly, because neither side can start a new request on top of
+an old acknowledge.
+
+``rst_n`` entry
+~~~~~~~~~~~~~~~
+
+``rst_n`` is synchronized on ``clk_link`` by two flops. When the sequencer
+sees the synchronized request, it asserts all three domain resets at once
+while the divided clocks still run, so the east handshake outputs clear
+synchronously on a ``clk_sw`` edge. The divider runs for four more
+``clk_rb`` edges and then parks at count 3 with both divided clocks low. The
+table counts ``clk_link`` rising edges after ``rst_n`` falls and gives the
+worst case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Event
+   * - 1 to 3
+     - The synchronizer's second flop shows the request after edge 2, or after
+       edge 3 when the fall meets edge 1 inside its setup window.
+   * - 4
+     - ``rst_link`` and ``link_in_reset`` are registered. ``pcs_tx_valid``
+       clears at edge 5.
+   * - 5
+     - ``rst_sw`` is registered at the first ``clk_sw`` edge from edge 4 on.
+       The east handshake outputs and ``xb_eg_link_up`` clear at the next
+       ``clk_sw`` edge, by edge 7.
+   * - 7
+     - ``rst_rb`` is registered at the first ``clk_rb`` edge from edge 4 on.
+   * - 11, 15, 19, 23
+     - Four more ``clk_rb`` edges with every domain reset asserted and every
+       clock running.
+   * - 24 to 26
+     - The counter steps to 1, 2 and 3 and parks. Both divided clocks stay
+       low.
+
+``rst_n`` exit
+~~~~~~~~~~~~~~
+
+On release, the divider waits for ``clk_sw_phase`` and starts on the
+crossbar's edge. The domain resets stay asserted for four ``clk_rb`` edges
+with the clocks running, and all three are released together on one
+``clk_rb`` rising edge. The table counts ``clk_link`` edges after ``rst_n``
+rises. *S* is the crossbar clock edge on which the divider starts, at most
+edge 6 (release seen by edge 3, one register on ``clk_sw_phase`` at the pin,
+and a crossbar edge every two cycles).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Event
+   * - 1 to 3
+     - The synchronizer shows the release after edge 2, or after edge 3.
+   * - *S*
+     - The counter steps from 3 to 0, and ``clk_sw`` and ``clk_rb`` rise
+       with the crossbar's clock. This is ``clk_rb`` edge R1.
+   * - *S* + 4, + 8, + 12
+     - ``clk_rb`` edges R2 to R4, with every domain reset still asserted.
+   * - *S* + 16
+     - ``clk_rb`` edge R5. The three domain resets and ``link_in_reset`` are
+       released together, and every slot phase counter starts at 0.
+   * - *S* + 17
+     - First ``clk_link`` edge out of reset. The link is in INIT and sends a
+       control cell in every slot. ``xb_eg_link_up`` stays low until the
+       link is UP.
+
+The APB side sees ``link_in_reset`` through a two-flop ``pclk``
+synchronizer, so link-register accesses keep ending with ``apb_pslverr``
+for two or three ``pclk`` cycles after edge *S* + 16. If ``clk_sw_phase``
+never pulses, the divider does not start and the link side stays in reset.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+``rst_n`` must stay low until the divider has parked, so that every exit
+starts from count 3 with the clocks low. Entry parks the divider by edge 26
+at worst. A release passes the synchronizer in two edges at best, so a low
+time of 25 ``clk_link`` cycles is the least that works. The minimum is set
+at 32 ``clk_link`` cycles, four whole slots, which leaves seven cycles of
+margin for the sequencer's own registers. ``clk_link`` must run during the
+reset. Because ``link_in_reset`` stays set from edge 4 of entry to edge
+*S* + 16 of exit, it lasts at least 45 ns even at the minimum length, which
+is longer than the 20 ns that the ``pclk`` synchronizer needs to see it. A
+``rst_n`` pulse shorter than 32 cycles is not supported.
+
+``presetn`` is synchronized on ``pclk``. Its synchronizer asserts at once and
+releases after two ``pclk`` edges. The minimum low time follows from the
+handshake that it must drain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - ``pclk`` edge
+     - Event
+   * - 1
+     - Every APB-side flop clears, and the handshake request drops.
+   * - 1 to 2
+     - The link side sees the request low after its two-flop ``clk_sw``
+       synchronizer and drops its acknowledge on the next ``clk_sw`` edge,
+       within 8 ns, inside one ``pclk`` period.
+   * - 3 to 4
+     - The acknowledge, now low, passes the APB side's two-flop
+       synchronizer.
+
+So ``presetn`` must stay low for at least 4 ``pclk`` cycles. ``pclk`` must
+run during the reset. An access may start in the first ``pclk`` cycle after
+the synchronizer releases.
+
+Flit format
+-----------
+
+A flit is 2,048 bits. It crosses the west ports as eight 256-bit link beats,
+the east ports as four 512-bit crossbar beats, and the replay buffer as two
+1,024-bit SRAM words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Unit
+     - Flit bits
+     - Count
+   * - link beat *b*
+     - [256 *b* + 255 : 256 *b*]
+     - *b* = 0 to 7
+   * - crossbar beat *k*
+     - [512 *k* + 511 : 512 *k*]
+     - *k* = 0 to 3
+   * - SRAM word *h*
+     - [1024 *h* + 1023 : 1024 *h*]
+     - *h* = 0 to 1
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Field
+     - Flit bits
+     - Meaning
+   * - sequence number
+     - [9:0]
+     - 0 to 1,023, data flits only
+   * - VC
+     - [12:10]
+     - virtual channel, data flits only
+   * - reserved
+     - [13]
+     - 0
+   * - type
+     - [15:14]
+     - 01 data, 10 control (00 and 11 are never sent)
+   * - payload
+     - [1983:16]
+     - 1,968 bits
+   * - CRC
+     - [2047:1984]
+     - CRC-64, top 64 bits of link beat 7
+
+The 16 header bits and 64 CRC bits are the 80 link-field bits. The crossbar
+delivers egress flits with them at zero. A non-zero link field is counted as
+an egress format error and is overwritten. Ingress flits go to the crossbar
+with the link fields at zero, and their VC is given on ``xb_ig_vc``.
+
+Control cell format
+-------------------
+
+A control cell is a whole flit of type 10 with VC 0 and sequence number 0.
+It has no sequence number of its own and is never replayed. Every field is
+in link beat 0, every other bit is zero, and the CRC is computed as for a
+data flit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Field
+     - Flit bits
+     - Meaning
+   * - header
+     - [15:0]
+     - type 10, all else 0
+   * - ``ack_seq``
+     - [25:16]
+     - cumulative ACK, the next sequence number that the sender expects
+   * - ``nak_count``
+     - [28:26]
+     - 0 for no NAK, 1 to 4 for the number of ranges
+   * - ``init``
+     - [29]
+     - sender is in INIT
+   * - ``init_ack``
+     - [30]
+     - sender in INIT has seen the far end's ``init``, or sender is UP
+   * - ``selective``
+     - [31]
+     - 1 when the ranges are selective NAKs, 0 for a go-back NAK
+   * - range 0 first, last
+     - [41:32], [51:42]
+     - first NAK'd range, inclusive
+   * - range 1 first, last
+     - [61:52], [71:62]
+     - second range
+   * - range 2 first, last
+     - [81:72], [91:82]
+     - third range
+   * - range 3 first, last
+     - [101:92], [111:102]
+     - fourth range
+   * - credit count VC *v*
+     - [128 + 8 *v* + 7 : 128 + 8 *v*]
+     - cumulative credits returned for VC *v*, modulo 256, *v* = 0 to 7
+
+A go-back NAK is ``nak_count`` 1, ``selective`` 0 and range 0 equal to
+{*n*, *n*}, where *n* is the NAK'd number. Ranges at or above ``nak_count``
+are zero. The ``selective`` bit of every cell gives the sender's receive
+mode. A receiver reads a ``nak_count`` of 5 to 7 as 4.
+
+CRC-64
+------
+
+The flit CRC uses the polynomial 0x42F0E1EBA9EA3693 with an initial value of
+all ones and no final XOR. It is computed over flit bits 0 to 1983 in
+ascending bit order. For each bit *d*, ``fb = crc[63] ^ d`` and
+``crc = {crc[62:0], 1'b0} ^ (fb ? POLY : 0)``. The result goes into flit
+bits [2047:1984] with ``crc[0]`` at bit 1984. The receiver recomputes the
+CRC over bits 0 to 1983 and compares it with the received field.
+
+The values below were computed from this definition and serve as a check
+for the models and the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Flit bits 0 to 1983
+     - CRC
+   * - all zero
+     - 0x2ADCC46F955032D2
+   * - data flit header, VC 0, sequence 0, zero payload
+     - 0x4F23E3DBD6F511D0
+   * - control cell with only ``init`` set
+     - 0xAA68D5C2B29D5E89
+
+In the datapaths the CRC is split into a data term, computed one
+``clk_link`` cycle ahead from the beat alone, and a 64-bit state term in the
+loop. Only the state term is on the 1 GHz feedback path.
+
+Link protocol
+-------------
+
+Start and restart
+~~~~~~~~~~~~~~~~~
+
+Each end has a link state, INIT or UP, kept in ``llr_ack_ctrl``. After
+``rst_n``, and while ``CTRL.enable`` is 0, an end is in INIT. In INIT it
+sends a control cell in every slot with ``init`` 1 and ``init_ack`` equal to
+``peer_seen``, sends no data flit, and discards every data flit it
+receives. It holds its sequence, replay, window and credit state cleared,
+which means next sequence number 0, nothing outstanding, expected number 0,
+an empty receive map, cumulative credit counts of 0, and link credits equal
+to ``CREDIT_INIT`` for each VC.
+
+The start exchange runs as follows:
+
+#. ``peer_seen`` is set when the end receives a good cell with ``init`` 1.
+#. An end in INIT goes UP when it receives a good cell with ``init_ack`` 1
+   while ``peer_seen`` is 1. One cell with both bits set does both steps.
+#. An end that is UP sends cells with ``init`` 0 and ``init_ack`` 1.
+#. At every transition to UP the end loads its link credits from
+   ``CREDIT_INIT`` and passes that many egress credits for each VC to the
+   crossbar.
+
+An end that is UP and receives a good cell with ``init`` 1 and
+``init_ack`` 0 has met a far end that restarted. It clears its state, goes
+to INIT with ``peer_seen`` 1, and counts a link restart. A cell with
+``init`` 1 and ``init_ack`` 1 that arrives while UP is ignored, because the
+far end is only finishing its own start. While ``CTRL.enable`` is 0,
+``peer_seen`` is held at 0, so the end's cells carry ``init_ack`` 0 and an
+UP far end restarts. Clearing ``CTRL.enable`` while UP takes the end to INIT
+at once and is not counted as a link restart.
+
+While an end is not UP, ``xb_eg_link_up`` is low. It rises only after the
+end has cleared its own credit state, and then the initial egress credits
+follow, one per ``clk_sw`` cycle. Data flits that the far end sends before
+this end is UP are discarded and recovered by the far end's NAK or
+timeout handling, as for any lost flit.
+
+Window and sequence numbers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sequence numbers are 10 bits and count modulo 1,024. The transmitter sends a
+fresh flit only while fewer than 128 flits are unacknowledged, so a number
+is never ambiguous within the window. Number *a* is ahead of number *b* when
+(*a* - *b*) mod 1,024 is between 1 and 127. The replay buffer holds flit
+*n* at SRAM address {*n* mod 128, *h*} for word *h*. It stores the header
+and payload, with the CRC field at zero, and the CRC is recomputed on every
+send.
+
+An ACK is accepted when ``ack_seq`` lies from the oldest unacknowledged
+number up to the next number to send, inclusive. It releases every flit
+before ``ack_seq``. A NAK is accepted only when each number that it names is
+unacknowledged after the same cell's ACK has been applied, and a range's
+first number is not ahead of its last. Any other ACK or NAK is stale or out
+of window, and it is ignored without being counted.
+
+Go-back mode
+~~~~~~~~~~~~
+
+With ``CTRL.selective`` 0 the receiver accepts only the expected number.
+When it sees a bad flit (CRC mismatch or FEC flag), a dropped flit or a good
+data flit ahead of the expected number, it wants one NAK of the expected
+number and then discards every data flit until the expected one arrives.
+While that NAK is outstanding, the NAK timer repeats it. A good data flit
+behind the expected number is a duplicate and is discarded without a NAK.
+Flits discarded for their number are counted as sequence errors.
+
+The transmitter obeys the ``selective`` bit of each received cell. On a
+go-back NAK of *n* it moves its read pointer back to *n* and replays every
+flit from *n* up to the last one sent, then resumes fresh flits. A go-back
+NAK that arrives during a replay restarts the replay from its number if that
+number is not ahead of the flit that the replay issues next. A number
+ahead of it is ignored, because the running replay will send that flit
+anyway. The replay pointer is compared one ``clk_sw`` cycle late, so a NAK
+of the flit being issued in that cycle restarts from it and the flit is sent
+twice. The receiver discards the second copy as a duplicate.
+
+Selective mode
+~~~~~~~~~~~~~~
+
+With ``CTRL.selective`` 1 the receiver delivers every good new data flit in
+its window as it arrives and records it in a 128-bit received map. The
+expected number advances over every received number in order. When a good
+flit arrives ahead of the highest number received so far plus one, the
+numbers between form a new missing range, and a NAK is wanted at once. A
+cell sent for a new NAK carries the new ranges, oldest first, four at most,
+and the rest stay pending for the next cell. When the NAK timer expires
+with any range still missing, the next cell carries the oldest four missing
+ranges. Good flits behind the expected number, or already in the map, are
+discarded and counted as sequence errors. Order across a NAK'd range is not
+kept in this mode.
+
+The transmitter appends each accepted range to a table of ``NAK_RANGES``
+entries (16 planned, 8 to 32 allowed) and replays the ranges in order. When
+a range arrives at a full table, the transmitter clears the table and goes
+back to the oldest NAK'd number, which is the oldest of the table's
+ranges and the cell's own, as in go-back mode. A range whose numbers have
+all been acknowledged by the time it is reached is skipped, and one that has
+been partly acknowledged is cut to its unacknowledged part. A go-back,
+whether from a go-back NAK, a full table or the replay timeout, clears the
+table.
+
+Replay timeout
+~~~~~~~~~~~~~~
+
+While flits are outstanding, the replay timer counts slots. It restarts
+from zero in every slot in which an ACK releases at least one flit, and
+whenever nothing is outstanding. When it reaches ``REPLAY_TIMEOUT``, the
+transmitter clears the range table, goes back to the oldest unacknowledged
+flit and replays from there, counts a replay timeout, and reloads the timer.
+
+Credits
+~~~~~~~
+
+The transmitter keeps a link credit count for each VC. It is loaded from
+``CREDIT_INIT`` at every transition to UP and raised by the modulo-256
+difference between each received cumulative count and the last count
+accepted for that VC. A fresh flit needs a credit and takes one. A replayed
+flit re-uses the credit taken at its first issue, because the issue restores
+and takes it in the same cycle, so replay never waits for credit.
+
+Every credit that the slice gains, from the load at UP and from the far end,
+is passed to the crossbar on ``xb_eg_credit_valid`` and ``xb_eg_credit_vc``,
+one per ``clk_sw`` cycle. The crossbar sends a flit on a VC only against
+such a credit, so its count equals the link count less the flits staged in
+the slice, and the staged head flit never waits for credit.
+
+Ingress credits from the crossbar (``xb_ig_credit_valid`` and
+``xb_ig_credit_vc``, one per ``clk_sw`` cycle) are counted for each VC. The
+cumulative counts, modulo 256, go to the far end in every control cell.
+Because each count is cumulative, any later cell repairs a lost one.
+
+Control cells
+~~~~~~~~~~~~~
+
+A control cell is wanted in any of these cases:
+
+* ``CTRL.coalesce_count`` good data flits have been received since the last
+  cell (1 to 8, and 0 means 8),
+* a new NAK is wanted,
+* the NAK timer expires with a NAK outstanding, which repeats the NAK,
+* the ACK timer expires and the ACK or any credit count has changed since
+  the last cell,
+* the refresh timer expires and no cell was sent during its interval,
+  whatever has changed.
+
+In INIT a cell is wanted in every slot. The timers count slots. The ACK and
+refresh timers run freely and reload at each expiry. The NAK timer reloads
+when a cell carrying a NAK is sent. Each timer reads its register value at
+reload, and a value of 0 acts as 1. A cell carries NAK ranges only
+while a NAK is pending, and sending the cell clears the trigger, the pending
+NAK and the coalescing count.
+
+Merge
+~~~~~
+
+For each slot the issue logic picks, in this order, a control cell, a
+replayed flit, a fresh flit, or nothing. A fresh flit also needs a link
+credit on its VC and a free place in the window. An idle slot drives
+``pcs_tx_valid`` low for its eight beats.
+
+While UP, a control cell never takes two slots in a row. The decision after
+a control slot ignores ``ctl_want``, because that signal is cleared only
+when the cell's content is captured, after the next decision has been made.
+In selective mode, a replay range that turns out to be fully acknowledged
+costs two ``clk_sw`` cycles to skip, and if that makes the next range late
+for the decision, that one slot goes to a fresh flit or is idle. This is the
+only stall in a replay. An ``ACK_TIMER`` below 8 slots
+can let control cells take most slots while data is received, so keep it at
+8 or more.
+
+Transmit path
+-------------
+
+Egress beats are registered at the east pins, behind a one-beat skid so
+that ``xb_eg_ready`` comes from a flop. The flit builder packs them into two
+1,024-bit words, writes the header and stages up to two flits. The builder
+shows ``fresh_avail`` and ``fresh_vc`` in sw phase 2 of each slot.
+
+Every slot is fixed to the SRAM phase and owns two ``clk_rb`` cycles. In
+sw phase 2 of slot *N* - 1 the issue logic decides what slot *N* carries,
+and it shows ``issue_valid`` with ``issue_kind`` and ``issue_seq`` in sw
+phase 3. A fresh decision takes the next sequence number and a link credit
+in the same cycle. In slot *N* the replay buffer writes (fresh) or reads
+(replay) word 0 in rb phase 0 and word 1 in rb phase 1, at addresses
+{``issue_seq`` mod 128, 0} and {``issue_seq`` mod 128, 1}, so each
+``clk_rb`` cycle is a write or a read, never both. Each word reaches the
+word register beside the gearbox one ``clk_rb`` cycle after its SRAM cycle,
+from the read data (replay) or from a hold register (fresh). Every slot
+kind therefore reaches the gearbox at the same offset, and a fresh slot can
+follow a replay slot with no idle beat.
+
+The table counts ``clk_link`` edges from the start of slot *N*. Edge *e*
+ends cycle *e* - 1. ``clk_sw`` edges are the even edges and ``clk_rb``
+edges the multiples of 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Edge
+     - Clock
+     - What is loaded
+   * - -2
+     - ``clk_sw``
+     - ``issue_valid``, ``issue_kind`` and ``issue_seq`` for slot *N*
+   * - 0
+     - ``clk_rb``
+     - SRAM input registers take word 0 (address, chip enable, write
+       enable, and for a fresh slot the head word with its header). The
+       builder releases word 0.
+   * - 4
+     - ``clk_rb``
+     - The macros sample word 0, and the input registers take word 1. The
+       builder releases word 1.
+   * - 8
+     - ``clk_rb``
+     - The macros sample word 1, and the word register takes word 0.
+   * - 9
+     - ``clk_link``
+     - The gearbox register takes word 0.
+   * - 10
+     - ``clk_link``
+     - Beat 0 and its CRC data term are registered.
+   * - 11
+     - ``clk_link``
+     - The CRC state is updated and the output register takes beat 0, which
+       is at the pins in cycle 11.
+   * - 12, 13
+     - ``clk_rb``, ``clk_link``
+     - The word register and then the gearbox register take word 1.
+
+Slot *N* occupies the ``pcs_tx`` pins in cycles 11 to 18, and beat 7 in
+cycle 18 carries the CRC in bits [255:192]. Slot *N* + 1 follows in cycle
+19 with no gap. The first beat is at the pins 13 ``clk_link`` cycles after
+``issue_valid`` rises.
+
+A control slot uses the same cycles. The replay buffer leaves the chip
+enable low, and in cycle 9 the gearbox builds beat 0 from the cell content
+of ``llr_ack_ctrl`` and pulses ``ctl_taken``. The content is captured at
+edge 10, a ``clk_sw`` edge, so ``ctl_want`` is low again from cycle 10
+unless a new trigger has arrived. Beats 1 to 6 of a cell are zero, and
+beat 7 holds only the CRC. An idle slot drives ``pcs_tx_valid`` and
+``pcs_tx_sof`` low and ``pcs_tx_data`` to zero for its eight beats.
+
+The staging releases each word as it is written, so the builder takes a new
+flit every slot.
+
+Receive path
+------------
+
+Link beats are registered at the west pins and framed by ``pcs_rx_sof``.
+Beats are counted only while ``pcs_rx_valid`` is high, so a gap inside a
+flit is allowed. A flit that does not have exactly eight beats before the
+next ``pcs_rx_sof`` is treated as a bad flit. The CRC-64 checker gives a
+verdict a few cycles after the last beat. A flit with ``pcs_rx_fec_err`` on
+any beat counts as an FEC error, and a flit with a CRC mismatch and no FEC
+flag counts as a CRC error. A flit of type 00 or 11 with a good CRC is
+handled as a CRC error. Good control cells go to ``llr_ack_ctrl``. Good data
+flits go to the three-flit store.
+
+The store releases each 512-bit part as it leaves on the ingress port.
+Good data flits in order (in selective mode, any good new flit) leave as
+four 512-bit beats on ``clk_sw``. The ingress port is a skid buffer.
+``xb_ig_ready`` drives the clock-gate enables of the output registers
+directly inside the 700 ps left at the pin, and a second register holds the
+beat in flight.
+
+Store allowance
+~~~~~~~~~~~~~~~
+
+The table follows flit *k*, whose beat 0 is written into the store at cycle
+0, and flit *k* + 3, which arrives three slots later at the full rate. *V*
+is the verdict latency after the last beat and *H* the hop from the verdict
+to the first ingress beat at the east pins, both in ``clk_link`` cycles.
+The plan allows *V* = 3 and *H* up to 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - ``clk_link`` cycle
+   * - flit *k* last beat written
+     - 7
+   * - flit *k* ingress beat *m* leaves, with ``xb_ig_ready`` high
+     - 7 + *V* + *H* + 2 *m*
+   * - flit *k* + 3 writes the two link beats that reuse part *m*
+     - 24 + 2 *m*
+
+Part *m* is free for flit *k* + 3 with a slack of 17 - *V* - *H* cycles,
+which is at least 8 ``clk_link`` cycles. The store therefore absorbs four
+``clk_sw`` cycles of ``xb_ig_ready`` low while data flits arrive at the full
+rate. Every received slot that delivers nothing (a control cell, an idle
+slot, a discarded flit) gives back four more. A flit that still finds its
+part of the store in use is dropped whole, counted in ``RX_DROPS`` and
+handled as missing.
+
+Throughput
+----------
+
+The link carries one flit, data or control, in every slot while there is
+work, in both directions at once. That is one flit per 8 ``clk_link``
+cycles each way.
+
+With both directions loaded, each end must send one control cell for every
+8 data flits it receives. If each end sends data flits in a fraction *d* of
+its slots, it also needs *d* / 8 for cells, so *d* + *d* / 8 = 1 and
+*d* = 8/9. The link carries 256 bits per ns, and a data flit has 1,968
+payload bits of 2,048, so the payload rate is 256 Gb/s x 8/9 x 1,968/2,048
+= 218.67 Gb/s, above the port's 200 Gb/s. The testbench reports both the
+figure for all flits and the figure for data flits alone.
+
+NAK to first replayed beat
+--------------------------
+
+The count runs from a NAK cell's last beat at the ``pcs_rx`` pins to the
+first replayed beat at the ``pcs_tx`` pins, with no control cell or earlier
+replay pending. The limit is 32 ``clk_link`` cycles, worst case over the
+eight slot phases at which the NAK can arrive.
+
+Let the last beat be at the pins in cycle *t*. The receive side registers it
+at edge *t* + 1 and its CRC verdict at edge *t* + 3, and ``llr_ack_ctrl``
+raises ``peer_cell_valid`` on the first ``clk_sw`` edge *E* from *t* + 4
+on. *E* - *t* is therefore 4 or 5. The transmit side then takes these
+steps, counted in ``clk_sw`` cycles from cycle c0, which begins at *E*:
+
+#. In c0 the cell is captured by the crossing register.
+#. In c1 the ACK and NAK numbers are turned into offsets from the oldest
+   unacknowledged number.
+#. At the end of c2 the ACK is applied and the go-back pointer is loaded
+   (in selective mode, with the replay engine idle, the first range is
+   loaded directly).
+#. The first decision that sees the new pointer is at the first sw phase 2
+   from c3 on, and ``issue_valid`` follows one cycle later.
+#. The first beat is at the pins 13 ``clk_link`` cycles after
+   ``issue_valid`` rises.
+
+The sw phase of c0 decides how long step 4 waits. With c0 in sw phase 3 the
+decision is in c3, in phase 2 it is in c4, in phase 1 in c5, and in phase 0
+it is in c6, because the load at the end of c2 is just too late for the
+decision registered on the same edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 25 25
+
+   * - Link phase of cycle *t*
+     - *E* - *t*
+     - sw phase of c0
+     - *E* to ``issue_valid``
+     - Total
+   * - 0
+     - 4
+     - 2
+     - 10
+     - 27
+   * - 1
+     - 5
+     - 3
+     - 8
+     - 26
+   * - 2
+     - 4
+     - 3
+     - 8
+     - 25
+   * - 3
+     - 5
+     - 0
+     - 14
+     - 32
+   * - 4
+     - 4
+     - 0
+     - 14
+     - 31
+   * - 5
+     - 5
+     - 1
+     - 12
+     - 30
+   * - 6
+     - 4
+     - 1
+     - 12
+     - 29
+   * - 7
+     - 5
+     - 2
+     - 10
+     - 28
+
+The total is (*E* - *t*) + (*E* to ``issue_valid``) + 13. The worst case is
+32 cycles, with the NAK's last beat in link phase 3, which meets the limit
+with no margin. Any further register on the receive side between the pins
+and ``peer_cell_valid`` would break it. A full NAK table adds one
+``clk_sw`` cycle to step 3, a pending control cell adds one slot, and a
+selective range that arrives while a replay runs waits in the table until
+the current range ends. None of these is counted in the limit.
+
+The testbench measures the worst case by sending the NAK at each of the
+eight slot phases.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 42
+
+   * - Path
+     - Allowed
+     - How it is met
+   * - east ports (``clk_sw``)
+     - 2.0 ns, 1.30 ns outside, 0.70 ns inside
+     - flop at the pin on both sides, ``xb_ig_ready`` to a few clock-gate
+       enables
+   * - west ports (``clk_link``)
+     - 1.0 ns, 0.40 ns outside
+     - flop at the pin
+   * - ``clk_sw_phase`` (``clk_link``)
+     - 1.0 ns, 0.40 ns outside
+     - flop at the pin
+   * - ``clk_rb`` word register to ``clk_link`` gearbox
+     - 1.0 ns
+     - word register placed at the gearbox
+   * - ``clk_sw`` to ``clk_link`` and back
+     - 1.0 ns
+     - short hops, registers at both ends
+   * - SRAM bus (``clk_rb``)
+     - 4.0 ns
+     - long wires between spread macros, about five hold buffers on each of
+       the 1,104 SRAM inputs for 50 ps of SRAM hold (estimate)
+   * - issue decision (``clk_sw``)
+     - 2.0 ns, one cycle
+     - NAK table search pipelined ahead of it
+   * - CRC-64 state loop (``clk_link``)
+     - 1.0 ns
+     - state term only
+   * - APB ports (``pclk``)
+     - 10 ns, 5 ns outside
+     - flop at the pin
+
+Setup uncertainty is 30 ps on ``clk_link``, 60 ps on ``clk_sw``, 120 ps on
+``clk_rb`` and 300 ps on ``pclk`` and ``scan_clk``. Hold uncertainty is
+8 ps on every clock. Timing is checked at SS with 5% OCV, and hold also at
+FF. Placed timing at SS, with scan flops, clock gates, OCV and uncertainty
+in, must be within about 5% of each period before the RTL is frozen.
+
+The SRAM model has a typical corner only. Every figure that rests on SRAM
+timing (the SRAM bus, the hold buffers, the SRAM-to-word-register path) is
+an estimate until a slow-corner SRAM view exists.
+
+Floorplan
+---------
+
+After the scan swap the cells take about 9,800 um2, most of it the 19,000
+scan flops at 0.3645 um2 each. The eight ``fakeram_256x128`` macros take
+11,240 um2 at 16.72 x 84.0 um each. At 52% starting utilization, counted as
+cells plus SRAMs over the core, the core is about 40,400 um2. A 1.6:1
+outline with the long sides west and east then gives a core near
+159 um wide and 254 um tall. The floorplan script sets the exact outline
+from the area measured after synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Across the core, west to east
+     - Width (um)
+     - Note
+   * - west strip
+     - 23 or more
+     - transmit gearbox, word register, CRC generator and output registers
+       above, input registers, CRC checker and sequence check below
+   * - four SRAMs with their west channels
+     - 4 x (8 + 16.72)
+     - pin channels of 8 um or more
+   * - clock-entry gap in the north row
+     - 15
+     - centre of the north edge
+   * - east strip
+     - 15 or more
+     - egress port registers above, ingress port registers below
+   * - total
+     - 152
+     - the 159 um core leaves about 7 um to spread
+
+The SRAMs stand in two rows of four. One row is flush with the south edge of
+the core and one with the north edge, which leaves a central band of about
+86 um between them. Each SRAM has its pins on its west face on M4, so each
+gets a channel of at least 8 um on its west side, with soft blockages at the
+channel mouths. The north row is mirrored about x (MX), so both rows turn
+their clock pins towards the central band. The north row leaves a gap of
+about 15 um at the centre of the north edge for the clock entry.
+
+The central band holds the issue logic, replay control, builder and receive
+store. The transmit path runs east to west in its upper half and the
+receive path west to east in its lower half. Transmit units spread into the
+SRAM channels and the lower half where needed, so that no region starts
+above about 55%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Edge
+     - Upper half
+     - Lower half
+   * - west
+     - ``pcs_tx_*`` (258 pins)
+     - ``pcs_rx_*`` (259 pins)
+   * - east
+     - ``xb_eg_*`` (523 pins)
+     - ``xb_ig_*`` (522 pins)
+   * - north
+     - clocks, resets, scan and APB, with ``clk_link``, ``clk_sw_phase`` and
+       ``scan_clk`` in the central gap above the clock generator
+     -
+
+The east edge is the densest. 523 pins in about 127 um is one pin every
+0.24 um, which the pin script spreads over the horizontal layers M4 and M6.
+
+Power grid
+----------
+
+The standard-cell rows get M1 and M2 rails. M5 and M6 carry straps across
+the core, and M5 straps over each SRAM reach its M4 supply pins. M7 straps
+join M6 to M8, because M6 and M8 are both horizontal and a stacked via from
+M6 to M8 alone would fall foul of the kit's V6 spacing. M8 and M9 carry
+power, and the block's power pins are on M9. Signals route on M1 to M7
+only. Via arrays use a cut pitch no smaller than the cut width plus the
+kit's cut spacing for each via layer (0.078 um on V7 and 0.097 um on V8).
+
+Static IR drop must stay within 3% of the supply on each rail, which is
+18.9 mV at 0.63 V, with 5 mW for each SRAM and the logic power taken from
+the workload run's activity. The 3% is this block's share of the chip's
+drop.
+
+Clock trees
+-----------
+
+The clock generator (divider and scan muxes) sits under the clock pins in
+the central gap of the north edge, and no matching delay is put on
+``clk_link``. Each divided tree is built shorter than the ``clk_link`` tree
+by the divider's delay less about 40 ps. ``clk_rb`` reaches the eight SRAM
+clock pins and the word registers, ``clk_sw`` the east strip and the central
+band, and ``clk_link`` the west strip. SRAM clock pins are taken off the
+macro tree and balanced with the register tree. The divided trees may use
+SLVT clock buffers and wide clock wires on M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Design budget
+     - Limit
+     - Margin
+   * - insertion, ``clk_link``
+     - 330 ps
+     - 350 ps
+     - 20 ps
+   * - insertion, ``clk_sw`` and ``clk_rb``, divider included
+     - 390 ps
+     - 420 ps
+     - 30 ps
+   * - skew at every crossing among the link clocks, SS and FF
+     - 50 ps
+     - 80 ps
+     - 30 ps
+   * - skew within a domain
+     - 60 ps
+     - 80 ps
+     - 20 ps
+
+The margins are left for routing and the fast corner.
+
+Test
+----
+
+Every flop becomes an ASAP7 SDFH scan flop. Its output is inverting, so the
+value shifted along a chain inverts at each flop. The only flops left
+out are those with an asynchronous reset, which are the two reset
+synchronizers (two flops on ``clk_link`` for ``rst_n`` and two on ``pclk``
+for ``presetn``). The east handshake outputs clear synchronously and are
+ordinary scan flops.
+
+The scan flops are stitched on the netlist into 16 chains by location
+(``scan_in[15:0]`` to ``scan_out[15:0]``), about 1,200 flops each. A lockup
+latch is inserted wherever a chain passes from one clock tree to another.
+Clock gates (``llr_icg``) take ``scan_en`` as their test enable. The scan
+ports stand in the RTL, with ``scan_out`` tied low there.
+
+Protocol models
+---------------
+
+The link protocol and the transmit issue pipeline are checked in Murphi
+before the replay control RTL is written. ``make model`` runs both models
+outside CI. The message model covers both ends with their start and restart
+exchange, both receive modes, the window, credits and timers, and treats a
+message that a state does not expect as an error. The pipeline model
+follows the issue pipeline cycle by cycle with its tables and only the
+stalls and bypasses stated here. Both models check ownership, data, order
+and deadlock at the smallest sizes where requests collide.
