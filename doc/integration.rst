@@ -66,8 +66,8 @@ the crossbar sees it low, it must:
 
 While ``xb_eg_link_up`` is low the slice offers and accepts nothing on the
 east ports and ignores ``xb_ig_credit_valid``. When it rises, the slice
-passes ``CREDIT_INIT[v]`` egress credits for each VC, one per ``clk_sw``
-cycle, and then every credit gained from the far end. The crossbar sends an
+passes ``CREDIT_INIT[v]`` egress credits for each VC and every credit
+gained from the far end, one per ``clk_sw`` cycle. The crossbar sends an
 egress flit on a VC only against such a credit, and it returns one ingress
 credit for each flit that it has taken from the port and freed.
 

@@ -508,10 +508,10 @@ link fields overwritten. Fresh flits leave on the link in the order in which
 the crossbar delivered them. Ingress flits leave in sequence order in
 go-back mode and in arrival order in selective mode.
 
-At every transition to UP, ``xb_eg_link_up`` rises first and the slice then
-passes ``CREDIT_INIT[v]`` egress credits for each VC, followed by every
-credit gained from the far end, one per ``clk_sw`` cycle. The order across
-VCs is free.
+At every transition to UP, ``xb_eg_link_up`` rises first. From the next
+``clk_sw`` cycle on, the slice passes ``CREDIT_INIT[v]`` egress credits for
+each VC and every credit gained from the far end, one per ``clk_sw`` cycle.
+The order across VCs is free.
 
 Collisions
 ----------

@@ -15,9 +15,8 @@ back to the far end in control cells. The block is built in ASAP7 as one
 flat level named ``usakos_llr``, with a 1.0 GHz link clock at the SS corner
 (0.63 V, 100 C). It holds about 50,000 cells and eight SRAM macros.
 
-The ports, registers and every collision rule that you verify against are
-given in the interface specification. This document describes how the slice works and
-how it is built.
+The ports, registers and collision rules that you verify against are given
+in the interface specification.
 
 Units
 -----
@@ -234,7 +233,8 @@ worst case.
        edge 3 when the fall meets edge 1 inside its setup window.
    * - 4
      - ``rst_link`` and ``link_in_reset`` are registered. ``pcs_tx_valid``
-       clears at edge 5.
+       clears at edge 5, which can cut a flit short on the pins. The far
+       end sees fewer than eight beats and handles it as a bad flit.
    * - 5
      - ``rst_sw`` is registered at the first ``clk_sw`` edge from edge 4 on.
        The east handshake outputs and ``xb_eg_link_up`` clear at the next
