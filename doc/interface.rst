@@ -551,7 +551,7 @@ resource in the same cycle or while one is in flight.
    * - stale or out-of-window ACK or NAK
      - Ignored and counted nowhere. An ACK behind the oldest unacknowledged
        number or ahead of the next number to send, and a NAK naming a number
-       that is not unacknowledged, are stale.
+       that was not outstanding when the cell arrived, are stale.
    * - go-back NAK arriving during a replay
      - A NAK'd number not ahead of the flit that the replay issues next
        restarts the replay from that number. A number ahead of it is

@@ -515,10 +515,12 @@ send.
 
 An ACK is accepted when ``ack_seq`` lies from the oldest unacknowledged
 number up to the next number to send, inclusive. It releases every flit
-before ``ack_seq``. A NAK is accepted only when each number that it names is
-unacknowledged after the same cell's ACK has been applied, and a range's
+before ``ack_seq``. A NAK is accepted only when each number that it names
+was sent and still unacknowledged when the cell arrived, and a range's
 first number is not ahead of its last. Any other ACK or NAK is stale or out
-of window, and it is ignored without being counted.
+of window, and it is ignored without being counted. The ACK of a cell is
+applied before its NAK, so a replay never starts behind the new oldest
+unacknowledged number.
 
 Go-back mode
 ~~~~~~~~~~~~
