@@ -519,8 +519,7 @@ before ``ack_seq``. A NAK is accepted only when each number that it names
 was sent and still unacknowledged when the cell arrived, and a range's
 first number is not ahead of its last. Any other ACK or NAK is stale or out
 of window, and it is ignored without being counted. The ACK of a cell is
-applied before its NAK, so a replay never starts behind the new oldest
-unacknowledged number.
+applied no later than its NAK, on the same ``clk_sw`` edge as a go-back.
 
 Go-back mode
 ~~~~~~~~~~~~
