@@ -1,0 +1,421 @@
+// Divider phase testbench
+
+`timescale 1ps / 1ps
+
+module tb_divider_phase;
+
+  localparam int LINK_HALF = 500;
+  localparam int SCAN_HALF = 5000;
+  localparam int RESET_CYCLES = 32;
+
+  logic clk_link = 1'b0;
+  logic scan_clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic scan_mode = 1'b0;
+  logic clk_sw_phase;
+  bit link_run = 1'b1;
+  bit scan_run = 1'b0;
+  bit break_divider;
+
+  logic clk_link_g;
+  logic clk_sw;
+  logic clk_rb;
+  logic pclk_g;
+  logic rst_link;
+  logic rst_sw;
+  logic rst_rb;
+  logic link_sw_end;
+  logic link_rb_end;
+  logic link_in_reset;
+  logic phase_error;
+
+  int unsigned xb_count;
+  time link_rise_time;
+  time scan_rise_time;
+  time sw_rise_time;
+  time rb_rise_time;
+  bit xb_rise_now;
+  bit expect_aligned;
+  bit check_edges;
+  int errors;
+  int checks;
+  int sw_edges;
+  int rb_edges;
+  int release_rb_edges;
+  int entry_rb_edges;
+  int entry_sw_edges;
+
+  llr_clock_reset dut (
+    .clk_link(clk_link),
+    .clk_sw_phase(clk_sw_phase),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .clk_link_g(clk_link_g),
+    .clk_sw(clk_sw),
+    .clk_rb(clk_rb),
+    .pclk_g(pclk_g),
+    .rst_link(rst_link),
+    .rst_sw(rst_sw),
+    .rst_rb(rst_rb),
+    .link_sw_end(link_sw_end),
+    .link_rb_end(link_rb_end),
+    .link_in_reset(link_in_reset),
+    .phase_error(phase_error)
+  );
+
+  // run the clocks unless parked
+  always begin
+    #LINK_HALF;
+    if (link_run) begin
+      clk_link = ~clk_link;
+    end
+  end
+
+  always begin
+    #SCAN_HALF;
+    if (scan_run) begin
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  always #5000 pclk = ~pclk;
+
+  // Model the crossbar clock as every other clk_link edge. The phase mark
+  // is high in the clk_link cycle before each of its rising edges.
+  always @(posedge clk_link) begin
+    link_rise_time = $time;
+    xb_rise_now = xb_count[0];
+    xb_count <= xb_count + 1;
+  end
+
+  assign #100 clk_sw_phase = xb_count[0];
+
+  always @(posedge scan_clk) begin
+    scan_rise_time = $time;
+  end
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR %0t ps: %s", $time, message);
+    end
+  endtask
+
+  // check every divided clock edge
+  always @(posedge clk_sw) begin
+    sw_rise_time = $time;
+    sw_edges++;
+    checks++;
+    if (!check_edges) begin
+    end else if (scan_mode) begin
+      if ($time != scan_rise_time) begin
+        fail("clk_sw rose off a scan_clk edge in scan mode");
+      end
+    end else if ($time != link_rise_time) begin
+      fail("clk_sw rose off a clk_link edge");
+    end else if (xb_rise_now == break_divider) begin
+      fail("clk_sw rose off the crossbar clock edge");
+    end
+  end
+
+  always @(posedge clk_rb) begin
+    rb_rise_time = $time;
+    rb_edges++;
+    #1;
+    checks++;
+    if (check_edges && !scan_mode && sw_rise_time != rb_rise_time) begin
+      fail("clk_rb rose without clk_sw");
+    end
+  end
+
+  // check that no crossbar edge is missed while aligned
+  always @(posedge clk_link) begin
+    if (expect_aligned && xb_count[0] && !scan_mode) begin
+      #1;
+      checks++;
+      if (sw_rise_time != $time - 1) begin
+        fail("clk_sw missed a crossbar clock edge");
+      end
+    end
+  end
+
+  // check the domain resets against the divided clocks
+  always @(negedge rst_rb) begin
+    if (check_edges && !scan_mode && rst_n) begin
+      #1;
+      checks++;
+      if (rb_rise_time != $time - 1) begin
+        fail("domain resets released off a clk_rb edge");
+      end
+      if (rst_link || rst_sw) begin
+        fail("domain resets not released together");
+      end
+    end
+  end
+
+  // Sample a clk_link toggle on clk_sw. Zero-delay simulation must take the
+  // value from before a shared edge, as a balanced tree does in silicon.
+  logic link_toggle;
+  logic link_toggle_before;
+  logic sw_sample;
+
+  always @(posedge clk_link_g) begin
+    link_toggle_before = link_toggle;
+    link_toggle <= (link_toggle === 1'b1) ? 1'b0 : 1'b1;
+  end
+
+  always @(posedge clk_sw) begin
+    sw_sample <= link_toggle;
+    if (check_edges && !scan_mode && $time == link_rise_time) begin
+      #1;
+      checks++;
+      if (sw_sample !== link_toggle_before) begin
+        fail("clk_sw flop took the clk_link value from after the shared edge");
+      end
+    end
+  end
+
+  // wait until the divider shows the count
+  task automatic wait_count(input logic [1:0] value);
+    do begin
+      @(posedge clk_link);
+      #2;
+    end while (!(dut.running && dut.count == value));
+  endtask
+
+  task automatic wait_link(input int cycles);
+    repeat (cycles) @(posedge clk_link);
+  endtask
+
+  // Check the stopped reset state, reached before the release of rst_n.
+  task automatic check_stopped(input string where);
+    checks++;
+    if (dut.count !== 2'd3 || dut.running !== 1'b0) begin
+      fail($sformatf("%s: divider not stopped at 3 (count %b running %b)", where, dut.count, dut.running));
+    end
+    if (clk_sw !== 1'b0 || clk_rb !== 1'b0) begin
+      fail($sformatf("%s: divided clocks not low", where));
+    end
+    if (rst_link !== 1'b1 || rst_sw !== 1'b1 || rst_rb !== 1'b1 || link_in_reset !== 1'b1) begin
+      fail($sformatf("%s: domain resets not asserted", where));
+    end
+  endtask
+
+  // Release and watch the restart. The first divided edge must raise both
+  // clocks on a crossbar edge, and the resets must end on the fourth
+  // clk_rb edge with both clocks then running aligned.
+  task automatic check_restart(input string where, input bit expect_resets, input int sw_start, input int rb_start);
+    int wait_cycles;
+    wait_cycles = 0;
+    while (sw_edges == sw_start && wait_cycles < 40) begin
+      @(posedge clk_link);
+      #2;
+      wait_cycles++;
+    end
+    checks++;
+    if (sw_edges == sw_start) begin
+      fail($sformatf("%s: divider did not start", where));
+      return;
+    end
+    if (rb_edges != rb_start + 1 || rb_rise_time != sw_rise_time) begin
+      fail($sformatf("%s: first clk_sw edge without clk_rb", where));
+    end
+    expect_aligned = 1'b1;
+    if (expect_resets) begin
+      wait (rst_rb === 1'b0);
+      #2;
+      checks++;
+      if (rb_edges - rb_start != 4) begin
+        fail($sformatf("%s: resets ended after %0d clk_rb edges, not 4", where, rb_edges - rb_start));
+      end
+    end
+    wait_link(24);
+    checks++;
+    if (phase_error !== 1'b0) begin
+      fail($sformatf("%s: phase error after an aligned start", where));
+    end
+  endtask
+
+  // Drop rst_n at the count and clk_link level, hold it, and release.
+  task automatic reset_case(input logic [1:0] count, input logic level, input int offset);
+    string where;
+    where = $sformatf("reset count %0d level %0d offset %0d", count, level, offset);
+    wait_count(count);
+    #(level ? LINK_HALF / 2 : LINK_HALF + LINK_HALF / 2);
+    rst_n = 1'b0;
+    expect_aligned = 1'b0;
+    wait (dut.reset_hold === 1'b1);
+    entry_rb_edges = rb_edges;
+    wait (rst_sw === 1'b1);
+    entry_sw_edges = sw_edges;
+    wait_link(RESET_CYCLES - 4 + offset);
+    check_stopped(where);
+    checks++;
+    if (rb_edges - entry_rb_edges != 4) begin
+      fail($sformatf("%s: %0d clk_rb edges ran at entry, not 4", where, rb_edges - entry_rb_edges));
+    end
+    if (sw_edges - entry_sw_edges < 2) begin
+      fail($sformatf("%s: clk_sw stopped with rst_sw seen on %0d edges", where, sw_edges - entry_sw_edges));
+    end
+    @(posedge clk_link);
+    #(level ? LINK_HALF / 5 : LINK_HALF + LINK_HALF / 5);
+    rst_n = 1'b1;
+    check_restart(where, 1'b1, sw_edges, rb_edges);
+  endtask
+
+  // Enter scan with clk_link parked at a level, shift, and leave. The
+  // crossbar clock is slipped by the offset while clk_link is parked.
+  task automatic scan_case(input logic [1:0] count, input logic level, input int offset);
+    string where;
+    int sw_start;
+    int rb_start;
+    where = $sformatf("scan count %0d level %0d offset %0d", count, level, offset);
+    wait_count(count);
+    if (!level) begin
+      @(negedge clk_link);
+    end
+    link_run = 1'b0;
+    #(LINK_HALF / 2);
+    expect_aligned = 1'b0;
+    scan_mode = 1'b1;
+    #100;
+    checks++;
+    if (clk_sw !== scan_clk || clk_rb !== scan_clk || dut.count !== 2'd3 || dut.running !== 1'b0) begin
+      fail($sformatf("%s: scan mode did not take the clocks or hold the divider", where));
+    end
+    scan_run = 1'b1;
+    repeat (4 + offset) @(posedge scan_clk);
+    @(negedge scan_clk);
+    scan_run = 1'b0;
+    if (level) begin
+      link_run = 1'b1;
+      @(negedge clk_link);
+      link_run = 1'b0;
+    end
+    xb_count = xb_count + offset;
+    #(LINK_HALF / 2);
+    sw_start = sw_edges;
+    rb_start = rb_edges;
+    scan_mode = 1'b0;
+    #(LINK_HALF / 4);
+    link_run = 1'b1;
+    check_restart(where, 1'b0, sw_start, rb_start);
+  endtask
+
+  // Load every flop of the unit with random values, as at power-up.
+  task automatic scramble();
+    dut.count = $urandom;
+    dut.running = $urandom;
+    dut.sw_divided = $urandom;
+    dut.rb_divided = $urandom;
+    dut.u_rst_sync.stage = $urandom;
+    dut.phase_mark = $urandom;
+    dut.request_age = $urandom;
+    dut.reset_hold = $urandom;
+    dut.restart_edges = $urandom;
+    dut.rst_link_q = $urandom;
+    dut.rst_sw_q = $urandom;
+    dut.rst_rb_q = $urandom;
+    dut.link_sw_end = $urandom;
+    dut.link_rb_end = $urandom;
+    dut.phase_error = $urandom;
+  endtask
+
+  task automatic power_up_case(input int index);
+    string where;
+    where = $sformatf("power-up %0d", index);
+    expect_aligned = 1'b0;
+    check_edges = 1'b0;
+    @(negedge clk_link);
+    rst_n = 1'b0;
+    scramble();
+    xb_count = xb_count + $urandom_range(0, 1);
+    wait_link(RESET_CYCLES);
+    check_stopped(where);
+    check_edges = 1'b1;
+    rst_n = 1'b1;
+    check_restart(where, 1'b1, sw_edges, rb_edges);
+  endtask
+
+  initial begin
+    int cases;
+    break_divider = $test$plusargs("break_divider");
+    if (break_divider) begin
+      $display("divider_phase: +break_divider given, the checker expects clk_sw one clk_link edge late");
+    end
+    xb_count = 0;
+    link_toggle = 1'b0;
+
+    // start from unknown flops
+    $display("divider_phase: power-up from unknown state");
+    check_edges = 1'b0;
+    rst_n = 1'b0;
+    wait_link(RESET_CYCLES);
+    check_stopped("unknown power-up");
+    check_edges = 1'b1;
+    rst_n = 1'b1;
+    check_restart("unknown power-up", 1'b1, sw_edges, rb_edges);
+
+    // sweep reset and scan over counts, levels and offsets
+    cases = 0;
+    for (int count = 0; count < 4; count++) begin
+      for (int level = 0; level < 2; level++) begin
+        for (int offset = 0; offset < 4; offset++) begin
+          reset_case(count[1:0], level[0], offset);
+          scan_case(count[1:0], level[0], offset);
+          cases += 2;
+        end
+      end
+      $display("divider_phase: count %0d done, %0d cases, %0d errors", count, cases, errors);
+    end
+
+    // start from random flop states
+    for (int index = 0; index < 32; index++) begin
+      power_up_case(index);
+    end
+    $display("divider_phase: 32 random power-up cases done, %0d errors", errors);
+
+    // Slip the crossbar by one clk_link cycle. The divider must keep its
+    // phase, flag the error, and realign only at the next reset.
+    expect_aligned = 1'b0;
+    check_edges = 1'b0;
+    @(negedge clk_link);
+    xb_count = xb_count + 1;
+    wait_link(8);
+    checks++;
+    if (phase_error !== 1'b1) begin
+      fail("phase slip not flagged");
+    end
+    wait_link(8);
+    checks++;
+    if (phase_error !== 1'b1 || !dut.running) begin
+      fail("phase error not sticky or divider moved");
+    end
+    rst_n = 1'b0;
+    wait_link(RESET_CYCLES);
+    check_stopped("after phase slip");
+    check_edges = 1'b1;
+    rst_n = 1'b1;
+    check_restart("after phase slip", 1'b1, sw_edges, rb_edges);
+    $display("divider_phase: phase slip case done, %0d errors", errors);
+
+    $display("divider_phase: %0d checks, %0d clk_sw edges, %0d clk_rb edges", checks, sw_edges, rb_edges);
+    if (errors == 0) begin
+      $display("PASS divider_phase");
+    end else begin
+      $display("FAIL divider_phase: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // stop a hung run
+  initial begin
+    #50ms;
+    $display("FAIL divider_phase: time-out");
+    $finish;
+  end
+
+endmodule
