@@ -1,0 +1,39 @@
+# Usakos-LLR build and checks
+
+SHELL := /bin/bash
+CONFIG := signoff/usakos_llr.toml
+JOBS ?= 8
+
+.PHONY: all ci bench mutants coverage model divider xcheck floorplan-check early signoff views clean-signoff
+
+all: ci
+
+# checks run on every landing
+ci:
+	bash .ci/run
+
+# bench on the RTL, with lock and design
+bench:
+	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants -j $(JOBS) --out build/signoff/mutants
+
+coverage:
+	signoff run $(CONFIG) --only coverage -j $(JOBS) --out build/signoff/coverage
+
+# protocol models, outside CI
+model:
+	bash models/run_models.sh
+
+divider:
+	bash tests/divider_phase/run.sh
+
+xcheck:
+	bash tests/xcheck/run.sh
+
+-include flow/flow.mk
+
+# whole sign-off from a clean checkout
+signoff:
+	signoff run $(CONFIG) -j $(JOBS)
