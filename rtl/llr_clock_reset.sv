@@ -21,9 +21,10 @@ module llr_clock_reset (
 );
 
   // Request length, in clk_link cycles, for which the divider keeps running
-  // (four clk_rb edges), and after which it is forced to its stopped state.
-  localparam int RUN_CYCLES = 16;
-  localparam int STOP_CYCLES = 20;
+  // (five clk_rb edges, the first registering rst_rb), and after which it is
+  // forced to its stopped state.
+  localparam int RUN_CYCLES = 20;
+  localparam int STOP_CYCLES = 24;
 
   logic rst_n_sync;
   logic reset_request;
@@ -41,7 +42,7 @@ module llr_clock_reset (
   logic sw_divided;
   logic rb_divided;
   logic reset_hold;
-  logic [1:0] restart_edges;
+  logic [2:0] restart_edges;
   logic rst_link_q;
   logic rst_sw_q;
   logic rst_rb_q;
@@ -110,8 +111,8 @@ module llr_clock_reset (
   // power-up the age alone can claim a finished entry, and the divider would
   // then stop with rst_sw and rst_rb never taken.
   assign entry_clocked = rst_sw_q & rst_rb_q;
-  assign divider_enable = ~(request_age[RUN_CYCLES-1] & entry_clocked);
-  assign divider_clear = request_age[STOP_CYCLES-1] & entry_clocked;
+  assign divider_enable = ~(reset_request & request_age[RUN_CYCLES-1] & entry_clocked);
+  assign divider_clear = reset_request & request_age[STOP_CYCLES-1] & entry_clocked;
 
   // Step the divider, stopping only from count 2 to 3 so that no divided
   // clock is cut short. A stopped divider starts on the phase mark, so its
@@ -177,7 +178,7 @@ module llr_clock_reset (
   end
 
   // Hold the domain resets from the request until the restarted divider
-  // reaches its fourth clk_rb edge. The hold drops one clk_link cycle
+  // reaches its fifth clk_rb edge. The hold drops one clk_link cycle
   // before that edge, so all three domain registers take it together.
   always_ff @(posedge clk_link_g) begin
     if (reset_request) begin
@@ -185,9 +186,9 @@ module llr_clock_reset (
       restart_edges <= '0;
     end else if (reset_hold) begin
       if (link_rb_end) begin
-        restart_edges <= restart_edges + 2'd1;
+        restart_edges <= restart_edges + 3'd1;
       end
-      if (restart_edges == 2'd3 && rb_end_next) begin
+      if (restart_edges == 3'd4 && rb_end_next) begin
         reset_hold <= 1'b0;
       end
     end
@@ -195,7 +196,7 @@ module llr_clock_reset (
 
   // register each domain reset in its own domain
   always_ff @(posedge clk_link_g) begin
-    rst_link_q <= reset_hold;
+    rst_link_q <= reset_request | reset_hold;
   end
 
   always_ff @(posedge clk_sw) begin

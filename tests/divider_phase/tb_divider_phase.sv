@@ -45,6 +45,9 @@ module tb_divider_phase;
   int release_rb_edges;
   int entry_rb_edges;
   int entry_sw_edges;
+  int worst_park_edge;
+  int worst_start_edge;
+  int worst_release_edge;
 
   llr_clock_reset dut (
     .clk_link(clk_link),
@@ -205,7 +208,7 @@ module tb_divider_phase;
   endtask
 
   // Release and watch the restart. The first divided edge must raise both
-  // clocks on a crossbar edge, and the resets must end on the fourth
+  // clocks on a crossbar edge, and the resets must end on the fifth
   // clk_rb edge with both clocks then running aligned.
   task automatic check_restart(input string where, input bit expect_resets, input int sw_start, input int rb_start);
     int wait_cycles;
@@ -214,6 +217,9 @@ module tb_divider_phase;
       @(posedge clk_link);
       #2;
       wait_cycles++;
+    end
+    if (wait_cycles > worst_start_edge) begin
+      worst_start_edge = wait_cycles;
     end
     checks++;
     if (sw_edges == sw_start) begin
@@ -225,11 +231,17 @@ module tb_divider_phase;
     end
     expect_aligned = 1'b1;
     if (expect_resets) begin
-      wait (rst_rb === 1'b0);
-      #2;
+      while (rst_rb !== 1'b0) begin
+        @(posedge clk_link);
+        #2;
+        wait_cycles++;
+      end
+      if (wait_cycles > worst_release_edge) begin
+        worst_release_edge = wait_cycles;
+      end
       checks++;
-      if (rb_edges - rb_start != 4) begin
-        fail($sformatf("%s: resets ended after %0d clk_rb edges, not 4", where, rb_edges - rb_start));
+      if (rb_edges - rb_start != 5) begin
+        fail($sformatf("%s: resets ended after %0d clk_rb edges, not 5", where, rb_edges - rb_start));
       end
     end
     wait_link(24);
@@ -240,27 +252,47 @@ module tb_divider_phase;
   endtask
 
   // Drop rst_n at the count and clk_link level, hold it, and release.
+  // Edges are counted from the first clk_link edge after each rst_n change.
   task automatic reset_case(input logic [1:0] count, input logic level, input int offset);
     string where;
+    int edge_count;
+    int park_edge;
+    bit hold_seen;
+    bit sw_seen;
     where = $sformatf("reset count %0d level %0d offset %0d", count, level, offset);
     wait_count(count);
     #(level ? LINK_HALF / 2 : LINK_HALF + LINK_HALF / 2);
     rst_n = 1'b0;
     expect_aligned = 1'b0;
-    wait (dut.reset_hold === 1'b1);
-    entry_rb_edges = rb_edges;
-    wait (rst_sw === 1'b1);
-    entry_sw_edges = sw_edges;
-    wait_link(RESET_CYCLES - 4 + offset);
+    hold_seen = 1'b0;
+    sw_seen = 1'b0;
+    park_edge = 0;
+    for (edge_count = 1; edge_count <= RESET_CYCLES + offset; edge_count++) begin
+      @(posedge clk_link);
+      #2;
+      if (!hold_seen && dut.reset_hold === 1'b1) begin
+        hold_seen = 1'b1;
+        entry_rb_edges = rb_edges;
+      end
+      if (!sw_seen && rst_sw === 1'b1) begin
+        sw_seen = 1'b1;
+        entry_sw_edges = sw_edges;
+      end
+      if (park_edge == 0 && hold_seen && dut.running === 1'b0) begin
+        park_edge = edge_count;
+      end
+    end
     check_stopped(where);
     checks++;
-    if (rb_edges - entry_rb_edges != 4) begin
-      fail($sformatf("%s: %0d clk_rb edges ran at entry, not 4", where, rb_edges - entry_rb_edges));
+    if (rb_edges - entry_rb_edges != 5) begin
+      fail($sformatf("%s: %0d clk_rb edges ran at entry, not 5", where, rb_edges - entry_rb_edges));
     end
     if (sw_edges - entry_sw_edges < 2) begin
       fail($sformatf("%s: clk_sw stopped with rst_sw seen on %0d edges", where, sw_edges - entry_sw_edges));
     end
-    @(posedge clk_link);
+    if (park_edge > worst_park_edge) begin
+      worst_park_edge = park_edge;
+    end
     #(level ? LINK_HALF / 5 : LINK_HALF + LINK_HALF / 5);
     rst_n = 1'b1;
     check_restart(where, 1'b1, sw_edges, rb_edges);
@@ -402,6 +434,13 @@ module tb_divider_phase;
     check_restart("after phase slip", 1'b1, sw_edges, rb_edges);
     $display("divider_phase: phase slip case done, %0d errors", errors);
 
+    // report and bound the sequence lengths
+    $display("divider_phase: entry parks by clk_link edge %0d, exit starts by edge %0d and releases by edge %0d",
+             worst_park_edge, worst_start_edge, worst_release_edge);
+    checks++;
+    if (worst_park_edge > 27 || worst_start_edge > 6 || worst_release_edge > 22) begin
+      fail("reset sequence longer than its bounds (park 27, start 6, release 22)");
+    end
     $display("divider_phase: %0d checks, %0d clk_sw edges, %0d clk_rb edges", checks, sw_edges, rb_edges);
     if (errors == 0) begin
       $display("PASS divider_phase");
