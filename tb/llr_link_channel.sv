@@ -1,0 +1,224 @@
+// Link channel into pcs_rx, with error injection
+
+`timescale 1ns/1ps
+
+module llr_link_channel
+  import llr_pkg::*;
+  import llr_bench_pkg::*;
+(
+  output logic pcs_rx_valid,
+  output logic pcs_rx_sof,
+  output logic pcs_rx_fec_err,
+  output logic [255:0] pcs_rx_data
+);
+
+  typedef struct packed {
+    logic valid;
+    logic sof;
+    logic fec;
+    logic [255:0] data;
+  } beat_t;
+
+  typedef enum int {PASS, DROP, FLIP, FEC} action_t;
+
+  // one-shot faults for the next flits of each kind
+  int drop_data = 0;
+  int flip_data = 0;
+  int fec_data = 0;
+  int drop_ctrl = 0;
+  int flip_ctrl = 0;
+  int fec_ctrl = 0;
+
+  // faults at random, in percent
+  int drop_data_percent = 0;
+  int flip_data_percent = 0;
+  int fec_data_percent = 0;
+  int drop_ctrl_percent = 0;
+  int flip_ctrl_percent = 0;
+  int fec_ctrl_percent = 0;
+
+  // targeted faults
+  logic drop_all_ctrl = 1'b0;
+  logic drop_all_data = 1'b0;
+  int drop_seq = -1;
+  int flip_seq = -1;
+  int drop_nak_cells = 0;
+  int flip_credit_cells = 0;
+
+  // delay
+  int latency = 2;
+  int add_delay = 0;
+  int cut_delay = 0;
+  logic garbage_when_idle = 1'b1;
+
+  beat_t pipe [$];
+  action_t in_action = PASS;
+  int in_beat = 0;
+  int in_bad_beat = 0;
+  int in_bad_bit = 0;
+  logic in_busy = 1'b0;
+
+  int out_beat = 0;
+  flit_t out_flit = '0;
+  logic out_fec = 1'b0;
+
+  // totals
+  int dropped_data = 0;
+  int dropped_ctrl = 0;
+  int flipped_data = 0;
+  int flipped_ctrl = 0;
+  int fec_flagged_data = 0;
+  int fec_flagged_ctrl = 0;
+  int flits_out = 0;
+
+  initial begin
+    pcs_rx_valid = 1'b0;
+    pcs_rx_sof = 1'b0;
+    pcs_rx_fec_err = 1'b0;
+    pcs_rx_data = '0;
+    for (int i = 0; i < 2; i++) pipe.push_back('0);
+  end
+
+  function automatic logic roll(int percent);
+    return percent > 0 && $urandom_range(99) < percent;
+  endfunction
+
+  // choose what happens to a flit from its first beat
+  function automatic action_t choose(logic [255:0] beat0);
+    logic is_data;
+    logic is_nak;
+    logic has_credit;
+    is_data = beat0[HDR_TYPE_LSB +: 2] == TYPE_DATA;
+    is_nak = !is_data && beat0[CC_NAK_COUNT_LSB +: 3] != 0;
+    has_credit = !is_data && beat0[CC_CREDIT_LSB +: 64] != 0;
+    if (is_data) begin
+      if (drop_all_data) return DROP;
+      if (drop_seq >= 0 && int'(beat0[9:0]) == drop_seq) begin
+        drop_seq = -1;
+        return DROP;
+      end
+      if (flip_seq >= 0 && int'(beat0[9:0]) == flip_seq) begin
+        flip_seq = -1;
+        return FLIP;
+      end
+      if (drop_data > 0) begin
+        drop_data--;
+        return DROP;
+      end
+      if (flip_data > 0) begin
+        flip_data--;
+        return FLIP;
+      end
+      if (fec_data > 0) begin
+        fec_data--;
+        return FEC;
+      end
+      if (roll(drop_data_percent)) return DROP;
+      if (roll(flip_data_percent)) return FLIP;
+      if (roll(fec_data_percent)) return FEC;
+      return PASS;
+    end
+    if (drop_all_ctrl) return DROP;
+    if (is_nak && drop_nak_cells > 0) begin
+      drop_nak_cells--;
+      return DROP;
+    end
+    if (has_credit && flip_credit_cells > 0) begin
+      flip_credit_cells--;
+      return FLIP;
+    end
+    if (drop_ctrl > 0) begin
+      drop_ctrl--;
+      return DROP;
+    end
+    if (flip_ctrl > 0) begin
+      flip_ctrl--;
+      return FLIP;
+    end
+    if (fec_ctrl > 0) begin
+      fec_ctrl--;
+      return FEC;
+    end
+    if (roll(drop_ctrl_percent)) return DROP;
+    if (roll(flip_ctrl_percent)) return FLIP;
+    if (roll(fec_ctrl_percent)) return FEC;
+    return PASS;
+  endfunction
+
+  // take one beat from the source, once per clk_link cycle
+  task automatic push(logic valid, logic sof, logic [255:0] data);
+    beat_t b;
+    logic is_data;
+    b = '0;
+    if (valid === 1'b1) begin
+      if (sof === 1'b1) begin
+        in_action = choose(data);
+        in_beat = 0;
+        in_busy = 1'b1;
+        in_bad_beat = $urandom_range(7);
+        in_bad_bit = $urandom_range(255);
+        is_data = data[HDR_TYPE_LSB +: 2] == TYPE_DATA;
+        case (in_action)
+          DROP: if (is_data) dropped_data++; else dropped_ctrl++;
+          FLIP: if (is_data) flipped_data++; else flipped_ctrl++;
+          FEC: if (is_data) fec_flagged_data++; else fec_flagged_ctrl++;
+          default: ;
+        endcase
+      end
+      b.valid = in_action != DROP;
+      b.sof = sof === 1'b1;
+      b.data = data;
+      if (in_action == FLIP && in_beat == in_bad_beat) b.data[in_bad_bit] = ~b.data[in_bad_bit];
+      if (in_action == FEC && in_beat == in_bad_beat) b.fec = 1'b1;
+      in_beat++;
+      if (in_beat == 8) begin
+        in_busy = 1'b0;
+        in_action = PASS;
+      end
+    end
+    pipe.push_back(b);
+  endtask
+
+  // drive the next beat into pcs_rx
+  task automatic pop();
+    beat_t b;
+    if (add_delay > 0 && out_beat == 0 && !(pipe.size() > 0 && pipe[0].valid && !pipe[0].sof)) begin
+      add_delay--;
+      b = '0;
+    end
+    else begin
+      if (cut_delay > 0 && out_beat == 0 && pipe.size() > 1 && !pipe[0].valid) begin
+        cut_delay--;
+        void'(pipe.pop_front());
+      end
+      b = pipe.size() > 0 ? pipe.pop_front() : '0;
+    end
+    pcs_rx_valid = b.valid;
+    pcs_rx_sof = b.valid && b.sof;
+    pcs_rx_fec_err = b.valid && b.fec;
+    pcs_rx_data = b.data;
+    if (!b.valid && garbage_when_idle) begin
+      for (int i = 0; i < 8; i++) pcs_rx_data[32 * i +: 32] = $urandom;
+    end
+    if (b.valid) begin
+      if (b.sof) begin
+        out_beat = 0;
+        out_flit = '0;
+        out_fec = 1'b0;
+      end
+      out_flit[256 * out_beat +: 256] = b.data;
+      out_fec = out_fec | b.fec;
+      out_beat++;
+      if (out_beat == 8) begin
+        out_beat = 0;
+        flits_out++;
+        usakos_llr_tb.u_ref.rx_flit(out_flit, out_fec);
+      end
+    end
+  endtask
+
+  function automatic int depth();
+    return pipe.size();
+  endfunction
+
+endmodule

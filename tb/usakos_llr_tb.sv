@@ -1,0 +1,1156 @@
+// Usakos-LLR testbench
+
+`timescale 1ns/1ps
+
+module usakos_llr_tb;
+  import llr_pkg::*;
+  import llr_bench_pkg::*;
+
+  localparam int FAIL_LIMIT = 40;
+  localparam int LINK_DOWN_LATENCY = 16;
+  localparam int RESET_CYCLES = 32;
+  localparam int PRESET_CYCLES = 4;
+
+  // clocks and resets
+  real period_ns = 1.0;
+  logic clk_link = 1'b0;
+  logic pclk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  logic clk_sw_phase = 1'b0;
+  int link_cycle = 0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  // west
+  wire pcs_tx_valid;
+  wire pcs_tx_sof;
+  wire [255:0] pcs_tx_data;
+  wire pcs_rx_valid;
+  wire pcs_rx_sof;
+  wire pcs_rx_fec_err;
+  wire [255:0] pcs_rx_data;
+
+  // east
+  wire xb_eg_valid;
+  wire xb_eg_last;
+  wire [2:0] xb_eg_vc;
+  wire [511:0] xb_eg_data;
+  wire xb_eg_ready;
+  wire xb_eg_credit_valid;
+  wire [2:0] xb_eg_credit_vc;
+  wire xb_eg_link_up;
+  wire xb_ig_valid;
+  wire xb_ig_last;
+  wire [2:0] xb_ig_vc;
+  wire [511:0] xb_ig_data;
+  wire xb_ig_ready;
+  wire xb_ig_credit_valid;
+  wire [2:0] xb_ig_credit_vc;
+
+  // north
+  wire apb_psel;
+  wire apb_penable;
+  wire apb_pwrite;
+  wire [11:0] apb_paddr;
+  wire [31:0] apb_pwdata;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire apb_irq;
+
+  // bench state
+  string test_name = "workload";
+  int failures = 0;
+  logic loopback = 1'b1;
+  logic ticks_on = 1'b1;
+  int rst_fall_cycle = 0;
+  logic [7:0] credit_setting [NUM_VC];
+  int watchdog_ns = 100000;
+
+  usakos_llr dut (
+    .clk_link (clk_link),
+    .pclk (pclk),
+    .scan_clk (scan_clk),
+    .rst_n (rst_n),
+    .presetn (presetn),
+    .clk_sw_phase (clk_sw_phase),
+    .pcs_tx_valid (pcs_tx_valid),
+    .pcs_tx_sof (pcs_tx_sof),
+    .pcs_tx_data (pcs_tx_data),
+    .pcs_rx_valid (pcs_rx_valid),
+    .pcs_rx_sof (pcs_rx_sof),
+    .pcs_rx_fec_err (pcs_rx_fec_err),
+    .pcs_rx_data (pcs_rx_data),
+    .xb_eg_valid (xb_eg_valid),
+    .xb_eg_last (xb_eg_last),
+    .xb_eg_vc (xb_eg_vc),
+    .xb_eg_data (xb_eg_data),
+    .xb_eg_ready (xb_eg_ready),
+    .xb_eg_credit_valid (xb_eg_credit_valid),
+    .xb_eg_credit_vc (xb_eg_credit_vc),
+    .xb_eg_link_up (xb_eg_link_up),
+    .xb_ig_valid (xb_ig_valid),
+    .xb_ig_last (xb_ig_last),
+    .xb_ig_vc (xb_ig_vc),
+    .xb_ig_data (xb_ig_data),
+    .xb_ig_ready (xb_ig_ready),
+    .xb_ig_credit_valid (xb_ig_credit_valid),
+    .xb_ig_credit_vc (xb_ig_credit_vc),
+    .apb_psel (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite (apb_pwrite),
+    .apb_paddr (apb_paddr),
+    .apb_pwdata (apb_pwdata),
+    .apb_prdata (apb_prdata),
+    .apb_pready (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .apb_irq (apb_irq),
+    .scan_mode (scan_mode),
+    .scan_en (scan_en),
+    .scan_in (scan_in),
+    .scan_out (scan_out)
+  );
+
+  llr_crossbar_model u_xbar (
+    .xb_eg_valid (xb_eg_valid),
+    .xb_eg_last (xb_eg_last),
+    .xb_eg_vc (xb_eg_vc),
+    .xb_eg_data (xb_eg_data),
+    .xb_eg_ready (xb_eg_ready),
+    .xb_eg_credit_valid (xb_eg_credit_valid),
+    .xb_eg_credit_vc (xb_eg_credit_vc),
+    .xb_eg_link_up (xb_eg_link_up),
+    .xb_ig_valid (xb_ig_valid),
+    .xb_ig_last (xb_ig_last),
+    .xb_ig_vc (xb_ig_vc),
+    .xb_ig_data (xb_ig_data),
+    .xb_ig_ready (xb_ig_ready),
+    .xb_ig_credit_valid (xb_ig_credit_valid),
+    .xb_ig_credit_vc (xb_ig_credit_vc)
+  );
+
+  llr_link_channel u_channel (
+    .pcs_rx_valid (pcs_rx_valid),
+    .pcs_rx_sof (pcs_rx_sof),
+    .pcs_rx_fec_err (pcs_rx_fec_err),
+    .pcs_rx_data (pcs_rx_data)
+  );
+
+  llr_apb_master u_apb (
+    .pclk (pclk),
+    .presetn (presetn),
+    .apb_psel (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite (apb_pwrite),
+    .apb_paddr (apb_paddr),
+    .apb_pwdata (apb_pwdata),
+    .apb_prdata (apb_prdata),
+    .apb_pready (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  llr_ref_model u_ref ();
+
+  llr_far_end u_far ();
+
+  // report a failed check and stop after too many
+  function automatic void fail(string text);
+    failures++;
+    if (failures <= FAIL_LIMIT) $display("BENCH FAIL %t ns cycle %0d: %s", $realtime, link_cycle, text);
+    if (failures == FAIL_LIMIT) begin
+      $display("BENCH FAIL: %0d failures, stopping", failures);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%t ns] %s", $realtime, text);
+  endfunction
+
+  function automatic void step(string text);
+    $display("[%t ns] %s: %s", $realtime, test_name, text);
+  endfunction
+
+  // generate the clocks
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) ;
+    if (period_ns <= 0.0) period_ns = 1.0;
+    forever #(period_ns / 2.0) clk_link = ~clk_link;
+  end
+
+  initial begin
+    #3.3;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  initial begin
+    #1.7;
+    forever #5.0 scan_clk = ~scan_clk;
+  end
+
+  always @(posedge clk_link) link_cycle <= link_cycle + 1;
+
+  // run every bench model half a clk_link period after each edge
+  // The crossbar's clk_sw edges are the even clk_link edges, so clk_sw_phase
+  // is high in the clk_link cycle that ends at each of them.
+  always @(negedge clk_link) begin
+    logic valid;
+    logic sof;
+    logic [255:0] data;
+    u_ref.now = link_cycle;
+    if (ticks_on) begin
+      u_ref.tx_sample(pcs_tx_valid, pcs_tx_sof, pcs_tx_data);
+      if (loopback) u_channel.push(pcs_tx_valid === 1'b1, pcs_tx_sof === 1'b1, pcs_tx_data);
+      else begin
+        u_far.next_beat(valid, sof, data);
+        u_channel.push(valid, sof, data);
+      end
+      u_channel.pop();
+      if (link_cycle % 2 == 0) u_xbar.tick();
+      else u_xbar.mid_tick();
+    end
+    clk_sw_phase <= link_cycle % 2 == 1;
+  end
+
+  // stop a run that hangs
+  initial begin
+    if ($value$plusargs("watchdog_ns=%d", watchdog_ns)) ;
+    #(watchdog_ns * 1.0);
+    fail($sformatf("watchdog: %s still running after %0d ns", test_name, watchdog_ns));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  function automatic logic [31:0] ctrl_value(logic enable, logic selective, int coalesce);
+    return {24'd0, 4'(coalesce), 2'd0, selective, enable};
+  endfunction
+
+  // wait for clk_link cycles
+  task automatic cycles(int n);
+    repeat (n) @(negedge clk_link);
+  endtask
+
+  // APB access that must succeed
+  task automatic reg_write(logic [11:0] address, logic [31:0] value);
+    logic [31:0] rdata;
+    logic error;
+    logic cut;
+    u_apb.access(1'b1, address, value, rdata, error, cut);
+    if (error || cut) fail($sformatf("apb: write of 0x%08h to 0x%03h ended with pslverr", value, address));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] value);
+    logic error;
+    logic cut;
+    u_apb.access(1'b0, address, '0, value, error, cut);
+    if (error || cut) fail($sformatf("apb: read of 0x%03h ended with pslverr", address));
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected) fail($sformatf("apb: %s (0x%03h) reads 0x%08h, expected 0x%08h", what, address, value, expected));
+  endtask
+
+  // wait until the link side answers APB again after rst_n
+  task automatic wait_link_registers();
+    logic [31:0] value;
+    int tries;
+    tries = 0;
+    do begin
+      reg_read(REG_STATUS, value);
+      tries++;
+    end while (value[0] !== 1'b0 && tries < 50);
+    if (value[0] !== 1'b0) fail("STATUS.link_in_reset stays high after rst_n rose");
+  endtask
+
+  // drive the resets
+  task automatic link_reset_assert();
+    @(negedge clk_link);
+    rst_n = 1'b0;
+    rst_fall_cycle = link_cycle;
+    u_ref.armed = 1'b0;
+    fork
+      begin
+        cycles(LINK_DOWN_LATENCY);
+        if (xb_eg_link_up !== 1'b0) fail($sformatf("xb_eg_link_up still high %0d clk_link cycles into rst_n", LINK_DOWN_LATENCY));
+        u_ref.link_reset();
+        u_ref.armed = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic link_reset(int length);
+    link_reset_assert();
+    cycles(length);
+    @(negedge clk_link);
+    rst_n = 1'b1;
+    if (length < LINK_DOWN_LATENCY) begin
+      cycles(LINK_DOWN_LATENCY - length);
+    end
+    u_far.restart();
+    for (int v = 0; v < NUM_VC; v++) credit_setting[v] = '0;
+  endtask
+
+  task automatic apb_reset(int length);
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (length) @(negedge pclk);
+    presetn = 1'b1;
+  endtask
+
+  // program the link and wait for it to come up
+  task automatic link_setup(int credits, logic selective, int coalesce);
+    for (int v = 0; v < NUM_VC; v++) begin
+      credit_setting[v] = credits;
+      reg_write(REG_CREDIT_INIT + 12'(4 * v), credits);
+      u_ref.credit_init[v] = credits;
+      u_xbar.ig_capacity[v] = credits;
+      u_far.credit_init[v] = credits;
+    end
+    link_enable(selective, coalesce);
+  endtask
+
+  task automatic link_setup_vc(logic [7:0] credits [NUM_VC], logic selective, int coalesce);
+    for (int v = 0; v < NUM_VC; v++) begin
+      credit_setting[v] = credits[v];
+      reg_write(REG_CREDIT_INIT + 12'(4 * v), credits[v]);
+      u_ref.credit_init[v] = credits[v];
+      u_xbar.ig_capacity[v] = credits[v];
+      u_far.credit_init[v] = credits[v];
+    end
+    link_enable(selective, coalesce);
+  endtask
+
+  task automatic link_enable(logic selective, int coalesce);
+    u_ref.cfg_selective = selective;
+    u_ref.cfg_coalesce = coalesce == 0 ? 8 : coalesce;
+    reg_write(REG_CTRL, ctrl_value(1'b1, selective, coalesce));
+    u_ref.set_enable(1'b1);
+    wait_link_up(3000);
+  endtask
+
+  task automatic wait_link_up(int limit);
+    int waited;
+    waited = 0;
+    while (!u_xbar.link_up && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (!u_xbar.link_up) fail($sformatf("xb_eg_link_up not high %0d clk_link cycles after enable", limit));
+    else step($sformatf("link up after %0d cycles", waited));
+  endtask
+
+  // stop traffic and wait for every flit and credit to settle
+  task automatic drain(int limit);
+    int waited;
+    logic settled;
+    u_xbar.eg_enable = 1'b0;
+    u_far.gen_enable = 1'b0;
+    waited = 0;
+    settled = 1'b0;
+    while (!settled && waited < limit) begin
+      cycles(16);
+      waited += 16;
+      settled = u_ref.undelivered() == 0 && u_xbar.idle();
+      if (!u_far.active) settled = settled && u_ref.eg_queue.size() == 0;
+      if (u_far.active) settled = settled && u_far.oldest == u_far.next_seq && u_far.expected == u_ref.next_fresh;
+      for (int v = 0; v < NUM_VC; v++) begin
+        if (u_ref.granted[v] != u_ref.credit_base[v] + u_ref.gain[v]) settled = 1'b0;
+        if (!u_far.active && u_ref.gain[v] != u_ref.ig_returned[v]) settled = 1'b0;
+      end
+    end
+    if (u_ref.undelivered() != 0) fail($sformatf("%0d flits never delivered to ingress", u_ref.undelivered()));
+    if (!u_far.active && u_ref.eg_queue.size() != 0) fail($sformatf("%0d egress flits never sent", u_ref.eg_queue.size()));
+    if (u_far.active && u_far.expected != u_ref.next_fresh) fail($sformatf("far end received up to %0d, slice sent up to %0d", u_far.expected, u_ref.next_fresh));
+    if (u_far.active && u_far.oldest != u_far.next_seq) fail($sformatf("far end flits %0d..%0d never acknowledged", u_far.oldest, u_far.next_seq));
+    u_ref.check_credits_settled();
+    step($sformatf("drained after %0d cycles: %0d flits delivered in all", waited, u_ref.delivered_total));
+  endtask
+
+  // compare the counter registers with the bench's own counts
+  task automatic check_counters(logic [NUM_COUNTERS-1:0] exact);
+    logic [31:0] value;
+    for (int i = 0; i < NUM_COUNTERS; i++) begin
+      reg_read(REG_COUNTERS + 12'(4 * i), value);
+      if (exact[i] && value != u_ref.count[i])
+        fail($sformatf("counter %s reads %0d, bench counted %0d", counter_name(i), value, u_ref.count[i]));
+      else if (!exact[i] && u_ref.count[i] > 0 && value == 0)
+        fail($sformatf("counter %s reads 0, bench counted %0d", counter_name(i), u_ref.count[i]));
+    end
+  endtask
+
+  // start traffic in loopback or towards the far end
+  task automatic traffic_on();
+    u_xbar.eg_enable = 1'b1;
+    u_xbar.eg_budget = -1;
+    if (u_far.active) begin
+      u_far.gen_enable = 1'b1;
+      u_far.gen_budget = -1;
+    end
+  endtask
+
+  // wait until n more flits have been delivered to ingress
+  task automatic wait_delivered(int n, int limit);
+    int target;
+    int waited;
+    target = u_ref.delivered_total + n;
+    waited = 0;
+    while (u_ref.delivered_total < target && waited < limit) begin
+      cycles(8);
+      waited += 8;
+    end
+    if (u_ref.delivered_total < target) fail($sformatf("only %0d of %0d flits delivered in %0d cycles", n - (target - u_ref.delivered_total), n, limit));
+  endtask
+
+  // print the NAK-to-replay figures and check every slot phase
+  task automatic nak_report(logic print_figures);
+    int missing;
+    missing = 0;
+    for (int p = 0; p < 8; p++) begin
+      step($sformatf("NAK at slot phase %0d: %0d measured, worst %0d cycles", p, u_ref.nak_phase_count[p], u_ref.nak_phase_worst[p]));
+      if (u_ref.nak_phase_count[p] == 0) missing++;
+    end
+    if (missing != 0) fail($sformatf("NAK-to-replay not measured at %0d of the 8 slot phases", missing));
+    if (u_ref.nak_worst > 32) fail($sformatf("NAK-to-replay takes %0d clk_link cycles, over 32", u_ref.nak_worst));
+    if (print_figures) $display("FIGURE nak_to_replay_cycles %0d", u_ref.nak_worst);
+  endtask
+
+  // drop single data flits with the NAK arriving at each slot phase in turn
+  task automatic nak_phase_sweep(int rounds);
+    for (int p = 0; p < 8; p++) begin
+      u_channel.add_delay = 1;
+      cycles(120);
+      for (int r = 0; r < rounds; r++) begin
+        u_channel.drop_data = 1;
+        cycles(320);
+      end
+    end
+  endtask
+
+  task automatic random_faults(int percent);
+    u_channel.drop_data_percent = percent;
+    u_channel.flip_data_percent = percent;
+    u_channel.fec_data_percent = percent;
+    u_channel.drop_ctrl_percent = percent;
+    u_channel.flip_ctrl_percent = percent;
+    u_channel.fec_ctrl_percent = percent;
+  endtask
+
+  // counters whose count the bench knows exactly
+  localparam logic [NUM_COUNTERS-1:0] EXACT_ALL = '1;
+  localparam logic [NUM_COUNTERS-1:0] EXACT_LOSSY = ~((1 << CNT_RX_SEQ) | (1 << CNT_RX_DROP) | (1 << CNT_REPLAY_TIMEOUT) | (1 << CNT_RX_DATA));
+
+  // sustained load both ways, for throughput and power
+  task automatic test_workload();
+    real tx_figure;
+    real tx_data_figure;
+    real rx_figure;
+    int window;
+    step("bring up with 32 credits a VC, go-back, coalescing at 8");
+    link_setup(32, 1'b0, 8);
+    u_ref.expect_no_nak = 1'b1;
+    u_ref.expect_no_replay = 1'b1;
+    traffic_on();
+    wait_delivered(150, 20000);
+    while ((link_cycle - u_ref.tx_grid) % 8 != 0) cycles(1);
+    window = 8000;
+    step($sformatf("measuring over %0d clk_link cycles", window));
+    u_ref.window_begin();
+    cycles(window);
+    u_ref.window_end();
+    tx_figure = real'(window) / real'(u_ref.window_tx_flits);
+    tx_data_figure = real'(window) / real'(u_ref.window_tx_data);
+    rx_figure = real'(window) / real'(u_ref.window_rx_flits);
+    step($sformatf("%0d flits sent (%0d data), %0d accepted", u_ref.window_tx_flits, u_ref.window_tx_data, u_ref.window_rx_flits));
+    $display("FIGURE tx_cycles_per_flit %0.3f", tx_figure);
+    $display("FIGURE tx_data_cycles_per_flit %0.3f", tx_data_figure);
+    $display("FIGURE rx_cycles_per_flit %0.3f", rx_figure);
+    if (tx_figure > 8.0) fail($sformatf("transmit carries one flit per %0.3f clk_link cycles, over 8", tx_figure));
+    if (rx_figure > 8.0) fail($sformatf("receive accepts one flit per %0.3f clk_link cycles, over 8", rx_figure));
+    step("running on past the sequence wrap");
+    while (u_ref.count[CNT_TX_DATA] < 1100 && failures == 0) cycles(64);
+    drain(8000);
+    check_counters(EXACT_ALL);
+  endtask
+
+  // go-back replay under random loss, and the NAK latency at every phase
+  task automatic test_goback();
+    step("bring up, go-back, NAK timer 24 slots");
+    reg_write(REG_NAK_TIMER, 24);
+    link_setup(24, 1'b0, 8);
+    traffic_on();
+    wait_delivered(40, 8000);
+    step("NAK latency at each slot phase");
+    nak_phase_sweep(2);
+    nak_report(1'b0);
+    step("random loss of flits and cells, 2% each kind");
+    random_faults(2);
+    cycles(8000);
+    random_faults(0);
+    drain(8000);
+    step($sformatf("%0d flits replayed, %0d NAKs applied", u_ref.tx_replays, u_ref.rx_naks_applied));
+    if (u_ref.tx_replays == 0) fail("no flit was replayed");
+    check_counters(EXACT_LOSSY);
+  endtask
+
+  // selective replay, its latency and the resume after it
+  task automatic test_selective();
+    step("bring up, selective, NAK timer 24 slots");
+    reg_write(REG_NAK_TIMER, 24);
+    link_setup(24, 1'b1, 8);
+    traffic_on();
+    wait_delivered(40, 8000);
+    step("NAK latency at each slot phase");
+    nak_phase_sweep(2);
+    nak_report(1'b1);
+    if (u_ref.resume_count == 0) fail("no replay was followed by waiting fresh flits");
+    $display("FIGURE replay_resume_idle_beats %0d", u_ref.resume_worst);
+    if (u_ref.resume_worst != 0) fail($sformatf("%0d idle beats between a replay and the fresh flits after it", u_ref.resume_worst));
+    step("random loss of flits and cells, 2% each kind");
+    random_faults(2);
+    cycles(6000);
+    random_faults(0);
+    drain(8000);
+    step($sformatf("%0d flits replayed, %0d NAKs applied", u_ref.tx_replays, u_ref.rx_naks_applied));
+    check_counters(EXACT_LOSSY);
+  endtask
+
+  // every kind of fault, both modes, crafted cells from a far end
+  task automatic test_errors();
+    logic [31:0] value;
+    ctrl_cell_t c;
+    int replays;
+
+    step("go-back with CRC errors, FEC flags, lost flits and lost or corrupted cells");
+    reg_write(REG_NAK_TIMER, 24);
+    reg_write(REG_REPLAY_TIMEOUT, 48);
+    reg_write(REG_IRQ_ENABLE, 32'h1F);
+    link_setup(24, 1'b0, 8);
+    traffic_on();
+    wait_delivered(30, 8000);
+    random_faults(3);
+    cycles(5000);
+    random_faults(0);
+    step("all cells lost for 100 slots, so the replay timer fires");
+    u_channel.drop_all_ctrl = 1'b1;
+    cycles(800);
+    u_channel.drop_all_ctrl = 1'b0;
+    step("egress flits with non-zero link fields");
+    u_xbar.eg_format_errors_wanted = 3;
+    cycles(400);
+    drain(8000);
+    check_counters(EXACT_LOSSY);
+    reg_read(REG_COUNTERS + 4 * CNT_REPLAY_TIMEOUT, value);
+    if (value == 0) fail("REPLAY_TIMEOUTS is 0 after 100 slots without a cell");
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[IRQ_REPLAY_TIMEOUT] !== 1'b1 || value[IRQ_EG_FORMAT] !== 1'b1)
+      fail($sformatf("IRQ_STATUS 0x%02h after a replay timeout and a format error", value));
+
+    step("selective with bursts of lost flits, filling the NAK table");
+    link_reset(RESET_CYCLES);
+    wait_link_registers();
+    reg_write(REG_NAK_TIMER, 24);
+    link_setup(24, 1'b1, 8);
+    traffic_on();
+    wait_delivered(30, 8000);
+    for (int burst = 0; burst < 3; burst++) begin
+      u_channel.drop_data_percent = 50;
+      cycles(600);
+      u_channel.drop_data_percent = 0;
+      cycles(1200);
+    end
+    random_faults(2);
+    cycles(3000);
+    random_faults(0);
+    drain(8000);
+    check_counters(EXACT_LOSSY);
+
+    step("far end: stale and out-of-window ACKs and NAKs, lost cells both ways");
+    link_reset(RESET_CYCLES);
+    loopback = 1'b0;
+    u_ref.far_mode = 1'b1;
+    u_far.active = 1'b1;
+    u_far.restart();
+    wait_link_registers();
+    link_setup(24, 1'b0, 8);
+    traffic_on();
+    wait_delivered(30, 8000);
+    u_channel.drop_ctrl_percent = 5;
+    u_channel.flip_ctrl_percent = 5;
+    u_far.drop_rx_data = 3;
+    cycles(2000);
+    u_channel.drop_ctrl_percent = 0;
+    u_channel.flip_ctrl_percent = 0;
+    cycles(1000);
+    for (int round = 0; round < 4; round++) begin
+      replays = u_ref.tx_replays;
+      u_ref.expect_no_replay = 1'b1;
+      c = u_far.current_cell();
+      case (round)
+        0: c.ack_seq = u_far.expected - 10'd40;
+        1: c.ack_seq = u_ref.next_fresh + 10'd300;
+        2: begin
+          c.nak_count = 3'd1;
+          c.ranges[0].first = u_ref.peer_ack - 10'd20;
+          c.ranges[0].last = u_ref.peer_ack - 10'd20;
+        end
+        default: begin
+          c.nak_count = 3'd1;
+          c.ranges[0].first = u_ref.next_fresh + 10'd200;
+          c.ranges[0].last = u_ref.next_fresh + 10'd200;
+        end
+      endcase
+      u_far.crafted.push_back(c);
+      cycles(400);
+      u_ref.expect_no_replay = 1'b0;
+    end
+    drain(8000);
+    loopback = 1'b1;
+  endtask
+
+  // start-up credits, zero credit, lost credit cells and the refresh timer
+  task automatic test_credits();
+    logic [7:0] credits [NUM_VC];
+    int waited;
+    credits = '{8'd0, 8'd1, 8'd2, 8'd5, 8'd8, 8'd16, 8'd40, 8'd255};
+    step("credits 0, 1, 2, 5, 8, 16, 40 and 255 on VCs 0 to 7");
+    reg_write(REG_ACK_TIMER, 16);
+    reg_write(REG_REFRESH_TIMER, 40);
+    link_setup_vc(credits, 1'b0, 8);
+    cycles(600);
+    for (int v = 0; v < NUM_VC; v++)
+      if (u_xbar.eg_granted[v] != credits[v]) fail($sformatf("VC %0d got %0d start-up credits, CREDIT_INIT is %0d", v, u_xbar.eg_granted[v], credits[v]));
+
+    step("traffic on every VC, with credit cells corrupted and lost");
+    traffic_on();
+    wait_delivered(60, 8000);
+    u_channel.flip_credit_cells = 4;
+    cycles(1500);
+    u_channel.drop_ctrl = 3;
+    cycles(1500);
+    drain(6000);
+    if (u_xbar.eg_flits_epoch[0] != 0) fail("flits sent on VC 0, which has no credit");
+
+    step("last credit cell lost after traffic stops, repaired by the refresh timer");
+    u_xbar.eg_budget = 20;
+    u_xbar.eg_enable = 1'b1;
+    waited = 0;
+    while ((u_xbar.eg_budget != 0 || u_ref.undelivered() != 0 || !u_xbar.idle()) && waited < 4000) begin
+      cycles(8);
+      waited += 8;
+    end
+    u_channel.drop_all_ctrl = 1'b1;
+    cycles(8 * 24);
+    u_channel.drop_all_ctrl = 1'b0;
+    cycles(8 * 50);
+    u_ref.check_credits_settled();
+
+    step("refresh cells every 40 slots while idle");
+    for (int i = 0; i < 3; i++) begin
+      waited = u_ref.cells_seen;
+      while (u_ref.cells_seen == waited) cycles(8);
+      if (i > 0 && (u_ref.cell_interval < 8 * 39 || u_ref.cell_interval > 8 * 41))
+        fail($sformatf("idle cells %0d clk_link cycles apart, REFRESH_TIMER is 40 slots", u_ref.cell_interval));
+    end
+    drain(4000);
+    check_counters(EXACT_LOSSY);
+  endtask
+
+  // ingress backpressure within and beyond the allowance
+  task automatic test_ingress();
+    logic [31:0] value;
+    step("ready low for four cycles at a time, no flit may be lost");
+    link_setup(24, 1'b0, 8);
+    u_ref.expect_no_nak = 1'b1;
+    u_ref.expect_no_replay = 1'b1;
+    traffic_on();
+    wait_delivered(30, 8000);
+    for (int k = 0; k < 32; k++) begin
+      cycles(120 + 2 * (k % 8));
+      u_xbar.ig_stall_ticks = 4;
+    end
+    cycles(200);
+    reg_read(REG_COUNTERS + 4 * CNT_RX_DROP, value);
+    if (value != 0) fail($sformatf("RX_DROPS is %0d after stalls within the allowance", value));
+    u_ref.expect_no_nak = 1'b0;
+    u_ref.expect_no_replay = 1'b0;
+
+    step("random ready at 55%, with a per-beat scoreboard");
+    reg_write(REG_IRQ_ENABLE, 32'h1F);
+    u_xbar.ig_ready_percent = 55;
+    u_xbar.ig_credit_jitter = 6;
+    cycles(5000);
+    u_xbar.ig_ready_percent = 100;
+    drain(10000);
+    reg_read(REG_COUNTERS + 4 * CNT_RX_DROP, value);
+    step($sformatf("%0d flits dropped at a full store", value));
+    if (value == 0) fail("RX_DROPS is 0 with ingress ready at 55%");
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[IRQ_RX_DROP] !== 1'b1) fail("IRQ_STATUS.rx_drop not set after drops");
+    if (apb_irq !== 1'b1) fail("apb_irq low with rx_drop pending and enabled");
+  endtask
+
+  // full window, replay timeout and the sequence wrap
+  task automatic test_window();
+    int waited;
+    step("bring up, replay timeout 160 slots");
+    reg_write(REG_REPLAY_TIMEOUT, 160);
+    link_setup(64, 1'b0, 8);
+    traffic_on();
+    wait_delivered(30, 8000);
+    step("every cell lost, so the window fills");
+    u_channel.drop_all_ctrl = 1'b1;
+    cycles(2600);
+    if (u_ref.max_outstanding != WINDOW) fail($sformatf("at most %0d flits outstanding with no ACK, window is %0d", u_ref.max_outstanding, WINDOW));
+    u_channel.drop_all_ctrl = 1'b0;
+    step($sformatf("%0d flits replayed after the timeout", u_ref.tx_replays));
+    if (u_ref.tx_replays == 0) fail("no replay after the replay timeout");
+    step("running past the sequence wrap");
+    waited = 0;
+    while (u_ref.count[CNT_TX_DATA] < 1100 && waited < 20000) begin
+      cycles(64);
+      waited += 64;
+    end
+    if (u_ref.count[CNT_TX_DATA] < 1100) fail("sequence numbers did not wrap");
+    drain(8000);
+    check_counters(EXACT_LOSSY);
+  endtask
+
+  // coalescing, timers and receive mode changed under traffic
+  task automatic test_modes();
+    int start;
+    int waited;
+    step("go-back, coalescing 1, 4 and 8 under load");
+    link_setup(32, 1'b0, 8);
+    traffic_on();
+    wait_delivered(30, 8000);
+    foreach (u_ref.count[i]) ;
+    for (int n = 0; n < 3; n++) begin
+      int coalesce;
+      coalesce = n == 0 ? 1 : n == 1 ? 4 : 0;
+      reg_write(REG_CTRL, ctrl_value(1'b1, 1'b0, coalesce));
+      u_ref.cfg_coalesce = coalesce == 0 ? 8 : coalesce;
+      u_ref.window_begin();
+      cycles(1600);
+      u_ref.window_end();
+      step($sformatf("coalescing %0d: %0d data flits in %0d", u_ref.cfg_coalesce, u_ref.window_tx_data, u_ref.window_tx_flits));
+    end
+
+    step("NAK timer 30 slots, first two NAK cells lost");
+    reg_write(REG_NAK_TIMER, 30);
+    u_channel.drop_nak_cells = 2;
+    start = u_ref.nak_cells_seen;
+    u_channel.drop_data = 1;
+    waited = 0;
+    while (u_ref.nak_cells_seen < start + 3 && waited < 3000) begin
+      cycles(8);
+      waited += 8;
+    end
+    if (u_ref.nak_cells_seen < start + 3) fail("NAK not repeated by the NAK timer");
+    else if (u_ref.nak_interval < 8 * 29 || u_ref.nak_interval > 8 * 31)
+      fail($sformatf("NAK repeated after %0d clk_link cycles, NAK_TIMER is 30 slots", u_ref.nak_interval));
+    cycles(400);
+
+    step("ACK timer 20 then 60 slots after a short burst");
+    foreach (u_ref.count[i]) ;
+    for (int t = 0; t < 2; t++) begin
+      int timer;
+      timer = t == 0 ? 20 : 60;
+      reg_write(REG_ACK_TIMER, timer);
+      drain(4000);
+      cycles(200);
+      start = u_ref.cells_seen;
+      u_xbar.eg_budget = 3;
+      u_xbar.eg_enable = 1'b1;
+      waited = 0;
+      while ((u_ref.cells_seen == start || u_ref.last_cell_cycle < u_ref.last_rx_data_cycle) && waited < 4000) begin
+        cycles(8);
+        waited += 8;
+      end
+      if (u_ref.last_cell_cycle - u_ref.last_rx_data_cycle > 8 * (timer + 4))
+        fail($sformatf("ACK cell %0d clk_link cycles after the last flit, ACK_TIMER is %0d slots", u_ref.last_cell_cycle - u_ref.last_rx_data_cycle, timer));
+      step($sformatf("ACK cell %0d clk_link cycles after the last flit", u_ref.last_cell_cycle - u_ref.last_rx_data_cycle));
+    end
+
+    step("refresh timer 30 then 70 slots while idle");
+    for (int t = 0; t < 2; t++) begin
+      int timer;
+      timer = t == 0 ? 30 : 70;
+      reg_write(REG_REFRESH_TIMER, timer);
+      for (int i = 0; i < 3; i++) begin
+        start = u_ref.cells_seen;
+        while (u_ref.cells_seen == start) cycles(8);
+        if (i > 0 && (u_ref.cell_interval < 8 * (timer - 1) || u_ref.cell_interval > 8 * (timer + 1)))
+          fail($sformatf("idle cells %0d clk_link cycles apart, REFRESH_TIMER is %0d slots", u_ref.cell_interval, timer));
+      end
+    end
+
+    step("selective written while up, then applied by a restart under traffic");
+    reg_write(REG_ACK_TIMER, 64);
+    reg_write(REG_REFRESH_TIMER, 1024);
+    traffic_on();
+    reg_write(REG_CTRL, ctrl_value(1'b1, 1'b1, 8));
+    u_ref.cfg_selective = 1'b1;
+    cycles(1500);
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, 8));
+    u_ref.set_enable(1'b0);
+    cycles(300);
+    if (u_xbar.link_up) fail("xb_eg_link_up still high with CTRL.enable low");
+    link_enable(1'b1, 8);
+    if (u_ref.rx_selective !== 1'b1) fail("selective mode not applied at the restart");
+    u_channel.drop_data = 2;
+    cycles(3000);
+    drain(8000);
+  endtask
+
+  // run traffic for a while after a reset and check it drains
+  task automatic traffic_check(int flits);
+    traffic_on();
+    wait_delivered(flits, 8000);
+  endtask
+
+  // each reset alone and together, at minimum length, and around APB transfers
+  task automatic test_resets();
+    logic [31:0] value;
+    logic error;
+    logic cut;
+    int falls;
+
+    step("rst_n alone in mid-traffic, 32 clk_link cycles");
+    link_setup(16, 1'b0, 8);
+    traffic_check(40);
+    link_reset(RESET_CYCLES);
+    wait_link_registers();
+    reg_expect(REG_CTRL, 32'h80, "CTRL after rst_n");
+    reg_expect(REG_COUNTERS + 4 * CNT_TX_DATA, 0, "TX_DATA_FLITS after rst_n");
+    link_setup(16, 1'b0, 8);
+    traffic_check(40);
+
+    step("presetn alone in mid-traffic, 4 pclk cycles");
+    falls = u_xbar.link_falls;
+    apb_reset(PRESET_CYCLES);
+    u_apb.access(1'b0, REG_ID, '0, value, error, cut);
+    if (error || value !== ID_VALUE) fail($sformatf("ID reads 0x%08h in the first access after presetn", value));
+    reg_expect(REG_CTRL, ctrl_value(1'b1, 1'b0, 8), "CTRL after presetn");
+    traffic_check(40);
+    if (u_xbar.link_falls != falls) fail("the link went down on presetn");
+
+    step("both resets together at minimum length");
+    fork
+      link_reset(RESET_CYCLES);
+      apb_reset(PRESET_CYCLES);
+    join
+    wait_link_registers();
+    reg_expect(REG_CTRL, 32'h80, "CTRL after both resets");
+    link_setup(16, 1'b0, 8);
+    traffic_check(40);
+    drain(6000);
+
+    step("rst_n in each pclk cycle of a link register read");
+    for (int k = 0; k < 12; k++) begin
+      fork
+        begin
+          u_apb.access(1'b0, REG_ACK_TIMER, '0, value, error, cut);
+          if (cut) fail("access cut without presetn");
+          else if (!error && value !== (k == 0 ? 32'd64 : 32'd64)) fail($sformatf("ACK_TIMER reads 0x%08h in an access cut by rst_n", value));
+        end
+        begin
+          @(negedge pclk);
+          repeat (k) @(negedge pclk);
+          link_reset(RESET_CYCLES);
+        end
+      join
+      wait_link_registers();
+      reg_expect(REG_ACK_TIMER, 32'd64, "ACK_TIMER after rst_n");
+    end
+
+    step("presetn in each pclk cycle of a link register write");
+    for (int k = 0; k < 12; k++) begin
+      fork
+        u_apb.access(1'b1, REG_NAK_TIMER, 32'd300 + k, value, error, cut);
+        begin
+          @(negedge pclk);
+          repeat (k) @(negedge pclk);
+          apb_reset(PRESET_CYCLES);
+        end
+      join
+      u_apb.access(1'b0, REG_NAK_TIMER, '0, value, error, cut);
+      if (error || cut) fail($sformatf("first access after presetn in cycle %0d ended with pslverr", k));
+      else if (value != 32'd256 + (k > 0 ? 0 : 0) && value != 32'd300 + k && !(k > 0 && value == 32'd299 + k))
+        fail($sformatf("NAK_TIMER reads %0d after a write cut by presetn", value));
+      reg_write(REG_NAK_TIMER, 32'd256);
+      reg_expect(REG_NAK_TIMER, 32'd256, "NAK_TIMER after a write that followed presetn");
+    end
+
+    step("access in the first pclk cycle after rst_n ends");
+    link_reset(RESET_CYCLES);
+    u_apb.access(1'b0, REG_CTRL, '0, value, error, cut);
+    if (!error && value !== 32'h80) fail($sformatf("CTRL reads 0x%08h just after rst_n", value));
+    wait_link_registers();
+    reg_expect(REG_CTRL, 32'h80, "CTRL after rst_n");
+
+    step("scan shift, then rst_n, then traffic");
+    @(negedge scan_clk);
+    @(negedge clk_link);
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (20) begin
+      @(negedge scan_clk);
+      scan_in = $urandom;
+    end
+    scan_en = 1'b0;
+    @(negedge scan_clk);
+    @(negedge clk_link);
+    scan_mode = 1'b0;
+    link_reset(RESET_CYCLES);
+    apb_reset(PRESET_CYCLES);
+    wait_link_registers();
+    link_setup(16, 1'b0, 8);
+    traffic_check(40);
+    drain(6000);
+    check_counters(EXACT_ALL);
+  endtask
+
+  // one end restarts alone against a far end
+  task automatic test_restart();
+    logic [31:0] value;
+    int rises;
+    step("far end up with traffic both ways");
+    loopback = 1'b0;
+    u_ref.far_mode = 1'b1;
+    u_far.active = 1'b1;
+    u_far.restart();
+    reg_write(REG_IRQ_ENABLE, 32'h1F);
+    link_setup(16, 1'b0, 8);
+    traffic_on();
+    wait_delivered(30, 8000);
+
+    step("far end restarts alone, with ingress stalling so flits are partial");
+    u_xbar.ig_ready_percent = 50;
+    rises = u_xbar.link_rises;
+    cycles(50);
+    u_far.restart();
+    wait_link_up_again(rises);
+    u_xbar.ig_ready_percent = 100;
+    reg_read(REG_COUNTERS + 4 * CNT_LINK_RESTART, value);
+    if (value != 1) fail($sformatf("LINK_RESTARTS reads %0d after one far-end restart", value));
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[IRQ_LINK_RESTART] !== 1'b1) fail("IRQ_STATUS.link_restart not set after a restart");
+    if (apb_irq !== 1'b1) fail("apb_irq low with link_restart pending and enabled");
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[IRQ_LINK_RESTART] !== 1'b0) fail("IRQ_STATUS.link_restart not cleared by writing 1");
+    step($sformatf("%0d partial egress and %0d partial ingress flits dropped", u_xbar.eg_partial_dropped, u_xbar.ig_partial_dropped));
+    traffic_on();
+    wait_delivered(30, 8000);
+
+    step("slice rst_n alone while the far end is up");
+    u_xbar.ig_ready_percent = 60;
+    link_reset(RESET_CYCLES);
+    u_xbar.ig_ready_percent = 100;
+    wait_link_registers();
+    link_setup(16, 1'b0, 8);
+    traffic_on();
+    wait_delivered(30, 8000);
+    if (u_far.restarts == 0) fail("far end never saw the slice restart");
+
+    step("CTRL.enable low then high while the far end is up");
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, 8));
+    u_ref.set_enable(1'b0);
+    cycles(400);
+    link_enable(1'b0, 8);
+    traffic_on();
+    wait_delivered(30, 8000);
+    drain(8000);
+    loopback = 1'b1;
+  endtask
+
+  task automatic wait_link_up_again(int rises);
+    int waited;
+    waited = 0;
+    while (u_xbar.link_rises == rises && waited < 4000) begin
+      cycles(8);
+      waited += 8;
+    end
+    if (u_xbar.link_rises == rises) fail("xb_eg_link_up did not fall and rise again after a restart");
+    else step($sformatf("link back up after %0d cycles", waited));
+  endtask
+
+  // register map, reset values, errors and interrupts
+  task automatic test_apb();
+    logic [31:0] value;
+    logic error;
+    logic cut;
+    logic [11:0] unmapped [$];
+    int count_start;
+    int count_end;
+
+    step("reset values");
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_STATUS, 32'h0, "STATUS");
+    reg_expect(REG_CTRL, 32'h80, "CTRL");
+    reg_expect(REG_ACK_TIMER, 32'd64, "ACK_TIMER");
+    reg_expect(REG_NAK_TIMER, 32'd256, "NAK_TIMER");
+    reg_expect(REG_REPLAY_TIMEOUT, 32'd1024, "REPLAY_TIMEOUT");
+    reg_expect(REG_REFRESH_TIMER, 32'd1024, "REFRESH_TIMER");
+    for (int v = 0; v < NUM_VC; v++) reg_expect(REG_CREDIT_INIT + 12'(4 * v), 32'd0, $sformatf("CREDIT_INIT[%0d]", v));
+    reg_read(REG_LINK_STATUS, value);
+    if (value[0] !== 1'b0 || value[2] !== 1'b0 || value[3] !== 1'b0 || value[31:4] !== '0) fail($sformatf("LINK_STATUS reads 0x%08h before enable", value));
+    reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS");
+    reg_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
+    for (int i = 0; i < NUM_COUNTERS; i++)
+      if (i != CNT_TX_CTRL && i != CNT_RX_CTRL) reg_expect(REG_COUNTERS + 12'(4 * i), 32'd0, counter_name(i));
+
+    step("write and read back every writable field");
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      logic [31:0] bits;
+      bits = pattern == 0 ? 32'hFFFF_FFFF : 32'h5A5A_A5A5;
+      reg_write(REG_ACK_TIMER, bits);
+      reg_expect(REG_ACK_TIMER, bits & 32'hFFFF, "ACK_TIMER");
+      reg_write(REG_NAK_TIMER, ~bits);
+      reg_expect(REG_NAK_TIMER, ~bits & 32'hFFFF, "NAK_TIMER");
+      reg_write(REG_REPLAY_TIMEOUT, bits ^ 32'h1234);
+      reg_expect(REG_REPLAY_TIMEOUT, (bits ^ 32'h1234) & 32'hFFFF, "REPLAY_TIMEOUT");
+      reg_write(REG_REFRESH_TIMER, bits ^ 32'h4321);
+      reg_expect(REG_REFRESH_TIMER, (bits ^ 32'h4321) & 32'hFFFF, "REFRESH_TIMER");
+      for (int v = 0; v < NUM_VC; v++) begin
+        reg_write(REG_CREDIT_INIT + 12'(4 * v), bits ^ v);
+        reg_expect(REG_CREDIT_INIT + 12'(4 * v), (bits ^ v) & 32'hFF, $sformatf("CREDIT_INIT[%0d]", v));
+      end
+      reg_write(REG_IRQ_ENABLE, bits);
+      reg_expect(REG_IRQ_ENABLE, bits & 32'h1F, "IRQ_ENABLE");
+      reg_write(REG_CTRL, pattern == 0 ? 32'hFFFF_FF32 : 32'h0000_0050);
+      reg_expect(REG_CTRL, pattern == 0 ? 32'h32 : 32'h50, "CTRL");
+    end
+    reg_write(REG_CTRL, 32'h80);
+    reg_write(REG_ACK_TIMER, 64);
+    reg_write(REG_NAK_TIMER, 256);
+    reg_write(REG_REPLAY_TIMEOUT, 1024);
+    reg_write(REG_REFRESH_TIMER, 1024);
+    reg_write(REG_IRQ_ENABLE, 0);
+
+    step("pslverr on unmapped addresses");
+    unmapped = '{12'h008, 12'h00C, 12'h0FC, 12'h114, 12'h11C, 12'h140 + 12'h00C, 12'h160, 12'h17C, 12'h1B8, 12'h200, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      u_apb.access(1'b0, unmapped[i], '0, value, error, cut);
+      if (error !== 1'b1) fail($sformatf("read of unmapped 0x%03h without pslverr", unmapped[i]));
+      u_apb.access(1'b1, unmapped[i], 32'hFFFF_FFFF, value, error, cut);
+      if (error !== 1'b1) fail($sformatf("write of unmapped 0x%03h without pslverr", unmapped[i]));
+    end
+    reg_expect(REG_CTRL, 32'h80, "CTRL after unmapped writes");
+
+    step("pslverr on link registers while rst_n is low");
+    link_reset_assert();
+    cycles(200);
+    reg_read(REG_STATUS, value);
+    if (value[0] !== 1'b1) fail($sformatf("STATUS.link_in_reset low during rst_n (0x%08h)", value));
+    u_apb.access(1'b0, REG_CTRL, '0, value, error, cut);
+    if (error !== 1'b1) fail("CTRL read during rst_n without pslverr");
+    u_apb.access(1'b1, REG_ACK_TIMER, 32'd99, value, error, cut);
+    if (error !== 1'b1) fail("ACK_TIMER write during rst_n without pslverr");
+    reg_expect(REG_ID, ID_VALUE, "ID during rst_n");
+    @(negedge clk_link);
+    rst_n = 1'b1;
+    wait_link_registers();
+    reg_expect(REG_ACK_TIMER, 32'd64, "ACK_TIMER after a write during rst_n");
+
+    step("link status and interrupts with traffic");
+    link_setup(16, 1'b0, 8);
+    reg_read(REG_LINK_STATUS, value);
+    if (value[1:0] !== 2'b11) fail($sformatf("LINK_STATUS reads 0x%08h with the link up", value));
+    reg_read(REG_STATUS, value);
+    if (value[2:0] !== 3'b010) fail($sformatf("STATUS reads 0x%08h with the link up", value));
+    traffic_on();
+    wait_delivered(20, 8000);
+    u_xbar.eg_format_errors_wanted = 1;
+    cycles(200);
+    reg_read(REG_IRQ_STATUS, value);
+    if (value !== 32'h10) fail($sformatf("IRQ_STATUS reads 0x%08h after one format error", value));
+    cycles(40);
+    if (apb_irq !== 1'b0) fail("apb_irq high with IRQ_ENABLE at 0");
+    reg_write(REG_IRQ_ENABLE, 32'h10);
+    cycles(60);
+    if (apb_irq !== 1'b1) fail("apb_irq low with eg_format_error pending and enabled");
+    reg_write(REG_IRQ_STATUS, 32'h0F);
+    reg_expect(REG_IRQ_STATUS, 32'h10, "IRQ_STATUS after writing 1 to other bits");
+    reg_write(REG_IRQ_STATUS, 32'h10);
+    reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after writing 1 to clear");
+    cycles(60);
+    if (apb_irq !== 1'b0) fail("apb_irq high after its cause was cleared");
+    reg_expect(REG_COUNTERS + 4 * CNT_EG_FORMAT, 32'd1, "EG_FORMAT_ERRORS");
+
+    step("counter clear against increments");
+    for (int i = 0; i < 3; i++) begin
+      count_start = u_ref.count[CNT_TX_DATA];
+      u_apb.access(1'b1, REG_COUNTERS + 4 * CNT_TX_DATA, 32'h1234, value, error, cut);
+      count_end = u_ref.count[CNT_TX_DATA];
+      cycles(100 + 37 * i);
+      u_apb.access(1'b0, REG_COUNTERS + 4 * CNT_TX_DATA, '0, value, error, cut);
+      if (int'(value) > u_ref.count[CNT_TX_DATA] + 3 - count_start || int'(value) + 3 < (u_ref.count[CNT_TX_DATA] - count_end) - 8)
+        fail($sformatf("TX_DATA_FLITS reads %0d after a clear, bench counted %0d to %0d since", value, u_ref.count[CNT_TX_DATA] - count_end, u_ref.count[CNT_TX_DATA] - count_start));
+    end
+    drain(6000);
+    for (int i = 0; i < NUM_COUNTERS; i++) begin
+      reg_write(REG_COUNTERS + 12'(4 * i), 32'd0);
+      u_ref.count[i] = 0;
+    end
+    for (int i = 0; i < NUM_COUNTERS; i++)
+      if (i != CNT_TX_CTRL && i != CNT_RX_CTRL) reg_expect(REG_COUNTERS + 12'(4 * i), 32'd0, counter_name(i));
+  endtask
+
+  task automatic test_cases();
+    step("no counterexample cases");
+  endtask
+
+  // run the selected test
+  initial begin
+    for (int v = 0; v < NUM_VC; v++) credit_setting[v] = '0;
+    $timeformat(-9, 1, "", 0);
+    if ($value$plusargs("test=%s", test_name)) ;
+    $display("[0 ns] usakos_llr_tb: test %s, clk_link period %0.3f ns", test_name, period_ns);
+
+    // hold both resets from the start
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    cycles(RESET_CYCLES + 8);
+    u_ref.link_reset();
+    u_ref.armed = 1'b1;
+    u_xbar.armed = 1'b1;
+    rst_n = 1'b1;
+    apb_reset_release();
+    u_far.restart();
+    cycles(16);
+
+    case (test_name)
+      "workload": test_workload();
+      "goback": test_goback();
+      "selective": test_selective();
+      "errors": test_errors();
+      "credits": test_credits();
+      "ingress": test_ingress();
+      "window": test_window();
+      "modes": test_modes();
+      "resets": test_resets();
+      "restart": test_restart();
+      "apb": test_apb();
+      "cases": test_cases();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    cycles(32);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d failures", failures);
+    $finish;
+  end
+
+  task automatic apb_reset_release();
+    @(negedge pclk);
+    presetn = 1'b1;
+  endtask
+
+endmodule
