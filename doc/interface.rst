@@ -401,7 +401,7 @@ Register fields
      - While 0 the link stays in INIT and sends only start cells with
        ``init_ack`` 0. Setting it starts the start exchange. Clearing it
        while UP takes the link to INIT at once, drops ``xb_eg_link_up`` and
-       is not counted as a link restart.
+       counts a link restart.
    * - ``CTRL.selective``
      - Receive mode of this end, 0 go-back and 1 selective. Applied at the
        next transition to UP. The transmitter always follows the
@@ -431,11 +431,13 @@ Register fields
    * - ``LINK_STATUS.replay_active``
      - A replay is running or queued.
 
-A timer value of 0 acts as 1. A timer reads its register when it reloads.
+Each timer compares its running count with its register, so a write takes
+effect from the next ``clk_sw`` cycle. A ``REPLAY_TIMEOUT`` of 0 acts as 1,
+and an ACK, NAK or refresh timer set to 0 fires without waiting a slot.
 
 Each ``IRQ_STATUS`` bit is set by its event and cleared by writing 1 to it.
-``link_restart`` is set when the far end's restart takes the link from UP to
-INIT, ``replay_timeout`` when the replay timer expires, ``phase_error`` when
+``link_restart`` is set when the link goes from UP to INIT, for a far-end
+restart or a cleared ``CTRL.enable``, ``replay_timeout`` when the replay timer expires, ``phase_error`` when
 ``phase_error`` rises, ``rx_drop`` when a received flit is dropped for a full
 store, and ``eg_format_error`` when an egress flit breaks the format.
 
@@ -495,7 +497,8 @@ value clears it.
        or a VC that changes within the flit
    * - 0x1B4
      - ``LINK_RESTARTS``
-     - transitions from UP to INIT caused by the far end's restart
+     - transitions from UP to INIT, for a far-end restart or a cleared
+       ``CTRL.enable``
 
 Data flits received in INIT are discarded without being counted.
 
@@ -573,7 +576,8 @@ resource in the same cycle or while one is in flight.
        clears, and is serviced normally from then on.
    * - APB access in the first ``pclk`` cycle after ``presetn`` is
        released
-     - Serviced normally.
+     - Serviced normally. A link-register access first waits for an
+       acknowledge left over from a cut-off handshake to drop.
    * - link-register write cut off by ``presetn``
      - The order is free. The write may or may not take effect.
    * - ``CREDIT_INIT`` write while UP
@@ -581,7 +585,8 @@ resource in the same cycle or while one is in flight.
    * - ``CTRL.selective`` change under traffic
      - Applied at the next transition to UP.
    * - timer write under traffic
-     - Applied at that timer's next reload.
+     - Applied from the next ``clk_sw`` cycle. A timer whose count has
+       already reached the new value fires at once.
    * - cell with ``init`` 1 and ``init_ack`` 0 received while UP
      - The link goes to INIT with ``peer_seen`` 1 and counts a restart.
    * - cell with ``init`` 1 and ``init_ack`` 1 received while UP

@@ -114,8 +114,8 @@ counter that disagrees with ``clk_sw_phase`` is not moved. It sets
 ``phase_error`` instead, which stays set until the next ``rst_n``, because
 only a reset realigns the divider.
 
-Each of ``clk_link``, ``clk_sw`` and ``clk_rb`` passes through one
-scan-bypass clock mux (``llr_clock_mux``). The generated clocks are defined
+Each of ``clk_link``, ``clk_sw``, ``clk_rb`` and ``pclk`` passes through
+one scan-bypass clock mux (``llr_clock_mux``). The generated clocks are defined
 on the mux outputs, never on a divider flop. In scan shift (``scan_mode``
 high) every mux selects ``scan_clk``, the counter is held at 3, the SRAM
 chip enables are held low, and the reset synchronizers are bypassed so that
@@ -161,7 +161,9 @@ and asynchronous to every clock.
 The link domains use three synchronous, active-high domain resets
 (``rst_link``, ``rst_sw`` and ``rst_rb``), each registered in its own domain.
 Datapath flops take these as synchronous resets, so they can become scan
-flops. Only the two reset synchronizers use an asynchronous reset. A domain
+flops. The ``rst_n`` synchronizer is a plain two-flop synchronizer on
+``clk_link`` with no asynchronous assert, because ``clk_link`` runs through
+every reset and the sequencer clocks the domain resets in anyway. A domain
 never accepts or offers a transfer while it is in reset, and while the link
 side is in reset it also drives ``xb_eg_link_up`` low.
 
@@ -299,29 +301,22 @@ reset. Because ``link_in_reset`` stays set from edge 4 of entry to edge
 is longer than the 20 ns that the ``pclk`` synchronizer needs to see it. A
 ``rst_n`` pulse shorter than 32 cycles is not supported.
 
-``presetn`` is synchronized on ``pclk``. Its synchronizer asserts at once and
-releases after two ``pclk`` edges. The minimum low time follows from the
-handshake that it must drain.
+``presetn`` is synchronized on ``pclk`` by two flops, and the APB-side
+flops take the synchronized reset on the next edge. The synchronizer shows
+the reset after edge 2, or after edge 3 when the fall meets edge 1 inside
+its setup window, and the APB side is cleared at edge 4 at the latest. So
+``presetn`` must stay low for at least 4 ``pclk`` cycles, and ``pclk``
+must run during the reset.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 15 85
-
-   * - ``pclk`` edge
-     - Event
-   * - 1
-     - Every APB-side flop clears, and the handshake request drops.
-   * - 1 to 2
-     - The link side sees the request low after its two-flop ``clk_sw``
-       synchronizer and drops its acknowledge on the next ``clk_sw`` edge,
-       within 8 ns, inside one ``pclk`` period.
-   * - 3 to 4
-     - The acknowledge, now low, passes the APB side's two-flop
-       synchronizer.
-
-So ``presetn`` must stay low for at least 4 ``pclk`` cycles. ``pclk`` must
-run during the reset. An access may start in the first ``pclk`` cycle after
-the synchronizer releases.
+A handshake cut off by ``presetn`` drains after the reset rather than
+inside it. The APB side drops its request as it is cleared. The link side
+sees the request low after its two-flop ``clk_sw`` synchronizer and drops
+its acknowledge on the next ``clk_sw`` edge, within 8 ns. The APB side's
+acknowledge synchronizer is not cleared by ``presetn``, so it follows the
+link side throughout, and the first link access after the reset waits
+until it shows the acknowledge low, which takes at most three ``pclk``
+edges. An access to a ``pclk`` register is serviced in the first cycle
+after the synchronizer releases.
 
 Flit format
 -----------
@@ -481,8 +476,10 @@ The start exchange runs as follows:
 
 #. ``peer_seen`` is set when the end receives a good cell with ``init`` 1.
 #. An end in INIT goes UP when it receives a good cell with ``init_ack`` 1
-   while ``peer_seen`` is 1. One cell with both bits set does both steps.
-#. An end that is UP sends cells with ``init`` 0 and ``init_ack`` 1.
+   while ``peer_seen`` is already 1. A cell with both bits set that finds
+   ``peer_seen`` at 0 only sets it, and the next cell completes the start.
+#. An end sends a cell at once after it goes UP, and every cell from an UP
+   end has ``init`` 0 and ``init_ack`` 1.
 #. At every transition to UP the end loads its link credits from
    ``CREDIT_INIT`` and passes that many egress credits for each VC to the
    crossbar.
@@ -494,7 +491,7 @@ to INIT with ``peer_seen`` 1, and counts a link restart. A cell with
 far end is only finishing its own start. While ``CTRL.enable`` is 0,
 ``peer_seen`` is held at 0, so the end's cells carry ``init_ack`` 0 and an
 UP far end restarts. Clearing ``CTRL.enable`` while UP takes the end to INIT
-at once and is not counted as a link restart.
+at once, and this is counted as a link restart too.
 
 While an end is not UP, ``xb_eg_link_up`` is low. It rises only after the
 end has cleared its own credit state, and then the initial egress credits
@@ -550,11 +547,15 @@ its window as it arrives and records it in a 128-bit received map. The
 expected number advances over every received number in order. When a good
 flit arrives ahead of the highest number received so far plus one, the
 numbers between form a new missing range, and a NAK is wanted at once. A
-cell sent for a new NAK carries the new ranges, oldest first, four at most,
-and the rest stay pending for the next cell. When the NAK timer expires
-with any range still missing, the next cell carries the oldest four missing
-ranges. Good flits behind the expected number, or already in the map, are
-discarded and counted as sequence errors. Order across a NAK'd range is not
+NAK is also wanted when a flit is dropped for a full store, when a bad flit
+arrives while any range is missing, and when the NAK timer expires with a
+range missing. A cell that carries a NAK lists the missing ranges found by
+a scan of the received map from the expected number, oldest first, four at
+most. A range NAK'd before is therefore NAK'd again, and the transmitter
+replays it again, which the receiver's map absorbs as duplicates. Good
+flits behind the expected number or already in the map are discarded, and
+they and the good flits that open a new range are counted as sequence
+errors. Order across a NAK'd range is not
 kept in this mode.
 
 The transmitter appends each accepted range to a table of ``NAK_RANGES``
@@ -574,7 +575,8 @@ While flits are outstanding, the replay timer counts slots. It restarts
 from zero in every slot in which an ACK releases at least one flit, and
 whenever nothing is outstanding. When it reaches ``REPLAY_TIMEOUT``, the
 transmitter clears the range table, goes back to the oldest unacknowledged
-flit and replays from there, counts a replay timeout, and reloads the timer.
+flit and replays from there, counts a replay timeout, and restarts the
+timer. A ``REPLAY_TIMEOUT`` of 0 acts as 1.
 
 Credits
 ~~~~~~~
@@ -611,10 +613,14 @@ A control cell is wanted in any of these cases:
 * the refresh timer expires and no cell was sent during its interval,
   whatever has changed.
 
-In INIT a cell is wanted in every slot. The timers count slots. The ACK and
-refresh timers run freely and reload at each expiry. The NAK timer reloads
-when a cell carrying a NAK is sent. Each timer reads its register value at
-reload, and a value of 0 acts as 1. A cell carries NAK ranges only
+In INIT a cell is wanted in every slot, and one more is wanted right after
+the transition to UP. The timers count slots. The ACK timer runs while the
+ACK or a credit count differs from the last cell sent and restarts with
+every cell. The NAK timer runs while a NAK is outstanding and restarts when
+it fires or a cell carries the NAK. The refresh timer restarts with every
+cell, so it fires after ``REFRESH_TIMER`` slots without one. A timer fires
+when its count reaches its register value, so a value of 0 fires it without
+waiting a slot. A cell carries NAK ranges only
 while a NAK is pending, and sending the cell clears the trigger, the pending
 NAK and the coalescing count.
 
@@ -1048,11 +1054,13 @@ Test
 ----
 
 Every flop becomes an ASAP7 SDFH scan flop. Its output is inverting, so the
-value shifted along a chain inverts at each flop. The only flops left
-out are those with an asynchronous reset, which are the two reset
-synchronizers (two flops on ``clk_link`` for ``rst_n`` and two on ``pclk``
-for ``presetn``). The east handshake outputs clear synchronously and are
-ordinary scan flops.
+value shifted along a chain inverts at each flop. The only flops left out
+are the divider's count, run and clock-level flops and the
+``clk_sw_phase`` pin flop. They run on the ``clk_link`` pin ahead of the
+scan muxes and are held asynchronously by ``scan_mode``, so they stay still
+through shift and leave the divider parked at 3 at scan exit. Every other
+reset is synchronous, and the east handshake outputs are ordinary scan
+flops.
 
 The scan flops are stitched on the netlist into 16 chains by location
 (``scan_in[15:0]`` to ``scan_out[15:0]``), about 1,200 flops each. A lockup
