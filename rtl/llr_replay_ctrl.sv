@@ -1,0 +1,501 @@
+// Replay window and pointer control
+
+module llr_replay_ctrl
+  import llr_pkg::*;
+#(
+  parameter int NAK_RANGES = 16
+) (
+  input  logic clk_sw,
+  input  logic rst_sw,
+  input  cfg_t cfg,
+
+  input  logic [1:0] slot_phase,
+  input  logic link_active,
+  input  logic [SEQ_W-1:0] next_seq,
+
+  input  logic peer_cell_valid,
+  input  ctrl_cell_t peer_cell,
+
+  input  logic replay_take,
+  output logic replay_valid,
+  output logic [SEQ_W-1:0] replay_seq,
+  output logic window_full,
+
+  output logic replay_active,
+  output events_t events
+);
+
+  localparam int WIN_W = $clog2(WINDOW) + 1;
+  localparam int PTR_W = $clog2(NAK_RANGES);
+  localparam int COUNT_W = $clog2(NAK_RANGES + 1);
+
+  // a NAK'd number with its distance from the oldest unacknowledged flit
+  typedef struct packed {
+    logic valid;
+    logic [WIN_W-1:0] offset;
+    logic [SEQ_W-1:0] seq;
+  } point_t;
+
+  function automatic point_t older(point_t a, point_t b);
+    if (!b.valid || (a.valid && a.offset <= b.offset)) begin
+      return a;
+    end
+    return b;
+  endfunction
+
+  function automatic logic [PTR_W-1:0] wrap_add(logic [PTR_W-1:0] pointer, logic [2:0] step);
+    logic [PTR_W:0] sum;
+    sum = {1'b0, pointer} + (PTR_W + 1)'(step);
+    if (sum >= (PTR_W + 1)'(NAK_RANGES)) begin
+      sum = sum - (PTR_W + 1)'(NAK_RANGES);
+    end
+    return sum[PTR_W-1:0];
+  endfunction
+
+  logic clear;
+  assign clear = rst_sw | ~link_active;
+
+  // received cell
+  logic cell_valid;
+  logic [SEQ_W-1:0] cell_ack;
+  logic cell_selective;
+  logic [2:0] cell_nak_count;
+  nak_range_t [NAK_CELL_RANGES-1:0] cell_ranges;
+
+  always_ff @(posedge clk_sw) begin
+    if (rst_sw) begin
+      cell_valid <= 1'b0;
+    end else begin
+      cell_valid <= peer_cell_valid;
+    end
+  end
+
+  always_ff @(posedge clk_sw) begin
+    cell_ack <= peer_cell.ack_seq;
+    cell_selective <= peer_cell.selective;
+    cell_nak_count <= peer_cell.nak_count;
+    cell_ranges <= peer_cell.ranges;
+  end
+
+  // window
+  logic [SEQ_W-1:0] oldest;
+  logic [WIN_W-1:0] in_flight;
+  logic [WIN_W-1:0] outstanding;
+
+  assign in_flight = WIN_W'(next_seq - oldest);
+
+  always_ff @(posedge clk_sw) begin
+    if (clear) begin
+      outstanding <= '0;
+    end else begin
+      outstanding <= in_flight;
+    end
+  end
+
+  assign window_full = outstanding == WIN_W'(WINDOW);
+
+  // current replay run and its distance from oldest
+  logic cur_valid;
+  logic cur_goback;
+  logic [SEQ_W-1:0] cur_ptr;
+  logic [SEQ_W-1:0] cur_last;
+  logic [SEQ_W-1:0] cur_offset;
+
+  // next range from the table
+  nak_range_t head;
+  logic next_valid;
+  logic [SEQ_W-1:0] next_first;
+  logic [SEQ_W-1:0] next_last;
+  logic [SEQ_W-1:0] next_first_offset;
+  logic [SEQ_W-1:0] next_last_offset;
+  logic next_stale;
+  logic next_clipped;
+  logic cur_at_end;
+  logic promote;
+
+  always_ff @(posedge clk_sw) begin
+    cur_offset <= cur_ptr - oldest;
+  end
+
+  assign replay_valid = cur_valid;
+  assign replay_seq = cur_ptr;
+
+  // oldest NAK'd number since the queue was last empty
+  logic floor_valid;
+  logic [SEQ_W-1:0] floor_seq;
+
+  // decode stage: offsets against oldest
+  logic d2_valid;
+  logic [SEQ_W-1:0] d2_ack;
+  logic [SEQ_W-1:0] d2_ack_offset;
+  logic d2_selective;
+  logic [NAK_CELL_RANGES-1:0] d2_listed;
+  nak_range_t [NAK_CELL_RANGES-1:0] d2_ranges;
+  logic [NAK_CELL_RANGES-1:0][SEQ_W-1:0] d2_first_offset;
+  logic [NAK_CELL_RANGES-1:0][SEQ_W-1:0] d2_last_offset;
+  logic d2_floor_valid;
+  logic [SEQ_W-1:0] d2_floor;
+  logic [SEQ_W-1:0] d2_floor_offset;
+  logic event_nak;
+
+  always_ff @(posedge clk_sw) begin
+    if (clear) begin
+      d2_valid <= 1'b0;
+      event_nak <= 1'b0;
+    end else begin
+      d2_valid <= cell_valid;
+      event_nak <= cell_valid & (cell_nak_count != 3'd0);
+    end
+  end
+
+  // Cells arrive at least one slot apart, so these hold through the append
+  // stage as well.
+  always_ff @(posedge clk_sw) begin
+    if (cell_valid) begin
+      d2_ack <= cell_ack;
+      d2_ack_offset <= cell_ack - oldest;
+      d2_selective <= cell_selective;
+      d2_ranges <= cell_ranges;
+      for (int k = 0; k < NAK_CELL_RANGES; k++) begin
+        d2_listed[k] <= cell_nak_count > 3'(k);
+        d2_first_offset[k] <= cell_ranges[k].first - oldest;
+        d2_last_offset[k] <= cell_ranges[k].last - oldest;
+      end
+      d2_floor_valid <= floor_valid;
+      d2_floor <= floor_seq;
+      d2_floor_offset <= floor_seq - oldest;
+    end
+  end
+
+  // check stage: window compares
+  logic ack_ok;
+  logic goback_nak;
+  logic [NAK_CELL_RANGES-1:0] range_ok;
+  logic engine_idle;
+  logic bypass;
+  logic [1:0] bypass_index;
+  logic [NAK_CELL_RANGES-1:0] append_mask;
+  point_t [NAK_CELL_RANGES-1:0] range_point;
+  point_t floor_point;
+
+  assign ack_ok = d2_valid & (d2_ack_offset != '0) & (d2_ack_offset <= SEQ_W'(outstanding));
+  assign goback_nak = d2_valid & d2_listed[0] & ~d2_selective & (d2_first_offset[0] < SEQ_W'(outstanding));
+
+  always_comb begin
+    for (int k = 0; k < NAK_CELL_RANGES; k++) begin
+      range_ok[k] = d2_valid & d2_selective & d2_listed[k] & (d2_first_offset[k] <= d2_last_offset[k]) & (d2_last_offset[k] < SEQ_W'(outstanding));
+      range_point[k].valid = range_ok[k];
+      range_point[k].offset = d2_first_offset[k][WIN_W-1:0];
+      range_point[k].seq = d2_ranges[k].first;
+    end
+  end
+
+  // An acknowledged floor stands for the oldest unacknowledged flit.
+  always_comb begin
+    floor_point.valid = d2_floor_valid;
+    if (d2_floor_offset < SEQ_W'(outstanding)) begin
+      floor_point.offset = d2_floor_offset[WIN_W-1:0];
+      floor_point.seq = d2_floor;
+    end else begin
+      floor_point.offset = '0;
+      floor_point.seq = oldest;
+    end
+  end
+
+  always_comb begin
+    bypass_index = 2'd0;
+    for (int k = NAK_CELL_RANGES - 1; k >= 0; k--) begin
+      if (range_ok[k]) begin
+        bypass_index = 2'(k);
+      end
+    end
+  end
+
+  logic table_empty;
+
+  assign bypass = engine_idle & |range_ok;
+  assign append_mask = bypass ? range_ok & ~(NAK_CELL_RANGES'(1) << bypass_index) : range_ok;
+
+  // append stage: table fill or fallback
+  logic d3_valid;
+  logic [NAK_CELL_RANGES-1:0] d3_append_mask;
+  point_t d3_pair_low;
+  point_t d3_pair_high;
+  point_t d3_last_range;
+
+  always_ff @(posedge clk_sw) begin
+    if (clear) begin
+      d3_valid <= 1'b0;
+    end else begin
+      d3_valid <= |range_ok;
+    end
+  end
+
+  always_ff @(posedge clk_sw) begin
+    d3_append_mask <= append_mask;
+    d3_pair_low <= older(floor_point, range_point[0]);
+    d3_pair_high <= older(range_point[1], range_point[2]);
+    d3_last_range <= range_point[3];
+  end
+
+  logic [2:0] append_count;
+  logic [NAK_CELL_RANGES-1:0][2:0] append_rank;
+  logic [COUNT_W-1:0] table_count;
+  logic table_full;
+  logic fallback;
+  point_t nak_oldest;
+
+  always_comb begin
+    append_count = 3'd0;
+    for (int k = 0; k < NAK_CELL_RANGES; k++) begin
+      append_rank[k] = append_count;
+      append_count = append_count + 3'(d3_append_mask[k]);
+    end
+  end
+
+  assign table_full = (COUNT_W + 1)'(table_count) + (COUNT_W + 1)'(append_count) > (COUNT_W + 1)'(NAK_RANGES);
+  assign fallback = d3_valid & table_full;
+  assign nak_oldest = older(older(d3_pair_low, d3_pair_high), d3_last_range);
+
+  // replay timeout
+  logic [TIMER_W-1:0] timer;
+  logic timer_last;
+  logic progress;
+  logic timeout_request;
+  logic timeout_load;
+  logic event_timeout;
+
+  always_ff @(posedge clk_sw) begin
+    timer_last <= {1'b0, timer} + 1'b1 >= {1'b0, cfg.replay_timeout};
+  end
+
+  always_ff @(posedge clk_sw) begin
+    if (clear) begin
+      timer <= '0;
+      progress <= 1'b0;
+      timeout_request <= 1'b0;
+    end else if (slot_phase == 2'd3) begin
+      progress <= 1'b0;
+      if (outstanding == '0 || progress || ack_ok) begin
+        timer <= '0;
+      end else if (timer_last) begin
+        timer <= '0;
+        timeout_request <= 1'b1;
+      end else begin
+        timer <= timer + 1'b1;
+      end
+    end else begin
+      timeout_request <= 1'b0;
+      if (ack_ok) begin
+        progress <= 1'b1;
+      end
+    end
+  end
+
+  assign timeout_load = timeout_request & (outstanding != '0);
+
+  always_ff @(posedge clk_sw) begin
+    if (clear) begin
+      event_timeout <= 1'b0;
+    end else begin
+      event_timeout <= timeout_load;
+    end
+  end
+
+  always_comb begin
+    events = '0;
+    events.nak_received = event_nak;
+    events.replay_timeout = event_timeout;
+  end
+
+  // go-back requests, oldest source first
+  logic [SEQ_W-1:0] goback_seq;
+  logic goback_load;
+  logic nak_covered;
+  logic fallback_covered;
+  logic d4_fallback;
+  logic [WIN_W-1:0] d4_offset;
+  logic [SEQ_W-1:0] d4_cur_offset;
+  logic [SEQ_W-1:0] d4_seq;
+
+  // A newer number that a running go-back will reach anyway is dropped.
+  assign nak_covered = cur_valid & cur_goback & (d2_first_offset[0] > cur_offset);
+  assign fallback_covered = cur_valid & cur_goback & (SEQ_W'(d4_offset) > d4_cur_offset);
+
+  // Register the fallback decision, so the table search and the pointer
+  // load do not sit behind the minimum of the NAK'd numbers. The pointer
+  // offset is taken with it, because oldest moves at the edge before.
+  always_ff @(posedge clk_sw) begin
+    if (clear) begin
+      d4_fallback <= 1'b0;
+    end else begin
+      d4_fallback <= fallback & ~goback_load;
+    end
+  end
+
+  always_ff @(posedge clk_sw) begin
+    d4_offset <= nak_oldest.offset;
+    d4_cur_offset <= cur_offset;
+    d4_seq <= nak_oldest.seq;
+  end
+
+  always_comb begin
+    if (timeout_load) begin
+      goback_seq = oldest;
+    end else if (d4_fallback) begin
+      goback_seq = d4_seq;
+    end else begin
+      goback_seq = d2_ranges[0].first;
+    end
+  end
+
+  assign goback_load = timeout_load | (d4_fallback & ~fallback_covered) | (goback_nak & ~nak_covered);
+
+  // window release
+  always_ff @(posedge clk_sw) begin
+    if (clear) begin
+      oldest <= '0;
+    end else if (ack_ok) begin
+      oldest <= d2_ack;
+    end
+  end
+
+  // NAK range table
+  nak_range_t table_entry [NAK_RANGES];
+  logic [PTR_W-1:0] read_pointer;
+  logic [PTR_W-1:0] write_pointer;
+  logic table_pop;
+  logic table_append;
+
+  assign table_empty = table_count == '0;
+  assign table_pop = ~table_empty & (~next_valid | ~cur_valid);
+  assign table_append = d3_valid & ~table_full & ~goback_load;
+
+  always_ff @(posedge clk_sw) begin
+    if (clear || goback_load) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      table_count <= '0;
+    end else begin
+      if (table_pop) begin
+        read_pointer <= wrap_add(read_pointer, 3'd1);
+      end
+      if (table_append) begin
+        write_pointer <= wrap_add(write_pointer, append_count);
+      end
+      table_count <= table_count + (table_append ? COUNT_W'(append_count) : '0) - COUNT_W'(table_pop);
+    end
+  end
+
+  always_ff @(posedge clk_sw) begin
+    for (int k = 0; k < NAK_CELL_RANGES; k++) begin
+      if (table_append && d3_append_mask[k]) begin
+        table_entry[wrap_add(write_pointer, append_rank[k])] <= d2_ranges[k];
+      end
+    end
+  end
+
+  // next range, read and checked ahead of its use
+
+  assign head = table_entry[read_pointer];
+  assign next_stale = next_last_offset >= SEQ_W'(outstanding);
+  assign next_clipped = next_first_offset >= SEQ_W'(outstanding);
+  assign cur_at_end = cur_goback ? (cur_ptr + 1'b1 == next_seq) : (cur_ptr == cur_last);
+  // Move the next range up in the cycle after the current run ends. A run
+  // ends at a decision edge, so this is still three cycles ahead of the
+  // next decision. A go-back load at the same edge overrides both the pop
+  // and the promotion.
+  assign promote = next_valid & ~next_stale & ~cur_valid;
+
+  always_ff @(posedge clk_sw) begin
+    if (clear || goback_load) begin
+      next_valid <= 1'b0;
+    end else if (table_pop) begin
+      next_valid <= 1'b1;
+    end else if (promote || next_stale) begin
+      next_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_sw) begin
+    if (table_pop) begin
+      next_first <= head.first;
+      next_last <= head.last;
+    end
+  end
+
+  // Recompute the offsets every cycle, so a range acknowledged while it
+  // waits here is still skipped.
+  logic [SEQ_W-1:0] head_first_offset;
+  logic [SEQ_W-1:0] head_last_offset;
+  logic [SEQ_W-1:0] held_first_offset;
+  logic [SEQ_W-1:0] held_last_offset;
+
+  assign head_first_offset = head.first - oldest;
+  assign head_last_offset = head.last - oldest;
+  assign held_first_offset = next_first - oldest;
+  assign held_last_offset = next_last - oldest;
+
+  always_ff @(posedge clk_sw) begin
+    next_first_offset <= table_pop ? head_first_offset : held_first_offset;
+    next_last_offset <= table_pop ? head_last_offset : held_last_offset;
+  end
+
+  assign engine_idle = ~cur_valid & ~next_valid & table_empty;
+
+  // replay pointer
+  always_ff @(posedge clk_sw) begin
+    if (clear) begin
+      cur_valid <= 1'b0;
+      cur_goback <= 1'b0;
+      cur_ptr <= '0;
+      cur_last <= '0;
+    end else if (goback_load) begin
+      cur_valid <= 1'b1;
+      cur_goback <= 1'b1;
+      cur_ptr <= goback_seq;
+    end else if (promote) begin
+      cur_valid <= 1'b1;
+      cur_goback <= 1'b0;
+      cur_ptr <= next_clipped ? oldest : next_first;
+      cur_last <= next_last;
+    end else if (replay_take) begin
+      if (cur_at_end) begin
+        cur_valid <= 1'b0;
+      end else begin
+        cur_ptr <= cur_ptr + 1'b1;
+      end
+    end else if (bypass) begin
+      cur_valid <= 1'b1;
+      cur_goback <= 1'b0;
+      cur_ptr <= d2_ranges[bypass_index].first;
+      cur_last <= d2_ranges[bypass_index].last;
+    end
+  end
+
+  // floor of the pending NAK'd numbers
+  always_ff @(posedge clk_sw) begin
+    if (clear || goback_load) begin
+      floor_valid <= 1'b0;
+    end else if (d3_valid) begin
+      floor_valid <= 1'b1;
+    end else if (engine_idle) begin
+      floor_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_sw) begin
+    if (d3_valid) begin
+      floor_seq <= nak_oldest.seq;
+    end
+  end
+
+  always_ff @(posedge clk_sw) begin
+    if (clear) begin
+      replay_active <= 1'b0;
+    end else begin
+      replay_active <= ~engine_idle;
+    end
+  end
+
+endmodule
