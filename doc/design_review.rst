@@ -141,7 +141,9 @@ and flow runs.
        count gave 219 phantom credits.
      - serious
      - INIT and UP link states with an ``init`` and ``init_ack`` exchange
-       that clears both ends before traffic.
+       that clears both ends before traffic. The protocol model later showed
+       that a stale start cell can still bring one end UP alone (finding L1
+       of the specification), and an epoch in every cell is proposed.
      - ``test=restart``
    * - R2-3
      - After a reset of the slice alone, the crossbar kept its old egress
@@ -149,7 +151,9 @@ and flow runs.
        in the middle.
      - serious
      - ``xb_eg_link_up`` output. While it is low the crossbar drops its
-       egress credits for the port and any partial flit.
+       egress credits for the port and any partial flit. The protocol model
+       added that it also frees the port's ingress entries without
+       returning credits (finding L2).
      - ``test=restart``, ``test=resets``
    * - R2-4
      - An asynchronous clear of the east handshake outputs could reach the

@@ -60,9 +60,9 @@ the crossbar sees it low, it must:
 
 * drop every egress credit that it holds for this port,
 * drop any partial egress flit and any partial ingress flit,
-* return no ingress credit for a flit that it received before
-  ``xb_eg_link_up`` fell, since such a credit would be counted in the new
-  session.
+* free every ingress entry that holds a flit of this port and return no
+  credit for it, since such a credit would be counted in the new session
+  and give the far end one credit too many.
 
 While ``xb_eg_link_up`` is low the slice offers and accepts nothing on the
 east ports and ignores ``xb_ig_credit_valid``. When it rises, the slice

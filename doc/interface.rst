@@ -162,7 +162,11 @@ A valid beat and its data stay unchanged until they move.
 
 While ``xb_eg_link_up`` is low the slice raises none of ``xb_eg_ready``,
 ``xb_ig_valid`` and ``xb_eg_credit_valid``, and it ignores
-``xb_ig_credit_valid``.
+``xb_ig_credit_valid``. When the crossbar sees it low, it drops every egress
+credit that it holds for the port and any partial egress or ingress flit,
+and it frees every ingress entry that holds a flit of the port without
+returning a credit for it. Every ingress credit returned after the rise is
+therefore for a flit delivered after it.
 
 North, APB
 ~~~~~~~~~~
@@ -590,6 +594,10 @@ resource in the same cycle or while one is in flight.
    * - cell with ``init`` 1 and ``init_ack`` 0 received while UP
      - The link goes to INIT with ``peer_seen`` 1 and counts a restart.
    * - cell with ``init`` 1 and ``init_ack`` 1 received while UP
-     - Ignored.
+     - Not applied, but a control cell is wanted so that the far end can
+       finish its start.
+   * - cell with ``init`` 1 and ``init_ack`` 1 received in INIT with
+       ``peer_seen`` 0
+     - Sets ``peer_seen`` and brings the link UP at once.
    * - ACK, NAK or credit counts in a cell received in INIT
      - Ignored. Only the ``init`` and ``init_ack`` bits are used.

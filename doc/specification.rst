@@ -476,8 +476,9 @@ The start exchange runs as follows:
 
 #. ``peer_seen`` is set when the end receives a good cell with ``init`` 1.
 #. An end in INIT goes UP when it receives a good cell with ``init_ack`` 1
-   while ``peer_seen`` is already 1. A cell with both bits set that finds
-   ``peer_seen`` at 0 only sets it, and the next cell completes the start.
+   while ``peer_seen`` is 1. One cell with both bits set does both steps.
+   The cell that brings an end UP is not otherwise applied, and it always
+   carries ``ack_seq`` 0, no NAK and credit counts of 0.
 #. An end sends a cell at once after it goes UP, and every cell from an UP
    end has ``init`` 0 and ``init_ack`` 1.
 #. At every transition to UP the end loads its link credits from
@@ -487,8 +488,10 @@ The start exchange runs as follows:
 An end that is UP and receives a good cell with ``init`` 1 and
 ``init_ack`` 0 has met a far end that restarted. It clears its state, goes
 to INIT with ``peer_seen`` 1, and counts a link restart. A cell with
-``init`` 1 and ``init_ack`` 1 that arrives while UP is ignored, because the
-far end is only finishing its own start. While ``CTRL.enable`` is 0,
+``init`` 1 and ``init_ack`` 1 that arrives while UP is not applied, because
+the far end is only finishing its own start, but it makes a control cell
+wanted so that the far end can finish without waiting for the refresh
+timer. While ``CTRL.enable`` is 0,
 ``peer_seen`` is held at 0, so the end's cells carry ``init_ack`` 0 and an
 UP far end restarts. Clearing ``CTRL.enable`` while UP takes the end to INIT
 at once, and this is counted as a link restart too.
@@ -531,7 +534,9 @@ Flits discarded for their number are counted as sequence errors.
 
 The transmitter obeys the ``selective`` bit of each received cell. On a
 go-back NAK of *n* it moves its read pointer back to *n* and replays every
-flit from *n* up to the last one sent, then resumes fresh flits. A go-back
+flit from *n* up to the last one sent, then resumes fresh flits. An ACK
+that passes the replay pointer moves it up to the oldest unacknowledged
+flit, one cycle later. A go-back
 NAK that arrives during a replay restarts the replay from its number if that
 number is not ahead of the flit that the replay issues next. A number
 ahead of it is ignored, because the running replay will send that flit
@@ -635,10 +640,14 @@ credit on its VC and a free place in the window. An idle slot drives
 While UP, a control cell never takes two slots in a row. The decision after
 a control slot ignores ``ctl_want``, because that signal is cleared only
 when the cell's content is captured, after the next decision has been made.
-In selective mode, a replay range that turns out to be fully acknowledged
-costs two ``clk_sw`` cycles to skip, and if that makes the next range late
-for the decision, that one slot goes to a fresh flit or is idle. This is the
-only stall in a replay. An ``ACK_TIMER`` below 8 slots
+In selective mode the next range waits in a register stage behind the
+current one and is promoted right after the decision that takes the
+current range's last flit, so consecutive ranges replay with no idle slot.
+Each fully acknowledged range costs one ``clk_sw`` cycle to drop. If a
+one-flit range ends with more than two acknowledged ranges ahead of the
+next good one, that one slot goes to a fresh flit or is idle. This is the
+only stall in a replay. A range acknowledged less than two cycles before it
+is promoted is still replayed, and the receiver discards the copies. An ``ACK_TIMER`` below 8 slots
 can let control cells take most slots while data is received, so keep it at
 8 or more.
 
@@ -867,8 +876,8 @@ decision registered on the same edge.
 The total is (*E* - *t*) + (*E* to ``issue_valid``) + 13. The worst case is
 32 cycles, with the NAK's last beat in link phase 3, which meets the limit
 with no margin. Any further register on the receive side between the pins
-and ``peer_cell_valid`` would break it. A full NAK table adds one
-``clk_sw`` cycle to step 3, a pending control cell adds one slot, and a
+and ``peer_cell_valid`` would break it. A full NAK table adds two
+``clk_sw`` cycles to step 3, a pending control cell adds one slot, and a
 selective range that arrives while a replay runs waits in the table until
 the current range ends. None of these is counted in the limit.
 
@@ -1072,10 +1081,133 @@ Protocol models
 ---------------
 
 The link protocol and the transmit issue pipeline are checked in Murphi
-before the replay control RTL is written. ``make model`` runs both models
-outside CI. The message model covers both ends with their start and restart
-exchange, both receive modes, the window, credits and timers, and treats a
-message that a state does not expect as an error. The pipeline model
-follows the issue pipeline cycle by cycle with its tables and only the
-stalls and bypasses stated here. Both models check ownership, data, order
-and deadlock at the smallest sizes where requests collide.
+(rumur) before the replay control RTL is written. ``make model`` runs both
+models outside CI, and each counterexample is kept as a test case in
+``tests/cases``.
+
+Link protocol model
+~~~~~~~~~~~~~~~~~~~
+
+The model holds two ends, each with a transmitter and a receiver, and one
+in-order channel each way with room for two messages. Any message in a
+channel can be lost at any time, which stands for a CRC or FEC error. The
+sizes are scaled down to the smallest at which requests collide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Model
+     - Design
+   * - sequence space, window
+     - 8, 3
+     - 1,024, 128
+   * - VCs
+     - 1
+     - 8
+   * - link credits
+     - 2 at one end, 1 or 0 at the other
+     - ``CREDIT_INIT``
+   * - credit count modulus
+     - 3
+     - 256
+   * - NAK table entries, ranges per cell
+     - 2, 1
+     - ``NAK_RANGES``, 4
+   * - coalescing count
+     - 2
+     - ``CTRL.coalesce_count``
+   * - resets of one end alone
+     - 2 per run, at any time
+     - any
+
+The timers (ACK, NAK, refresh and replay timeout) fire as free events, and
+each end has a crossbar ingress buffer that returns credits at free times.
+The model asserts on every message that its state does not expect (an ACK
+or NAK outside the window, a go-back NAK that differs from the ACK, a credit
+gain above ``CREDIT_INIT``, a data flit outside both the window and the
+duplicate range, a link coming UP on a cell that carries state). It checks
+that every delivered flit is the one expected at its position, that
+go-back delivers in order and selective delivers each flit once, and that
+for each direction of a paired link the link credits, the flits sent and
+not delivered, the flits in the far crossbar buffer and the credits in
+transit add up to ``CREDIT_INIT`` exactly. It checks deadlock, and that from
+every reachable state both ends can reach UP, paired, with empty windows
+and every credit home. That last check is a reachability property (AG EF),
+not liveness under fairness, so it shows that no state is a trap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 10 46
+
+   * - Finding
+     - Case
+     - Severity
+     - Outcome
+   * - L1
+     - The start rules accept stale cells. An end reset while start cells
+       of the far end's earlier start are still on the wire takes one of
+       them as the answer to its new start and goes UP, and the far end
+       never restarts. In a second case the far end is reset just after
+       this end went UP, sets ``peer_seen`` from an old start cell and goes
+       UP on this end's first UP cell. In both, the two ends disagree on
+       sequence, window and credits, and data is lost.
+     - serious
+     - Open. The modelled fix gives every cell a 4-bit ``epoch`` (the
+       sender's count of entries to INIT) and a 4-bit ``echo`` (the far
+       end's epoch as recorded), in the free beat 0 bits [115:112] and
+       [119:116]. An end goes UP only on a cell whose epoch and echo match,
+       and an UP end restarts on a start cell of a new epoch. A 1-bit epoch
+       fails with two resets in one round trip, and 4 bits hold while no
+       end enters INIT 16 times in one link round trip, which means a round
+       trip below about 0.75 us. This changes the cell format and is not
+       yet in the design.
+   * - L2
+     - A complete ingress flit that the crossbar still holds when the link
+       restarts, and frees after ``xb_eg_link_up`` rises again, returns a
+       credit that the slice counts in the new session. The far end has
+       already loaded ``CREDIT_INIT`` and holds one credit too many.
+     - serious
+     - The crossbar must free every ingress entry of the port when
+       ``xb_eg_link_up`` falls, and return no credit for those flits. With
+       that rule every check passes.
+   * - L3
+     - Without the refresh timer, losing the last cell that carries a
+       credit count deadlocks the link, because nothing changes afterwards.
+     - serious
+     - Confirms the refresh timer. With it every check passes.
+
+The model's writer decided these points, which this specification follows:
+
+* a cell that sets ``peer_seen`` can also bring the end UP,
+* a cell is wanted at once after the transition to UP, and on a start cell
+  of the paired far end received while UP,
+* the coalescing count counts delivered flits only,
+* a cell carries a NAK only when a NAK is due, and its ranges are those
+  open when the cell is taken, listed from the expected number upward,
+* in go-back mode a flit ahead of the expected number raises one NAK and a
+  flit behind it is dropped silently as a duplicate,
+* a go-back run is replayed before the table, and a full table sends the
+  go-back pointer to the lowest of the table's first numbers, the new
+  ranges and a running go-back pointer.
+
+The model lets an ACK move a running replay pointer up to the oldest
+unacknowledged flit and asserts that a released flit is never replayed. The
+replay control does the same one cycle after the ACK, but a range
+acknowledged less than two cycles before its promotion can still be
+replayed. The receiver discards such copies as duplicates, so on this point
+the design is a little looser than the model.
+
+The link model leaves out more than one VC, more than one missing range
+per window (so the four-range cell and the cut of a longer list are not
+exercised), mixed receive modes and a mode change at a restart, two-way
+data at full credit in selective mode, every timer value, slot phase and
+latency, and ``CTRL.enable``, which it treats as a reset.
+
+Issue pipeline model
+~~~~~~~~~~~~~~~~~~~~
+
+The pipeline model follows the transmit issue pipeline cycle by cycle, with
+its tables and only the stalls and bypasses stated here, and checks
+ownership, data, order and deadlock.
