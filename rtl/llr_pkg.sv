@@ -30,6 +30,9 @@ package llr_pkg;
   localparam int CC_SELECTIVE_BIT = 31;
   localparam int CC_RANGE_LSB = 32;
   localparam int CC_RANGE_W = 20;
+  localparam int CC_EPOCH_LSB = 112;
+  localparam int CC_ECHO_LSB = 116;
+  localparam int EPOCH_W = 4;
   localparam int CC_CREDIT_LSB = 128;
 
   // flit CRC, flit bits [2047:1984] at the top of beat 7
@@ -75,6 +78,8 @@ package llr_pkg;
 
   // control cell fields, as sent or as received
   typedef struct packed {
+    logic [EPOCH_W-1:0] epoch;
+    logic [EPOCH_W-1:0] echo;
     logic selective;
     logic init_ack;
     logic init;
