@@ -149,6 +149,7 @@ module llr_clock_reset (
   // A simulator then raises the divided clocks in the same step as clk_link,
   // ahead of the nonblocking updates of clk_link flops, as the balanced
   // trees do in silicon. Each level always equals its inverted count bit.
+  /* verilator lint_off BLKSEQ */
   always @(posedge clk_link or posedge scan_mode) begin
     if (scan_mode) begin
       sw_divided = 1'b0;
@@ -158,6 +159,7 @@ module llr_clock_reset (
       rb_divided = ~count_next[1];
     end
   end
+  /* verilator lint_on BLKSEQ */
 
   // flag the cycles before divided edges
   assign sw_end_next = running_next & count_next[0];

@@ -11,9 +11,9 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   reg enable_latch;
 
   // hold the enable while the clock is high
-  always @(CLK or ENA or SE) begin
+  always_latch begin
     if (!CLK) begin
-      enable_latch <= ENA | SE;
+      enable_latch = ENA | SE;
     end
   end
 
