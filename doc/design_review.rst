@@ -141,10 +141,11 @@ and flow runs.
        count gave 219 phantom credits.
      - serious
      - INIT and UP link states with an ``init`` and ``init_ack`` exchange
-       that clears both ends before traffic. The protocol model later showed
-       that a stale start cell can still bring one end UP alone (finding L1
-       of the specification), and an epoch in every cell is proposed.
-     - ``test=restart``
+       that clears both ends before traffic. The protocol model then showed
+       that a stale start cell could still bring one end UP alone, so every
+       cell also carries the sender's epoch and an echo of the far end's,
+       and an end goes UP only on a cell that answers its latest start.
+     - ``test=restart``, ``test=cases``
    * - R2-3
      - After a reset of the slice alone, the crossbar kept its old egress
        credits and got new ones on top, and a flit cut between beats resumed
@@ -153,7 +154,7 @@ and flow runs.
      - ``xb_eg_link_up`` output. While it is low the crossbar drops its
        egress credits for the port and any partial flit. The protocol model
        added that it also frees the port's ingress entries without
-       returning credits (finding L2).
+       returning credits.
      - ``test=restart``, ``test=resets``
    * - R2-4
      - An asynchronous clear of the east handshake outputs could reach the

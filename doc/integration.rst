@@ -80,6 +80,14 @@ at both ends. The link comes UP after a few slots of start cells, and the
 egress credits reach the crossbar from then on. A ``CREDIT_INIT`` write
 while the link is UP takes effect at the next start.
 
+Link round trip
+---------------
+
+Every control cell carries a 4-bit epoch that tells a start cell of the far
+end's latest start from an older one. It is safe while no end enters INIT
+16 times within one link round trip, so the round trip through both ends'
+PCS/FEC, the channel and the receive checks must stay below 0.75 us.
+
 Port timing
 -----------
 

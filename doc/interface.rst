@@ -591,13 +591,23 @@ resource in the same cycle or while one is in flight.
    * - timer write under traffic
      - Applied from the next ``clk_sw`` cycle. A timer whose count has
        already reached the new value fires at once.
-   * - cell with ``init`` 1 and ``init_ack`` 0 received while UP
-     - The link goes to INIT with ``peer_seen`` 1 and counts a restart.
-   * - cell with ``init`` 1 and ``init_ack`` 1 received while UP
+   * - cell with ``init`` 1 and an epoch other than ``peer_epoch``
+       received while UP
+     - The link goes to INIT with ``peer_seen`` 1 and the new
+       ``peer_epoch``, and counts a restart.
+   * - cell with ``init`` 1 and the paired epoch received while UP
      - Not applied, but a control cell is wanted so that the far end can
        finish its start.
-   * - cell with ``init`` 1 and ``init_ack`` 1 received in INIT with
-       ``peer_seen`` 0
-     - Sets ``peer_seen`` and brings the link UP at once.
+   * - cell with ``init`` 0 and an epoch other than ``peer_epoch``
+       received while UP
+     - Ignored.
+   * - cell with ``init`` 1, ``init_ack`` 1 and ``echo`` equal to
+       ``own_epoch`` received in INIT with ``peer_seen`` 0
+     - Sets ``peer_seen`` and ``peer_epoch`` and brings the link UP at
+       once.
+   * - cell with ``init_ack`` 1 and an ``echo`` other than ``own_epoch``
+       received in INIT
+     - Ignored, apart from setting ``peer_seen`` and ``peer_epoch`` when
+       its ``init`` is 1, because it answers an earlier start.
    * - ACK, NAK or credit counts in a cell received in INIT
      - Ignored. Only the ``init`` and ``init_ack`` bits are used.

@@ -418,6 +418,12 @@ data flit.
    * - range 3 first, last
      - [101:92], [111:102]
      - fourth range
+   * - ``epoch``
+     - [115:112]
+     - sender's ``own_epoch``
+   * - ``echo``
+     - [119:116]
+     - sender's ``peer_epoch``, meaningful when ``init_ack`` is 1
    * - credit count VC *v*
      - [128 + 8 *v* + 7 : 128 + 8 *v*]
      - cumulative credits returned for VC *v*, modulo 256, *v* = 0 to 7
@@ -472,12 +478,22 @@ which means next sequence number 0, nothing outstanding, expected number 0,
 an empty receive map, cumulative credit counts of 0, and link credits equal
 to ``CREDIT_INIT`` for each VC.
 
+Each end also keeps a 4-bit ``own_epoch``, which it increments at every
+entry to INIT (at the release of ``rst_n``, when ``CTRL.enable`` is cleared,
+and at a restart), and a 4-bit ``peer_epoch``. Every cell carries
+``epoch`` = ``own_epoch`` and ``echo`` = ``peer_epoch``, and ``echo`` has a
+meaning only when ``init_ack`` is 1. The epoch lets an end tell a start cell
+of the far end's latest start from one sent before it.
+
 The start exchange runs as follows:
 
-#. ``peer_seen`` is set when the end receives a good cell with ``init`` 1.
-#. An end in INIT goes UP when it receives a good cell with ``init_ack`` 1
-   while ``peer_seen`` is 1. One cell with both bits set does both steps.
-   The cell that brings an end UP is not otherwise applied, and it always
+#. In INIT, a good cell with ``init`` 1 sets ``peer_seen`` and records its
+   ``epoch`` as ``peer_epoch``. A later such cell overwrites it.
+#. An end in INIT goes UP on a good cell with ``init_ack`` 1, while
+   ``peer_seen`` is 1, whose ``epoch`` equals ``peer_epoch`` and whose
+   ``echo`` equals ``own_epoch``. Any other cell is ignored in INIT. One
+   cell can set ``peer_seen`` and bring the end UP at once.
+#. The cell that brings an end UP is not otherwise applied. It always
    carries ``ack_seq`` 0, no NAK and credit counts of 0.
 #. An end sends a cell at once after it goes UP, and every cell from an UP
    end has ``init`` 0 and ``init_ack`` 1.
@@ -485,16 +501,25 @@ The start exchange runs as follows:
    ``CREDIT_INIT`` and passes that many egress credits for each VC to the
    crossbar.
 
-An end that is UP and receives a good cell with ``init`` 1 and
-``init_ack`` 0 has met a far end that restarted. It clears its state, goes
-to INIT with ``peer_seen`` 1, and counts a link restart. A cell with
-``init`` 1 and ``init_ack`` 1 that arrives while UP is not applied, because
-the far end is only finishing its own start, but it makes a control cell
-wanted so that the far end can finish without waiting for the refresh
-timer. While ``CTRL.enable`` is 0,
-``peer_seen`` is held at 0, so the end's cells carry ``init_ack`` 0 and an
-UP far end restarts. Clearing ``CTRL.enable`` while UP takes the end to INIT
-at once, and this is counted as a link restart too.
+An end that is UP and receives a good cell with ``init`` 1 and an ``epoch``
+other than ``peer_epoch`` has met a far end that restarted. It clears its
+state, goes to INIT with ``peer_seen`` 1 and the cell's epoch as
+``peer_epoch``, and counts a link restart. A start cell with ``epoch`` equal
+to ``peer_epoch`` is not applied, because the far end is only finishing its
+own start, but it makes a control cell wanted so that the far end can
+finish without waiting for the refresh timer. An UP end ignores a cell with
+``init`` 0 whose ``epoch`` differs from ``peer_epoch``. While
+``CTRL.enable`` is 0, ``peer_seen`` is held at 0 and the end does not go UP.
+Clearing ``CTRL.enable`` while UP takes the end to INIT at once, which
+counts as a link restart and, through the new epoch, restarts the far end.
+
+An epoch of 4 bits is safe while no end enters INIT 16 times within one
+link round trip (the cell on the wire, the PCS/FEC and the receive checks,
+both ways). An entry through ``rst_n`` takes at least the 32-cycle minimum
+plus 16 cycles of sequencing, 48 ns, and a restart entry needs a round trip
+of its own, so 16 entries take at least 768 ns. The link round trip must
+therefore stay below 0.75 us. A 1-bit epoch was shown to fail with two
+resets of one end within a round trip.
 
 While an end is not UP, ``xb_eg_link_up`` is low. It rises only after the
 end has cleared its own credit state, and then the initial egress credits
@@ -1146,7 +1171,7 @@ not liveness under fairness, so it shows that no state is a trap.
      - Severity
      - Outcome
    * - L1
-     - The start rules accept stale cells. An end reset while start cells
+     - The start rules without an epoch accept stale cells. An end reset while start cells
        of the far end's earlier start are still on the wire takes one of
        them as the answer to its new start and goes UP, and the far end
        never restarts. In a second case the far end is reset just after
@@ -1154,15 +1179,8 @@ not liveness under fairness, so it shows that no state is a trap.
        UP on this end's first UP cell. In both, the two ends disagree on
        sequence, window and credits, and data is lost.
      - serious
-     - Open. The modelled fix gives every cell a 4-bit ``epoch`` (the
-       sender's count of entries to INIT) and a 4-bit ``echo`` (the far
-       end's epoch as recorded), in the free beat 0 bits [115:112] and
-       [119:116]. An end goes UP only on a cell whose epoch and echo match,
-       and an UP end restarts on a start cell of a new epoch. A 1-bit epoch
-       fails with two resets in one round trip, and 4 bits hold while no
-       end enters INIT 16 times in one link round trip, which means a round
-       trip below about 0.75 us. This changes the cell format and is not
-       yet in the design.
+     - Fixed by the ``epoch`` and ``echo`` fields and the start rules
+       above. With them every check passes.
    * - L2
      - A complete ingress flit that the crossbar still holds when the link
        restarts, and frees after ``xb_eg_link_up`` rises again, returns a
@@ -1178,7 +1196,7 @@ not liveness under fairness, so it shows that no state is a trap.
      - serious
      - Confirms the refresh timer. With it every check passes.
 
-The model's writer decided these points, which this specification follows:
+The model's writer decided these points, which the design follows:
 
 * a cell that sets ``peer_seen`` can also bring the end UP,
 * a cell is wanted at once after the transition to UP, and on a start cell
