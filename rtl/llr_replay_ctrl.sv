@@ -100,6 +100,10 @@ module llr_replay_ctrl
   logic [SEQ_W-1:0] cur_ptr;
   logic [SEQ_W-1:0] cur_last;
   logic [SEQ_W-1:0] cur_offset;
+  logic [SEQ_W-1:0] cur_last_offset;
+  logic cur_loaded;
+  logic cur_behind;
+  logic cur_released;
 
   // next range from the table
   nak_range_t head;
@@ -115,7 +119,14 @@ module llr_replay_ctrl
 
   always_ff @(posedge clk_sw) begin
     cur_offset <= cur_ptr - oldest;
+    cur_last_offset <= cur_last - oldest;
   end
+
+  // An ACK past the pointer moves it up to the oldest unacknowledged flit,
+  // so a released flit is not replayed. The offsets are one cycle old, so
+  // the test waits one cycle after a load.
+  assign cur_behind = cur_valid & ~cur_loaded & (cur_offset >= SEQ_W'(outstanding));
+  assign cur_released = cur_goback ? (oldest == next_seq) : (cur_last_offset >= SEQ_W'(outstanding));
 
   assign replay_valid = cur_valid;
   assign replay_seq = cur_ptr;
@@ -459,6 +470,9 @@ module llr_replay_ctrl
       cur_goback <= 1'b0;
       cur_ptr <= next_clipped ? oldest : next_first;
       cur_last <= next_last;
+    end else if (cur_behind) begin
+      cur_valid <= ~cur_released;
+      cur_ptr <= oldest;
     end else if (replay_take) begin
       if (cur_at_end) begin
         cur_valid <= 1'b0;
@@ -470,6 +484,14 @@ module llr_replay_ctrl
       cur_goback <= 1'b0;
       cur_ptr <= d2_ranges[bypass_index].first;
       cur_last <= d2_ranges[bypass_index].last;
+    end
+  end
+
+  always_ff @(posedge clk_sw) begin
+    if (clear) begin
+      cur_loaded <= 1'b0;
+    end else begin
+      cur_loaded <= goback_load | promote | bypass | cur_behind;
     end
   end
 
