@@ -179,7 +179,8 @@ What each reset does
      - ``presetn`` alone
    * - link state, sequence numbers, replay buffer pointers, window, credits,
        receive map, timers
-     - cleared, link state INIT, ``peer_seen`` 0
+     - cleared, link state INIT, ``peer_seen`` 0, ``own_epoch`` advanced
+       by one at the release
      - untouched
    * - link registers (``CTRL``, timers, ``CREDIT_INIT``, ``IRQ_STATUS``,
        ``IRQ_ENABLE``, counters)
@@ -483,7 +484,9 @@ entry to INIT (at the release of ``rst_n``, when ``CTRL.enable`` is cleared,
 and at a restart), and a 4-bit ``peer_epoch``. Every cell carries
 ``epoch`` = ``own_epoch`` and ``echo`` = ``peer_epoch``, and ``echo`` has a
 meaning only when ``init_ack`` is 1. The epoch lets an end tell a start cell
-of the far end's latest start from one sent before it.
+of the far end's latest start from one sent before it. ``own_epoch`` is the
+one piece of link state that ``rst_n`` does not clear, because each reset
+must give the end an epoch that its earlier cells did not carry.
 
 The start exchange runs as follows:
 
@@ -1212,9 +1215,9 @@ The model's writer decided these points, which the design follows:
 
 The model lets an ACK move a running replay pointer up to the oldest
 unacknowledged flit and asserts that a released flit is never replayed. The
-replay control does the same one cycle after the ACK, but a range
-acknowledged less than two cycles before its promotion can still be
-replayed. The receiver discards such copies as duplicates, so on this point
+replay control does the same with offsets that lag the ACK by one or two
+``clk_sw`` cycles, so a flit released just before its replay decision can
+still be sent again. The receiver discards such copies as duplicates, so on this point
 the design is a little looser than the model.
 
 The link model leaves out more than one VC, more than one missing range
