@@ -89,7 +89,16 @@ module llr_apb_regs
   logic [4:0] irq_set;
   logic irq_pending;
   logic [COUNTERS-1:0] event_count;
-  logic [COUNTERS-1:0][31:0] counter;
+  logic [31:0] counter [COUNTERS];
+  logic ctrl_enable;
+  logic ctrl_selective;
+  logic [3:0] coalesce_count;
+  logic [TIMER_W-1:0] ack_timer;
+  logic [TIMER_W-1:0] nak_timer;
+  logic [TIMER_W-1:0] replay_timeout;
+  logic [TIMER_W-1:0] refresh_timer;
+  logic [CREDIT_W-1:0] credit_init [NUM_VC];
+  logic [NUM_VC-1:0][CREDIT_W-1:0] credit_bus;
 
   // synchronize presetn, bypassed in scan mode
   llr_reset_sync u_preset_sync (
@@ -245,35 +254,47 @@ module llr_apb_regs
   // write the configuration registers
   always_ff @(posedge clk_sw) begin
     if (rst_sw) begin
-      cfg.enable <= 1'b0;
-      cfg.selective <= 1'b0;
-      cfg.coalesce_count <= 4'd8;
-      cfg.ack_timer <= 16'd64;
-      cfg.nak_timer <= 16'd256;
-      cfg.replay_timeout <= 16'd1024;
-      cfg.refresh_timer <= 16'd1024;
-      cfg.credit_init <= '0;
+      ctrl_enable <= 1'b0;
+      ctrl_selective <= 1'b0;
+      coalesce_count <= 4'd8;
+      ack_timer <= 16'd64;
+      nak_timer <= 16'd256;
+      replay_timeout <= 16'd1024;
+      refresh_timer <= 16'd1024;
       irq_enable <= '0;
     end else if (write_strobe) begin
       case (request_index)
         INDEX_CTRL: begin
-          cfg.enable <= request_wdata[0];
-          cfg.selective <= request_wdata[1];
-          cfg.coalesce_count <= request_wdata[7:4];
+          ctrl_enable <= request_wdata[0];
+          ctrl_selective <= request_wdata[1];
+          coalesce_count <= request_wdata[7:4];
         end
-        INDEX_ACK_TIMER: cfg.ack_timer <= request_wdata[15:0];
-        INDEX_NAK_TIMER: cfg.nak_timer <= request_wdata[15:0];
-        INDEX_REPLAY_TIMEOUT: cfg.replay_timeout <= request_wdata[15:0];
-        INDEX_REFRESH_TIMER: cfg.refresh_timer <= request_wdata[15:0];
+        INDEX_ACK_TIMER: ack_timer <= request_wdata;
+        INDEX_NAK_TIMER: nak_timer <= request_wdata;
+        INDEX_REPLAY_TIMEOUT: replay_timeout <= request_wdata;
+        INDEX_REFRESH_TIMER: refresh_timer <= request_wdata;
         INDEX_IRQ_ENABLE: irq_enable <= request_wdata[4:0];
         default: begin
-          if (request_index[5:3] == INDEX_CREDIT_INIT[5:3]) begin
-            cfg.credit_init[request_index[2:0]] <= request_wdata[CREDIT_W-1:0];
-          end
         end
       endcase
     end
   end
+
+  for (genvar v = 0; v < NUM_VC; v++) begin : g_credit
+    always_ff @(posedge clk_sw) begin
+      if (rst_sw) begin
+        credit_init[v] <= '0;
+      end else if (write_strobe && request_index == INDEX_CREDIT_INIT + 6'(v)) begin
+        credit_init[v] <= request_wdata[CREDIT_W-1:0];
+      end
+    end
+
+    assign credit_bus[v] = credit_init[v];
+  end
+
+  // pack the configuration in field order
+  assign cfg = {ctrl_enable, ctrl_selective, coalesce_count, ack_timer, nak_timer,
+                replay_timeout, refresh_timer, credit_bus};
 
   // take the status levels into clk_sw
   always_ff @(posedge clk_sw) begin
@@ -332,17 +353,17 @@ module llr_apb_regs
   always_comb begin
     read_value = '0;
     case (request_index)
-      INDEX_CTRL: read_value = {24'd0, cfg.coalesce_count, 2'd0, cfg.selective, cfg.enable};
-      INDEX_ACK_TIMER: read_value = {16'd0, cfg.ack_timer};
-      INDEX_NAK_TIMER: read_value = {16'd0, cfg.nak_timer};
-      INDEX_REPLAY_TIMEOUT: read_value = {16'd0, cfg.replay_timeout};
-      INDEX_REFRESH_TIMER: read_value = {16'd0, cfg.refresh_timer};
+      INDEX_CTRL: read_value = {24'd0, coalesce_count, 2'd0, ctrl_selective, ctrl_enable};
+      INDEX_ACK_TIMER: read_value = {16'd0, ack_timer};
+      INDEX_NAK_TIMER: read_value = {16'd0, nak_timer};
+      INDEX_REPLAY_TIMEOUT: read_value = {16'd0, replay_timeout};
+      INDEX_REFRESH_TIMER: read_value = {16'd0, refresh_timer};
       INDEX_LINK_STATUS: read_value = {28'd0, replay_active, phase_error_sw, peer_seen_sw, link_up_sw};
       INDEX_IRQ_STATUS: read_value = {27'd0, irq_status};
       INDEX_IRQ_ENABLE: read_value = {27'd0, irq_enable};
       default: begin
         if (request_index[5:3] == INDEX_CREDIT_INIT[5:3]) begin
-          read_value = {24'd0, cfg.credit_init[request_index[2:0]]};
+          read_value = {24'd0, credit_init[request_index[2:0]]};
         end else if (request_index[5] && request_index[4:0] < 5'(COUNTERS)) begin
           read_value = counter[request_index[3:0]];
         end
