@@ -163,7 +163,8 @@ The link domains use three synchronous, active-high domain resets
 Datapath flops take these as synchronous resets, so they can become scan
 flops. The ``rst_n`` synchronizer is a plain two-flop synchronizer on
 ``clk_link`` with no asynchronous assert, because ``clk_link`` runs through
-every reset and the sequencer clocks the domain resets in anyway. A domain
+every reset and the sequencer clocks the domain resets in anyway. The
+``presetn`` synchronizer asserts asynchronously. A domain
 never accepts or offers a transfer while it is in reset, and while the link
 side is in reset it also drives ``xb_eg_link_up`` low.
 
@@ -302,22 +303,33 @@ reset. Because ``link_in_reset`` stays set from edge 4 of entry to edge
 is longer than the 20 ns that the ``pclk`` synchronizer needs to see it. A
 ``rst_n`` pulse shorter than 32 cycles is not supported.
 
-``presetn`` is synchronized on ``pclk`` by two flops, and the APB-side
-flops take the synchronized reset on the next edge. The synchronizer shows
-the reset after edge 2, or after edge 3 when the fall meets edge 1 inside
-its setup window, and the APB side is cleared at edge 4 at the latest. So
-``presetn`` must stay low for at least 4 ``pclk`` cycles, and ``pclk``
-must run during the reset.
+``presetn`` passes a two-flop reset synchronizer on ``pclk`` that asserts
+at once and releases after two edges. The APB-side flops take the
+synchronized reset on the next ``pclk`` edge. The minimum low time is set
+by the handshake that the reset must drain. The table counts ``pclk``
+edges after ``presetn`` falls.
 
-A handshake cut off by ``presetn`` drains after the reset rather than
-inside it. The APB side drops its request as it is cleared. The link side
-sees the request low after its two-flop ``clk_sw`` synchronizer and drops
-its acknowledge on the next ``clk_sw`` edge, within 8 ns. The APB side's
-acknowledge synchronizer is not cleared by ``presetn``, so it follows the
-link side throughout, and the first link access after the reset waits
-until it shows the acknowledge low, which takes at most three ``pclk``
-edges. An access to a ``pclk`` register is serviced in the first cycle
-after the synchronizer releases.
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Event
+   * - 1
+     - Every APB-side flop clears, and the handshake request drops.
+   * - 1 to 2
+     - The link side sees the request low after its two-flop ``clk_sw``
+       synchronizer and drops its acknowledge on the next ``clk_sw`` edge,
+       within 8 ns of edge 1.
+   * - 3, 4
+     - The acknowledge, now low, passes the APB side's two-flop
+       synchronizer, which ``presetn`` does not clear.
+
+So ``presetn`` must stay low for at least 4 ``pclk`` cycles, and ``pclk``
+must run during the reset. After a shorter reset the first link access
+still waits for the acknowledge to drop before it raises its request, so
+the handshake stays correct, but the access takes longer. An access may
+start in the first ``pclk`` cycle after the synchronizer releases.
 
 Flit format
 -----------
@@ -564,7 +576,9 @@ The transmitter obeys the ``selective`` bit of each received cell. On a
 go-back NAK of *n* it moves its read pointer back to *n* and replays every
 flit from *n* up to the last one sent, then resumes fresh flits. An ACK
 that passes the replay pointer moves it up to the oldest unacknowledged
-flit, one cycle later. A go-back
+flit two ``clk_sw`` cycles after the ACK is applied, so a decision in
+those two cycles can still send a just-released flit, which is still in
+the buffer. A go-back
 NAK that arrives during a replay restarts the replay from its number if that
 number is not ahead of the flit that the replay issues next. A number
 ahead of it is ignored, because the running replay will send that flit
@@ -1091,13 +1105,20 @@ Test
 ----
 
 Every flop becomes an ASAP7 SDFH scan flop. Its output is inverting, so the
-value shifted along a chain inverts at each flop. The only flops left out
-are the divider's count, run and clock-level flops and the
-``clk_sw_phase`` pin flop. They run on the ``clk_link`` pin ahead of the
-scan muxes and are held asynchronously by ``scan_mode``, so they stay still
-through shift and leave the divider parked at 3 at scan exit. Every other
-reset is synchronous, and the east handshake outputs are ordinary scan
-flops.
+value shifted along a chain inverts at each flop. Eight flops are left
+out, all with an asynchronous input:
+
+* the two flops of the ``presetn`` synchronizer, which assert at once on
+  ``presetn`` low,
+* the divider's two count flops, its run flop and its two clock-level
+  flops, and the ``clk_sw_phase`` pin flop, which run on the ``clk_link``
+  pin ahead of the scan muxes and are held asynchronously by
+  ``scan_mode``, so they stay still through shift and leave the divider
+  parked at 3 at scan exit.
+
+The ``rst_n`` synchronizer has no asynchronous input and is an ordinary
+scan flop pair. Every other reset is synchronous, and the east handshake
+outputs are ordinary scan flops.
 
 The scan flops are stitched on the netlist into 16 chains by location
 (``scan_in[15:0]`` to ``scan_out[15:0]``), about 1,200 flops each. A lockup
@@ -1215,9 +1236,8 @@ The model's writer decided these points, which the design follows:
 
 The model lets an ACK move a running replay pointer up to the oldest
 unacknowledged flit and asserts that a released flit is never replayed. The
-replay control does the same with offsets that lag the ACK by one or two
-``clk_sw`` cycles, so a flit released just before its replay decision can
-still be sent again. The receiver discards such copies as duplicates, so on this point
+replay control does the same two ``clk_sw`` cycles after the ACK, so a
+flit released just before its replay decision can still be sent again. The receiver discards such copies as duplicates, so on this point
 the design is a little looser than the model.
 
 The link model leaves out more than one VC, more than one missing range
