@@ -140,6 +140,8 @@ module llr_tx_link
     control_beat[CC_INIT_ACK_BIT] = ctl_cell.init_ack;
     control_beat[CC_SELECTIVE_BIT] = ctl_cell.selective;
     control_beat[CC_RANGE_LSB +: NAK_CELL_RANGES*CC_RANGE_W] = ctl_cell.ranges;
+    control_beat[CC_EPOCH_LSB +: EPOCH_W] = ctl_cell.epoch;
+    control_beat[CC_ECHO_LSB +: EPOCH_W] = ctl_cell.echo;
     control_beat[CC_CREDIT_LSB +: NUM_VC*CREDIT_W] = ctl_cell.credits;
   end
 
@@ -160,11 +162,9 @@ module llr_tx_link
   // flit bit 1983 and the loop starts from INIT advanced over 192 zero bits.
   assign chunk = {beat[TAIL_LSB-1:0], first_beat ? CARRY_W'(0) : beat_q[LINK_W-1:TAIL_LSB]};
 
-  always_comb begin
-    for (int row = 0; row < CRC_W; row++) begin
-      data_term[row] = ^(CRC_STEP[row*TERM_W + CRC_W +: LINK_W] & chunk);
-      state_term[row] = ^(CRC_STEP[row*TERM_W +: CRC_W] & crc_state);
-    end
+  for (genvar row = 0; row < CRC_W; row++) begin : g_term
+    assign data_term[row] = ^(CRC_STEP[row*TERM_W + CRC_W +: LINK_W] & chunk);
+    assign state_term[row] = ^(CRC_STEP[row*TERM_W +: CRC_W] & crc_state);
   end
 
   always_ff @(posedge clk_link) begin
