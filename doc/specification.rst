@@ -144,11 +144,20 @@ Crossings among the link clocks
 Paths among ``clk_link``, ``clk_sw`` and ``clk_rb`` are synchronous and are
 timed at their real edge relation, which is 1.0 ns from ``clk_link`` to
 ``clk_sw`` and back and 1.0 ns from ``clk_rb`` to ``clk_link``. These hops
-are register to register with no logic between. A ``clk_link`` signal that
-``clk_sw`` logic reads changes only when ``link_sw_end`` is high, so it is
-held for both ``clk_link`` cycles of a ``clk_sw`` period. A one-cycle
-``clk_sw`` pulse read by ``clk_link`` logic spans two ``clk_link`` cycles and
-is counted once, when ``link_sw_end`` is high. A multicycle path is used only
+are register to register with no logic between. A ``clk_link`` register
+that ``clk_sw`` logic reads loads only on ``clk_link`` edges that are not
+``clk_sw`` edges (enable ``~link_sw_end``), so its value is held across
+every ``clk_sw`` edge and for both ``clk_link`` cycles of a ``clk_sw``
+period. A ``clk_link`` register that ``clk_rb`` logic reads likewise loads
+only on edges that are not ``clk_rb`` edges (enable ``~link_rb_end``) and
+holds for four cycles. A register that changed on a shared edge would be
+captured there in a zero-delay netlist simulation but only one ``clk_sw``
+cycle later in RTL simulation and in silicon, where the divided trees are
+balanced to ``clk_link``, and this rule keeps the three in agreement. A
+one-cycle ``clk_sw`` pulse read by ``clk_link`` logic spans two
+``clk_link`` cycles and is counted once, when ``link_sw_end`` is high.
+Captures from ``clk_sw`` or ``clk_rb`` into ``clk_link`` need no such
+rule. A multicycle path is used only
 where an enable qualifies the capture and a testbench assertion shows it.
 
 Resets
@@ -844,12 +853,14 @@ replay pending. The limit is 32 ``clk_link`` cycles, worst case over the
 eight slot phases at which the NAK can arrive.
 
 Let the last beat be at the pins in cycle *t*. The receive side registers it
-at edge *t* + 1 and its CRC verdict at edge *t* + 3, and ``llr_ack_ctrl``
-raises ``peer_cell_valid`` on the first ``clk_sw`` edge *E* from *t* + 4
-on. *E* - *t* is therefore 4 or 5. The transmit side then takes these
-steps, counted in ``clk_sw`` cycles from cycle c0, which begins at *E*:
+at edge *t* + 1 and its CRC verdict at edge *t* + 3. ``llr_ack_ctrl``
+loads ``peer_cell_valid`` on the first edge from *t* + 4 on that is not a
+``clk_sw`` edge, and the crossing register of the replay control captures
+it on the next edge *C*, a ``clk_sw`` edge. *C* is the first ``clk_sw``
+edge from *t* + 5 on, so *C* - *t* is 5 or 6. The transmit side then takes
+these steps, counted in ``clk_sw`` cycles from cycle c0, which ends at *C*:
 
-#. In c0 the cell is captured by the crossing register.
+#. At the end of c0 the cell is captured by the crossing register.
 #. In c1 the ACK and NAK numbers are turned into offsets from the oldest
    unacknowledged number.
 #. At the end of c2 the ACK is applied and the go-back pointer is loaded
@@ -863,16 +874,17 @@ steps, counted in ``clk_sw`` cycles from cycle c0, which begins at *E*:
 The sw phase of c0 decides how long step 4 waits. With c0 in sw phase 3 the
 decision is in c3, in phase 2 it is in c4, in phase 1 in c5, and in phase 0
 it is in c6, because the load at the end of c2 is just too late for the
-decision registered on the same edge.
+decision registered on the same edge. From the start of c0 to the rise of
+``issue_valid`` that is 8, 10, 12 or 14 ``clk_link`` cycles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 14 25 25
+   :widths: 22 18 14 22 24
 
    * - Link phase of cycle *t*
-     - *E* - *t*
+     - *t* to start of c0
      - sw phase of c0
-     - *E* to ``issue_valid``
+     - c0 to ``issue_valid``
      - Total
    * - 0
      - 4
@@ -880,9 +892,9 @@ decision registered on the same edge.
      - 10
      - 27
    * - 1
-     - 5
      - 3
-     - 8
+     - 2
+     - 10
      - 26
    * - 2
      - 4
@@ -890,19 +902,19 @@ decision registered on the same edge.
      - 8
      - 25
    * - 3
-     - 5
-     - 0
-     - 14
-     - 32
+     - 3
+     - 3
+     - 8
+     - 24
    * - 4
      - 4
      - 0
      - 14
      - 31
    * - 5
-     - 5
-     - 1
-     - 12
+     - 3
+     - 0
+     - 14
      - 30
    * - 6
      - 4
@@ -910,18 +922,18 @@ decision registered on the same edge.
      - 12
      - 29
    * - 7
-     - 5
-     - 2
-     - 10
+     - 3
+     - 1
+     - 12
      - 28
 
-The total is (*E* - *t*) + (*E* to ``issue_valid``) + 13. The worst case is
-32 cycles, with the NAK's last beat in link phase 3, which meets the limit
-with no margin. Any further register on the receive side between the pins
-and ``peer_cell_valid`` would break it. A full NAK table adds two
-``clk_sw`` cycles to step 3, a pending control cell adds one slot, and a
-selective range that arrives while a replay runs waits in the table until
-the current range ends. None of these is counted in the limit.
+The total is the sum of the two middle columns and 13. The worst case is
+31 cycles, with the NAK's last beat in link phase 4, which leaves one cycle
+of the limit. One more register on the receive side between the pins and
+``peer_cell_valid`` would use it up. A full NAK table adds two ``clk_sw``
+cycles to step 3, a pending control cell adds one slot, and a selective
+range that arrives while a replay runs waits in the table until the ranges
+ahead of it are done. None of these is counted in the limit.
 
 The testbench measures the worst case by sending the NAK at each of the
 eight slot phases.
