@@ -1,0 +1,444 @@
+// Link state, receive protocol and control cell content
+
+module llr_ack_ctrl
+  import llr_pkg::*;
+(
+  input  logic clk_link,
+  input  logic clk_sw,
+  input  logic rst_link,
+  input  logic rst_sw,
+  input  logic link_sw_end,
+  input  logic scan_en,
+  // replay_timeout and credit_init belong to the transmitter
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  cfg_t cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic verdict_valid,
+  input  logic verdict_good,
+  input  logic verdict_crc_error,
+  input  logic verdict_fec_error,
+  input  logic [1:0] verdict_type,
+  input  logic [SEQ_W-1:0] verdict_seq,
+  input  ctrl_cell_t rx_cell,
+  input  logic store_drop,
+  output logic deliver,
+
+  input  logic [NUM_VC-1:0][CREDIT_W-1:0] ig_credit_count,
+  input  logic ig_credit_seen,
+
+  output logic link_up,
+  output logic link_up_sw,
+  output logic link_restart,
+  output logic peer_seen,
+  output logic ctl_want,
+  output ctrl_cell_t ctl_cell,
+  input  logic ctl_taken,
+  output logic peer_cell_valid,
+  output ctrl_cell_t peer_cell,
+  output events_t events
+);
+
+  localparam int MAP_W = WINDOW;
+  localparam int INDEX_W = $clog2(WINDOW);
+
+  // link state
+  logic up;
+  logic selective;
+  logic good_data;
+  logic good_ctrl;
+  logic bad_flit;
+  logic go_up;
+  logic go_init;
+
+  assign good_data = verdict_valid && verdict_good && verdict_type == TYPE_DATA;
+  assign good_ctrl = verdict_valid && verdict_good && verdict_type == TYPE_CTRL;
+  assign bad_flit = verdict_valid && !good_data && !good_ctrl;
+
+  assign go_up = !up && cfg.enable && good_ctrl && rx_cell.init_ack && peer_seen;
+  assign go_init = up && (!cfg.enable || good_ctrl && rx_cell.init && !rx_cell.init_ack);
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link) begin
+      up <= 1'b0;
+      peer_seen <= 1'b0;
+      selective <= 1'b0;
+    end else if (!cfg.enable) begin
+      up <= 1'b0;
+      peer_seen <= 1'b0;
+    end else if (go_init) begin
+      up <= 1'b0;
+      peer_seen <= 1'b1;
+    end else if (go_up) begin
+      up <= 1'b1;
+      selective <= cfg.selective;
+    end else if (!up && good_ctrl && rx_cell.init) begin
+      peer_seen <= 1'b1;
+    end
+  end
+
+  // sequence check
+  logic [SEQ_W-1:0] expected;
+  logic [SEQ_W-1:0] limit;
+  logic [MAP_W-1:0] received;
+  logic nak_wait;
+  logic [SEQ_W-1:0] offset;
+  logic [SEQ_W-1:0] limit_offset;
+  logic in_window;
+  logic seen;
+  logic accept;
+  logic beyond_limit;
+  logic lost_accept;
+  logic walk;
+  logic missing;
+  logic seq_error;
+  logic nak_event;
+
+  assign offset = verdict_seq - expected;
+  assign limit_offset = limit - expected;
+  assign in_window = offset < SEQ_W'(WINDOW);
+  assign seen = received[verdict_seq[INDEX_W-1:0]];
+  assign beyond_limit = offset > limit_offset;
+
+  always_comb begin
+    if (selective) begin
+      accept = up && good_data && in_window && !seen;
+    end else begin
+      accept = up && good_data && offset == '0;
+    end
+  end
+
+  assign deliver = accept && !store_drop;
+  assign lost_accept = accept && store_drop;
+
+  // The received map is walked one bit a cycle behind the cumulative ACK,
+  // which is fast enough because flits arrive at most once per slot.
+  assign walk = up && selective && received[expected[INDEX_W-1:0]];
+  assign missing = selective ? limit != expected && !walk : nak_wait;
+
+  always_comb begin
+    if (selective) begin
+      seq_error = up && good_data && !store_drop && (!accept || beyond_limit);
+      nak_event = up && (accept && beyond_limit || lost_accept || bad_flit && missing);
+    end else begin
+      seq_error = up && good_data && !store_drop && !accept;
+      nak_event = up && !nak_wait && (bad_flit || lost_accept || good_data && !accept && in_window);
+    end
+  end
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link || !up) begin
+      expected <= '0;
+      limit <= '0;
+      received <= '0;
+      nak_wait <= 1'b0;
+    end else if (selective) begin
+      if (walk) begin
+        received[expected[INDEX_W-1:0]] <= 1'b0;
+        expected <= expected + SEQ_W'(1);
+      end else if (deliver && offset == '0) begin
+        expected <= expected + SEQ_W'(1);
+      end
+      if (deliver && offset != '0) begin
+        received[verdict_seq[INDEX_W-1:0]] <= 1'b1;
+      end
+      if (accept && offset >= limit_offset) begin
+        limit <= verdict_seq + SEQ_W'(1);
+      end
+    end else begin
+      if (deliver) begin
+        expected <= expected + SEQ_W'(1);
+        nak_wait <= 1'b0;
+      end else if (nak_event) begin
+        nak_wait <= 1'b1;
+      end
+    end
+  end
+
+  // slot phase and timers
+  logic [2:0] slot_phase;
+  logic slot_end;
+  logic take_cell;
+  logic credit_changed;
+  logic changed;
+  logic [TIMER_W-1:0] ack_slots;
+  logic [TIMER_W-1:0] nak_slots;
+  logic [TIMER_W-1:0] refresh_slots;
+  logic ack_fire;
+  logic nak_fire;
+  logic refresh_fire;
+  logic nak_in_cell;
+
+  assign slot_end = slot_phase == 3'd7;
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link) begin
+      slot_phase <= 3'd0;
+    end else begin
+      slot_phase <= slot_phase + 3'd1;
+    end
+  end
+
+  assign changed = expected != ctl_cell.ack_seq || credit_changed;
+  assign ack_fire = changed && ack_slots >= cfg.ack_timer;
+  assign nak_fire = missing && nak_slots >= cfg.nak_timer;
+  assign refresh_fire = refresh_slots >= cfg.refresh_timer;
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link || !up) begin
+      ack_slots <= '0;
+      nak_slots <= '0;
+      refresh_slots <= '0;
+      credit_changed <= 1'b0;
+    end else begin
+      if (take_cell || !changed) begin
+        ack_slots <= '0;
+      end else if (slot_end && ack_slots != '1) begin
+        ack_slots <= ack_slots + TIMER_W'(1);
+      end
+      if (take_cell && nak_in_cell || nak_fire || !missing) begin
+        nak_slots <= '0;
+      end else if (slot_end && nak_slots != '1) begin
+        nak_slots <= nak_slots + TIMER_W'(1);
+      end
+      if (take_cell) begin
+        refresh_slots <= '0;
+      end else if (slot_end && refresh_slots != '1) begin
+        refresh_slots <= refresh_slots + TIMER_W'(1);
+      end
+      if (take_cell) begin
+        credit_changed <= 1'b0;
+      end else if (ig_credit_seen && link_sw_end) begin
+        credit_changed <= 1'b1;
+      end
+    end
+  end
+
+  // coalescing
+  logic [3:0] delivered;
+  logic [3:0] coalesce_limit;
+  logic coalesce_fire;
+
+  assign coalesce_limit = cfg.coalesce_count == 4'd0 ? 4'd8 : cfg.coalesce_count;
+  assign coalesce_fire = delivered >= coalesce_limit;
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link || !up) begin
+      delivered <= 4'd0;
+    end else if (take_cell) begin
+      delivered <= {3'd0, deliver};
+    end else if (deliver && delivered != 4'hf) begin
+      delivered <= delivered + 4'd1;
+    end
+  end
+
+  // selective NAK ranges, found by a scan of the received map
+  logic nak_pending;
+  logic nak_again;
+  logic scan_busy;
+  logic scan_done;
+  logic scan_open;
+  logic [SEQ_W-1:0] scan_position;
+  logic [SEQ_W-1:0] scan_end;
+  logic [SEQ_W-1:0] scan_first;
+  logic [2:0] scan_count;
+  nak_range_t [NAK_CELL_RANGES-1:0] scan_ranges;
+  logic scan_missing;
+  logic scan_behind;
+  logic scan_stop;
+  logic nak_ready;
+
+  assign scan_behind = scan_position - expected >= SEQ_W'(WINDOW);
+  assign scan_missing = !scan_behind && !received[scan_position[INDEX_W-1:0]];
+  assign scan_stop = scan_position == scan_end || scan_count == 3'(NAK_CELL_RANGES);
+  assign nak_ready = nak_pending && (selective ? scan_done : nak_wait);
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link || !up || !selective) begin
+      scan_busy <= 1'b0;
+      scan_done <= 1'b0;
+      scan_open <= 1'b0;
+      scan_count <= 3'd0;
+    end else if (scan_busy) begin
+      if (scan_stop) begin
+        scan_busy <= 1'b0;
+        scan_done <= 1'b1;
+        scan_open <= 1'b0;
+        if (scan_open) begin
+          scan_count <= scan_count + 3'd1;
+        end
+      end else if (scan_missing && !scan_open) begin
+        scan_open <= 1'b1;
+      end else if (!scan_missing && scan_open) begin
+        scan_open <= 1'b0;
+        scan_count <= scan_count + 3'd1;
+      end
+    end else if (take_cell && nak_in_cell) begin
+      scan_done <= 1'b0;
+    end else if (nak_pending && !scan_done) begin
+      scan_busy <= 1'b1;
+      scan_count <= 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk_link) begin
+    if (scan_busy) begin
+      scan_position <= scan_position + SEQ_W'(1);
+      if (scan_missing && !scan_open) begin
+        scan_first <= scan_position;
+      end
+      if (scan_open && (scan_stop || !scan_missing)) begin
+        scan_ranges[scan_count[1:0]] <= '{last: scan_position - SEQ_W'(1), first: scan_first};
+      end
+    end else begin
+      scan_position <= expected;
+      scan_end <= limit;
+    end
+  end
+
+  // NAK requests, consumed by the cell that carries them
+  always_ff @(posedge clk_link) begin
+    if (rst_link || !up) begin
+      nak_pending <= 1'b0;
+      nak_again <= 1'b0;
+    end else if (take_cell && nak_in_cell) begin
+      nak_pending <= nak_again || nak_event || nak_fire;
+      nak_again <= 1'b0;
+    end else begin
+      nak_pending <= nak_pending || nak_event || nak_fire;
+      nak_again <= nak_again || (scan_busy || scan_done) && (nak_event || nak_fire);
+    end
+  end
+
+  // cell requests
+  logic up_entry;
+  logic need_cell;
+  logic taken_seen;
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link || !up) begin
+      up_entry <= 1'b1;
+    end else if (take_cell) begin
+      up_entry <= 1'b0;
+    end
+  end
+
+  assign need_cell = !up || up_entry || coalesce_fire || nak_ready || ack_fire || refresh_fire;
+  assign take_cell = link_sw_end && !ctl_want && need_cell;
+  assign nak_in_cell = up && nak_ready;
+
+  // ctl_want moves only on clk_sw edges, because the issue logic reads it
+  always_ff @(posedge clk_link) begin
+    if (rst_link) begin
+      ctl_want <= 1'b0;
+      taken_seen <= 1'b0;
+    end else if (link_sw_end) begin
+      taken_seen <= 1'b0;
+      if (ctl_want) begin
+        ctl_want <= !(taken_seen || ctl_taken);
+      end else begin
+        ctl_want <= need_cell;
+      end
+    end else begin
+      taken_seen <= taken_seen || ctl_taken;
+    end
+  end
+
+  // outgoing cell content
+  logic cell_clock;
+
+  llr_icg cell_gate (
+    .clk(clk_link),
+    .enable(take_cell),
+    .test_enable(scan_en),
+    .gated_clk(cell_clock)
+  );
+
+  always_ff @(posedge cell_clock) begin
+    ctl_cell.selective <= up && selective;
+    ctl_cell.init_ack <= up || peer_seen;
+    ctl_cell.init <= !up;
+    ctl_cell.ack_seq <= expected;
+    ctl_cell.credits <= up ? ig_credit_count : '0;
+    if (nak_in_cell && selective) begin
+      ctl_cell.nak_count <= scan_count;
+      ctl_cell.ranges <= scan_ranges;
+    end else if (nak_in_cell) begin
+      ctl_cell.nak_count <= 3'd1;
+      ctl_cell.ranges <= {{(NAK_CELL_RANGES-1){nak_range_t'('0)}}, nak_range_t'({expected, expected})};
+    end else begin
+      ctl_cell.nak_count <= 3'd0;
+      ctl_cell.ranges <= '0;
+    end
+  end
+
+  // peer cells to the transmitter
+  logic peer_pending;
+
+  assign peer_cell = rx_cell;
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link) begin
+      peer_pending <= 1'b0;
+      peer_cell_valid <= 1'b0;
+    end else if (link_sw_end) begin
+      peer_pending <= 1'b0;
+      peer_cell_valid <= peer_pending || up && good_ctrl && !rx_cell.init;
+    end else begin
+      peer_pending <= peer_pending || up && good_ctrl && !rx_cell.init;
+    end
+  end
+
+  // state seen from the clk_sw side
+  logic restart_pending;
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link) begin
+      link_up <= 1'b0;
+      link_restart <= 1'b0;
+      restart_pending <= 1'b0;
+    end else if (link_sw_end) begin
+      link_up <= up && !go_init;
+      link_restart <= restart_pending || go_init;
+      restart_pending <= 1'b0;
+    end else begin
+      restart_pending <= restart_pending || go_init;
+    end
+  end
+
+  always_ff @(posedge clk_sw) begin
+    if (rst_sw) begin
+      link_up_sw <= 1'b0;
+    end else begin
+      link_up_sw <= link_up;
+    end
+  end
+
+  // events, each held for one clk_sw cycle
+  events_t event_now;
+  events_t event_pending;
+
+  always_comb begin
+    event_now = '0;
+    event_now.rx_data_flit = deliver;
+    event_now.rx_ctrl_cell = good_ctrl;
+    event_now.rx_crc_error = verdict_valid && verdict_crc_error;
+    event_now.rx_fec_error = verdict_valid && verdict_fec_error;
+    event_now.rx_seq_error = seq_error;
+    event_now.nak_sent = ctl_taken && ctl_cell.nak_count != 3'd0;
+    event_now.link_restart = go_init;
+  end
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link) begin
+      event_pending <= '0;
+      events <= '0;
+    end else if (link_sw_end) begin
+      event_pending <= '0;
+      events <= events_t'(event_pending | event_now);
+    end else begin
+      event_pending <= events_t'(event_pending | event_now);
+    end
+  end
+
+endmodule

@@ -1,0 +1,258 @@
+// Receive link front end
+
+module llr_rx_link
+  import llr_pkg::*;
+(
+  input  logic clk_link,
+  input  logic rst_link,
+  input  logic scan_en,
+
+  input  logic pcs_rx_valid,
+  input  logic pcs_rx_sof,
+  input  logic pcs_rx_fec_err,
+  input  logic [LINK_W-1:0] pcs_rx_data,
+
+  output logic beat_valid,
+  output logic [2:0] beat_index,
+  output logic beat_last,
+  output logic beat_abort,
+  output logic [LINK_W-1:0] beat_data,
+
+  output logic verdict_valid,
+  output logic verdict_good,
+  output logic verdict_crc_error,
+  output logic verdict_fec_error,
+  output logic [1:0] verdict_type,
+  output logic [VC_W-1:0] verdict_vc,
+  output logic [SEQ_W-1:0] verdict_seq,
+  output ctrl_cell_t rx_cell
+);
+
+  // serial CRC-64, data bit 0 first
+  function automatic logic [63:0] crc_advance(logic [63:0] state, logic [LINK_W-1:0] data, int bits);
+    logic [63:0] crc;
+    logic feedback;
+    crc = state;
+    for (int n = 0; n < LINK_W; n++) begin
+      if (n < bits) begin
+        feedback = crc[63] ^ data[n];
+        crc = {crc[62:0], 1'b0} ^ (feedback ? CRC_POLY : 64'd0);
+      end
+    end
+    return crc;
+  endfunction
+
+  // matrix rows for the state term
+  function automatic logic [63:0][63:0] state_rows(int bits);
+    logic [63:0][63:0] rows;
+    logic [63:0] column;
+    for (int j = 0; j < 64; j++) begin
+      column = crc_advance(64'd1 << j, '0, bits);
+      for (int i = 0; i < 64; i++) begin
+        rows[i][j] = column[i];
+      end
+    end
+    return rows;
+  endfunction
+
+  // matrix rows for the data term
+  function automatic logic [63:0][LINK_W-1:0] data_rows();
+    logic [63:0][LINK_W-1:0] rows;
+    logic [63:0] column;
+    for (int j = 0; j < LINK_W; j++) begin
+      column = crc_advance(64'd0, {{(LINK_W-1){1'b0}}, 1'b1} << j, LINK_W);
+      for (int i = 0; i < 64; i++) begin
+        rows[i][j] = column[i];
+      end
+    end
+    return rows;
+  endfunction
+
+  localparam logic [63:0][63:0] STATE_ROWS = state_rows(LINK_W);
+  localparam logic [63:0][63:0] FIELD_ROWS = state_rows(64);
+  localparam logic [63:0][LINK_W-1:0] DATA_ROWS = data_rows();
+  localparam logic [63:0] START_STATE = crc_advance(CRC_INIT, '0, LINK_W);
+  localparam int FIELD_LSB = CRC_LSB - 7 * LINK_W;
+
+  // pin registers
+  logic in_valid;
+  logic in_sof;
+  logic in_fec;
+  logic [LINK_W-1:0] in_data;
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link) begin
+      in_valid <= 1'b0;
+      in_sof <= 1'b0;
+      in_fec <= 1'b0;
+    end else begin
+      in_valid <= pcs_rx_valid;
+      in_sof <= pcs_rx_sof;
+      in_fec <= pcs_rx_fec_err;
+    end
+  end
+
+  always_ff @(posedge clk_link) begin
+    in_data <= pcs_rx_data;
+  end
+
+  // beat framing
+  logic [2:0] next_index;
+  logic framing_bad;
+  logic fec_seen;
+  logic [2:0] index;
+  logic start;
+
+  assign index = in_sof ? 3'd0 : next_index;
+  assign start = in_valid && index == 3'd0;
+
+  assign beat_valid = in_valid;
+  assign beat_index = index;
+  assign beat_last = in_valid && index == 3'd7;
+  assign beat_abort = in_valid && in_sof && next_index != 3'd0;
+  assign beat_data = in_data;
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link) begin
+      next_index <= 3'd0;
+      framing_bad <= 1'b0;
+      fec_seen <= 1'b0;
+    end else if (in_valid) begin
+      next_index <= index + 3'd1;
+      framing_bad <= start ? !in_sof : framing_bad;
+      fec_seen <= start ? in_fec : fec_seen || in_fec;
+    end
+  end
+
+  // CRC data term, one cycle ahead of the state loop
+  logic [63:0] data_term;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      if (index == 3'd7) begin
+        data_term[i] = ^(in_data[FIELD_LSB-1:0] & DATA_ROWS[i][FIELD_LSB-1:0])
+                     ^ ^(in_data[LINK_W-1:FIELD_LSB] & FIELD_ROWS[i]);
+      end else begin
+        data_term[i] = ^(in_data & DATA_ROWS[i]);
+      end
+    end
+  end
+
+  logic step_valid;
+  logic step_first;
+  logic step_last;
+  logic step_abort;
+  logic step_fec;
+  logic step_framing;
+  logic [63:0] step_term;
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link) begin
+      step_valid <= 1'b0;
+      step_first <= 1'b0;
+      step_last <= 1'b0;
+      step_abort <= 1'b0;
+      step_fec <= 1'b0;
+      step_framing <= 1'b0;
+    end else begin
+      step_valid <= in_valid && index != 3'd7;
+      step_first <= start;
+      step_last <= beat_last;
+      step_abort <= beat_abort;
+      step_fec <= beat_last ? fec_seen || in_fec : fec_seen;
+      step_framing <= beat_last ? framing_bad : 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_link) begin
+    step_term <= data_term;
+  end
+
+  // CRC state loop
+  // The last beat runs through the same loop with the CRC field taken as a
+  // 64-bit state advanced by 64 zero bits, so a good flit gives zero.
+  logic [63:0] crc_state;
+  logic [63:0] advanced;
+  logic [63:0] crc_next;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      advanced[i] = ^(crc_state & STATE_ROWS[i]);
+    end
+  end
+
+  assign crc_next = (step_first ? START_STATE : advanced) ^ step_term;
+
+  always_ff @(posedge clk_link) begin
+    if (step_valid) begin
+      crc_state <= crc_next;
+    end
+  end
+
+  // header capture at beat 0
+  localparam int HEADER_W = 112;
+  localparam int CREDIT_FIELD_W = NUM_VC * CREDIT_W;
+
+  logic header_clock;
+  logic [HEADER_W-1:0] header;
+  logic [CREDIT_FIELD_W-1:0] header_credits;
+
+  llr_icg header_gate (
+    .clk(clk_link),
+    .enable(start),
+    .test_enable(scan_en),
+    .gated_clk(header_clock)
+  );
+
+  always_ff @(posedge header_clock) begin
+    header <= in_data[HEADER_W-1:0];
+    header_credits <= in_data[CC_CREDIT_LSB +: CREDIT_FIELD_W];
+  end
+
+  // verdict
+  logic crc_ok;
+  logic header_ctrl;
+  logic cell_clock;
+
+  assign crc_ok = crc_next == 64'd0;
+  assign header_ctrl = header[HDR_TYPE_LSB +: 2] == TYPE_CTRL;
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link) begin
+      verdict_valid <= 1'b0;
+      verdict_good <= 1'b0;
+      verdict_crc_error <= 1'b0;
+      verdict_fec_error <= 1'b0;
+    end else begin
+      verdict_valid <= step_last || step_abort;
+      verdict_good <= step_last && crc_ok && !step_fec && !step_framing;
+      verdict_crc_error <= (step_last || step_abort) && !step_fec && (!crc_ok || step_framing || step_abort);
+      verdict_fec_error <= (step_last || step_abort) && step_fec;
+    end
+  end
+
+  always_ff @(posedge clk_link) begin
+    verdict_type <= header[HDR_TYPE_LSB +: 2];
+    verdict_vc <= header[HDR_VC_LSB +: VC_W];
+    verdict_seq <= header[HDR_SEQ_LSB +: SEQ_W];
+  end
+
+  // received control cell, held until the next complete control cell
+  llr_icg cell_gate (
+    .clk(clk_link),
+    .enable(step_last && header_ctrl),
+    .test_enable(scan_en),
+    .gated_clk(cell_clock)
+  );
+
+  always_ff @(posedge cell_clock) begin
+    rx_cell.selective <= header[CC_SELECTIVE_BIT];
+    rx_cell.init_ack <= header[CC_INIT_ACK_BIT];
+    rx_cell.init <= header[CC_INIT_BIT];
+    rx_cell.nak_count <= header[CC_NAK_COUNT_LSB +: 3];
+    rx_cell.ack_seq <= header[CC_ACK_LSB +: SEQ_W];
+    rx_cell.ranges <= header[CC_RANGE_LSB +: NAK_CELL_RANGES * CC_RANGE_W];
+    rx_cell.credits <= header_credits;
+  end
+
+endmodule
