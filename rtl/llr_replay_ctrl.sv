@@ -227,9 +227,30 @@ module llr_replay_ctrl
   assign bypass = engine_idle & |range_ok;
   assign append_mask = bypass ? range_ok & ~(NAK_CELL_RANGES'(1) << bypass_index) : range_ok;
 
+  // table slots for the ranges, found one stage ahead of the write
+  logic [PTR_W-1:0] write_pointer;
+  logic [COUNT_W-1:0] table_count;
+  logic [2:0] append_count;
+  logic [NAK_CELL_RANGES-1:0][2:0] append_rank;
+  logic table_full;
+
+  always_comb begin
+    append_count = 3'd0;
+    for (int k = 0; k < NAK_CELL_RANGES; k++) begin
+      append_rank[k] = append_count;
+      append_count = append_count + 3'(append_mask[k]);
+    end
+  end
+
+  // A pop at the same edge is not counted, so the test errs on full.
+  assign table_full = (COUNT_W + 1)'(table_count) + (COUNT_W + 1)'(append_count) > (COUNT_W + 1)'(NAK_RANGES);
+
   // append stage: table fill or fallback
   logic d3_valid;
+  logic d3_full;
+  logic [2:0] d3_count;
   logic [NAK_CELL_RANGES-1:0] d3_append_mask;
+  logic [NAK_CELL_RANGES-1:0][PTR_W-1:0] d3_slot;
   point_t d3_pair_low;
   point_t d3_pair_high;
   point_t d3_last_range;
@@ -243,29 +264,21 @@ module llr_replay_ctrl
   end
 
   always_ff @(posedge clk_sw) begin
+    d3_full <= table_full;
+    d3_count <= append_count;
     d3_append_mask <= append_mask;
+    for (int k = 0; k < NAK_CELL_RANGES; k++) begin
+      d3_slot[k] <= wrap_add(write_pointer, append_rank[k]);
+    end
     d3_pair_low <= older(floor_point, range_point[0]);
     d3_pair_high <= older(range_point[1], range_point[2]);
     d3_last_range <= range_point[3];
   end
 
-  logic [2:0] append_count;
-  logic [NAK_CELL_RANGES-1:0][2:0] append_rank;
-  logic [COUNT_W-1:0] table_count;
-  logic table_full;
   logic fallback;
   point_t nak_oldest;
 
-  always_comb begin
-    append_count = 3'd0;
-    for (int k = 0; k < NAK_CELL_RANGES; k++) begin
-      append_rank[k] = append_count;
-      append_count = append_count + 3'(d3_append_mask[k]);
-    end
-  end
-
-  assign table_full = (COUNT_W + 1)'(table_count) + (COUNT_W + 1)'(append_count) > (COUNT_W + 1)'(NAK_RANGES);
-  assign fallback = d3_valid & table_full;
+  assign fallback = d3_valid & d3_full;
   assign nak_oldest = older(older(d3_pair_low, d3_pair_high), d3_last_range);
 
   // replay timeout
@@ -374,13 +387,14 @@ module llr_replay_ctrl
   // NAK range table
   nak_range_t table_entry [NAK_RANGES];
   logic [PTR_W-1:0] read_pointer;
-  logic [PTR_W-1:0] write_pointer;
   logic table_pop;
   logic table_append;
 
   assign table_empty = table_count == '0;
   assign table_pop = ~table_empty & (~next_valid | ~cur_valid);
-  assign table_append = d3_valid & ~table_full & ~goback_load;
+  // A go-back load at the same edge resets the pointers, which drops the
+  // written ranges, so the write itself does not wait for it.
+  assign table_append = d3_valid & ~d3_full;
 
   always_ff @(posedge clk_sw) begin
     if (clear || goback_load) begin
@@ -392,16 +406,16 @@ module llr_replay_ctrl
         read_pointer <= wrap_add(read_pointer, 3'd1);
       end
       if (table_append) begin
-        write_pointer <= wrap_add(write_pointer, append_count);
+        write_pointer <= wrap_add(write_pointer, d3_count);
       end
-      table_count <= table_count + (table_append ? COUNT_W'(append_count) : '0) - COUNT_W'(table_pop);
+      table_count <= table_count + (table_append ? COUNT_W'(d3_count) : '0) - COUNT_W'(table_pop);
     end
   end
 
   always_ff @(posedge clk_sw) begin
     for (int k = 0; k < NAK_CELL_RANGES; k++) begin
       if (table_append && d3_append_mask[k]) begin
-        table_entry[wrap_add(write_pointer, append_rank[k])] <= d2_ranges[k];
+        table_entry[d3_slot[k]] <= d2_ranges[k];
       end
     end
   end
