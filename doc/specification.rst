@@ -618,7 +618,9 @@ The transmitter appends each accepted range to a table of ``NAK_RANGES``
 entries (16 planned, 8 to 32 allowed) and replays the ranges in order. When
 a range arrives at a full table, the transmitter clears the table and goes
 back to the oldest NAK'd number, which is the oldest of the table's
-ranges and the cell's own, as in go-back mode. A range whose numbers have
+ranges and the cell's own, as in go-back mode. The test for a full table
+does not count an entry popped in the same cycle, so it can fall back one
+entry early. A range whose numbers have
 all been acknowledged by the time it is reached is skipped, and one that has
 been partly acknowledged is cut to its unacknowledged part. A go-back,
 whether from a go-back NAK, a full table or the replay timeout, clears the
