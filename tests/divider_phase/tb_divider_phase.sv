@@ -337,33 +337,38 @@ module tb_divider_phase;
     check_restart(where, 1'b0, sw_start, rb_start);
   endtask
 
-  // Load every flop of the unit with random values, as at power-up.
-  task automatic scramble();
-    dut.count = $urandom;
-    dut.running = $urandom;
-    dut.sw_divided = $urandom;
-    dut.rb_divided = $urandom;
-    dut.u_rst_sync.stage = $urandom;
-    dut.phase_mark = $urandom;
-    dut.request_age = $urandom;
-    dut.reset_hold = $urandom;
-    dut.restart_edges = $urandom;
-    dut.rst_link_q = $urandom;
-    dut.rst_sw_q = $urandom;
-    dut.rst_rb_q = $urandom;
-    dut.link_sw_end = $urandom;
-    dut.link_rb_end = $urandom;
-    dut.phase_error = $urandom;
+  // Load every flop of the unit with random values, or with all ones, as
+  // at power-up.
+  task automatic scramble(input bit ones);
+    dut.count = ones ? '1 : $urandom;
+    dut.running = ones ? '1 : $urandom;
+    dut.sw_divided = ones ? '1 : $urandom;
+    dut.rb_divided = ones ? '1 : $urandom;
+    dut.u_rst_sync.stage = ones ? '1 : $urandom;
+    dut.phase_mark = ones ? '1 : $urandom;
+    dut.request_age = ones ? '1 : $urandom;
+    dut.reset_hold = ones ? '1 : $urandom;
+    dut.restart_edges = ones ? '1 : $urandom;
+    dut.rst_link_q = ones ? '1 : $urandom;
+    dut.rst_sw_q = ones ? '1 : $urandom;
+    dut.rst_rb_q = ones ? '1 : $urandom;
+    dut.link_sw_end = ones ? '1 : $urandom;
+    dut.link_rb_end = ones ? '1 : $urandom;
+    dut.phase_error = ones ? '1 : $urandom;
   endtask
 
   task automatic power_up_case(input int index);
     string where;
-    where = $sformatf("power-up %0d", index);
+    if (index < 0) begin
+      where = "power-up all ones";
+    end else begin
+      where = $sformatf("power-up %0d", index);
+    end
     expect_aligned = 1'b0;
     check_edges = 1'b0;
     @(negedge clk_link);
     rst_n = 1'b0;
-    scramble();
+    scramble(index < 0);
     xb_count = xb_count + $urandom_range(0, 1);
     wait_link(RESET_CYCLES);
     check_stopped(where);
@@ -404,11 +409,11 @@ module tb_divider_phase;
       $display("divider_phase: count %0d done, %0d cases, %0d errors", count, cases, errors);
     end
 
-    // start from random flop states
-    for (int index = 0; index < 32; index++) begin
+    // start from random flop states and from all ones
+    for (int index = -1; index < 32; index++) begin
       power_up_case(index);
     end
-    $display("divider_phase: 32 random power-up cases done, %0d errors", errors);
+    $display("divider_phase: all-ones and 32 random power-up cases done, %0d errors", errors);
 
     // Slip the crossbar by one clk_link cycle. The divider must keep its
     // phase, flag the error, and realign only at the next reset.
