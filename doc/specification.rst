@@ -669,7 +669,8 @@ A control cell is wanted in any of these cases:
 * the ACK timer expires and the ACK or any credit count has changed since
   the last cell,
 * the refresh timer expires and no cell was sent during its interval,
-  whatever has changed.
+  whatever has changed,
+* a start cell of the paired far end arrives while UP.
 
 In INIT a cell is wanted in every slot, and one more is wanted right after
 the transition to UP. The timers count slots. The ACK timer runs while the
@@ -678,9 +679,9 @@ every cell. The NAK timer runs while a NAK is outstanding and restarts when
 it fires or a cell carries the NAK. The refresh timer restarts with every
 cell, so it fires after ``REFRESH_TIMER`` slots without one. A timer fires
 when its count reaches its register value, so a value of 0 fires it without
-waiting a slot. A cell carries NAK ranges only
-while a NAK is pending, and sending the cell clears the trigger, the pending
-NAK and the coalescing count.
+waiting a slot. A cell carries NAK ranges only while a NAK is pending, and
+sending the cell clears the trigger, the pending NAK and the coalescing
+count.
 
 Merge
 ~~~~~
@@ -699,10 +700,11 @@ current range's last flit, so consecutive ranges replay with no idle slot.
 Each fully acknowledged range costs one ``clk_sw`` cycle to drop. If a
 one-flit range ends with more than two acknowledged ranges ahead of the
 next good one, that one slot goes to a fresh flit or is idle. This is the
-only stall in a replay. A range acknowledged less than two cycles before it
-is promoted is still replayed, and the receiver discards the copies. An ``ACK_TIMER`` below 8 slots
-can let control cells take most slots while data is received, so keep it at
-8 or more.
+only stall in a replay. A range acknowledged just before it is promoted can
+still be replayed, and the receiver discards the copies.
+
+An ``ACK_TIMER`` below 8 slots can let control cells take most slots while
+data is received, so keep it at 8 or more.
 
 Transmit path
 -------------
