@@ -70,7 +70,9 @@ East, crossbar
 ~~~~~~~~~~~~~~
 
 A beat moves on a ``clk_sw`` edge where its valid and ready are both high.
-A valid beat and its data stay unchanged until they move.
+A valid beat and its data stay unchanged until they move. While a valid is
+low, the data, VC and last signals that go with it carry no meaning and can
+be unknown after reset.
 
 .. list-table::
    :header-rows: 1
