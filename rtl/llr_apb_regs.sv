@@ -130,8 +130,10 @@ module llr_apb_regs
     .q(apb_irq)
   );
 
-  // decode the setup phase
-  assign setup = apb_psel & ~apb_penable & (access_state == ACCESS_IDLE);
+  // Decode the setup phase. An access whose setup phase fell inside the
+  // presetn synchronizer's release is taken from its access phase instead;
+  // apb_pready still high marks an access that has just ended.
+  assign setup = apb_psel & (~apb_penable | ~apb_pready) & (access_state == ACCESS_IDLE);
   assign aligned = apb_paddr[1:0] == 2'b00;
   assign local_id = aligned && apb_paddr[11:2] == 10'd0;
   assign local_status = aligned && apb_paddr[11:2] == 10'd1;
@@ -371,11 +373,11 @@ module llr_apb_regs
     endcase
   end
 
-  // hold the read data while the acknowledge is up
+  // Hold the read data while the acknowledge is up, and through rst_n. The
+  // APB side can still see a served read's acknowledge after rst_n has
+  // begun, and then takes this value.
   always_ff @(posedge clk_sw) begin
-    if (rst_sw) begin
-      link_rdata <= '0;
-    end else if (serve) begin
+    if (serve) begin
       link_rdata <= read_value;
     end
   end
