@@ -44,36 +44,79 @@ module llr_ack_ctrl
 
   // link state
   logic up;
+  logic peer_found;
   logic selective;
   logic good_data;
   logic good_ctrl;
   logic bad_flit;
+  logic cell_seen;
+  logic [EPOCH_W-1:0] cell_peer_epoch;
+  logic paired;
   logic go_up;
   logic go_init;
+  logic restart;
+  logic peer_start;
+  logic [EPOCH_W-1:0] own_epoch;
+  logic [EPOCH_W-1:0] peer_epoch;
+  logic in_reset;
+  logic enable_last;
 
   assign good_data = verdict_valid && verdict_good && verdict_type == TYPE_DATA;
   assign good_ctrl = verdict_valid && verdict_good && verdict_type == TYPE_CTRL;
   assign bad_flit = verdict_valid && !good_data && !good_ctrl;
 
-  assign go_up = !up && cfg.enable && good_ctrl && rx_cell.init_ack && peer_seen;
-  assign go_init = up && (!cfg.enable || good_ctrl && rx_cell.init && !rx_cell.init_ack);
+  // a start cell can set peer_found and bring the link up at once
+  assign cell_seen = peer_found || rx_cell.init;
+  assign cell_peer_epoch = rx_cell.init ? rx_cell.epoch : peer_epoch;
+  assign paired = rx_cell.epoch == peer_epoch;
+
+  assign go_up = !up && cfg.enable && good_ctrl && rx_cell.init_ack && cell_seen
+                 && rx_cell.epoch == cell_peer_epoch && rx_cell.echo == own_epoch;
+  assign restart = up && good_ctrl && rx_cell.init && !paired;
+  assign peer_start = up && good_ctrl && rx_cell.init && paired;
+  assign go_init = up && !cfg.enable || restart;
 
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
       up <= 1'b0;
-      peer_seen <= 1'b0;
+      peer_found <= 1'b0;
       selective <= 1'b0;
+      peer_epoch <= '0;
     end else if (!cfg.enable) begin
       up <= 1'b0;
-      peer_seen <= 1'b0;
-    end else if (go_init) begin
+      peer_found <= 1'b0;
+    end else if (restart) begin
       up <= 1'b0;
-      peer_seen <= 1'b1;
-    end else if (go_up) begin
-      up <= 1'b1;
-      selective <= cfg.selective;
-    end else if (!up && good_ctrl && rx_cell.init) begin
-      peer_seen <= 1'b1;
+      peer_found <= 1'b1;
+      peer_epoch <= rx_cell.epoch;
+    end else if (!up && good_ctrl) begin
+      if (rx_cell.init) begin
+        peer_found <= 1'b1;
+        peer_epoch <= rx_cell.epoch;
+      end
+      if (go_up) begin
+        up <= 1'b1;
+        selective <= cfg.selective;
+      end
+    end
+  end
+
+  // own epoch, advanced at every entry to INIT
+  // rst_n leaves it as it is, so that cells sent before a reset never match
+  // the epoch that the end uses after it.
+  always_ff @(posedge clk_link) begin
+    if (rst_link) begin
+      in_reset <= 1'b1;
+      enable_last <= 1'b0;
+    end else begin
+      in_reset <= 1'b0;
+      enable_last <= cfg.enable;
+    end
+  end
+
+  always_ff @(posedge clk_link) begin
+    if (!rst_link && (in_reset || enable_last && !cfg.enable || restart)) begin
+      own_epoch <= own_epoch + EPOCH_W'(1);
     end
   end
 
@@ -85,7 +128,7 @@ module llr_ack_ctrl
   logic [SEQ_W-1:0] offset;
   logic [SEQ_W-1:0] limit_offset;
   logic in_window;
-  logic seen;
+  logic in_map;
   logic accept;
   logic beyond_limit;
   logic lost_accept;
@@ -97,12 +140,12 @@ module llr_ack_ctrl
   assign offset = verdict_seq - expected;
   assign limit_offset = limit - expected;
   assign in_window = offset < SEQ_W'(WINDOW);
-  assign seen = received[verdict_seq[INDEX_W-1:0]];
+  assign in_map = received[verdict_seq[INDEX_W-1:0]];
   assign beyond_limit = offset > limit_offset;
 
   always_comb begin
     if (selective) begin
-      accept = up && good_data && in_window && !seen;
+      accept = up && good_data && in_window && !in_map;
     end else begin
       accept = up && good_data && offset == '0;
     end
@@ -242,7 +285,8 @@ module llr_ack_ctrl
   logic [SEQ_W-1:0] scan_end;
   logic [SEQ_W-1:0] scan_first;
   logic [2:0] scan_count;
-  nak_range_t [NAK_CELL_RANGES-1:0] scan_ranges;
+  logic [SEQ_W-1:0] range_first [NAK_CELL_RANGES];
+  logic [SEQ_W-1:0] range_last [NAK_CELL_RANGES];
   logic scan_missing;
   logic scan_behind;
   logic scan_stop;
@@ -288,12 +332,20 @@ module llr_ack_ctrl
         scan_first <= scan_position;
       end
       if (scan_open && (scan_stop || !scan_missing)) begin
-        scan_ranges[scan_count[1:0]] <= '{last: scan_position - SEQ_W'(1), first: scan_first};
+        range_first[scan_count[1:0]] <= scan_first;
+        range_last[scan_count[1:0]] <= scan_position - SEQ_W'(1);
       end
     end else begin
       scan_position <= expected;
       scan_end <= limit;
     end
+  end
+
+  // found ranges in cell order, unused ones zero
+  logic [NAK_CELL_RANGES*CC_RANGE_W-1:0] scan_cell_ranges;
+
+  for (genvar k = 0; k < NAK_CELL_RANGES; k++) begin : g_cell_range
+    assign scan_cell_ranges[CC_RANGE_W*k +: CC_RANGE_W] = scan_count > 3'(k) ? {range_last[k], range_first[k]} : '0;
   end
 
   // NAK requests, consumed by the cell that carries them
@@ -311,33 +363,43 @@ module llr_ack_ctrl
   end
 
   // cell requests
-  logic up_entry;
+  logic answer_start;
   logic need_cell;
   logic taken_seen;
+  logic taken;
+  logic load_edge;
 
   always_ff @(posedge clk_link) begin
     if (rst_link || !up) begin
-      up_entry <= 1'b1;
+      answer_start <= 1'b1;
     end else if (take_cell) begin
-      up_entry <= 1'b0;
+      answer_start <= peer_start;
+    end else if (peer_start) begin
+      answer_start <= 1'b1;
     end
   end
 
-  assign need_cell = !up || up_entry || coalesce_fire || nak_ready || ack_fire || refresh_fire;
-  assign take_cell = link_sw_end && !ctl_want && need_cell;
+  assign need_cell = !up || answer_start || coalesce_fire || nak_ready || ack_fire || refresh_fire;
   assign nak_in_cell = up && nak_ready;
 
-  // ctl_want moves only on clk_sw edges, because the issue logic reads it
+  // ctl_want and the cell content load only on clk_link edges that are not
+  // clk_sw edges, because the issue logic reads ctl_want on clk_sw. A taken
+  // cell is replaced at once when another one is wanted, so INIT sends one
+  // every slot.
+  assign load_edge = !link_sw_end;
+  assign taken = taken_seen || ctl_taken;
+  assign take_cell = load_edge && need_cell && (!ctl_want || taken);
+
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
       ctl_want <= 1'b0;
       taken_seen <= 1'b0;
-    end else if (link_sw_end) begin
+    end else if (load_edge) begin
       taken_seen <= 1'b0;
-      if (ctl_want) begin
-        ctl_want <= !(taken_seen || ctl_taken);
-      end else begin
-        ctl_want <= need_cell;
+      if (take_cell) begin
+        ctl_want <= 1'b1;
+      end else if (taken) begin
+        ctl_want <= 1'b0;
       end
     end else begin
       taken_seen <= taken_seen || ctl_taken;
@@ -355,17 +417,19 @@ module llr_ack_ctrl
   );
 
   always_ff @(posedge cell_clock) begin
+    ctl_cell.epoch <= own_epoch;
+    ctl_cell.echo <= peer_epoch;
     ctl_cell.selective <= up && selective;
-    ctl_cell.init_ack <= up || peer_seen;
+    ctl_cell.init_ack <= up || peer_found;
     ctl_cell.init <= !up;
     ctl_cell.ack_seq <= expected;
     ctl_cell.credits <= up ? ig_credit_count : '0;
     if (nak_in_cell && selective) begin
       ctl_cell.nak_count <= scan_count;
-      ctl_cell.ranges <= scan_ranges;
+      ctl_cell.ranges <= scan_cell_ranges;
     end else if (nak_in_cell) begin
       ctl_cell.nak_count <= 3'd1;
-      ctl_cell.ranges <= {{(NAK_CELL_RANGES-1){nak_range_t'('0)}}, nak_range_t'({expected, expected})};
+      ctl_cell.ranges <= {{(3 * CC_RANGE_W){1'b0}}, expected, expected};
     end else begin
       ctl_cell.nak_count <= 3'd0;
       ctl_cell.ranges <= '0;
@@ -374,18 +438,21 @@ module llr_ack_ctrl
 
   // peer cells to the transmitter
   logic peer_pending;
+  logic peer_now;
 
   assign peer_cell = rx_cell;
+  assign peer_now = up && good_ctrl && !rx_cell.init && paired;
 
+  // clk_sw logic reads these, so they load on edges that are not clk_sw edges
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
       peer_pending <= 1'b0;
       peer_cell_valid <= 1'b0;
-    end else if (link_sw_end) begin
+    end else if (load_edge) begin
       peer_pending <= 1'b0;
-      peer_cell_valid <= peer_pending || up && good_ctrl && !rx_cell.init;
+      peer_cell_valid <= peer_pending || peer_now;
     end else begin
-      peer_pending <= peer_pending || up && good_ctrl && !rx_cell.init;
+      peer_pending <= peer_pending || peer_now;
     end
   end
 
@@ -397,10 +464,12 @@ module llr_ack_ctrl
       link_up <= 1'b0;
       link_restart <= 1'b0;
       restart_pending <= 1'b0;
-    end else if (link_sw_end) begin
+      peer_seen <= 1'b0;
+    end else if (load_edge) begin
       link_up <= up && !go_init;
       link_restart <= restart_pending || go_init;
       restart_pending <= 1'b0;
+      peer_seen <= peer_found;
     end else begin
       restart_pending <= restart_pending || go_init;
     end
@@ -433,11 +502,11 @@ module llr_ack_ctrl
     if (rst_link) begin
       event_pending <= '0;
       events <= '0;
-    end else if (link_sw_end) begin
+    end else if (load_edge) begin
       event_pending <= '0;
-      events <= events_t'(event_pending | event_now);
+      events <= event_pending | event_now;
     end else begin
-      event_pending <= events_t'(event_pending | event_now);
+      event_pending <= event_pending | event_now;
     end
   end
 

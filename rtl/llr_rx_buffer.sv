@@ -47,46 +47,6 @@ module llr_rx_buffer
     return (lap ? 5'd12 : 5'd0) + {1'b0, slot, 2'b00} + {3'b000, entry};
   endfunction
 
-  // store
-  logic [SLOTS-1:0][ENTRIES-1:0][1:0] write_half;
-  logic [SLOTS-1:0][ENTRIES-1:0][1:0][LINK_W-1:0] store;
-
-  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-      for (genvar h = 0; h < 2; h++) begin : g_half
-        logic bank_clock;
-
-        llr_icg bank_gate (
-          .clk(clk_link),
-          .enable(write_half[s][e][h]),
-          .test_enable(scan_en),
-          .gated_clk(bank_clock)
-        );
-
-        // header and CRC fields are never stored, so they leave as zero
-        if (e == 0 && h == 0) begin : g_header
-          logic [LINK_W-1:HEADER_W] bank;
-          always_ff @(posedge bank_clock) begin
-            bank <= beat_data[LINK_W-1:HEADER_W];
-          end
-          assign store[s][e][h] = {bank, {HEADER_W{1'b0}}};
-        end else if (e == ENTRIES - 1 && h == 1) begin : g_crc
-          logic [LINK_W-CRC_W-1:0] bank;
-          always_ff @(posedge bank_clock) begin
-            bank <= beat_data[LINK_W-CRC_W-1:0];
-          end
-          assign store[s][e][h] = {{CRC_W{1'b0}}, bank};
-        end else begin : g_plain
-          logic [LINK_W-1:0] bank;
-          always_ff @(posedge bank_clock) begin
-            bank <= beat_data;
-          end
-          assign store[s][e][h] = bank;
-        end
-      end
-    end
-  end
-
   // read position seen from the link side
   logic read_lap_sw;
   logic [1:0] read_slot_sw;
@@ -131,7 +91,6 @@ module llr_rx_buffer
   assign data_type = beat_data[HDR_TYPE_LSB +: 2] == TYPE_DATA;
   assign entry = beat_index[2:1];
 
-  // An aborted flit frees nothing, but a claimed one still takes its slot.
   always_comb begin
     next_lap = write_lap;
     next_slot = write_slot + 2'd1;
@@ -141,6 +100,7 @@ module llr_rx_buffer
     end
   end
 
+  // A flit cut short by an early sof still owns its slot.
   assign start_lap = beat_abort && claimed ? next_lap : write_lap;
   assign start_slot = beat_abort && claimed ? next_slot : write_slot;
 
@@ -154,50 +114,129 @@ module llr_rx_buffer
   assign drop_now = beat_valid && !beat_index[0] && (start ? data_type && !entry_free : claimed && !dropped && !entry_free);
   assign write_now = beat_valid && (start ? claim : claimed && !dropped && !drop_now);
 
-  always_comb begin
-    write_half = '0;
-    write_half[start_slot][entry][beat_index[0]] = write_now;
-  end
-
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
       write_lap <= 1'b0;
       write_slot <= 2'd0;
       claimed <= 1'b0;
       dropped <= 1'b0;
-    end else begin
-      if (beat_valid) begin
-        if (start) begin
-          claimed <= claim;
-          dropped <= drop_now;
-          write_lap <= start_lap;
-          write_slot <= start_slot;
-        end else begin
-          dropped <= dropped || drop_now;
-        end
-        if (beat_last && claimed) begin
-          write_lap <= next_lap;
-          write_slot <= next_slot;
-          claimed <= 1'b0;
-        end
+    end else if (beat_valid) begin
+      if (start) begin
+        claimed <= claim;
+        dropped <= drop_now;
+        write_lap <= start_lap;
+        write_slot <= start_slot;
+      end else begin
+        dropped <= dropped || drop_now;
       end
+      if (beat_last && claimed) begin
+        write_lap <= next_lap;
+        write_slot <= next_slot;
+        claimed <= 1'b0;
+      end
+    end
+  end
+
+  // store, written per 256-bit half and read per 512-bit entry
+  // The banks load on any clk_link edge. The reader takes an entry only
+  // after its verdict, and the writer reuses it only after the reader has
+  // left it, so no bank changes on an edge at which clk_sw logic reads it.
+  logic [XB_W-1:0] entry_word [SLOTS*ENTRIES];
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+      logic [1:0] write_half;
+      logic [LINK_W-1:0] low_half;
+      logic [LINK_W-1:0] high_half;
+
+      for (genvar h = 0; h < 2; h++) begin : g_half
+        assign write_half[h] = write_now && start_slot == 2'(s) && entry == 2'(e) && beat_index[0] == 1'(h);
+      end
+
+      // header and CRC fields are never stored, so they leave as zero
+      if (e == 0) begin : g_header
+        logic bank_clock;
+        logic [LINK_W-1:HEADER_W] bank;
+
+        llr_icg bank_gate (
+          .clk(clk_link),
+          .enable(write_half[0]),
+          .test_enable(scan_en),
+          .gated_clk(bank_clock)
+        );
+
+        always_ff @(posedge bank_clock) begin
+          bank <= beat_data[LINK_W-1:HEADER_W];
+        end
+
+        assign low_half = {bank, {HEADER_W{1'b0}}};
+      end else begin : g_low
+        logic bank_clock;
+        logic [LINK_W-1:0] bank;
+
+        llr_icg bank_gate (
+          .clk(clk_link),
+          .enable(write_half[0]),
+          .test_enable(scan_en),
+          .gated_clk(bank_clock)
+        );
+
+        always_ff @(posedge bank_clock) begin
+          bank <= beat_data;
+        end
+
+        assign low_half = bank;
+      end
+
+      if (e == ENTRIES - 1) begin : g_crc
+        logic bank_clock;
+        logic [LINK_W-CRC_W-1:0] bank;
+
+        llr_icg bank_gate (
+          .clk(clk_link),
+          .enable(write_half[1]),
+          .test_enable(scan_en),
+          .gated_clk(bank_clock)
+        );
+
+        always_ff @(posedge bank_clock) begin
+          bank <= beat_data[LINK_W-CRC_W-1:0];
+        end
+
+        assign high_half = {{CRC_W{1'b0}}, bank};
+      end else begin : g_high
+        logic bank_clock;
+        logic [LINK_W-1:0] bank;
+
+        llr_icg bank_gate (
+          .clk(clk_link),
+          .enable(write_half[1]),
+          .test_enable(scan_en),
+          .gated_clk(bank_clock)
+        );
+
+        always_ff @(posedge bank_clock) begin
+          bank <= beat_data;
+        end
+
+        assign high_half = bank;
+      end
+
+      assign entry_word[s*ENTRIES + e] = {high_half, low_half};
     end
   end
 
   // close pipeline, aligned with the verdict two cycles after the close
   logic close_now;
-  logic close_claimed;
   logic close_dropped;
-  logic [1:0] close_slot;
   logic [1:0] pipe_valid;
   logic [1:0] pipe_claimed;
   logic [1:0] pipe_dropped;
-  logic [1:0][1:0] pipe_slot;
+  logic [1:0] pipe_slot_first;
+  logic [1:0] pipe_slot;
 
   assign close_now = beat_last || beat_abort;
-  assign close_claimed = claimed;
   assign close_dropped = beat_last ? dropped || drop_now : dropped;
-  assign close_slot = write_slot;
 
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
@@ -206,35 +245,71 @@ module llr_rx_buffer
       pipe_dropped <= '0;
     end else begin
       pipe_valid <= {pipe_valid[0], close_now};
-      pipe_claimed <= {pipe_claimed[0], close_now && close_claimed};
+      pipe_claimed <= {pipe_claimed[0], close_now && claimed};
       pipe_dropped <= {pipe_dropped[0], close_now && close_dropped};
     end
   end
 
   always_ff @(posedge clk_link) begin
-    pipe_slot <= {pipe_slot[0], close_slot};
+    pipe_slot_first <= write_slot;
+    pipe_slot <= pipe_slot_first;
   end
 
   assign store_drop = pipe_dropped[1];
 
   // slot descriptors, one toggle per verdict
+  // clk_sw logic reads them, so they load only on edges that are not clk_sw
+  // edges; a verdict in a link_sw_end cycle waits one cycle in the hold.
+  logic verdict_now;
+  logic verdict_deliver;
+  logic hold_valid;
+  logic [1:0] hold_slot;
+  logic hold_deliver;
+  logic [VC_W-1:0] hold_vc;
   logic [SLOTS-1:0] verdict_toggle;
   logic [SLOTS-1:0] slot_deliver;
-  logic [SLOTS-1:0][VC_W-1:0] slot_vc;
+  logic [VC_W-1:0] slot_vc [SLOTS];
+
+  assign verdict_now = pipe_valid[1] && pipe_claimed[1];
+  assign verdict_deliver = verdict_valid && deliver && !pipe_dropped[1];
 
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
-      verdict_toggle <= '0;
-      slot_deliver <= '0;
-    end else if (pipe_valid[1] && pipe_claimed[1]) begin
-      verdict_toggle[pipe_slot[1]] <= !verdict_toggle[pipe_slot[1]];
-      slot_deliver[pipe_slot[1]] <= verdict_valid && deliver && !pipe_dropped[1];
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= verdict_now && link_sw_end;
     end
   end
 
   always_ff @(posedge clk_link) begin
-    if (pipe_valid[1] && pipe_claimed[1]) begin
-      slot_vc[pipe_slot[1]] <= verdict_vc;
+    if (verdict_now && link_sw_end) begin
+      hold_slot <= pipe_slot;
+      hold_deliver <= verdict_deliver;
+      hold_vc <= verdict_vc;
+    end
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_descriptor
+    logic direct;
+    logic held;
+
+    assign direct = verdict_now && !link_sw_end && pipe_slot == 2'(s);
+    assign held = hold_valid && hold_slot == 2'(s);
+
+    always_ff @(posedge clk_link) begin
+      if (rst_link) begin
+        verdict_toggle[s] <= 1'b0;
+        slot_deliver[s] <= 1'b0;
+      end else if (direct || held) begin
+        verdict_toggle[s] <= !verdict_toggle[s];
+        slot_deliver[s] <= held ? hold_deliver : verdict_deliver;
+      end
+    end
+
+    always_ff @(posedge clk_link) begin
+      if (direct || held) begin
+        slot_vc[s] <= held ? hold_vc : verdict_vc;
+      end
     end
   end
 
@@ -246,7 +321,7 @@ module llr_rx_buffer
     if (rst_link) begin
       drop_pending <= 1'b0;
       drop_event <= 1'b0;
-    end else if (link_sw_end) begin
+    end else if (!link_sw_end) begin
       drop_pending <= 1'b0;
       drop_event <= drop_pending || drop_now;
     end else begin
@@ -259,10 +334,10 @@ module llr_rx_buffer
     events.rx_drop = drop_event;
   end
 
-  // descriptors seen from the switch side
+  // descriptors seen from the clk_sw side
   logic [SLOTS-1:0] toggle_sw;
   logic [SLOTS-1:0] deliver_sw;
-  logic [SLOTS-1:0][VC_W-1:0] vc_sw;
+  logic [VC_W-1:0] vc_sw [SLOTS];
 
   always_ff @(posedge clk_sw) begin
     if (rst_sw) begin
@@ -274,8 +349,10 @@ module llr_rx_buffer
     end
   end
 
-  always_ff @(posedge clk_sw) begin
-    vc_sw <= slot_vc;
+  for (genvar s = 0; s < SLOTS; s++) begin : g_vc_sw
+    always_ff @(posedge clk_sw) begin
+      vc_sw[s] <= slot_vc[s];
+    end
   end
 
   // reader
@@ -295,7 +372,7 @@ module llr_rx_buffer
   assign push = link_up_sw && !skid_valid && (active || available && deliver_sw[read_slot_sw]);
   assign push_vc = active ? read_vc : vc_sw[read_slot_sw];
   assign push_last = read_entry_sw == 2'd3;
-  assign push_data = store[read_slot_sw][read_entry_sw];
+  assign push_data = entry_word[{read_slot_sw, read_entry_sw}];
 
   // leave a slot after its last beat, on a discard, or when flushing
   assign advance = push && push_last || !active && available && (!link_up_sw || !deliver_sw[read_slot_sw])
@@ -329,13 +406,16 @@ module llr_rx_buffer
 
   // ingress skid and port registers
   // xb_ig_ready arrives late in the cycle, so it only reaches clock-gate
-  // enables and the two valid flops.
+  // enables and the valid, last and VC flops.
   logic output_load;
-  logic output_clock;
+  logic output_clock_low;
+  logic output_clock_high;
   logic skid_clock;
   logic [VC_W-1:0] skid_vc;
   logic skid_last;
   logic [XB_W-1:0] skid_data;
+  logic [XB_W/2-1:0] output_low;
+  logic [XB_W/2-1:0] output_high;
 
   assign output_load = (xb_ig_ready || !xb_ig_valid) && (skid_valid || push);
 
@@ -343,10 +423,8 @@ module llr_rx_buffer
     .clk(clk_sw),
     .enable(output_load),
     .test_enable(scan_en),
-    .gated_clk(output_clock)
+    .gated_clk(output_clock_low)
   );
-
-  logic output_clock_high;
 
   llr_icg output_gate_high (
     .clk(clk_sw),
@@ -368,12 +446,7 @@ module llr_rx_buffer
     skid_data <= push_data;
   end
 
-  logic [XB_W/2-1:0] output_low;
-  logic [XB_W/2-1:0] output_high;
-
-  always_ff @(posedge output_clock) begin
-    xb_ig_vc <= skid_valid ? skid_vc : push_vc;
-    xb_ig_last <= skid_valid ? skid_last : push_last;
+  always_ff @(posedge output_clock_low) begin
     output_low <= skid_valid ? skid_data[XB_W/2-1:0] : push_data[XB_W/2-1:0];
   end
 
@@ -387,13 +460,22 @@ module llr_rx_buffer
     if (rst_sw || !link_up_sw) begin
       xb_ig_valid <= 1'b0;
       skid_valid <= 1'b0;
+    end else if (xb_ig_ready || !xb_ig_valid) begin
+      xb_ig_valid <= skid_valid || push;
+      skid_valid <= 1'b0;
     end else begin
-      if (xb_ig_ready || !xb_ig_valid) begin
-        xb_ig_valid <= skid_valid || push;
-        skid_valid <= 1'b0;
-      end else begin
-        skid_valid <= skid_valid || push;
-      end
+      skid_valid <= skid_valid || push;
+    end
+  end
+
+  // last and VC are reset, so that no east control output is unknown
+  always_ff @(posedge clk_sw) begin
+    if (rst_sw) begin
+      xb_ig_last <= 1'b0;
+      xb_ig_vc <= '0;
+    end else if (output_load) begin
+      xb_ig_last <= skid_valid ? skid_last : push_last;
+      xb_ig_vc <= skid_valid ? skid_vc : push_vc;
     end
   end
 
@@ -404,6 +486,7 @@ module llr_rx_buffer
   logic [VC_W-1:0] credit_vc;
   logic link_up_pin;
   logic link_up_pin_last;
+  logic credit_count;
 
   always_ff @(posedge clk_sw) begin
     if (rst_sw) begin
@@ -421,16 +504,28 @@ module llr_rx_buffer
     credit_vc <= xb_ig_credit_vc;
   end
 
+  assign credit_count = credit_valid && link_up_pin_last;
+
   always_ff @(posedge clk_sw) begin
     if (rst_sw || !link_up_pin) begin
-      ig_credit_count <= '0;
       ig_credit_seen <= 1'b0;
     end else begin
-      ig_credit_seen <= credit_valid && link_up_pin_last;
-      if (credit_valid && link_up_pin_last) begin
-        ig_credit_count[credit_vc] <= ig_credit_count[credit_vc] + 8'd1;
+      ig_credit_seen <= credit_count;
+    end
+  end
+
+  for (genvar v = 0; v < NUM_VC; v++) begin : g_credit
+    logic [CREDIT_W-1:0] count;
+
+    always_ff @(posedge clk_sw) begin
+      if (rst_sw || !link_up_pin) begin
+        count <= '0;
+      end else if (credit_count && credit_vc == VC_W'(v)) begin
+        count <= count + CREDIT_W'(1);
       end
     end
+
+    assign ig_credit_count[v] = count;
   end
 
 endmodule

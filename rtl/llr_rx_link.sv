@@ -42,35 +42,35 @@ module llr_rx_link
     return crc;
   endfunction
 
-  // matrix rows for the state term
-  function automatic logic [63:0][63:0] state_rows(int bits);
-    logic [63:0][63:0] rows;
+  // matrix rows for the state term, row i at [64i+63:64i]
+  function automatic logic [64*64-1:0] state_rows(int bits);
+    logic [64*64-1:0] rows;
     logic [63:0] column;
     for (int j = 0; j < 64; j++) begin
       column = crc_advance(64'd1 << j, '0, bits);
       for (int i = 0; i < 64; i++) begin
-        rows[i][j] = column[i];
+        rows[64*i + j] = column[i];
       end
     end
     return rows;
   endfunction
 
-  // matrix rows for the data term
-  function automatic logic [63:0][LINK_W-1:0] data_rows();
-    logic [63:0][LINK_W-1:0] rows;
+  // matrix rows for the data term, row i at [256i+255:256i]
+  function automatic logic [64*LINK_W-1:0] data_rows();
+    logic [64*LINK_W-1:0] rows;
     logic [63:0] column;
     for (int j = 0; j < LINK_W; j++) begin
       column = crc_advance(64'd0, {{(LINK_W-1){1'b0}}, 1'b1} << j, LINK_W);
       for (int i = 0; i < 64; i++) begin
-        rows[i][j] = column[i];
+        rows[LINK_W*i + j] = column[i];
       end
     end
     return rows;
   endfunction
 
-  localparam logic [63:0][63:0] STATE_ROWS = state_rows(LINK_W);
-  localparam logic [63:0][63:0] FIELD_ROWS = state_rows(64);
-  localparam logic [63:0][LINK_W-1:0] DATA_ROWS = data_rows();
+  localparam logic [64*64-1:0] STATE_ROWS = state_rows(LINK_W);
+  localparam logic [64*64-1:0] FIELD_ROWS = state_rows(64);
+  localparam logic [64*LINK_W-1:0] DATA_ROWS = data_rows();
   localparam logic [63:0] START_STATE = crc_advance(CRC_INIT, '0, LINK_W);
   localparam int FIELD_LSB = CRC_LSB - 7 * LINK_W;
 
@@ -125,17 +125,22 @@ module llr_rx_link
   end
 
   // CRC data term, one cycle ahead of the state loop
+  logic last_index;
   logic [63:0] data_term;
 
-  always_comb begin
-    for (int i = 0; i < 64; i++) begin
-      if (index == 3'd7) begin
-        data_term[i] = ^(in_data[FIELD_LSB-1:0] & DATA_ROWS[i][FIELD_LSB-1:0])
-                     ^ ^(in_data[LINK_W-1:FIELD_LSB] & FIELD_ROWS[i]);
-      end else begin
-        data_term[i] = ^(in_data & DATA_ROWS[i]);
-      end
-    end
+  assign last_index = index == 3'd7;
+
+  for (genvar i = 0; i < 64; i++) begin : g_data_term
+    localparam logic [LINK_W-1:0] ROW = DATA_ROWS[LINK_W*i +: LINK_W];
+    localparam logic [63:0] FIELD_ROW = FIELD_ROWS[64*i +: 64];
+    logic low_term;
+    logic high_term;
+    logic field_term;
+
+    assign low_term = ^(in_data[FIELD_LSB-1:0] & ROW[FIELD_LSB-1:0]);
+    assign high_term = ^(in_data[LINK_W-1:FIELD_LSB] & ROW[LINK_W-1:FIELD_LSB]);
+    assign field_term = ^(in_data[LINK_W-1:FIELD_LSB] & FIELD_ROW);
+    assign data_term[i] = low_term ^ (last_index ? field_term : high_term);
   end
 
   logic step_valid;
@@ -175,10 +180,8 @@ module llr_rx_link
   logic [63:0] advanced;
   logic [63:0] crc_next;
 
-  always_comb begin
-    for (int i = 0; i < 64; i++) begin
-      advanced[i] = ^(crc_state & STATE_ROWS[i]);
-    end
+  for (genvar i = 0; i < 64; i++) begin : g_state_term
+    assign advanced[i] = ^(crc_state & STATE_ROWS[64*i +: 64]);
   end
 
   assign crc_next = (step_first ? START_STATE : advanced) ^ step_term;
@@ -190,7 +193,7 @@ module llr_rx_link
   end
 
   // header capture at beat 0
-  localparam int HEADER_W = 112;
+  localparam int HEADER_W = CC_ECHO_LSB + EPOCH_W;
   localparam int CREDIT_FIELD_W = NUM_VC * CREDIT_W;
 
   logic header_clock;
@@ -238,6 +241,9 @@ module llr_rx_link
   end
 
   // received control cell, held until the next complete control cell
+  // It loads on any clk_link edge, shared ones too, because clk_sw logic
+  // samples it only while peer_cell_valid is high, at least one cycle after
+  // the load and at least four cycles before the next one.
   llr_icg cell_gate (
     .clk(clk_link),
     .enable(step_last && header_ctrl),
@@ -246,6 +252,8 @@ module llr_rx_link
   );
 
   always_ff @(posedge cell_clock) begin
+    rx_cell.epoch <= header[CC_EPOCH_LSB +: EPOCH_W];
+    rx_cell.echo <= header[CC_ECHO_LSB +: EPOCH_W];
     rx_cell.selective <= header[CC_SELECTIVE_BIT];
     rx_cell.init_ack <= header[CC_INIT_ACK_BIT];
     rx_cell.init <= header[CC_INIT_BIT];
