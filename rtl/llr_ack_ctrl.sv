@@ -494,6 +494,7 @@ module llr_ack_ctrl
     event_now.rx_crc_error = verdict_valid && verdict_crc_error;
     event_now.rx_fec_error = verdict_valid && verdict_fec_error;
     event_now.rx_seq_error = seq_error;
+    event_now.rx_drop = good_data && store_drop;
     event_now.nak_sent = ctl_taken && ctl_cell.nak_count != 3'd0;
     event_now.link_restart = go_init;
   end

@@ -313,26 +313,8 @@ module llr_rx_buffer
     end
   end
 
-  // drop event, held for one clk_sw cycle
-  logic drop_pending;
-  logic drop_event;
-
-  always_ff @(posedge clk_link) begin
-    if (rst_link) begin
-      drop_pending <= 1'b0;
-      drop_event <= 1'b0;
-    end else if (!link_sw_end) begin
-      drop_pending <= 1'b0;
-      drop_event <= drop_pending || drop_now;
-    end else begin
-      drop_pending <= drop_pending || drop_now;
-    end
-  end
-
-  always_comb begin
-    events = '0;
-    events.rx_drop = drop_event;
-  end
+  // drops are counted by llr_ack_ctrl, which knows whether the flit was good
+  assign events = '0;
 
   // descriptors seen from the clk_sw side
   logic [SLOTS-1:0] toggle_sw;

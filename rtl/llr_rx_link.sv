@@ -212,13 +212,16 @@ module llr_rx_link
     header_credits <= in_data[CC_CREDIT_LSB +: CREDIT_FIELD_W];
   end
 
-  // verdict
+  // verdict, with an unknown type counted as a CRC error
   logic crc_ok;
   logic header_ctrl;
   logic cell_clock;
 
+  logic type_ok;
+
   assign crc_ok = crc_next == 64'd0;
   assign header_ctrl = header[HDR_TYPE_LSB +: 2] == TYPE_CTRL;
+  assign type_ok = header_ctrl || header[HDR_TYPE_LSB +: 2] == TYPE_DATA;
 
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
@@ -228,8 +231,8 @@ module llr_rx_link
       verdict_fec_error <= 1'b0;
     end else begin
       verdict_valid <= step_last || step_abort;
-      verdict_good <= step_last && crc_ok && !step_fec && !step_framing;
-      verdict_crc_error <= (step_last || step_abort) && !step_fec && (!crc_ok || step_framing || step_abort);
+      verdict_good <= step_last && crc_ok && type_ok && !step_fec && !step_framing;
+      verdict_crc_error <= (step_last || step_abort) && !step_fec && (!crc_ok || !type_ok || step_framing || step_abort);
       verdict_fec_error <= (step_last || step_abort) && step_fec;
     end
   end
