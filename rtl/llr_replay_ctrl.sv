@@ -152,10 +152,8 @@ module llr_replay_ctrl
   always_ff @(posedge clk_sw) begin
     if (clear) begin
       d2_valid <= 1'b0;
-      event_nak <= 1'b0;
     end else begin
       d2_valid <= cell_valid;
-      event_nak <= cell_valid & (cell_nak_count != 3'd0);
     end
   end
 
@@ -189,12 +187,33 @@ module llr_replay_ctrl
   point_t [NAK_CELL_RANGES-1:0] range_point;
   point_t floor_point;
 
+  logic [NAK_CELL_RANGES-1:0] range_in_window;
+  logic selective_nak;
+
   assign ack_ok = d2_valid & (d2_ack_offset != '0) & (d2_ack_offset <= SEQ_W'(outstanding));
-  assign goback_nak = d2_valid & d2_listed[0] & ~d2_selective & (d2_first_offset[0] < SEQ_W'(outstanding));
+
+  // A NAK is checked against the window that the ACK of its own cell
+  // leaves, and a selective NAK is taken only if every range is in it.
+  always_comb begin
+    for (int k = 0; k < NAK_CELL_RANGES; k++) begin
+      range_in_window[k] = (d2_first_offset[k] <= d2_last_offset[k]) & (d2_last_offset[k] < SEQ_W'(outstanding)) & (~ack_ok | (d2_first_offset[k] >= d2_ack_offset));
+    end
+  end
+
+  assign goback_nak = d2_valid & d2_listed[0] & ~d2_selective & range_in_window[0];
+  assign selective_nak = d2_valid & d2_listed[0] & d2_selective & &(range_in_window | ~d2_listed);
+
+  always_ff @(posedge clk_sw) begin
+    if (clear) begin
+      event_nak <= 1'b0;
+    end else begin
+      event_nak <= goback_nak | selective_nak;
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < NAK_CELL_RANGES; k++) begin
-      range_ok[k] = d2_valid & d2_selective & d2_listed[k] & (d2_first_offset[k] <= d2_last_offset[k]) & (d2_last_offset[k] < SEQ_W'(outstanding));
+      range_ok[k] = selective_nak & d2_listed[k];
       range_point[k].valid = range_ok[k];
       range_point[k].offset = d2_first_offset[k][WIN_W-1:0];
       range_point[k].seq = d2_ranges[k].first;
