@@ -559,8 +559,9 @@ resource in the same cycle or while one is in flight.
        that it leaves.
    * - stale or out-of-window ACK or NAK
      - Ignored and counted nowhere. An ACK behind the oldest unacknowledged
-       number or ahead of the next number to send, and a NAK naming a number
-       that was not outstanding when the cell arrived, are stale.
+       number or ahead of the next number to send is stale, and so is a NAK
+       naming a number that is not outstanding once the same cell's ACK is
+       applied. A selective NAK with any such range is ignored whole.
    * - go-back NAK arriving during a replay
      - A NAK'd number not ahead of the flit that the replay issues next
        restarts the replay from that number. A number ahead of it is

@@ -567,11 +567,15 @@ send.
 
 An ACK is accepted when ``ack_seq`` lies from the oldest unacknowledged
 number up to the next number to send, inclusive. It releases every flit
-before ``ack_seq``. A NAK is accepted only when each number that it names
-was sent and still unacknowledged when the cell arrived, and a range's
-first number is not ahead of its last. Any other ACK or NAK is stale or out
-of window, and it is ignored without being counted. The ACK of a cell is
-applied no later than its NAK, on the same ``clk_sw`` edge as a go-back.
+before ``ack_seq``. A NAK is checked against the window that its own
+cell's ACK leaves. A range is in that window when its first number is not
+ahead of its last, every number in it has been sent, and none is before the
+oldest unacknowledged number once the ACK is applied. A go-back NAK is
+accepted when its range is in the window, and a selective NAK only when
+every range that it lists is, otherwise the whole NAK is ignored. Any other
+ACK or NAK is stale or out of window, and it is ignored without being
+counted. The ACK and a go-back of one cell take effect on the same
+``clk_sw`` edge.
 
 Go-back mode
 ~~~~~~~~~~~~
