@@ -43,7 +43,7 @@ Units
      - slot decision, link credits, window
    * - ``llr_replay_ctrl``
      - sw
-     - NAK range table, go-back pointer, VC table (128 x 3), replay timer
+     - NAK range table, go-back pointer, replay timer
    * - ``llr_replay_buffer``
      - rb
      - eight SRAM wrappers, write word registers, gearbox-side word register
@@ -651,7 +651,9 @@ The transmitter keeps a link credit count for each VC. It is loaded from
 difference between each received cumulative count and the last count
 accepted for that VC. A fresh flit needs a credit and takes one. A replayed
 flit re-uses the credit taken at its first issue, because the issue restores
-and takes it in the same cycle, so replay never waits for credit.
+and takes it in the same cycle, so replay never waits for credit. Since the
+restore and the take on one VC leave the count unchanged, the replay
+control keeps no table of the VC of each flit in the window.
 
 Every credit that the slice gains, from the load at UP and from the far end,
 is passed to the crossbar on ``xb_eg_credit_valid`` and ``xb_eg_credit_vc``,
@@ -730,7 +732,9 @@ in the same cycle. In slot *N* the replay buffer writes (fresh) or reads
 {``issue_seq`` mod 128, 0} and {``issue_seq`` mod 128, 1}, so each
 ``clk_rb`` cycle is a write or a read, never both. Each word reaches the
 word register beside the gearbox one ``clk_rb`` cycle after its SRAM cycle,
-from the read data (replay) or from a hold register (fresh). Every slot
+from the read data (replay) or from a 1,024-bit hold register (fresh). The
+hold register is needed because the macro gives no defined read data during
+a write, so a fresh word waits there for one ``clk_rb`` cycle. Every slot
 kind therefore reaches the gearbox at the same offset, and a fresh slot can
 follow a replay slot with no idle beat.
 
