@@ -1,0 +1,52 @@
+# Usakos-LLR scan shift constraints (ps, fF)
+
+# mode
+
+# Select scan_clk in every clock mux, hold the divider stopped and open the
+# reset bypass.
+set_case_analysis 1 [get_ports scan_mode]
+
+# Select the scan input of every scan flop and force clock gates open.
+set_case_analysis 1 [get_ports scan_en]
+
+# clocks
+
+# scan_clk reaches every register through the clock mux outputs, which pass
+# it while scan_mode is high, so no clock is defined on the muxes.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the replay SRAMs by 10%, because their one Liberty view is typical
+# and stands in at the slow and fast corners alike.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# electrical
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_max_transition 250 [current_design]
+set_max_fanout 32 [current_design]
+
+source /opt/signoff/sdc.tcl
+
+# scan_clk
+
+set outside [at_mean_arrival scan_clk]
+
+# scan chain ports
+set_input_delay {*}$outside -max 5000 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 5000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

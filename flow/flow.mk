@@ -1,0 +1,66 @@
+# Usakos-LLR flow stages
+
+LLR_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_WORK = $(LLR_ROOT)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/usakos_llr/base
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+FLOW_CONFIG = $(LLR_ROOT)/flow/config.mk
+FLOW_THREADS = 8
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
+  NUM_CORES=$(FLOW_THREADS)
+
+FLOW_COMMON = $(FLOW_CONFIG) $(LLR_ROOT)/flow/flow.mk \
+  $(LLR_ROOT)/constraints/usakos_llr_func.sdc
+FLOW_RTL = $(LLR_ROOT)/rtl/llr_pkg.sv \
+  $(sort $(filter-out $(LLR_ROOT)/rtl/llr_pkg.sv,$(wildcard $(LLR_ROOT)/rtl/*.sv)))
+
+SYNTH_INPUTS = $(FLOW_COMMON) $(FLOW_RTL)
+FLOORPLAN_INPUTS = $(FLOW_COMMON) $(FLOW_RESULTS)/1_synth.odb \
+  $(LLR_ROOT)/flow/scan_swap.tcl $(LLR_ROOT)/flow/floorplan.tcl \
+  $(LLR_ROOT)/flow/pdn.tcl
+PLACE_INPUTS = $(FLOW_COMMON) $(FLOW_RESULTS)/2_floorplan.odb \
+  $(LLR_ROOT)/flow/place.tcl
+CTS_INPUTS = $(FLOW_COMMON) $(FLOW_RESULTS)/3_place.odb \
+  $(LLR_ROOT)/flow/post_cts.tcl
+
+# Run stage $(1) with ORFS targets $(2) unless the SHA-256 of files $(3),
+# with the tool versions, matches the one recorded by its last good run and
+# its database $(4) exists. File dates are not read, because a checkout or a
+# rebuilt earlier stage with the same content must not start a rerun. Each
+# stage keeps the database that ORFS writes for it in build/flow.
+define flow_stage
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$( { openroad -version; yosys -V; for f in $(3); do echo "$$f"; cat "$$f"; done; } | sha256sum | cut -c1-64 ); \
+	if [ -f "$(4)" ] && [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1).sha256 2>/dev/null)" ]; then \
+	  echo "flow: $(1) inputs unchanged, keeping $(4)"; \
+	else \
+	  echo "flow: running $(1)"; \
+	  rm -f $(FLOW_STAMPS)/$(1).sha256; \
+	  $(ORFS) $(2) && echo "$$hash" > $(FLOW_STAMPS)/$(1).sha256; \
+	fi
+	@test -f $(FLOW_STAMPS)/$(1).sha256
+endef
+
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-report-place flow-image flow-check
+
+flow-synth:
+	$(call flow_stage,synth,do-yosys-canonicalize do-yosys do-1_synth,$(SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb)
+
+flow-floorplan: flow-synth
+	$(call flow_stage,floorplan,do-floorplan,$(FLOORPLAN_INPUTS),$(FLOW_RESULTS)/2_floorplan.odb)
+
+flow-place: flow-floorplan
+	$(call flow_stage,place,do-place,$(PLACE_INPUTS),$(FLOW_RESULTS)/3_place.odb)
+
+flow-cts: flow-place
+	$(call flow_stage,cts,do-cts,$(CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb)
+
+# placed timing per clock, congestion estimate and picture
+flow-report-place: flow-place
+	cd $(LLR_ROOT) && $(ORFS) run RUN_SCRIPT=$(LLR_ROOT)/flow/report_place.tcl \
+	  LLR_ODB=$(FLOW_RESULTS)/3_place.odb LLR_REPORTS=$(FLOW_WORK)/place_reports
+
+flow-check: flow-place
+	$(LLR_ROOT)/tests/floorplan_check/run.sh $(FLOW_RESULTS)/3_place.odb
