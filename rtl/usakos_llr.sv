@@ -3,7 +3,7 @@
 module usakos_llr
   import llr_pkg::*;
 #(
-  parameter int NAK_RANGES = 16
+  parameter int NAK_RANGES = 8
 ) (
   input  logic clk_link,
   input  logic pclk,
