@@ -5,7 +5,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/usakos_llr/base/1_synth.v"
+synth = "build/flow/results/asap7/usakos_llr/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/usakos_llr/base/6_final.odb"
 gds = "build/flow/results/asap7/usakos_llr/base/6_final.gds"
 
@@ -23,3 +23,10 @@ model = ["sim/fakeram_256x128.sv"]
 
 [power]
 workload = "test=workload"
+
+# scan chains are stitched on the placed database
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 16 chains after synthesis, so the synthesized netlist has none"
