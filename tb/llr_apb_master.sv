@@ -20,6 +20,7 @@ module llr_apb_master (
   int accesses = 0;
   int aborted = 0;
   int pclk_cycle = 0;
+  int last_wait = 0;
   logic busy = 1'b0;
 
   initial begin
@@ -66,6 +67,7 @@ module llr_apb_master (
       @(negedge pclk);
       waited++;
     end
+    last_wait = waited;
     if (!cut) begin
       rdata = apb_prdata;
       error = apb_pslverr;

@@ -131,6 +131,8 @@ package llr_bench_pkg;
     f[CC_INIT_BIT] = c.init;
     f[CC_INIT_ACK_BIT] = c.init_ack;
     f[CC_SELECTIVE_BIT] = c.selective;
+    f[CC_EPOCH_LSB +: EPOCH_W] = c.epoch;
+    f[CC_ECHO_LSB +: EPOCH_W] = c.echo;
     for (int k = 0; k < NAK_CELL_RANGES; k++) begin
       f[CC_RANGE_LSB + CC_RANGE_W * k +: 10] = c.ranges[k].first;
       f[CC_RANGE_LSB + CC_RANGE_W * k + 10 +: 10] = c.ranges[k].last;
@@ -146,6 +148,8 @@ package llr_bench_pkg;
     c.init = f[CC_INIT_BIT];
     c.init_ack = f[CC_INIT_ACK_BIT];
     c.selective = f[CC_SELECTIVE_BIT];
+    c.epoch = f[CC_EPOCH_LSB +: EPOCH_W];
+    c.echo = f[CC_ECHO_LSB +: EPOCH_W];
     for (int k = 0; k < NAK_CELL_RANGES; k++) begin
       c.ranges[k].first = f[CC_RANGE_LSB + CC_RANGE_W * k +: 10];
       c.ranges[k].last = f[CC_RANGE_LSB + CC_RANGE_W * k + 10 +: 10];
@@ -166,6 +170,7 @@ package llr_bench_pkg;
     used = '0;
     used[CC_CREDIT_LSB + 8 * NUM_VC - 1:CC_CREDIT_LSB] = '1;
     used[CC_RANGE_LSB + CC_RANGE_W * NAK_CELL_RANGES - 1:HDR_SEQ_LSB] = '1;
+    used[CC_ECHO_LSB + EPOCH_W - 1:CC_EPOCH_LSB] = '1;
     used[FLIT_W-1:CRC_LSB] = '1;
     return (f & ~used) == '0 && f[15:0] == {TYPE_CTRL, 14'd0};
   endfunction

@@ -197,11 +197,13 @@ module llr_crossbar_model
     // follow the link state
     if (armed && link_up && !up_now) begin
       link_falls++;
+      usakos_llr_tb.note("xb_eg_link_up fell");
       link_down();
       usakos_llr_tb.u_ref.xb_link_fall();
     end
     if (armed && !link_up && up_now) begin
       link_rises++;
+      usakos_llr_tb.note("xb_eg_link_up rose");
       epoch++;
       for (v = 0; v < NUM_VC; v++) begin
         eg_granted[v] = 0;

@@ -20,10 +20,14 @@ module llr_far_end;
   int timeout_slots = 200;
   int drop_rx_data = 0;
   int hold_beats = 0;
+  int rx_delay = 0;
 
   // link state
   logic up = 1'b0;
   logic peer_seen = 1'b0;
+  logic [EPOCH_W-1:0] own_epoch = '0;
+  logic [EPOCH_W-1:0] peer_epoch = '0;
+  logic cell_wanted = 1'b0;
   int restarts = 0;
   int ups = 0;
 
@@ -55,6 +59,10 @@ module llr_far_end;
   logic [9:0] last_nak_first = '0;
   int stale_cells = 0;
 
+  // flits from the slice, held for rx_delay cycles
+  flit_t rx_queue [$];
+  int rx_due [$];
+
   // crafted cells, sent ahead of everything else
   ctrl_cell_t crafted [$];
 
@@ -71,6 +79,7 @@ module llr_far_end;
       credit_count[v] = '0;
     end
     for (int s = 0; s < SEQ_SPACE; s++) store[s] = '0;
+    own_epoch = $urandom;
   end
 
   // clear both directions, as an end entering INIT does
@@ -89,14 +98,16 @@ module llr_far_end;
       last_credit_count[v] = '0;
       credit_count[v] = '0;
     end
-    usakos_llr_tb.u_ref.far_epoch_start();
+    usakos_llr_tb.u_ref.far_restarted();
   endfunction
 
   // restart this end alone
   function automatic void restart();
     up = 1'b0;
     peer_seen = 1'b0;
+    own_epoch = own_epoch + 1;
     crafted.delete();
+    sent_fresh = 0;
     clear();
   endfunction
 
@@ -106,6 +117,8 @@ module llr_far_end;
     c = '0;
     c.init = !up;
     c.init_ack = up || peer_seen;
+    c.epoch = own_epoch;
+    c.echo = peer_epoch;
     if (up) begin
       c.ack_seq = expected;
       if (nak_wanted) begin
@@ -154,12 +167,13 @@ module llr_far_end;
       sent_cells++;
       return;
     end
-    if (auto_cells && (!up || nak_wanted && !nak_done || good_since_cell >= cell_every ||
+    if (auto_cells && (!up || cell_wanted || nak_wanted && !nak_done || good_since_cell >= cell_every ||
         changed && slots_since_cell >= ack_timer_slots)) begin
       slot_flit = make_cell(current_cell());
       slot_valid = 1'b1;
       sent_cells++;
       if (nak_wanted) nak_done = 1'b1;
+      cell_wanted = 1'b0;
       good_since_cell = 0;
       changed = 1'b0;
       slots_since_cell = 0;
@@ -196,6 +210,10 @@ module llr_far_end;
     sof = 1'b0;
     data = '0;
     if (!active) return;
+    while (rx_queue.size() > 0 && rx_due[0] <= usakos_llr_tb.link_cycle) begin
+      void'(rx_due.pop_front());
+      take(rx_queue.pop_front());
+    end
     if (beat == 0) begin
       if (hold_beats > 0) begin
         hold_beats--;
@@ -209,31 +227,49 @@ module llr_far_end;
     beat = (beat + 1) % 8;
   endtask
 
-  // take one flit sent by the slice
+  // take one flit sent by the slice, at once or after rx_delay
   function automatic void receive(flit_t f);
+    if (!active) return;
+    if (rx_delay == 0 && rx_queue.size() == 0) take(f);
+    else begin
+      rx_queue.push_back(f);
+      rx_due.push_back(usakos_llr_tb.link_cycle + rx_delay);
+    end
+  endfunction
+
+  function automatic void take(flit_t f);
     ctrl_cell_t c;
     int d;
     logic [9:0] s;
     logic [2:0] vc;
-    if (!active) return;
     if (flit_type(f) == TYPE_CTRL) begin
       c = read_cell(f);
-      if (c.init) begin
-        if (up && !c.init_ack) begin
+
+      // start and restart, with the epoch rules
+      if (up && c.init) begin
+        if (c.epoch != peer_epoch) begin
           restarts++;
           up = 1'b0;
           crafted.delete();
+          own_epoch = own_epoch + 1;
           clear();
           peer_seen = 1'b1;
-          return;
+          peer_epoch = c.epoch;
         end
-        peer_seen = 1'b1;
-        if (!up && c.init_ack) go_up();
+        else cell_wanted = 1'b1;
         return;
       end
       if (!up) begin
-        if (c.init_ack && peer_seen) go_up();
-        else stale_cells++;
+        if (c.init) begin
+          peer_seen = 1'b1;
+          peer_epoch = c.epoch;
+        end
+        if (c.init_ack && peer_seen && c.epoch == peer_epoch && c.echo == own_epoch) go_up();
+        else if (!c.init) stale_cells++;
+        return;
+      end
+      if (c.epoch != peer_epoch) begin
+        stale_cells++;
         return;
       end
 
@@ -255,6 +291,8 @@ module llr_far_end;
       for (int v = 0; v < NUM_VC; v++) begin
         credits[v] += (c.credits[v] - last_credit_count[v]) & 8'hFF;
         last_credit_count[v] = c.credits[v];
+        if (credits[v] > credit_init[v])
+          usakos_llr_tb.fail($sformatf("far end: VC %0d holds %0d link credits, CREDIT_INIT is %0d", v, credits[v], credit_init[v]));
       end
       return;
     end
@@ -288,6 +326,7 @@ module llr_far_end;
   function automatic void go_up();
     up = 1'b1;
     ups++;
+    cell_wanted = 1'b1;
     for (int v = 0; v < NUM_VC; v++) credits[v] = credit_init[v];
     changed = 1'b1;
   endfunction

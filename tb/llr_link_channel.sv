@@ -19,12 +19,14 @@ module llr_link_channel
     logic [255:0] data;
   } beat_t;
 
-  typedef enum int {PASS, DROP, FLIP, FEC} action_t;
+  typedef enum int {PASS, DROP, FLIP, FEC, TRUNC} action_t;
 
   // one-shot faults for the next flits of each kind
   int drop_data = 0;
   int flip_data = 0;
   int fec_data = 0;
+  int trunc_data = 0;
+  int trunc_ctrl = 0;
   int drop_ctrl = 0;
   int flip_ctrl = 0;
   int fec_ctrl = 0;
@@ -36,6 +38,8 @@ module llr_link_channel
   int drop_ctrl_percent = 0;
   int flip_ctrl_percent = 0;
   int fec_ctrl_percent = 0;
+  int trunc_percent = 0;
+  int gap_percent = 0;
 
   // targeted faults
   logic drop_all_ctrl = 1'b0;
@@ -69,6 +73,7 @@ module llr_link_channel
   int flipped_ctrl = 0;
   int fec_flagged_data = 0;
   int fec_flagged_ctrl = 0;
+  int truncated = 0;
   int flits_out = 0;
 
   initial begin
@@ -113,9 +118,14 @@ module llr_link_channel
         fec_data--;
         return FEC;
       end
+      if (trunc_data > 0) begin
+        trunc_data--;
+        return TRUNC;
+      end
       if (roll(drop_data_percent)) return DROP;
       if (roll(flip_data_percent)) return FLIP;
       if (roll(fec_data_percent)) return FEC;
+      if (roll(trunc_percent)) return TRUNC;
       return PASS;
     end
     if (drop_all_ctrl) return DROP;
@@ -139,9 +149,14 @@ module llr_link_channel
       fec_ctrl--;
       return FEC;
     end
+    if (trunc_ctrl > 0) begin
+      trunc_ctrl--;
+      return TRUNC;
+    end
     if (roll(drop_ctrl_percent)) return DROP;
     if (roll(flip_ctrl_percent)) return FLIP;
     if (roll(fec_ctrl_percent)) return FEC;
+    if (roll(trunc_percent)) return TRUNC;
     return PASS;
   endfunction
 
@@ -155,17 +170,18 @@ module llr_link_channel
         in_action = choose(data);
         in_beat = 0;
         in_busy = 1'b1;
-        in_bad_beat = $urandom_range(7);
+        in_bad_beat = in_action == TRUNC ? $urandom_range(7, 1) : $urandom_range(7);
         in_bad_bit = $urandom_range(255);
         is_data = data[HDR_TYPE_LSB +: 2] == TYPE_DATA;
         case (in_action)
           DROP: if (is_data) dropped_data++; else dropped_ctrl++;
           FLIP: if (is_data) flipped_data++; else flipped_ctrl++;
           FEC: if (is_data) fec_flagged_data++; else fec_flagged_ctrl++;
+          TRUNC: truncated++;
           default: ;
         endcase
       end
-      b.valid = in_action != DROP;
+      b.valid = in_action != DROP && !(in_action == TRUNC && in_beat == in_bad_beat);
       b.sof = sof === 1'b1;
       b.data = data;
       if (in_action == FLIP && in_beat == in_bad_beat) b.data[in_bad_bit] = ~b.data[in_bad_bit];
@@ -182,10 +198,11 @@ module llr_link_channel
   // drive the next beat into pcs_rx
   task automatic pop();
     beat_t b;
-    if (add_delay > 0 && out_beat == 0 && !(pipe.size() > 0 && pipe[0].valid && !pipe[0].sof)) begin
+    if (add_delay > 0 && out_beat == 0) begin
       add_delay--;
       b = '0;
     end
+    else if (out_beat != 0 && roll(gap_percent)) b = '0;
     else begin
       if (cut_delay > 0 && out_beat == 0 && pipe.size() > 1 && !pipe[0].valid) begin
         cut_delay--;
@@ -200,8 +217,9 @@ module llr_link_channel
     if (!b.valid && garbage_when_idle) begin
       for (int i = 0; i < 8; i++) pcs_rx_data[32 * i +: 32] = $urandom;
     end
-    if (b.valid) begin
+    if (b.valid && (b.sof || out_beat != 0)) begin
       if (b.sof) begin
+        if (out_beat != 0) usakos_llr_tb.u_ref.rx_short_flit();
         out_beat = 0;
         out_flit = '0;
         out_fec = 1'b0;
@@ -216,6 +234,22 @@ module llr_link_channel
       end
     end
   endtask
+
+  // forget a flit that rst_n cut short, so neither side sees half of it
+  function automatic void drop_partial();
+    int remaining;
+    remaining = in_busy ? in_beat : 0;
+    for (int i = pipe.size() - 1; i >= 0 && remaining > 0; i--) begin
+      if (pipe[i].valid) begin
+        pipe[i].valid = 1'b0;
+        remaining--;
+      end
+    end
+    in_busy = 1'b0;
+    in_action = PASS;
+    in_beat = 0;
+    out_beat = 0;
+  endfunction
 
   function automatic int depth();
     return pipe.size();

@@ -22,6 +22,8 @@ module llr_ref_model;
   logic expect_no_nak = 1'b0;
   logic expect_no_drop = 1'b0;
   logic expect_no_replay = 1'b0;
+  logic drops_possible = 1'b0;
+  logic trace = 1'b0;
 
   // transmit side, as seen at pcs_tx
   logic tx_up = 1'b0;
@@ -49,6 +51,12 @@ module llr_ref_model;
   // link state of the slice, followed from the cells it receives
   logic dut_up = 1'b0;
   logic dut_peer_seen = 1'b0;
+  logic [EPOCH_W-1:0] dut_epoch = '0;
+  logic dut_epoch_known = 1'b0;
+  logic epoch_step_due = 1'b0;
+  logic [EPOCH_W-1:0] mirror_peer_epoch = '0;
+  int last_tx_kind_cycle = -100;
+  logic last_tx_was_up_cell = 1'b0;
   logic rx_selective = 1'b0;
   logic [9:0] peer_ack = '0;
   logic [7:0] last_rx_credit [NUM_VC];
@@ -72,6 +80,9 @@ module llr_ref_model;
   int epoch_first [2];
   int source_epoch_now [2];
   int order_pointer [2];
+  int required_from [2];
+  int last_index [2];
+  int rx_clear_cycle = -1000;
   int delivered_total = 0;
 
   // figures
@@ -120,8 +131,10 @@ module llr_ref_model;
   int rx_good_cells = 0;
   int rx_naks_applied = 0;
   int restarts_seen = 0;
+  int stale_start_cells = 0;
 
   initial begin
+    if ($test$plusargs("trace")) trace = 1'b1;
     for (int v = 0; v < NUM_VC; v++) begin
       credit_init[v] = '0;
       last_tx_credit[v] = '0;
@@ -147,6 +160,8 @@ module llr_ref_model;
       epoch_first[k] = 0;
       source_epoch_now[k] = 0;
       order_pointer[k] = 0;
+      required_from[k] = 0;
+      last_index[k] = -1;
     end
   end
 
@@ -170,6 +185,7 @@ module llr_ref_model;
 
   // clear the receive side and the link state
   function automatic void rx_clear();
+    rx_clear_cycle = now;
     rx_expected = '0;
     peer_ack = '0;
     for (int s = 0; s < SEQ_SPACE; s++) begin
@@ -191,6 +207,7 @@ module llr_ref_model;
     tx_beat = 0;
     dut_up = 1'b0;
     dut_peer_seen = 1'b0;
+    epoch_step_due = 1'b1;
     cfg_enable = 1'b0;
     cfg_selective = 1'b0;
     cfg_coalesce = 8;
@@ -200,9 +217,11 @@ module llr_ref_model;
 
   function automatic void set_enable(logic enable);
     cfg_enable = enable;
+    if (!enable) dut_peer_seen = 1'b0;
     if (!enable && dut_up) begin
       dut_up = 1'b0;
-      dut_peer_seen = 1'b0;
+      count[CNT_LINK_RESTART]++;
+      restarts_seen++;
       rx_clear();
     end
   endfunction
@@ -224,6 +243,7 @@ module llr_ref_model;
       source_epoch_now[0] = xb_epoch;
       epoch_first[0] = source_flit.size();
       order_pointer[0] = source_flit.size();
+      last_index[0] = -1;
     end
   endfunction
 
@@ -268,6 +288,14 @@ module llr_ref_model;
     source_epoch_now[1]++;
     epoch_first[1] = source_flit.size();
     order_pointer[1] = source_flit.size();
+    required_from[1] = source_flit.size();
+    last_index[1] = -1;
+  endfunction
+
+  // flits the far end sent before its own restart may still arrive, but need not
+  function automatic void far_restarted();
+    required_from[1] = source_flit.size();
+    order_pointer[1] = source_flit.size();
   endfunction
 
   function automatic void ingress_flit(flit_t f, logic [2:0] vc);
@@ -293,10 +321,12 @@ module llr_ref_model;
     end
     if (vc !== source_vc[index]) fail($sformatf("ingress: flit 0x%08h on VC %0d, sent on VC %0d", tag, vc, source_vc[index]));
     if (f !== source_flit[index]) fail($sformatf("ingress: flit 0x%08h payload differs from the one sent", tag));
-    if (!rx_selective && index != order_pointer[k])
+    if (!rx_selective && (index <= last_index[k] || index >= required_from[k] && index != order_pointer[k]))
       fail($sformatf("ingress: flit 0x%08h delivered out of order in go-back mode (number %0d, %0d expected)", tag, index - epoch_first[k], order_pointer[k] - epoch_first[k]));
+    if (index > last_index[k]) last_index[k] = index;
     source_delivered[index] = 1'b1;
     delivered_total++;
+    count[CNT_RX_DATA]++;
     while (order_pointer[k] < source_flit.size() && (source_delivered[order_pointer[k]] || source_far[order_pointer[k]] != (k == 1)))
       order_pointer[k]++;
   endfunction
@@ -306,7 +336,7 @@ module llr_ref_model;
     int n;
     k = far_mode ? 1 : 0;
     n = 0;
-    for (int i = epoch_first[k]; i < source_flit.size(); i++)
+    for (int i = epoch_first[k] > required_from[k] ? epoch_first[k] : required_from[k]; i < source_flit.size(); i++)
       if (source_far[i] == far_mode && !source_delivered[i]) n++;
     return n;
   endfunction
@@ -341,6 +371,8 @@ module llr_ref_model;
     end
     else begin
       if (valid !== 1'b0) fail("pcs_tx: pcs_tx_valid unknown after reset");
+      if (sof !== 1'b0) fail("pcs_tx: pcs_tx_sof high without pcs_tx_valid");
+      if (data !== '0) fail("pcs_tx: pcs_tx_data not zero in an idle beat");
       if (tx_beat != 0) fail($sformatf("pcs_tx: valid low after %0d beats of a flit", tx_beat));
       tx_beat = 0;
       if (resume_armed) resume_idle++;
@@ -359,10 +391,15 @@ module llr_ref_model;
     if (far_mode) usakos_llr_tb.u_far.receive(f);
   endfunction
 
+  function automatic string cell_text(ctrl_cell_t c);
+    return $sformatf("init %b init_ack %b epoch %0d echo %0d ack %0d nak %0d sel %b", c.init, c.init_ack, c.epoch, c.echo, c.ack_seq, c.nak_count, c.selective);
+  endfunction
+
   function automatic void tx_cell(flit_t f);
     ctrl_cell_t c;
     int d;
     c = read_cell(f);
+    if (trace) usakos_llr_tb.note({"pcs_tx cell: ", cell_text(c)});
     tx_cells++;
     if (last_cell_cycle >= 0) cell_interval = tx_sof_cycle - last_cell_cycle;
     last_cell_cycle = tx_sof_cycle;
@@ -377,13 +414,35 @@ module llr_ref_model;
     if (nak_pending) ctrl_since_nak++;
     if (!cell_clean(f)) fail("pcs_tx: control cell with a non-zero unused bit or header field");
     if (c.nak_count > 4) fail($sformatf("pcs_tx: control cell with nak_count %0d", c.nak_count));
+    for (int k = 0; k < NAK_CELL_RANGES; k++)
+      if (k >= c.nak_count && c.ranges[k] != '0) fail($sformatf("pcs_tx: range %0d non-zero in a cell with nak_count %0d", k, c.nak_count));
+
+    // check that a cell from an UP end never follows another in the next slot
+    if (!c.init && last_tx_was_up_cell && tx_sof_cycle - last_tx_kind_cycle == 8)
+      fail("pcs_tx: two control cells in consecutive slots while UP");
+    last_tx_was_up_cell = !c.init;
+    last_tx_kind_cycle = tx_sof_cycle;
+
+    // check the epoch, which steps once at every entry to INIT
+    if (c.init && tx_up) epoch_step_due = 1'b1;
+    if (dut_epoch_known) begin
+      if (epoch_step_due && c.init) begin
+        if (c.epoch != dut_epoch + 1'b1) fail($sformatf("pcs_tx: epoch %0d after entering INIT, %0d before", c.epoch, dut_epoch));
+      end
+      else if (c.epoch != dut_epoch) fail($sformatf("pcs_tx: epoch changed from %0d to %0d without an entry to INIT", dut_epoch, c.epoch));
+    end
+    if (c.init) epoch_step_due = 1'b0;
+    dut_epoch = c.epoch;
+    dut_epoch_known = 1'b1;
+
     if (c.init) begin
       if (tx_up) begin
         tx_restarts++;
         tx_clear();
       end
       tx_peer_seen = c.init_ack;
-      if (c.ack_seq != 0 || c.nak_count != 0 || c.credits != '0) fail("pcs_tx: INIT cell with a non-zero ACK, NAK or credit count");
+      if (c.ack_seq != 0 || c.nak_count != 0 || c.credits != '0)
+        fail($sformatf("pcs_tx: INIT cell with ACK %0d, nak_count %0d, credit counts 0x%016h", c.ack_seq, c.nak_count, c.credits));
       return;
     end
     if (!c.init_ack) fail("pcs_tx: cell with init and init_ack both low");
@@ -392,6 +451,9 @@ module llr_ref_model;
       last_tx_ack = '0;
       for (int v = 0; v < NUM_VC; v++) last_tx_credit[v] = '0;
     end
+
+    // skip cells taken before the slice saw its own restart
+    if (now - rx_clear_cycle < 32) return;
 
     // check the ACK against what arrived
     if (seq_diff(c.ack_seq, last_tx_ack) >= 512) fail($sformatf("pcs_tx: ACK went back from %0d to %0d", last_tx_ack, c.ack_seq));
@@ -426,7 +488,7 @@ module llr_ref_model;
             for (int j = 0; j <= seq_diff(c.ranges[k].last, c.ranges[k].first); j++) begin
               logic [9:0] s;
               s = c.ranges[k].first + j;
-              if (rx_map[s] && now - rx_time[s] > NAK_RECENT)
+              if (rx_map[s] && now - rx_time[s] > NAK_RECENT && !drops_possible)
                 fail($sformatf("pcs_tx: NAK of flit %0d, received good %0d cycles earlier", s, now - rx_time[s]));
             end
           end
@@ -440,6 +502,7 @@ module llr_ref_model;
     int d;
     flit_t expected;
     s = flit_seq(f);
+    last_tx_was_up_cell = 1'b0;
     if (!tx_up) begin
       if (tx_peer_seen) tx_up = 1'b1;
       else fail("pcs_tx: data flit before the link is up");
@@ -528,34 +591,48 @@ module llr_ref_model;
     else if (kind == TYPE_DATA) rx_data(f);
   endfunction
 
+  // a flit cut short by the next start of flit is bad
+  function automatic void rx_short_flit();
+    if (armed) count[CNT_RX_CRC]++;
+  endfunction
+
   function automatic void rx_cell(flit_t f);
     ctrl_cell_t c;
     int d;
     c = read_cell(f);
+    if (trace) usakos_llr_tb.note({"pcs_rx cell: ", cell_text(c)});
     count[CNT_RX_CTRL]++;
     rx_good_cells++;
     if (window_on && dut_up) window_rx_flits++;
 
-    // follow the link state
-    if (c.init) dut_peer_seen = 1'b1;
-    if (dut_up && c.init && !c.init_ack) begin
-      dut_up = 1'b0;
-      dut_peer_seen = 1'b1;
-      count[CNT_LINK_RESTART]++;
-      restarts_seen++;
-      rx_clear();
+    // follow the link state with the epoch rules
+    if (dut_up && c.init) begin
+      if (c.epoch != mirror_peer_epoch) begin
+        dut_up = 1'b0;
+        dut_peer_seen = 1'b1;
+        mirror_peer_epoch = c.epoch;
+        count[CNT_LINK_RESTART]++;
+        restarts_seen++;
+        rx_clear();
+      end
       return;
     end
     if (!dut_up) begin
-      if (c.init_ack && dut_peer_seen && cfg_enable) begin
+      if (c.init && c.init_ack && cfg_enable && dut_epoch_known && c.echo != dut_epoch) stale_start_cells++;
+      if (c.init && cfg_enable) begin
+        dut_peer_seen = 1'b1;
+        mirror_peer_epoch = c.epoch;
+      end
+      if (c.init_ack && dut_peer_seen && cfg_enable && c.epoch == mirror_peer_epoch && (c.echo == dut_epoch || !dut_epoch_known)) begin
         dut_up = 1'b1;
         rx_selective = cfg_selective;
         rx_clear();
         for (int v = 0; v < NUM_VC; v++) credit_base[v] = credit_init[v];
+        if (c.ack_seq != 0 || c.nak_count != 0 || c.credits != '0) fail("pcs_rx: the cell that brings the slice up carries state, bench error");
       end
       return;
     end
-    if (c.init) return;
+    if (c.epoch != mirror_peer_epoch) return;
 
     // apply the ACK, NAK and credits as the transmitter must
     d = seq_diff(c.ack_seq, peer_ack);
@@ -564,11 +641,25 @@ module llr_ref_model;
       gain[v] += (c.credits[v] - last_rx_credit[v]) & 8'hFF;
       last_rx_credit[v] = c.credits[v];
     end
-    if (c.nak_count != 0) begin
+    if (c.nak_count != 0 && nak_accepted(c)) begin
       count[CNT_NAK_RECEIVED]++;
       rx_naks_applied++;
       nak_arrived(c);
     end
+  endfunction
+
+  // a NAK counts only if every number it names is outstanding
+  function automatic logic nak_accepted(ctrl_cell_t c);
+    int outstanding;
+    int first;
+    int last;
+    outstanding = seq_diff(next_fresh, peer_ack);
+    for (int k = 0; k < c.nak_count && k < 4; k++) begin
+      first = seq_diff(c.ranges[k].first, peer_ack);
+      last = seq_diff(c.ranges[k].last, peer_ack);
+      if (first > last || last >= outstanding) return 1'b0;
+    end
+    return 1'b1;
   endfunction
 
   // start a NAK-to-replay measurement when nothing else is pending
@@ -581,8 +672,8 @@ module llr_ref_model;
     if (seq_diff(next_fresh, target) < 1 || seq_diff(next_fresh, target) > WINDOW) return;
     if (now - last_replay_cycle < 24 || !tx_grid_known) return;
     nak_pending = 1'b1;
-    nak_pending_cycle = now + 1;
-    nak_pending_phase = (now + 1 - tx_grid + 16) % 8;
+    nak_pending_cycle = now;
+    nak_pending_phase = (now - tx_grid + 16) % 8;
     nak_pending_target = target;
     ctrl_since_nak = 0;
   endfunction
@@ -599,7 +690,6 @@ module llr_ref_model;
         rx_map[s] = 1'b1;
         rx_map[s - 10'd512] = 1'b0;
         rx_time[s] = now;
-        count[CNT_RX_DATA]++;
         if (window_on) window_rx_flits++;
         coalesce_check();
       end
@@ -610,7 +700,6 @@ module llr_ref_model;
     if (d < WINDOW && !rx_map[s]) begin
       rx_map[s] = 1'b1;
       rx_time[s] = now;
-      count[CNT_RX_DATA]++;
       if (window_on) window_rx_flits++;
       coalesce_check();
       while (rx_map[rx_expected]) begin
@@ -624,7 +713,7 @@ module llr_ref_model;
   // a cell must follow every coalesce_count good flits, within the issue latency
   function automatic void coalesce_check();
     rx_data_since_cell++;
-    if (rx_data_since_cell > cfg_coalesce + coalesce_slack)
+    if (!drops_possible && rx_data_since_cell > cfg_coalesce + coalesce_slack)
       fail($sformatf("pcs_tx: no control cell after %0d good flits received, coalesce_count %0d", rx_data_since_cell, cfg_coalesce));
   endfunction
 

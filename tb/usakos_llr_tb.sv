@@ -7,7 +7,8 @@ module usakos_llr_tb;
   import llr_bench_pkg::*;
 
   localparam int FAIL_LIMIT = 40;
-  localparam int LINK_DOWN_LATENCY = 16;
+  localparam int LINK_DOWN_LATENCY = 8;
+  localparam int LINK_WAIT_LIMIT = 10;
   localparam int RESET_CYCLES = 32;
   localparam int PRESET_CYCLES = 4;
 
@@ -241,13 +242,23 @@ module usakos_llr_tb;
     logic cut;
     u_apb.access(1'b1, address, value, rdata, error, cut);
     if (error || cut) fail($sformatf("apb: write of 0x%08h to 0x%03h ended with pslverr", value, address));
+    check_wait(address, error);
   endtask
+
+  // check how long an access waited for pready
+  function automatic void check_wait(logic [11:0] address, logic error);
+    if (address < 12'h100 && u_apb.last_wait != 0)
+      fail($sformatf("apb: access to 0x%03h ended %0d pclk cycles late", address, u_apb.last_wait));
+    if (u_apb.last_wait > LINK_WAIT_LIMIT)
+      fail($sformatf("apb: link register access to 0x%03h waited %0d pclk cycles", address, u_apb.last_wait));
+  endfunction
 
   task automatic reg_read(logic [11:0] address, output logic [31:0] value);
     logic error;
     logic cut;
     u_apb.access(1'b0, address, '0, value, error, cut);
     if (error || cut) fail($sformatf("apb: read of 0x%03h ended with pslverr", address));
+    check_wait(address, error);
   endtask
 
   task automatic reg_expect(logic [11:0] address, logic [31:0] expected, string what);
@@ -276,10 +287,14 @@ module usakos_llr_tb;
     u_ref.armed = 1'b0;
     fork
       begin
-        cycles(LINK_DOWN_LATENCY);
+        cycles(6);
+        if (pcs_tx_valid !== 1'b0) fail("pcs_tx_valid still high 6 clk_link cycles into rst_n");
+        cycles(LINK_DOWN_LATENCY - 6);
         if (xb_eg_link_up !== 1'b0) fail($sformatf("xb_eg_link_up still high %0d clk_link cycles into rst_n", LINK_DOWN_LATENCY));
         u_ref.link_reset();
+        if (loopback) u_channel.drop_partial();
         u_ref.armed = 1'b1;
+        u_xbar.armed = 1'b1;
       end
     join_none
   endtask
@@ -292,7 +307,6 @@ module usakos_llr_tb;
     if (length < LINK_DOWN_LATENCY) begin
       cycles(LINK_DOWN_LATENCY - length);
     end
-    u_far.restart();
     for (int v = 0; v < NUM_VC; v++) credit_setting[v] = '0;
   endtask
 
@@ -329,8 +343,8 @@ module usakos_llr_tb;
   task automatic link_enable(logic selective, int coalesce);
     u_ref.cfg_selective = selective;
     u_ref.cfg_coalesce = coalesce == 0 ? 8 : coalesce;
-    reg_write(REG_CTRL, ctrl_value(1'b1, selective, coalesce));
     u_ref.set_enable(1'b1);
+    reg_write(REG_CTRL, ctrl_value(1'b1, selective, coalesce));
     wait_link_up(3000);
   endtask
 
@@ -534,8 +548,12 @@ module usakos_llr_tb;
     traffic_on();
     wait_delivered(30, 8000);
     random_faults(3);
+    u_channel.trunc_percent = 1;
+    u_channel.gap_percent = 2;
     cycles(5000);
     random_faults(0);
+    u_channel.trunc_percent = 0;
+    u_channel.gap_percent = 0;
     step("all cells lost for 100 slots, so the replay timer fires");
     u_channel.drop_all_ctrl = 1'b1;
     cycles(800);
@@ -622,7 +640,7 @@ module usakos_llr_tb;
     reg_write(REG_ACK_TIMER, 16);
     reg_write(REG_REFRESH_TIMER, 40);
     link_setup_vc(credits, 1'b0, 8);
-    cycles(600);
+    cycles(900);
     for (int v = 0; v < NUM_VC; v++)
       if (u_xbar.eg_granted[v] != credits[v]) fail($sformatf("VC %0d got %0d start-up credits, CREDIT_INIT is %0d", v, u_xbar.eg_granted[v], credits[v]));
 
@@ -682,6 +700,7 @@ module usakos_llr_tb;
 
     step("random ready at 55%, with a per-beat scoreboard");
     reg_write(REG_IRQ_ENABLE, 32'h1F);
+    u_ref.drops_possible = 1'b1;
     u_xbar.ig_ready_percent = 55;
     u_xbar.ig_credit_jitter = 6;
     cycles(5000);
@@ -857,7 +876,7 @@ module usakos_llr_tb;
         begin
           u_apb.access(1'b0, REG_ACK_TIMER, '0, value, error, cut);
           if (cut) fail("access cut without presetn");
-          else if (!error && value !== (k == 0 ? 32'd64 : 32'd64)) fail($sformatf("ACK_TIMER reads 0x%08h in an access cut by rst_n", value));
+          else if (!error && value !== 32'd64) fail($sformatf("ACK_TIMER reads 0x%08h without pslverr, rst_n falling in pclk cycle %0d of the access", value, k));
         end
         begin
           @(negedge pclk);
@@ -881,7 +900,7 @@ module usakos_llr_tb;
       join
       u_apb.access(1'b0, REG_NAK_TIMER, '0, value, error, cut);
       if (error || cut) fail($sformatf("first access after presetn in cycle %0d ended with pslverr", k));
-      else if (value != 32'd256 + (k > 0 ? 0 : 0) && value != 32'd300 + k && !(k > 0 && value == 32'd299 + k))
+      else if (value != 32'd256 && value != 32'd300 + k)
         fail($sformatf("NAK_TIMER reads %0d after a write cut by presetn", value));
       reg_write(REG_NAK_TIMER, 32'd256);
       reg_expect(REG_NAK_TIMER, 32'd256, "NAK_TIMER after a write that followed presetn");
@@ -895,6 +914,8 @@ module usakos_llr_tb;
     reg_expect(REG_CTRL, 32'h80, "CTRL after rst_n");
 
     step("scan shift, then rst_n, then traffic");
+    u_ref.armed = 1'b0;
+    u_xbar.armed = 1'b0;
     @(negedge scan_clk);
     @(negedge clk_link);
     scan_mode = 1'b1;
@@ -932,6 +953,7 @@ module usakos_llr_tb;
 
     step("far end restarts alone, with ingress stalling so flits are partial");
     u_xbar.ig_ready_percent = 50;
+    u_ref.drops_possible = 1'b1;
     rises = u_xbar.link_rises;
     cycles(50);
     u_far.restart();
@@ -1035,7 +1057,7 @@ module usakos_llr_tb;
     reg_write(REG_IRQ_ENABLE, 0);
 
     step("pslverr on unmapped addresses");
-    unmapped = '{12'h008, 12'h00C, 12'h0FC, 12'h114, 12'h11C, 12'h140 + 12'h00C, 12'h160, 12'h17C, 12'h1B8, 12'h200, 12'h800, 12'hFFC};
+    unmapped = '{12'h008, 12'h00C, 12'h0FC, 12'h114, 12'h11C, 12'h140 + 12'h00C, 12'h160, 12'h17C, 12'h1B8, 12'h200, 12'h800, 12'hFFC, 12'h101, 12'h106, 12'h003};
     foreach (unmapped[i]) begin
       u_apb.access(1'b0, unmapped[i], '0, value, error, cut);
       if (error !== 1'b1) fail($sformatf("read of unmapped 0x%03h without pslverr", unmapped[i]));
@@ -1051,6 +1073,7 @@ module usakos_llr_tb;
     if (value[0] !== 1'b1) fail($sformatf("STATUS.link_in_reset low during rst_n (0x%08h)", value));
     u_apb.access(1'b0, REG_CTRL, '0, value, error, cut);
     if (error !== 1'b1) fail("CTRL read during rst_n without pslverr");
+    if (u_apb.last_wait != 0) fail($sformatf("CTRL read during rst_n ended %0d pclk cycles late", u_apb.last_wait));
     u_apb.access(1'b1, REG_ACK_TIMER, 32'd99, value, error, cut);
     if (error !== 1'b1) fail("ACK_TIMER write during rst_n without pslverr");
     reg_expect(REG_ID, ID_VALUE, "ID during rst_n");
@@ -1103,8 +1126,133 @@ module usakos_llr_tb;
       if (i != CNT_TX_CTRL && i != CNT_RX_CTRL) reg_expect(REG_COUNTERS + 12'(4 * i), 32'd0, counter_name(i));
   endtask
 
+  // wait for the far end and the slice to exchange traffic again
+  task automatic far_traffic_check(int flits, int limit);
+    traffic_on();
+    wait_delivered(flits, limit);
+  endtask
+
+  // counterexamples of the link protocol model
   task automatic test_cases();
-    step("no counterexample cases");
+    logic [7:0] credits [NUM_VC];
+    int waited;
+    int restarts;
+
+    step("lost last cell: 2 credits on VC 0, the cell after the credit return corrupted");
+    for (int timer = 0; timer < 2; timer++) begin
+      credits = '{8'd2, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0};
+      if (timer == 1) begin
+        link_reset(RESET_CYCLES);
+        wait_link_registers();
+      end
+      reg_write(REG_REFRESH_TIMER, timer == 0 ? 4 : 1024);
+      link_setup_vc(credits, 1'b0, 8);
+      cycles(400);
+      u_xbar.ig_credit_delay = 40;
+      u_xbar.eg_budget = 2;
+      u_xbar.eg_enable = 1'b1;
+      waited = 0;
+      while ((u_ref.ig_returned[0] < 2 || u_xbar.eg_budget != 0) && waited < 4000) begin
+        cycles(1);
+        waited++;
+      end
+      u_channel.flip_ctrl = 1;
+      waited = 0;
+      while (u_channel.flip_ctrl != 0 && waited < 4000) begin
+        cycles(8);
+        waited += 8;
+      end
+      if (u_channel.flip_ctrl != 0) fail("no cell followed the credit return");
+      waited = 0;
+      while (u_xbar.eg_credits[0] != 2 && waited < 8 * (timer == 0 ? 40 : 1100)) begin
+        cycles(8);
+        waited += 8;
+      end
+      if (u_xbar.eg_credits[0] != 2) fail($sformatf("VC 0 holds %0d credits after the lost cell, refresh timer %0d", u_xbar.eg_credits[0], timer == 0 ? 4 : 1024));
+      else step($sformatf("credits back %0d cycles after the lost cell", waited));
+      u_xbar.ig_credit_delay = 2;
+      u_xbar.eg_enable = 1'b0;
+      drain(4000);
+    end
+
+    step("crossbar holds ingress flits across a restart of the far end");
+    link_reset(RESET_CYCLES);
+    loopback = 1'b0;
+    u_ref.far_mode = 1'b1;
+    u_far.active = 1'b1;
+    u_far.restart();
+    wait_link_registers();
+    credits = '{8'd2, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0};
+    link_setup_vc(credits, 1'b0, 8);
+    u_xbar.ig_credit_delay = 100000;
+    u_far.gen_budget = 1;
+    u_far.gen_enable = 1'b1;
+    wait_delivered(1, 4000);
+    restarts = u_xbar.link_rises;
+    u_far.restart();
+    wait_link_up_again(restarts);
+    u_xbar.ig_credit_delay = 2;
+    far_traffic_check(20, 8000);
+    drain(8000);
+
+    step("two quick resets of the slice against an up far end");
+    link_setup(8, 1'b0, 8);
+    far_traffic_check(10, 8000);
+    restarts = u_far.restarts;
+    link_reset(RESET_CYCLES);
+    cycles(RESET_CYCLES);
+    link_reset(RESET_CYCLES);
+    wait_link_registers();
+    link_setup(8, 1'b0, 8);
+    far_traffic_check(20, 8000);
+    if (u_far.restarts == restarts) fail("far end never restarted after the slice's resets");
+    drain(8000);
+
+    for (int offset = 0; offset < 24; offset += 11) begin
+      step($sformatf("far end reset %0d cycles after the slice came up, its start cells still on the way", offset));
+      link_reset(RESET_CYCLES);
+      u_far.rx_delay = 1000;
+      wait_link_registers();
+      for (int v = 0; v < NUM_VC; v++) begin
+        reg_write(REG_CREDIT_INIT + 12'(4 * v), 8);
+        u_ref.credit_init[v] = 8;
+        u_xbar.ig_capacity[v] = 8;
+        u_far.credit_init[v] = 8;
+      end
+      u_far.restart();
+      link_enable(1'b0, 8);
+      cycles(offset);
+      if (u_far.up) fail("far end already up, case not reached");
+      restarts = u_xbar.link_rises;
+      u_far.restart();
+      far_traffic_check(20, 8000);
+      if (!u_far.up) fail("far end not up after its reset during the start");
+      drain(8000);
+      u_far.rx_delay = 0;
+      cycles(1200);
+    end
+
+    step("stale start cell reaching the slice after its reset and enable");
+    link_reset(RESET_CYCLES);
+    u_channel.add_delay = 1200;
+    wait_link_registers();
+    u_far.restart();
+    link_setup(8, 1'b0, 8);
+    u_xbar.eg_budget = 1;
+    u_xbar.eg_enable = 1'b1;
+    waited = 0;
+    while (u_ref.count[CNT_TX_DATA] == 0 && waited < 4000) begin
+      cycles(1);
+      waited++;
+    end
+    restarts = u_ref.stale_start_cells;
+    link_reset(RESET_CYCLES);
+    wait_link_registers();
+    link_setup(8, 1'b0, 8);
+    far_traffic_check(20, 8000);
+    if (u_ref.stale_start_cells == restarts) fail("no start cell of the far end's earlier start reached the enabled slice, case not reached");
+    drain(8000);
+    loopback = 1'b1;
   endtask
 
   // run the selected test
@@ -1124,7 +1272,8 @@ module usakos_llr_tb;
     rst_n = 1'b1;
     apb_reset_release();
     u_far.restart();
-    cycles(16);
+    repeat (4) @(negedge pclk);
+    wait_link_registers();
 
     case (test_name)
       "workload": test_workload();
