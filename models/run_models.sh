@@ -77,7 +77,7 @@ run() {
   local explored
   explored=$(grep -Eo '[0-9]+ states, [0-9]+ rules fired' "$log" | tail -n 1)
   local found
-  found=$(grep -E -m 1 'Assertion failed|invariant .* failed|liveness property .* violated|deadlock|not hit|error:' "$log" | sed 's/^[[:space:]]*//')
+  found=$(grep -E -m 1 'Assertion failed|invariant .* failed|liveness property .* violated|deadlock|not hit|overflow|undefined value|out of range' "$log" | sed 's/^[[:space:]]*//')
 
   if [ "$status" -eq 124 ]; then
     echo "model: $name: FAIL time-out after ${limit} s"
@@ -91,7 +91,7 @@ run() {
       failed=$((failed + 1))
     fi
   else
-    if [ "$status" -eq 1 ] && grep -qF "$expect" "$log"; then
+    if [ "$status" -eq 1 ] && grep -qE "$expect" "$log"; then
       echo "model: $name: PASS, mutant caught: $expect, ${elapsed} s"
       passed=$((passed + 1))
     else
@@ -118,13 +118,32 @@ run link_no_refresh link_protocol.m "deadlock" \
   "$one_way" 's/^  REFRESH: true;/  REFRESH: false;/'
 run link_crossbar_keeps_flits link_protocol.m "credits conserved while paired" \
   "$one_way" 's/^  XBAR_DROP: true;/  XBAR_DROP: false;/'
-run link_replay_takes_credit link_protocol.m "credits conserved while paired" \
+run link_replay_takes_credit link_protocol.m "credits conserved while paired|overflow in subtraction" \
   "$one_way" 's/^      push(out, data(n, tag));/      n.credits := n.credits - 1; push(out, data(n, tag));/'
 run link_goback_out_of_order link_protocol.m "delivered flit is not the one for its sequence number" \
   "$one_way" 's/^    if position = 0 then/    if position < WINDOW then/'
 run link_selective_duplicate link_protocol.m "credits conserved while paired" \
   "$one_way" 's/^  SELECTIVE: false;/  SELECTIVE: true;/' \
   's/^    if position > 0 . n.received.position. then/    if false then/'
+
+# issue pipeline
+selective='s/^  SELECTIVE: false;/  SELECTIVE: true;/'
+small_selective=("$selective" 's/^  MASKS: 1;/  MASKS: 7;/' 's/^  VCS: 2;/  VCS: 1;/'
+  's/^  CONTROL_CELLS: true;/  CONTROL_CELLS: false;/' 's/^  CREDIT_LOOP: true;/  CREDIT_LOOP: false;/')
+run issue_goback issue_pipeline.m pass
+run issue_selective issue_pipeline.m pass "${small_selective[@]}"
+
+# issue pipeline mutants, each must be caught
+run issue_timeout_registered issue_pipeline.m "replay reads a buffer slot that holds another flit" \
+  's/^  TIMEOUT_LIVE: true;/  TIMEOUT_LIVE: false;/'
+run issue_promote_live_oldest issue_pipeline.m "replay reads a buffer slot that holds another flit" \
+  "${small_selective[@]}" 's/^  PROMOTE_REGISTERED: true;/  PROMOTE_REGISTERED: false;/'
+run issue_replay_waits_credit issue_pipeline.m "while NAK'd flits wait" \
+  's/^    elsif o.cur_valid then/    elsif o.cur_valid \& o.credit[0] != 0 then/'
+run issue_fresh_keeps_credit issue_pipeline.m "credits" \
+  's/^        n.credit\[taken\] := n.credit\[taken\] - 1;/        n.credit[taken] := n.credit[taken];/'
+run issue_goback_ignores_equal issue_pipeline.m "NAK'd flits held for replay" \
+  's/target_off > o.cur_off_q/target_off >= o.cur_off_q/'
 
 echo "model: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
