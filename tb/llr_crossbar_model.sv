@@ -29,6 +29,8 @@ module llr_crossbar_model
   logic [NUM_VC-1:0] eg_vc_mask = '1;
   int eg_gap_percent = 0;
   int eg_format_errors_wanted = 0;
+  int eg_last_errors_wanted = 0;
+  int ig_credits_while_down = 0;
 
   // ingress sink settings
   int ig_ready_percent = 100;
@@ -55,6 +57,7 @@ module llr_crossbar_model
   flit_t eg_cur_flit = '0;
   logic eg_drive_valid = 1'b0;
   logic eg_cur_format = 1'b0;
+  logic eg_cur_early_last = 1'b0;
 
   logic ig_active = 1'b0;
   int ig_beat = 0;
@@ -233,7 +236,13 @@ module llr_crossbar_model
         eg_cur_vc = v;
         eg_cur_flit = new_flit(v);
         eg_cur_format = 1'b0;
-        if (eg_format_errors_wanted > 0) begin
+        eg_cur_early_last = 1'b0;
+        if (eg_last_errors_wanted > 0) begin
+          eg_last_errors_wanted--;
+          eg_cur_format = 1'b1;
+          eg_cur_early_last = 1'b1;
+        end
+        else if (eg_format_errors_wanted > 0) begin
           eg_format_errors_wanted--;
           eg_cur_format = 1'b1;
           eg_cur_flit[15:0] = 16'h5A5A;
@@ -247,7 +256,7 @@ module llr_crossbar_model
     if (link_up && eg_active) eg_drive_valid = !(eg_beat > 0 && $urandom_range(99) < eg_gap_percent);
     xb_eg_valid = eg_drive_valid;
     xb_eg_vc = eg_drive_valid ? eg_cur_vc : 3'd0;
-    xb_eg_last = eg_drive_valid && eg_beat == 3;
+    xb_eg_last = eg_drive_valid && (eg_cur_early_last ? eg_beat == 1 : eg_beat == 3);
     xb_eg_data = eg_drive_valid ? eg_cur_flit[512 * eg_beat +: 512] : '0;
     if (eg_drive_valid && xb_eg_ready === 1'b1) begin
       eg_beats++;
@@ -283,8 +292,14 @@ module llr_crossbar_model
     if (link_up && xb_ig_valid === 1'b1 && ready_drive) take_ingress_beat();
 
     // return ingress credits, one per cycle
+    // A credit offered while the link is down must be ignored by the slice.
     xb_ig_credit_valid = 1'b0;
     xb_ig_credit_vc = '0;
+    if (armed && !up_now && ig_credits_while_down > 0) begin
+      ig_credits_while_down--;
+      xb_ig_credit_valid = 1'b1;
+      xb_ig_credit_vc = 3'(ig_credits_while_down);
+    end
     if (link_up && credit_queue_vc.size() > 0 && credit_queue_due[0] <= tick_count) begin
       v = credit_queue_vc.pop_front();
       void'(credit_queue_due.pop_front());

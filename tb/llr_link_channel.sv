@@ -19,7 +19,7 @@ module llr_link_channel
     logic [255:0] data;
   } beat_t;
 
-  typedef enum int {PASS, DROP, FLIP, FEC, TRUNC} action_t;
+  typedef enum int {PASS, DROP, FLIP, FEC, TRUNC, RETYPE} action_t;
 
   // one-shot faults for the next flits of each kind
   int drop_data = 0;
@@ -27,6 +27,7 @@ module llr_link_channel
   int fec_data = 0;
   int trunc_data = 0;
   int trunc_ctrl = 0;
+  int retype_data = 0;
   int drop_ctrl = 0;
   int flip_ctrl = 0;
   int fec_ctrl = 0;
@@ -61,6 +62,7 @@ module llr_link_channel
   int in_bad_beat = 0;
   int in_bad_bit = 0;
   logic in_busy = 1'b0;
+  flit_t in_flit = '0;
 
   int out_beat = 0;
   flit_t out_flit = '0;
@@ -74,6 +76,7 @@ module llr_link_channel
   int fec_flagged_data = 0;
   int fec_flagged_ctrl = 0;
   int truncated = 0;
+  int retyped = 0;
   int flits_out = 0;
 
   initial begin
@@ -121,6 +124,10 @@ module llr_link_channel
       if (trunc_data > 0) begin
         trunc_data--;
         return TRUNC;
+      end
+      if (retype_data > 0) begin
+        retype_data--;
+        return RETYPE;
       end
       if (roll(drop_data_percent)) return DROP;
       if (roll(flip_data_percent)) return FLIP;
@@ -178,6 +185,7 @@ module llr_link_channel
           FLIP: if (is_data) flipped_data++; else flipped_ctrl++;
           FEC: if (is_data) fec_flagged_data++; else fec_flagged_ctrl++;
           TRUNC: truncated++;
+          RETYPE: retyped++;
           default: ;
         endcase
       end
@@ -186,6 +194,13 @@ module llr_link_channel
       b.data = data;
       if (in_action == FLIP && in_beat == in_bad_beat) b.data[in_bad_bit] = ~b.data[in_bad_bit];
       if (in_action == FEC && in_beat == in_bad_beat) b.fec = 1'b1;
+
+      // give a data flit type 00 or 11 with a good CRC
+      if (in_action == RETYPE) begin
+        if (in_beat == 0) b.data[HDR_TYPE_LSB +: 2] = in_bad_bit[0] ? 2'b11 : 2'b00;
+        in_flit[256 * in_beat +: 256] = b.data;
+        if (in_beat == 7) b.data = seal(in_flit)[FLIT_W-1 -: 256];
+      end
       in_beat++;
       if (in_beat == 8) begin
         in_busy = 1'b0;

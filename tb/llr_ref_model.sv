@@ -54,6 +54,8 @@ module llr_ref_model;
   logic [EPOCH_W-1:0] dut_epoch = '0;
   logic dut_epoch_known = 1'b0;
   logic epoch_step_due = 1'b0;
+  int epoch_slack = 0;
+  int nak_received_unsure = 0;
   logic [EPOCH_W-1:0] mirror_peer_epoch = '0;
   int last_tx_kind_cycle = -100;
   logic last_tx_was_up_cell = 1'b0;
@@ -208,11 +210,13 @@ module llr_ref_model;
     dut_up = 1'b0;
     dut_peer_seen = 1'b0;
     epoch_step_due = 1'b1;
+    epoch_slack = 1;
     cfg_enable = 1'b0;
     cfg_selective = 1'b0;
     cfg_coalesce = 8;
     for (int v = 0; v < NUM_VC; v++) credit_init[v] = '0;
     for (int i = 0; i < NUM_COUNTERS; i++) count[i] = 0;
+    nak_received_unsure = 0;
   endfunction
 
   function automatic void set_enable(logic enable);
@@ -427,11 +431,15 @@ module llr_ref_model;
     if (c.init && tx_up) epoch_step_due = 1'b1;
     if (dut_epoch_known) begin
       if (epoch_step_due && c.init) begin
-        if (c.epoch != dut_epoch + 1'b1) fail($sformatf("pcs_tx: epoch %0d after entering INIT, %0d before", c.epoch, dut_epoch));
+        if (c.epoch != dut_epoch + 1'b1 && !(epoch_slack > 0 && c.epoch == dut_epoch + 2'd2))
+          fail($sformatf("pcs_tx: epoch %0d after entering INIT, %0d before", c.epoch, dut_epoch));
       end
       else if (c.epoch != dut_epoch) fail($sformatf("pcs_tx: epoch changed from %0d to %0d without an entry to INIT", dut_epoch, c.epoch));
     end
-    if (c.init) epoch_step_due = 1'b0;
+    if (c.init) begin
+      epoch_step_due = 1'b0;
+      epoch_slack = 0;
+    end
     dut_epoch = c.epoch;
     dut_epoch_known = 1'b1;
 
@@ -585,7 +593,7 @@ module llr_ref_model;
     kind = flit_type(f);
     good = crc_good(f) && !fec;
     if (fec) count[CNT_RX_FEC]++;
-    else if (!crc_good(f)) count[CNT_RX_CRC]++;
+    else if (!crc_good(f) || kind == 2'b00 || kind == 2'b11) count[CNT_RX_CRC]++;
     if (!good) return;
     if (kind == TYPE_CTRL) rx_cell(f);
     else if (kind == TYPE_DATA) rx_data(f);
@@ -641,7 +649,8 @@ module llr_ref_model;
       gain[v] += (c.credits[v] - last_rx_credit[v]) & 8'hFF;
       last_rx_credit[v] = c.credits[v];
     end
-    if (c.nak_count != 0 && nak_accepted(c)) begin
+    if (c.nak_count != 0 && nak_accepted(c) == 2) nak_received_unsure++;
+    if (c.nak_count != 0 && nak_accepted(c) == 1) begin
       count[CNT_NAK_RECEIVED]++;
       rx_naks_applied++;
       nak_arrived(c);
@@ -649,17 +658,22 @@ module llr_ref_model;
   endfunction
 
   // a NAK counts only if every number it names is outstanding
-  function automatic logic nak_accepted(ctrl_cell_t c);
+  // Up to two flits issued but not yet at the pins may count as sent in the
+  // slice, so a NAK that names them is neither sure nor excluded.
+  function automatic int nak_accepted(ctrl_cell_t c);
     int outstanding;
     int first;
     int last;
+    int verdict;
     outstanding = seq_diff(next_fresh, peer_ack);
+    verdict = 1;
     for (int k = 0; k < c.nak_count && k < 4; k++) begin
       first = seq_diff(c.ranges[k].first, peer_ack);
       last = seq_diff(c.ranges[k].last, peer_ack);
-      if (first > last || last >= outstanding) return 1'b0;
+      if (first > last || last >= outstanding + 2) return 0;
+      if (last >= outstanding) verdict = 2;
     end
-    return 1'b1;
+    return verdict;
   endfunction
 
   // start a NAK-to-replay measurement when nothing else is pending

@@ -71,6 +71,7 @@ module usakos_llr_tb;
   int rst_fall_cycle = 0;
   logic [7:0] credit_setting [NUM_VC];
   int watchdog_ns = 100000;
+  logic sw_phase_shift = 1'b0;
 
   usakos_llr dut (
     .clk_link (clk_link),
@@ -214,7 +215,7 @@ module usakos_llr_tb;
       if (link_cycle % 2 == 0) u_xbar.tick();
       else u_xbar.mid_tick();
     end
-    clk_sw_phase <= link_cycle % 2 == 1;
+    clk_sw_phase <= (link_cycle % 2 == 1) ^ sw_phase_shift;
   end
 
   // stop a run that hangs
@@ -391,7 +392,11 @@ module usakos_llr_tb;
     logic [31:0] value;
     for (int i = 0; i < NUM_COUNTERS; i++) begin
       reg_read(REG_COUNTERS + 12'(4 * i), value);
-      if (exact[i] && value != u_ref.count[i])
+      if (i == CNT_NAK_RECEIVED && exact[i]) begin
+        if (value < u_ref.count[i] || value > u_ref.count[i] + u_ref.nak_received_unsure)
+          fail($sformatf("counter %s reads %0d, bench counted %0d and %0d more that may count", counter_name(i), value, u_ref.count[i], u_ref.nak_received_unsure));
+      end
+      else if (exact[i] && value != u_ref.count[i])
         fail($sformatf("counter %s reads %0d, bench counted %0d", counter_name(i), value, u_ref.count[i]));
       else if (!exact[i] && u_ref.count[i] > 0 && value == 0)
         fail($sformatf("counter %s reads 0, bench counted %0d", counter_name(i), u_ref.count[i]));
@@ -560,7 +565,11 @@ module usakos_llr_tb;
     u_channel.drop_all_ctrl = 1'b0;
     step("egress flits with non-zero link fields");
     u_xbar.eg_format_errors_wanted = 3;
-    cycles(400);
+    u_xbar.eg_last_errors_wanted = 2;
+    u_xbar.eg_gap_percent = 20;
+    u_channel.retype_data = 3;
+    cycles(600);
+    u_xbar.eg_gap_percent = 0;
     drain(8000);
     check_counters(EXACT_LOSSY);
     reg_read(REG_COUNTERS + 4 * CNT_REPLAY_TIMEOUT, value);
@@ -957,6 +966,7 @@ module usakos_llr_tb;
     rises = u_xbar.link_rises;
     cycles(50);
     u_far.restart();
+    u_xbar.ig_credits_while_down = 8;
     wait_link_up_again(rises);
     u_xbar.ig_ready_percent = 100;
     reg_read(REG_COUNTERS + 4 * CNT_LINK_RESTART, value);
@@ -1056,6 +1066,15 @@ module usakos_llr_tb;
     reg_write(REG_REFRESH_TIMER, 1024);
     reg_write(REG_IRQ_ENABLE, 0);
 
+    step("writes to read-only registers are ignored");
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_LINK_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_expect(REG_STATUS, 32'h0, "STATUS after a write");
+    reg_read(REG_LINK_STATUS, value);
+    if (value[0] !== 1'b0 || value[2] !== 1'b0 || value[3] !== 1'b0) fail($sformatf("LINK_STATUS reads 0x%08h after a write", value));
+
     step("pslverr on unmapped addresses");
     unmapped = '{12'h008, 12'h00C, 12'h0FC, 12'h114, 12'h11C, 12'h140 + 12'h00C, 12'h160, 12'h17C, 12'h1B8, 12'h200, 12'h800, 12'hFFC, 12'h101, 12'h106, 12'h003};
     foreach (unmapped[i]) begin
@@ -1124,6 +1143,30 @@ module usakos_llr_tb;
     end
     for (int i = 0; i < NUM_COUNTERS; i++)
       if (i != CNT_TX_CTRL && i != CNT_RX_CTRL) reg_expect(REG_COUNTERS + 12'(4 * i), 32'd0, counter_name(i));
+
+    step("clk_sw_phase moved by one clk_link cycle, so phase_error sets");
+    reg_write(REG_IRQ_ENABLE, 32'h04);
+    u_xbar.armed = 1'b0;
+    u_ref.armed = 1'b0;
+    sw_phase_shift = 1'b1;
+    cycles(200);
+    reg_read(REG_STATUS, value);
+    if (value[2] !== 1'b1) fail($sformatf("STATUS reads 0x%08h with clk_sw_phase off by one cycle", value));
+    reg_read(REG_LINK_STATUS, value);
+    if (value[2] !== 1'b1) fail($sformatf("LINK_STATUS reads 0x%08h with clk_sw_phase off by one cycle", value));
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[IRQ_PHASE_ERROR] !== 1'b1) fail("IRQ_STATUS.phase_error not set");
+    cycles(40);
+    if (apb_irq !== 1'b1) fail("apb_irq low with phase_error pending and enabled");
+    sw_phase_shift = 1'b0;
+    link_reset(RESET_CYCLES);
+    wait_link_registers();
+    reg_read(REG_STATUS, value);
+    if (value[2] !== 1'b0) fail($sformatf("STATUS reads 0x%08h after rst_n with clk_sw_phase restored", value));
+    if (apb_irq !== 1'b0) fail("apb_irq high after rst_n");
+    link_setup(8, 1'b0, 8);
+    traffic_check(20);
+    drain(4000);
   endtask
 
   // wait for the far end and the slice to exchange traffic again
