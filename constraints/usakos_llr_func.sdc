@@ -1,16 +1,19 @@
 # Usakos-LLR functional constraints (ps, fF)
 
-# ---------------------------------------------------------------- mode
+# mode
 
 # Hold scan shift off: every clock mux passes its functional clock and the
 # reset bypass is closed.
 set_case_analysis 0 [get_ports scan_mode]
 
-# Hold the scan enable low: scan flops capture D and clock gates follow
-# their functional enables.
-set_case_analysis 0 [get_ports scan_en]
+# Hold the scan enable low in sign-off: scan flops capture D and clock gates
+# follow their functional enables. The flow leaves it free, so that its tree
+# is buffered like any net and the scan paths get hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
-# ---------------------------------------------------------------- clocks
+# clocks
 
 create_clock -name clk_link -period 1000 [get_ports clk_link]
 
@@ -45,7 +48,7 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# ---------------------------------------------------------------- electrical
+# electrical
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -54,7 +57,7 @@ set_max_fanout 32 [current_design]
 
 source /opt/signoff/sdc.tcl
 
-# ---------------------------------------------------------------- clk_link
+# clk_link
 
 set outside [at_mean_arrival clk_link]
 
@@ -76,7 +79,7 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # Drop the hold check of the asynchronous rst_n, for the same reason.
 set_false_path -hold -from [get_ports rst_n]
 
-# ---------------------------------------------------------------- clk_sw
+# clk_sw
 
 set outside [at_mean_arrival clk_sw]
 
@@ -88,11 +91,11 @@ set_input_delay {*}$outside -min 0 [get_ports {xb_eg_valid xb_eg_last xb_eg_vc* 
 set_output_delay {*}$outside -max 1300 [get_ports {xb_ig_valid xb_ig_last xb_ig_vc* xb_ig_data* xb_eg_ready xb_eg_credit_* xb_eg_link_up}]
 set_output_delay {*}$outside -min 0 [get_ports {xb_ig_valid xb_ig_last xb_ig_vc* xb_ig_data* xb_eg_ready xb_eg_credit_* xb_eg_link_up}]
 
-# ---------------------------------------------------------------- clk_rb
+# clk_rb
 
 # The replay SRAMs and their word registers have no port of their own.
 
-# ---------------------------------------------------------------- pclk
+# pclk
 
 set outside [at_mean_arrival pclk]
 

@@ -15,12 +15,17 @@ set_case_analysis 1 [get_ports scan_en]
 # it while scan_mode is high, so no clock is defined on the muxes.
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
+# Keep clk_link on the divider's own flops, which take it ahead of the
+# muxes and stay held by scan_mode, so that no register is unclocked.
+create_clock -name clk_link -period 1000 [get_ports clk_link]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
-set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+set_clock_uncertainty -setup 30 [get_clocks clk_link]
+set_clock_uncertainty -hold 8 [all_clocks]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -50,3 +55,23 @@ set_input_delay {*}$outside -max 5000 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 5000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Hold every other port to the same budget. The tester keeps them still
+# during shift, and a budget leaves no path into or out of them untimed.
+set functional_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk_link pclk scan_clk scan_mode scan_en} \
+      && ![string match scan_in* [get_full_name $port]]} {
+    lappend functional_inputs $port
+  }
+}
+set functional_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_full_name $port]]} {
+    lappend functional_outputs $port
+  }
+}
+set_input_delay {*}$outside -max 5000 $functional_inputs
+set_input_delay {*}$outside -min 0 $functional_inputs
+set_output_delay {*}$outside -max 5000 $functional_outputs
+set_output_delay {*}$outside -min 0 $functional_outputs

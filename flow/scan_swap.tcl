@@ -13,7 +13,7 @@ set kept 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFF([HL])QN(x[0-9]+)_ASAP7_75t_(\w+)$} $master_name -> edge drive vt]} {
-    if {[[$inst getMaster] isSequential]} {
+    if {[string match DFFASR* $master_name]} {
       incr kept
     }
     continue
@@ -49,4 +49,4 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-puts "scan swap: $swapped flops swapped to scan flops, $kept other sequential cells kept"
+puts "scan swap: $swapped flops swapped to scan flops, $kept with asynchronous set or reset kept"
