@@ -13,7 +13,7 @@ the far end reports a bad or missing flit. Received flits are checked and
 passed to the crossbar, and their acknowledgements and returned credits go
 back to the far end in control cells. The block is built in ASAP7 as one
 flat level named ``usakos_llr``, with a 1.0 GHz link clock at the SS corner
-(0.63 V, 100 C). It holds about 50,000 cells and eight SRAM macros.
+(0.63 V, 100 C). It holds about 70,000 logic cells and eight SRAM macros.
 
 The ports, registers and collision rules that you verify against are given
 in the interface specification.
@@ -43,10 +43,12 @@ Units
      - slot decision, link credits, window
    * - ``llr_replay_ctrl``
      - sw
-     - NAK range table, go-back pointer, replay timer
+     - NAK range table, go-back pointer, replay timer (no VC table, see
+       Credits)
    * - ``llr_replay_buffer``
      - rb
-     - eight SRAM wrappers, write word registers, gearbox-side word register
+     - eight SRAM wrappers, write word registers, fresh-word hold register,
+       gearbox-side word register
    * - ``llr_tx_link``
      - link
      - gearbox, control cell insertion, CRC-64 generator, output register
@@ -63,6 +65,108 @@ Units
    * - ``llr_apb_regs``
      - pclk
      - registers, counters, clock-crossing handshakes
+
+Size
+----
+
+The size was planned at about 50,000 cells, from an estimate for each unit.
+The first full synthesis was run by the flow (Yosys in ORFS, without ABC, at
+the WC corner with LVT, RVT and SLVT cells) on the RTL at commit 768f14b,
+with ``NAK_RANGES`` at 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Count
+     - First full synthesis
+   * - logic cells, buffers excluded
+     - 70,534
+   * - buffers
+     - 5,323
+   * - cells in all, with buffers and the eight SRAMs
+     - 75,857
+   * - flops, before the scan swap
+     - 20,265, and 8 with asynchronous inputs
+   * - clock gates
+     - 66
+   * - SLVT share of the cells (limit 28%)
+     - 11.2%
+   * - cell area, before the scan swap
+     - 11,260 um2
+   * - SRAM area
+     - 11,236 um2
+
+The block is therefore about 70,000 logic cells, not 50,000. The unit
+estimates were low mainly in the CRC matrices, the 1,024-bit selection in
+the builder, the receive store and the replay buffer's hold register.
+``NAK_RANGES`` is set to 8, the value within the allowed 8 to 32 that comes
+nearest the planned size. Eight ranges save about 1,100 cells against 16.
+
+The table keeps the estimates for each unit, before scan. A unit that has
+been synthesized alone has its cell count beside the estimate. Each of those
+runs mapped one unit by itself with its own settings, so these counts are
+estimates as well and do not add up to the full count. The estimate for
+``llr_replay_ctrl`` still contains the VC table, which is not built. Hold
+buffers at the SRAM inputs and the clock trees come later and are in none of
+the counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 16 40
+
+   * - Unit
+     - Flops, estimate
+     - Cells, estimate
+     - Cells, unit synthesis
+   * - ``llr_clock_reset``
+     - 20
+     - 100
+     -
+   * - ``llr_eg_port``
+     - 1,100
+     - 1,800
+     - 2,153
+   * - ``llr_flit_builder``
+     - 4,100
+     - 6,000
+     - 9,282
+   * - ``llr_tx_issue``
+     - 200
+     - 1,500
+     - with ``llr_replay_ctrl``
+   * - ``llr_replay_ctrl``
+     - 800
+     - 4,000
+     - 7,336 for both units, 16 ranges
+   * - ``llr_replay_buffer``
+     - 2,100
+     - 3,000
+     - 5,186
+   * - ``llr_tx_link``
+     - 1,500
+     - 8,000
+     - 8,022
+   * - ``llr_rx_link``
+     - 500
+     - 7,000
+     - 7,253
+   * - ``llr_rx_buffer``
+     - 7,300
+     - 12,000
+     - 13,462
+   * - ``llr_ack_ctrl``
+     - 400
+     - 2,500
+     - 2,474
+   * - ``llr_apb_regs``
+     - 1,200
+     - 5,000
+     -
+   * - total
+     - about 19,000
+     - about 50,600
+     - 70,534 in the full synthesis
 
 Clocks
 ------
@@ -392,7 +496,9 @@ the east ports as four 512-bit crossbar beats, and the replay buffer as two
 
 The 16 header bits and 64 CRC bits are the 80 link-field bits. The crossbar
 delivers egress flits with them at zero. A non-zero link field is counted as
-an egress format error and is overwritten. Ingress flits go to the crossbar
+an egress format error and is overwritten. The slice frames egress flits by
+counting four beats, so an ``xb_eg_last`` on any other beat, or missing from
+beat 3, is also counted as an egress format error and changes no framing. Ingress flits go to the crossbar
 with the link fields at zero, and their VC is given on ``xb_ig_vc``.
 
 Control cell format
@@ -622,14 +728,20 @@ errors. Order across a NAK'd range is not
 kept in this mode.
 
 The transmitter appends each accepted range to a table of ``NAK_RANGES``
-entries (16 planned, 8 to 32 allowed) and replays the ranges in order. When
+entries (8, see Size) and replays the ranges in order. When
 a range arrives at a full table, the transmitter clears the table and goes
 back to the oldest NAK'd number, which is the oldest of the table's
 ranges and the cell's own, as in go-back mode. The test for a full table
 does not count an entry popped in the same cycle, so it can fall back one
 entry early. A range whose numbers have
 all been acknowledged by the time it is reached is skipped, and one that has
-been partly acknowledged is cut to its unacknowledged part. A go-back,
+been partly acknowledged is cut to its unacknowledged part. Both tests use
+offsets taken one ``clk_sw`` cycle earlier, so a cut range starts at the
+oldest unacknowledged number of that cycle, against which its offsets were
+taken, and not at the present one. A range acknowledged whole in that cycle
+is then replayed as a few duplicates. Starting it at the present oldest
+number would put its last number behind its first, and the run would wrap
+the sequence space. A go-back,
 whether from a go-back NAK, a full table or the replay timeout, clears the
 table.
 
@@ -643,6 +755,14 @@ transmitter clears the range table, goes back to the oldest unacknowledged
 flit and replays from there, counts a replay timeout, and restarts the
 timer. A ``REPLAY_TIMEOUT`` of 0 acts as 1.
 
+The timer steps on a registered outstanding count, so it can expire on the
+``clk_sw`` edge where an ACK empties the window. The go-back of a timeout
+therefore also requires the next sequence number to differ from the oldest
+unacknowledged number, both read from the live registers. Without that
+test the go-back would start at the next sequence number and would not end
+until the pointer had wrapped, replaying up to 1,023 stale buffer slots. A
+timeout that finds the window empty starts no replay and is not counted.
+
 Credits
 ~~~~~~~
 
@@ -651,9 +771,10 @@ The transmitter keeps a link credit count for each VC. It is loaded from
 difference between each received cumulative count and the last count
 accepted for that VC. A fresh flit needs a credit and takes one. A replayed
 flit re-uses the credit taken at its first issue, because the issue restores
-and takes it in the same cycle, so replay never waits for credit. Since the
-restore and the take on one VC leave the count unchanged, the replay
-control keeps no table of the VC of each flit in the window.
+and takes it in the same cycle, so replay never waits for credit. The
+restore and the take on one VC leave the count unchanged, so a table of the
+VC of each flit in the window (128 x 3 bits) would drive nothing, and the
+replay control has none.
 
 Every credit that the slice gains, from the load at UP and from the far end,
 is passed to the crossbar on ``xb_eg_credit_valid`` and ``xb_eg_credit_vc``,
@@ -1006,41 +1127,75 @@ an estimate until a slow-corner SRAM view exists.
 Floorplan
 ---------
 
-After the scan swap the cells take about 9,800 um2, most of it the 19,000
-scan flops at 0.3645 um2 each. The eight ``fakeram_256x128`` macros take
-11,240 um2 at 16.72 x 84.0 um each. At 52% starting utilization, counted as
-cells plus SRAMs over the core, the core is about 40,400 um2. A 1.6:1
-outline with the long sides west and east then gives a core near
-159 um wide and 254 um tall. The floorplan script sets the exact outline
-from the area measured after synthesis.
+The floorplan script sets the outline from the netlist after the scan swap.
+It adds up the standard-cell area *A*\ :sub:`c` and the SRAM area
+*A*\ :sub:`s` and sizes the core for 52% starting utilization as a 1.6:1
+rectangle with the long sides west and east:
+
+* core area *A* = (*A*\ :sub:`c` + *A*\ :sub:`s`) / 0.52,
+* width *W* = sqrt(*A* / 1.6), rounded to a multiple of 0.432 um (8 sites),
+* height *H* = 1.6 *W*, rounded to whole 0.27 um rows with a row count of 4
+  mod 8.
+
+That row count keeps the M4 pins of the mirrored north SRAMs, which are
+flush with the top edge, on the M4 tracks. A margin of 2.16 um surrounds the
+core.
+
+On the first full netlist, with ``NAK_RANGES`` at 16, the flow measured
+12,966 um2 of cells after the scan swap, most of it the 20,265 scan flops,
+and 11,236 um2 for the eight ``fakeram_256x128`` macros at 16.72 x 84.0 um
+each. The core came to 170.64 um wide and 273.24 um tall (1,012 rows) at
+51.9% utilization, and the die to 174.96 x 277.56 um. The netlist with 8
+ranges is about 1,100 cells smaller, which by the same steps moves the
+width by about one 0.432 um step and leaves the height (estimate, until the
+flow has run on it).
+
+The script places the two west SRAM columns in the least room that holds the
+west strip and their channels, so that the clock gap between columns 1 and
+2 falls near the middle of the core and also serves as the channel of
+column 2. Room left over widens the strips and channels.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 20 35
+   :widths: 30 14 16 40
 
    * - Across the core, west to east
-     - Width (um)
-     - Note
+     - Least width (um)
+     - First netlist (um)
+     - Contents
    * - west strip
-     - 23 or more
+     - 23
+     - 25.69
      - transmit gearbox, word register, CRC generator and output registers
        above, input registers, CRC checker and sequence check below
-   * - four SRAMs with their west channels
-     - 4 x (8 + 16.72)
-     - pin channels of 8 um or more
-   * - clock-entry gap in the north row
+   * - columns 0 and 1 with their west channels
+     - 2 x (8 + 16.72)
+     - 9.73 + 16.72, 9.63 + 16.72
+     - SRAMs and pin channels
+   * - clock gap, channel of column 2
      - 15
-     - centre of the north edge
+     - 15.25
+     - clock entry at the centre of the north edge
+   * - column 2
+     - 16.72
+     - 16.72
+     - SRAMs
+   * - column 3 with its west channel
+     - 8 + 16.72
+     - 17.84 + 16.72
+     - SRAMs and pin channel
    * - east strip
-     - 15 or more
+     - 15
+     - 25.62
      - egress port registers above, ingress port registers below
    * - total
-     - 152
-     - the 159 um core leaves about 7 um to spread
+     - 143.88
+     - 170.64
+     -
 
 The SRAMs stand in two rows of four. One row is flush with the south edge of
 the core and one with the north edge, which leaves a central band of about
-86 um between them. Each SRAM has its pins on its west face on M4, so each
+105 um between them. Each SRAM has its pins on its west face on M4, so each
 gets a channel of at least 8 um on its west side, with soft blockages at the
 channel mouths. The north row is mirrored about x (MX), so both rows turn
 their clock pins towards the central band. The north row leaves a gap of
@@ -1070,8 +1225,8 @@ above about 55%.
        ``scan_clk`` in the central gap above the clock generator
      -
 
-The east edge is the densest. 523 pins in about 127 um is one pin every
-0.24 um, which the pin script spreads over the horizontal layers M4 and M6.
+The east edge is the densest. 523 pins in about 137 um is one pin every
+0.26 um, which the pin script spreads over the horizontal layers M4 and M6.
 
 Power grid
 ----------
@@ -1148,7 +1303,7 @@ scan flop pair. Every other reset is synchronous, and the east handshake
 outputs are ordinary scan flops.
 
 The scan flops are stitched on the netlist into 16 chains by location
-(``scan_in[15:0]`` to ``scan_out[15:0]``), about 1,200 flops each. A lockup
+(``scan_in[15:0]`` to ``scan_out[15:0]``), about 1,260 flops each. A lockup
 latch is inserted wherever a chain passes from one clock tree to another.
 Clock gates (``llr_icg``) take ``scan_en`` as their test enable. The scan
 ports stand in the RTL, with ``scan_out`` tied low there.
@@ -1157,9 +1312,11 @@ Protocol models
 ---------------
 
 The link protocol and the transmit issue pipeline are checked in Murphi
-(rumur) before the replay control RTL is written. ``make model`` runs both
-models outside CI, and each counterexample is kept as a test case in
-``tests/cases``.
+(rumur). ``make model`` runs both models outside CI on 4 threads, with a
+limit of 300 s for each run, and each counterexample is kept as a test case
+in ``tests/cases``. The whole set of runs takes about 10 minutes. Each check
+is also shown to fail, by mutants that put a fault back into a copy of the
+model and must stop with the named error.
 
 Link protocol model
 ~~~~~~~~~~~~~~~~~~~
@@ -1195,7 +1352,7 @@ sizes are scaled down to the smallest at which requests collide.
      - 2
      - ``CTRL.coalesce_count``
    * - resets of one end alone
-     - 2 per run, at any time
+     - 1 or 2 per run, at any time
      - any
 
 The timers (ACK, NAK, refresh and replay timeout) fire as free events, and
@@ -1212,6 +1369,34 @@ transit add up to ``CREDIT_INIT`` exactly. It checks deadlock, and that from
 every reachable state both ends can reach UP, paired, with empty windows
 and every credit home. That last check is a reachability property (AG EF),
 not liveness under fairness, so it shows that no state is a trap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 18 12 18
+
+   * - Run
+     - States
+     - Time
+     - Result
+   * - go-back, data both ways, credits 2 and 1, one reset
+     - 5,362,351
+     - 147 s
+     - pass
+   * - go-back, data one way, credits 2, two resets
+     - 674,309
+     - 13 s
+     - pass
+   * - selective, data one way, credits 2, two resets
+     - 4,472,852
+     - 113 s
+     - pass
+
+Each run reaches a full NAK table, all credits out, a reset of one end in
+mid-traffic and a lost last cell with credits left behind. Seven mutants
+stop with their errors within 5 s: no epoch, a 1-bit epoch, no refresh
+timer, a crossbar that keeps ingress flits, a replay that takes a credit, a
+go-back receiver that accepts out of order, and a selective receiver that
+delivers duplicates.
 
 .. list-table::
    :header-rows: 1
@@ -1276,6 +1461,131 @@ latency, and ``CTRL.enable``, which it treats as a reset.
 Issue pipeline model
 ~~~~~~~~~~~~~~~~~~~~
 
-The pipeline model follows the transmit issue pipeline cycle by cycle, with
-its tables and only the stalls and bypasses stated here, and checks
-ownership, data, order and deadlock.
+The pipeline model steps ``llr_tx_issue`` and ``llr_replay_ctrl`` one
+``clk_sw`` cycle at a time with the slot phase. It holds the slot decision
+with the hold after a control cell and the delay of ``ctl_taken``, the
+crossing registers, the pipeline of a received cell with the bypass into the
+replay run, the NAK table with its next stage and the drop, promote and pop
+steps, the go-back load and its priorities, the registered outstanding
+count, the replay timeout, the credit gains and takes, the egress credit
+return, a crossbar that sends only against returned credits, and the
+builder's two-flit staging. Its far end sends a cell at most once a slot and
+acknowledges or NAKs only flits issued before its previous decision. Only
+the stalls and bypasses of the transmit pipeline as designed are in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - Go-back run
+     - Selective run
+     - Design
+   * - sequence space, window
+     - 8, 4
+     - 8, 4
+     - 1,024, 128
+   * - VCs, link credits
+     - 2, 2 each
+     - 1, no credit loop
+     - 8, ``CREDIT_INIT``
+   * - NAK table entries, ranges per cell
+     - unused, 1
+     - 2, 2
+     - ``NAK_RANGES``, 4
+   * - control cells
+     - at any sw phase
+     - none
+     - yes
+
+The model checks that every fresh flit is inside the window and that a
+replay reads a buffer slot that still holds its flit. Every flit that a NAK
+or a timeout asked for must stay held by the replay run, the next stage or
+the table until it is replayed or acknowledged, and go-back must send no
+fresh flit while such a flit waits. A slot may be idle only after a control
+cell, in the selective replay bubble, or with no work. The staged head flit
+never waits for credit, the link credits balance with the far end, and the
+egress credits owed, in the return register, held by the crossbar and
+staged add up to the link credits in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 18 12 18
+
+   * - Run
+     - States
+     - Time
+     - Result
+   * - go-back
+     - 4,200,210
+     - 136 s
+     - pass
+   * - selective
+     - 1,071,103
+     - 56 s
+     - pass
+
+Five mutants stop with their errors within 5 s: a timeout that tests only
+the registered outstanding count, a cut range promoted from the present
+oldest number, a replay gated by credit, a fresh flit that takes no credit,
+and a go-back ignore test of greater-or-equal instead of greater.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 10 46
+
+   * - Finding
+     - Case
+     - Severity
+     - Outcome
+   * - M4
+     - Replay timeout right after the last ACK. The timer step sees the
+       outstanding count from before an ACK applied on the same edge. When
+       that ACK empties the window, the go-back of the timeout starts at the
+       next sequence number and runs until the pointer wraps, up to 1,023
+       stale buffer slots, while fresh flits wait.
+     - serious
+     - The go-back of a timeout also requires the next sequence number to
+       differ from the oldest unacknowledged number, read live, as stated
+       in Replay timeout. With that rule both runs pass.
+   * - M5
+     - Selective range acknowledged one cycle before its promotion. The
+       stale and cut tests use offsets one cycle old, but the run started at
+       the present oldest number. A range acknowledged whole in that cycle
+       looked cut, not stale, and its run, with the last number behind the
+       first, wrapped the sequence space.
+     - serious
+     - A cut range starts at the oldest number against which its offsets
+       were taken, as stated in Selective mode, so the run is at most a few
+       duplicates. With that rule both runs pass.
+
+The model's writer decided these points, which the design follows:
+
+* the replay pointer keeps its value when a run ends, so right after a
+  go-back load its registered offset still belongs to the previous run,
+  which is harmless only because the loads that can meet in adjacent cycles
+  involve the timeout, whose target is the oldest flit and which is never
+  ignored,
+* every offset in one computation is taken against one oldest number, and
+  the fall-back target of a full table uses the offset taken with its cell,
+  because a target taken against a newer oldest number lost a NAK'd flit in
+  the model,
+* the floor of the NAK'd numbers is cleared only by a go-back load, and a
+  floor that has been acknowledged counts as the oldest unacknowledged
+  number,
+* ranges appended in the cycle of a timeout load are discarded, because the
+  go-back from the oldest flit covers them.
+
+A go-back NAK of one cell and the full-table fall-back of the cell before
+never meet in one cycle, because cells are at least four ``clk_sw`` cycles
+apart, so their priority is not exercised. The model reaches the replays of
+just-acknowledged flits, the selective replay bubble and the one-slot wait
+of a trigger during the control hold, all as described above.
+
+The pipeline model leaves out the link restart (the link stays UP), the
+datapath after ``issue_valid``, and control cells and the credit loop in the
+selective run, which together take over 300 s and are covered in the
+go-back run with the same table logic. It checks that no NAK'd flit is lost
+but not that ranges are replayed in NAK order. It has no liveness property,
+since that proof alone took over 300 s, so progress rests on the idle-slot
+check and the hold invariant.
