@@ -92,7 +92,9 @@ be unknown after reset.
      - in
      - 1
      - ``clk_sw``
-     - High on beat 3 of a flit and only there.
+     - High on beat 3 of a flit and only there. The slice frames flits by
+       counting beats, so a misplaced ``xb_eg_last`` ends no flit and is
+       counted as an egress format error.
    * - ``xb_eg_vc``
      - in
      - 3
@@ -573,6 +575,14 @@ resource in the same cycle or while one is in flight.
    * - replay timeout and a NAK in the same cycle
      - The timeout wins and goes back to the oldest unacknowledged flit,
        which covers the NAK.
+   * - replay timer expiry on the ``clk_sw`` edge where an ACK empties
+       the window
+     - The ACK wins. No replay starts, and the timeout is not counted.
+   * - ACK that covers a queued selective range less than two ``clk_sw``
+       cycles before the range's replay starts
+     - The range may still be replayed, at most from the oldest
+       unacknowledged number before that ACK up to the range's last number.
+       The far end discards these flits as duplicates.
    * - ``xb_ig_ready`` low with the receive store full
      - The arriving data flit is dropped whole, counted in ``RX_DROPS``,
        sets ``IRQ_STATUS.rx_drop`` and is handled as missing.
