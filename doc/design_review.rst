@@ -4,9 +4,12 @@ Usakos-LLR design review
 The plan was reviewed against the requirements by people who had no part in
 it. Each finding was worked as a concrete case, and the plan was changed as
 the table shows. Rows DR-01 to DR-15 come from the review of the first plan.
-Rows R2-1 to R2-4 come from the review of the later changes to start-up,
-restart and reset. The covering tests are testbench runs (``test=`` names)
-and flow runs.
+Rows R2-1 to R2-4 come from the later changes to start-up, restart and
+reset, and rows L1, L2, M4 and M5 from the protocol models, whose findings
+changed the design. The covering tests are testbench runs (``test=``
+names), the model runs of ``make model``, and flow runs. No testbench run
+aims at the exact ``clk_sw`` edges of M4 and M5, and their traces are kept
+in ``tests/cases``.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +63,7 @@ and flow runs.
      - minor
      - The ACK timer sends a cell when the ACK or a credit count has
        changed.
-     - ``test=credits``
+     - ``test=modes``, ``test=credits``
    * - DR-07
      - With the divided clocks stopped in reset, the east pin flops kept
        ``xb_eg_ready`` and credit valid high, and an APB access to a link
@@ -79,13 +82,13 @@ and flow runs.
      - serious
      - ``clk_sw_phase`` input, and the divider starts on its mark at every
        release.
-     - ``test=resets``
+     - ``test=resets``, divider-phase simulation
    * - DR-09
      - Scan exit or reset entry could raise ``clk_rb`` without ``clk_sw``.
      - serious
      - The divider is held at 3, both clocks low, in reset and in scan mode,
        and ``scan_mode`` changes only with the clocks low.
-     - ``test=resets``
+     - divider-phase simulation, ``test=resets``
    * - DR-10
      - Replayed words reached the gearbox one ``clk_rb`` cycle after fresh
        words, so a fresh slot after a replay collided or waited four beats.
@@ -127,34 +130,29 @@ and flow runs.
        only through stacked vias against the V6 spacing rule.
      - minor
      - M7 straps join M6 to M8, with via cut pitches that the rules allow.
-     - signoff grid, IR and DRC
+     - sign-off grid, IR and DRC
    * - R2-1
      - A lost last control cell with no later traffic left returned credits
        at this end for good.
      - serious
      - The refresh timer sends a cell whenever no cell was sent during its
-       interval.
-     - ``test=credits``
+       interval. The link model confirmed it (L3).
+     - ``test=credits``, ``test=cases``, link model
    * - R2-2
      - A reset at one end left the two ends out of step. The far end
        expected 500 while the restarted end sent 0, and a stale credit
        count gave 219 phantom credits.
      - serious
      - INIT and UP link states with an ``init`` and ``init_ack`` exchange
-       that clears both ends before traffic. The protocol model then showed
-       that a stale start cell could still bring one end UP alone, so every
-       cell also carries the sender's epoch and an echo of the far end's,
-       and an end goes UP only on a cell that answers its latest start.
-     - ``test=restart``, ``test=cases``
+       that clears both ends before traffic.
+     - ``test=restart``
    * - R2-3
      - After a reset of the slice alone, the crossbar kept its old egress
        credits and got new ones on top, and a flit cut between beats resumed
        in the middle.
      - serious
      - ``xb_eg_link_up`` output. While it is low the crossbar drops its
-       egress credits for the port and any partial flit. The protocol model
-       added that it also frees the port's ingress entries without
-       returning credits.
+       egress credits for the port and any partial flit.
      - ``test=restart``, ``test=resets``
    * - R2-4
      - An asynchronous clear of the east handshake outputs could reach the
@@ -163,3 +161,34 @@ and flow runs.
      - Synchronous clear on a ``clk_sw`` edge with the divided clocks still
        running, divider stopped only after four ``clk_rb`` edges.
      - ``test=resets``
+   * - L1
+     - A start cell sent before the far end's latest reset brought an end
+       UP alone, so the two ends disagreed on sequence, window and credits.
+     - serious
+     - Every cell carries the sender's 4-bit epoch and an echo of the far
+       end's, and an end goes UP only on a cell that answers its latest
+       start.
+     - ``test=cases``, ``test=restart``, link model
+   * - L2
+     - An ingress flit held by the crossbar across a restart returned a
+       credit in the new session, one more than the far end's
+       ``CREDIT_INIT``.
+     - serious
+     - When ``xb_eg_link_up`` falls the crossbar frees the port's ingress
+       entries and returns no credit for them.
+     - ``test=cases``, link model
+   * - M4
+     - A replay timeout on the edge where an ACK emptied the window started
+       a go-back at the next number, up to 1,023 stale replays.
+     - serious
+     - The timeout's go-back also requires the next number to differ from
+       the oldest unacknowledged one.
+     - issue pipeline model
+   * - M5
+     - A selective range acknowledged one cycle before its promotion ran
+       from the present oldest number, behind which its last lay, and
+       wrapped the sequence space.
+     - serious
+     - A cut range starts at the oldest number against which its offsets
+       were taken.
+     - issue pipeline model
