@@ -85,8 +85,10 @@ Link round trip
 
 Every control cell carries a 4-bit epoch that tells a start cell of the far
 end's latest start from an older one. It is safe while no end enters INIT
-16 times within one link round trip, so the round trip through both ends'
-PCS/FEC, the channel and the receive checks must stay below 0.75 us.
+16 times within one link round trip. The quickest entry, through ``rst_n``,
+takes at least 48 ns, so the round trip through both ends' PCS/FEC, the
+channel and the receive checks must stay below 0.75 us. A longer link needs
+a wider epoch.
 
 Port timing
 -----------
@@ -121,6 +123,11 @@ own flop.
 
 Pins and power
 --------------
+
+The block is a 1.6:1 rectangle with its long sides west and east. Its
+outline is derived from the measured cell area, as the specification's
+Floorplan section shows, so it can change with each netlist until the RTL
+is frozen.
 
 ``pcs_tx_*`` is on the upper half of the west edge and ``pcs_rx_*`` on the
 lower half. ``xb_eg_*`` is on the upper half of the east edge and
