@@ -385,10 +385,11 @@ module llr_ack_ctrl
   // ctl_want and the cell content load only on clk_link edges that are not
   // clk_sw edges, because the issue logic reads ctl_want on clk_sw. A taken
   // cell is replaced at once when another one is wanted, so INIT sends one
-  // every slot.
+  // every slot. No cell is loaded in the first cycle out of reset, because
+  // own_epoch steps at the end of that cycle.
   assign load_edge = !link_sw_end;
   assign taken = taken_seen || ctl_taken;
-  assign take_cell = load_edge && need_cell && (!ctl_want || taken);
+  assign take_cell = load_edge && !in_reset && need_cell && (!ctl_want || taken);
 
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
@@ -416,13 +417,15 @@ module llr_ack_ctrl
     .gated_clk(cell_clock)
   );
 
+  // The receive state clears one cycle after the fall to INIT, so a start
+  // cell loaded in that cycle takes a zero ACK here.
   always_ff @(posedge cell_clock) begin
     ctl_cell.epoch <= own_epoch;
     ctl_cell.echo <= peer_epoch;
     ctl_cell.selective <= up && selective;
     ctl_cell.init_ack <= up || peer_found;
     ctl_cell.init <= !up;
-    ctl_cell.ack_seq <= expected;
+    ctl_cell.ack_seq <= up ? expected : '0;
     ctl_cell.credits <= up ? ig_credit_count : '0;
     if (nak_in_cell && selective) begin
       ctl_cell.nak_count <= scan_count;
