@@ -341,11 +341,40 @@ module llr_ack_ctrl
     end
   end
 
-  // found ranges in cell order, unused ones zero
-  logic [NAK_CELL_RANGES*CC_RANGE_W-1:0] scan_cell_ranges;
+  // Drop the ranges that the cumulative ACK has passed since the scan and
+  // cut the first one left at the expected number, because the scan can end
+  // well before the cell is loaded. Ranges lie in ascending order, so the
+  // passed ones are always the first ones.
+  logic [NAK_CELL_RANGES-1:0] range_passed;
+  logic [SEQ_W-1:0] open_first [NAK_CELL_RANGES];
+  logic [2:0] range_drop;
+  logic [2:0] open_count;
+  logic ranges_gone;
+  logic [NAK_CELL_RANGES*CC_RANGE_W-1:0] open_ranges;
 
+  for (genvar k = 0; k < NAK_CELL_RANGES; k++) begin : g_range_open
+    assign range_passed[k] = scan_count > 3'(k) && range_last[k] - expected >= SEQ_W'(WINDOW);
+    assign open_first[k] = range_first[k] - expected >= SEQ_W'(WINDOW) ? expected : range_first[k];
+  end
+
+  always_comb begin
+    range_drop = 3'd0;
+    for (int k = 0; k < NAK_CELL_RANGES; k++) begin
+      if (range_passed[k]) begin
+        range_drop = 3'(k + 1);
+      end
+    end
+  end
+
+  assign open_count = scan_count - range_drop;
+  assign ranges_gone = selective && open_count == 3'd0 && missing;
+
+  // open ranges in cell order, unused ones zero
   for (genvar k = 0; k < NAK_CELL_RANGES; k++) begin : g_cell_range
-    assign scan_cell_ranges[CC_RANGE_W*k +: CC_RANGE_W] = scan_count > 3'(k) ? {range_last[k], range_first[k]} : '0;
+    logic [2:0] source;
+
+    assign source = 3'(k) + range_drop;
+    assign open_ranges[CC_RANGE_W*k +: CC_RANGE_W] = source < scan_count ? {range_last[source[1:0]], open_first[source[1:0]]} : '0;
   end
 
   // NAK requests, consumed by the cell that carries them
@@ -354,7 +383,7 @@ module llr_ack_ctrl
       nak_pending <= 1'b0;
       nak_again <= 1'b0;
     end else if (take_cell && nak_in_cell) begin
-      nak_pending <= nak_again || nak_event || nak_fire;
+      nak_pending <= nak_again || nak_event || nak_fire || ranges_gone;
       nak_again <= 1'b0;
     end else begin
       nak_pending <= nak_pending || nak_event || nak_fire;
@@ -428,8 +457,8 @@ module llr_ack_ctrl
     ctl_cell.ack_seq <= up ? expected : '0;
     ctl_cell.credits <= up ? ig_credit_count : '0;
     if (nak_in_cell && selective) begin
-      ctl_cell.nak_count <= scan_count;
-      ctl_cell.ranges <= scan_cell_ranges;
+      ctl_cell.nak_count <= open_count;
+      ctl_cell.ranges <= open_ranges;
     end else if (nak_in_cell) begin
       ctl_cell.nak_count <= 3'd1;
       ctl_cell.ranges <= {{(3 * CC_RANGE_W){1'b0}}, expected, expected};
