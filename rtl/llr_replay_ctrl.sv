@@ -7,14 +7,20 @@ module llr_replay_ctrl
 ) (
   input  logic clk_sw,
   input  logic rst_sw,
+  // only replay_timeout is read here
+  /* verilator lint_off UNUSEDSIGNAL */
   input  cfg_t cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic [1:0] slot_phase,
   input  logic link_active,
   input  logic [SEQ_W-1:0] next_seq,
 
   input  logic peer_cell_valid,
+  // the start fields and credit counts belong to the link state and issue
+  /* verilator lint_off UNUSEDSIGNAL */
   input  ctrl_cell_t peer_cell,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic replay_take,
   output logic replay_valid,
@@ -60,7 +66,8 @@ module llr_replay_ctrl
   logic [SEQ_W-1:0] cell_ack;
   logic cell_selective;
   logic [2:0] cell_nak_count;
-  nak_range_t [NAK_CELL_RANGES-1:0] cell_ranges;
+  logic [SEQ_W-1:0] cell_first [NAK_CELL_RANGES];
+  logic [SEQ_W-1:0] cell_last [NAK_CELL_RANGES];
 
   always_ff @(posedge clk_sw) begin
     if (rst_sw) begin
@@ -74,7 +81,13 @@ module llr_replay_ctrl
     cell_ack <= peer_cell.ack_seq;
     cell_selective <= peer_cell.selective;
     cell_nak_count <= peer_cell.nak_count;
-    cell_ranges <= peer_cell.ranges;
+  end
+
+  for (genvar k = 0; k < NAK_CELL_RANGES; k++) begin : g_cell_range
+    always_ff @(posedge clk_sw) begin
+      cell_first[k] <= peer_cell.ranges[k].first;
+      cell_last[k] <= peer_cell.ranges[k].last;
+    end
   end
 
   // window
@@ -141,9 +154,10 @@ module llr_replay_ctrl
   logic [SEQ_W-1:0] d2_ack_offset;
   logic d2_selective;
   logic [NAK_CELL_RANGES-1:0] d2_listed;
-  nak_range_t [NAK_CELL_RANGES-1:0] d2_ranges;
-  logic [NAK_CELL_RANGES-1:0][SEQ_W-1:0] d2_first_offset;
-  logic [NAK_CELL_RANGES-1:0][SEQ_W-1:0] d2_last_offset;
+  logic [SEQ_W-1:0] d2_first [NAK_CELL_RANGES];
+  logic [SEQ_W-1:0] d2_last [NAK_CELL_RANGES];
+  logic [SEQ_W-1:0] d2_first_offset [NAK_CELL_RANGES];
+  logic [SEQ_W-1:0] d2_last_offset [NAK_CELL_RANGES];
   logic d2_floor_valid;
   logic [SEQ_W-1:0] d2_floor;
   logic [SEQ_W-1:0] d2_floor_offset;
@@ -164,11 +178,12 @@ module llr_replay_ctrl
       d2_ack <= cell_ack;
       d2_ack_offset <= cell_ack - oldest;
       d2_selective <= cell_selective;
-      d2_ranges <= cell_ranges;
       for (int k = 0; k < NAK_CELL_RANGES; k++) begin
         d2_listed[k] <= cell_nak_count > 3'(k);
-        d2_first_offset[k] <= cell_ranges[k].first - oldest;
-        d2_last_offset[k] <= cell_ranges[k].last - oldest;
+        d2_first[k] <= cell_first[k];
+        d2_last[k] <= cell_last[k];
+        d2_first_offset[k] <= cell_first[k] - oldest;
+        d2_last_offset[k] <= cell_last[k] - oldest;
       end
       d2_floor_valid <= floor_valid;
       d2_floor <= floor_seq;
@@ -184,7 +199,7 @@ module llr_replay_ctrl
   logic bypass;
   logic [1:0] bypass_index;
   logic [NAK_CELL_RANGES-1:0] append_mask;
-  point_t [NAK_CELL_RANGES-1:0] range_point;
+  point_t range_point [NAK_CELL_RANGES];
   point_t floor_point;
 
   logic [NAK_CELL_RANGES-1:0] range_in_window;
@@ -211,13 +226,9 @@ module llr_replay_ctrl
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < NAK_CELL_RANGES; k++) begin
-      range_ok[k] = selective_nak & d2_listed[k];
-      range_point[k].valid = range_ok[k];
-      range_point[k].offset = d2_first_offset[k][WIN_W-1:0];
-      range_point[k].seq = d2_ranges[k].first;
-    end
+  for (genvar k = 0; k < NAK_CELL_RANGES; k++) begin : g_range_point
+    assign range_ok[k] = selective_nak & d2_listed[k];
+    assign range_point[k] = {range_ok[k], d2_first_offset[k][WIN_W-1:0], d2_first[k]};
   end
 
   // An acknowledged floor stands for the oldest unacknowledged flit.
@@ -250,7 +261,7 @@ module llr_replay_ctrl
   logic [PTR_W-1:0] write_pointer;
   logic [COUNT_W-1:0] table_count;
   logic [2:0] append_count;
-  logic [NAK_CELL_RANGES-1:0][2:0] append_rank;
+  logic [2:0] append_rank [NAK_CELL_RANGES];
   logic table_full;
 
   always_comb begin
@@ -269,7 +280,7 @@ module llr_replay_ctrl
   logic d3_full;
   logic [2:0] d3_count;
   logic [NAK_CELL_RANGES-1:0] d3_append_mask;
-  logic [NAK_CELL_RANGES-1:0][PTR_W-1:0] d3_slot;
+  logic [PTR_W-1:0] d3_slot [NAK_CELL_RANGES];
   point_t d3_pair_low;
   point_t d3_pair_high;
   point_t d3_last_range;
@@ -295,7 +306,10 @@ module llr_replay_ctrl
   end
 
   logic fallback;
+  // the valid bit is implied by d3_valid wherever the minimum is used
+  /* verilator lint_off UNUSEDSIGNAL */
   point_t nak_oldest;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign fallback = d3_valid & d3_full;
   assign nak_oldest = older(older(d3_pair_low, d3_pair_high), d3_last_range);
@@ -388,7 +402,7 @@ module llr_replay_ctrl
     end else if (d4_fallback) begin
       goback_seq = d4_seq;
     end else begin
-      goback_seq = d2_ranges[0].first;
+      goback_seq = d2_first[0];
     end
   end
 
@@ -434,7 +448,7 @@ module llr_replay_ctrl
   always_ff @(posedge clk_sw) begin
     for (int k = 0; k < NAK_CELL_RANGES; k++) begin
       if (table_append && d3_append_mask[k]) begin
-        table_entry[d3_slot[k]] <= d2_ranges[k];
+        table_entry[d3_slot[k]] <= {d2_last[k], d2_first[k]};
       end
     end
   end
@@ -515,8 +529,8 @@ module llr_replay_ctrl
     end else if (bypass) begin
       cur_valid <= 1'b1;
       cur_goback <= 1'b0;
-      cur_ptr <= d2_ranges[bypass_index].first;
-      cur_last <= d2_ranges[bypass_index].last;
+      cur_ptr <= d2_first[bypass_index];
+      cur_last <= d2_last[bypass_index];
     end
   end
 

@@ -5,14 +5,20 @@ module llr_tx_issue
 (
   input  logic clk_sw,
   input  logic rst_sw,
+  // only credit_init is read here
+  /* verilator lint_off UNUSEDSIGNAL */
   input  cfg_t cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic link_up,
   input  logic link_restart,
   input  logic ctl_want,
 
   input  logic peer_cell_valid,
+  // only the credit counts are read here, the replay control takes the rest
+  /* verilator lint_off UNUSEDSIGNAL */
   input  ctrl_cell_t peer_cell,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic fresh_avail,
   input  logic [VC_W-1:0] fresh_vc,
@@ -77,7 +83,8 @@ module llr_tx_issue
 
   // received credit counts
   logic peer_valid_q;
-  logic [NUM_VC-1:0][CREDIT_W-1:0] peer_credits_q;
+  logic [CREDIT_W-1:0] peer_credits_q [NUM_VC];
+  logic [CREDIT_W-1:0] credit_init [NUM_VC];
 
   always_ff @(posedge clk_sw) begin
     if (rst_sw) begin
@@ -87,30 +94,34 @@ module llr_tx_issue
     end
   end
 
-  always_ff @(posedge clk_sw) begin
-    peer_credits_q <= peer_cell.credits;
+  for (genvar v = 0; v < NUM_VC; v++) begin : g_vc_fields
+    assign credit_init[v] = cfg.credit_init[v];
+
+    always_ff @(posedge clk_sw) begin
+      peer_credits_q[v] <= peer_cell.credits[v];
+    end
   end
 
   // gains against the last accepted counts
-  logic [NUM_VC-1:0][CREDIT_W-1:0] last_count;
-  logic [NUM_VC-1:0][CREDIT_W-1:0] gain;
+  logic [CREDIT_W-1:0] last_count [NUM_VC];
+  logic [CREDIT_W-1:0] gain [NUM_VC];
 
   always_ff @(posedge clk_sw) begin
-    if (clear) begin
-      last_count <= '0;
-      gain <= '0;
-    end else if (peer_valid_q) begin
-      for (int v = 0; v < NUM_VC; v++) begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      if (clear) begin
+        last_count[v] <= '0;
+        gain[v] <= '0;
+      end else if (peer_valid_q) begin
         gain[v] <= peer_credits_q[v] - last_count[v];
+        last_count[v] <= peer_credits_q[v];
+      end else begin
+        gain[v] <= '0;
       end
-      last_count <= peer_credits_q;
-    end else begin
-      gain <= '0;
     end
   end
 
   // slot decision
-  logic [NUM_VC-1:0][CREDIT_W-1:0] credit;
+  logic [CREDIT_W-1:0] credit [NUM_VC];
   logic ctl_hold;
   logic fresh_credit;
   logic pick_ctrl;
@@ -183,8 +194,8 @@ module llr_tx_issue
   // Load credits every cycle while down, so the rise to UP uses the latest
   // CREDIT_INIT. A replay restores and retakes the credit of its own VC in
   // the same cycle, so it leaves the count unchanged.
-  logic [NUM_VC-1:0][CREDIT_W-1:0] credit_sum;
-  logic [NUM_VC-1:0][CREDIT_W-1:0] credit_less;
+  logic [CREDIT_W-1:0] credit_sum [NUM_VC];
+  logic [CREDIT_W-1:0] credit_less [NUM_VC];
 
   // Form both results ahead, so the decision only selects.
   always_comb begin
@@ -197,7 +208,7 @@ module llr_tx_issue
   always_ff @(posedge clk_sw) begin
     for (int v = 0; v < NUM_VC; v++) begin
       if (clear) begin
-        credit[v] <= cfg.credit_init[v];
+        credit[v] <= credit_init[v];
       end else if (fresh_take && fresh_vc == VC_W'(v)) begin
         credit[v] <= credit_less[v];
       end else begin
@@ -207,7 +218,7 @@ module llr_tx_issue
   end
 
   // egress credit return, round robin
-  logic [NUM_VC-1:0][CREDIT_W-1:0] owed;
+  logic [CREDIT_W-1:0] owed [NUM_VC];
   logic [NUM_VC-1:0] owed_nonzero;
   logic [NUM_VC-1:0] return_mask;
   logic [NUM_VC-1:0] owed_after;
@@ -249,8 +260,8 @@ module llr_tx_issue
 
   assign return_now = link_active & |owed_nonzero;
 
-  logic [NUM_VC-1:0][CREDIT_W-1:0] owed_sum;
-  logic [NUM_VC-1:0][CREDIT_W-1:0] owed_less;
+  logic [CREDIT_W-1:0] owed_sum [NUM_VC];
+  logic [CREDIT_W-1:0] owed_less [NUM_VC];
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
@@ -262,7 +273,7 @@ module llr_tx_issue
   always_ff @(posedge clk_sw) begin
     for (int v = 0; v < NUM_VC; v++) begin
       if (clear) begin
-        owed[v] <= cfg.credit_init[v];
+        owed[v] <= credit_init[v];
       end else if (return_now && return_grant[v]) begin
         owed[v] <= owed_less[v];
       end else begin
