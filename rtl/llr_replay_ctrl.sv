@@ -125,6 +125,7 @@ module llr_replay_ctrl
   logic [SEQ_W-1:0] next_last;
   logic [SEQ_W-1:0] next_first_offset;
   logic [SEQ_W-1:0] next_last_offset;
+  logic [SEQ_W-1:0] offset_base;
   logic next_stale;
   logic next_clipped;
   logic cur_at_end;
@@ -483,7 +484,10 @@ module llr_replay_ctrl
   end
 
   // Recompute the offsets every cycle, so a range acknowledged while it
-  // waits here is still skipped.
+  // waits here is still skipped. A clipped range starts at the oldest number
+  // that its offsets were taken against, not the live one, so a range that
+  // an ACK released whole one cycle earlier cannot become a run whose last
+  // number lies behind its first.
   logic [SEQ_W-1:0] head_first_offset;
   logic [SEQ_W-1:0] head_last_offset;
   logic [SEQ_W-1:0] held_first_offset;
@@ -497,6 +501,7 @@ module llr_replay_ctrl
   always_ff @(posedge clk_sw) begin
     next_first_offset <= table_pop ? head_first_offset : held_first_offset;
     next_last_offset <= table_pop ? head_last_offset : held_last_offset;
+    offset_base <= oldest;
   end
 
   assign engine_idle = ~cur_valid & ~next_valid & table_empty;
@@ -515,7 +520,7 @@ module llr_replay_ctrl
     end else if (promote) begin
       cur_valid <= 1'b1;
       cur_goback <= 1'b0;
-      cur_ptr <= next_clipped ? oldest : next_first;
+      cur_ptr <= next_clipped ? offset_base : next_first;
       cur_last <= next_last;
     end else if (cur_behind) begin
       cur_valid <= ~cur_released;
