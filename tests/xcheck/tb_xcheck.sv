@@ -56,6 +56,8 @@ module tb_xcheck;
   logic [15:0] scan_out;
 
   bit skip_reset;
+  bit epoch_unknown;
+  logic [3:0] epoch_start;
   bit checking;
   int errors;
   int checks;
@@ -227,6 +229,21 @@ module tb_xcheck;
     end
     xb_count = 0;
 
+    // Give the link epoch a power-up value. It is the one register that no
+    // reset touches, and a real flop powers up at 0 or 1, never unknown.
+    epoch_unknown = $test$plusargs("epoch_unknown");
+    if (!$value$plusargs("epoch=%d", epoch_start)) begin
+      epoch_start = 4'd9;
+    end
+    if (epoch_unknown) begin
+      $display("xcheck: +epoch_unknown given, the link epoch powers up unknown");
+    end else begin
+      $display("xcheck: link epoch powers up at %0d", epoch_start);
+      force dut.u_ack_ctrl.own_epoch = epoch_start;
+      #1;
+      release dut.u_ack_ctrl.own_epoch;
+    end
+
     // hold both resets from unknown flops
     $display("xcheck: resets low for %0d clk_link cycles", RESET_CYCLES);
     rst_n = skip_reset;
@@ -269,6 +286,10 @@ module tb_xcheck;
     checks++;
     if (tx_cells == 0) begin
       fail("no control cell was sent after reset");
+    end
+    checks++;
+    if (!epoch_unknown && xb_eg_link_up !== 1'b1) begin
+      fail("the looped-back link did not come up");
     end
     if (errors == 0) begin
       $display("PASS xcheck");
