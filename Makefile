@@ -4,7 +4,9 @@ SHELL := /bin/bash
 CONFIG := signoff/usakos_llr.toml
 JOBS ?= 8
 
-.PHONY: all ci bench mutants coverage model divider xcheck floorplan-check early signoff views clean-signoff
+PLACED := build/flow/results/asap7/usakos_llr/base/3_place.odb
+
+.PHONY: all ci ci-flow early bench mutants coverage model divider xcheck floorplan-check early signoff views clean-signoff
 
 all: ci
 
@@ -33,6 +35,13 @@ xcheck:
 	bash tests/xcheck/run.sh
 
 -include flow/flow.mk
+
+# flow through global placement, the floorplan check and the early sign-off
+ci-flow: flow-check
+	signoff run $(CONFIG) --early $(PLACED) -j $(JOBS) --out build/signoff/early
+
+early:
+	signoff run $(CONFIG) --early $(PLACED) -j $(JOBS) --out build/signoff/early
 
 # whole sign-off from a clean checkout
 signoff:
