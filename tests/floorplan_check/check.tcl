@@ -253,7 +253,7 @@ result [expr {$flops > 0 && $plain == 0}] scan_flops \
 # Check that every scan enable is reached from the scan_en pin, through
 # buffers only.
 proc from_scan_en {net depth} {
-  if {$depth > 16 || $net eq "NULL"} {
+  if {$depth > 64 || $net eq "NULL"} {
     return 0
   }
   foreach bterm [$net getBTerms] {
