@@ -17,6 +17,32 @@ sdc = ["constraints/usakos_llr_func.sdc"]
 name = "shift"
 sdc = ["constraints/usakos_llr_shift.sdc"]
 
+# port drivers and loads, every mode
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# crossbar phase mark, timed as the west pins
+[[timing.port]]
+name = "clk_sw_phase"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+
+# scan shift: the clk_link port still clocks the divider flops
+[[timing.clock]]
+name = "clk_link"
+modes = ["shift"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+# scan shift: every port counts from scan_clk, half a period outside
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
