@@ -75,7 +75,8 @@
       "+test=modes",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=restart",
-      "+test=apb"
+      "+test=apb",
+      "+test=cases"
     ]
   },
   "spec": "doc/specification.rst",
