@@ -72,36 +72,52 @@ Size
 The size was planned at about 50,000 cells, from an estimate for each unit.
 The first full synthesis was run by the flow (Yosys in ORFS, without ABC, at
 the WC corner with LVT, RVT and SLVT cells) on the RTL at commit 768f14b,
-with ``NAK_RANGES`` at 16.
+with ``NAK_RANGES`` at 16. It gave 70,534 logic cells, so the block is about
+70,000 logic cells, not 50,000. The unit estimates were low mainly in the
+CRC matrices, the 1,024-bit selection in the builder, the receive store and
+the replay buffer's hold register.
+
+``NAK_RANGES`` is therefore set to 8, the value within the allowed 8 to 32
+that comes nearest the planned size. The same flow on the RTL with 8 ranges
+(commit aa68423) gave the second column, 1,606 logic cells fewer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 52 24 24
 
    * - Count
-     - First full synthesis
+     - 16 ranges
+     - 8 ranges
    * - logic cells, buffers excluded
      - 70,534
+     - 68,928
    * - buffers
      - 5,323
+     - 5,024
    * - cells in all, with buffers and the eight SRAMs
      - 75,857
-   * - flops, before the scan swap
-     - 20,265, and 8 with asynchronous inputs
+     - 73,952
+   * - flops with synchronous or no reset
+     - 20,265
+     - 20,107
+   * - flops with asynchronous inputs
+     - 8
+     - 8
    * - clock gates
+     - 66
      - 66
    * - SLVT share of the cells (limit 28%)
      - 11.2%
+     - 9.1%
    * - cell area, before the scan swap
      - 11,260 um2
+     - 11,047 um2
+   * - cell area, after the scan swap
+     - 12,966 um2
+     - 12,742 um2
    * - SRAM area
      - 11,236 um2
-
-The block is therefore about 70,000 logic cells, not 50,000. The unit
-estimates were low mainly in the CRC matrices, the 1,024-bit selection in
-the builder, the receive store and the replay buffer's hold register.
-``NAK_RANGES`` is set to 8, the value within the allowed 8 to 32 that comes
-nearest the planned size. Eight ranges save about 1,100 cells against 16.
+     - 11,236 um2
 
 The table keeps the estimates for each unit, before scan. A unit that has
 been synthesized alone has its cell count beside the estimate. Each of those
@@ -755,13 +771,15 @@ transmitter clears the range table, goes back to the oldest unacknowledged
 flit and replays from there, counts a replay timeout, and restarts the
 timer. A ``REPLAY_TIMEOUT`` of 0 acts as 1.
 
-The timer steps on a registered outstanding count, so it can expire on the
-``clk_sw`` edge where an ACK empties the window. The go-back of a timeout
-therefore also requires the next sequence number to differ from the oldest
-unacknowledged number, both read from the live registers. Without that
-test the go-back would start at the next sequence number and would not end
-until the pointer had wrapped, replaying up to 1,023 stale buffer slots. A
-timeout that finds the window empty starts no replay and is not counted.
+The timer steps on a registered outstanding count, which does not yet show
+an ACK applied on the same ``clk_sw`` edge. The step therefore counts an ACK
+accepted in that cycle as progress and restarts the timer. Otherwise a
+timer expiring on the edge where an ACK empties the window would start a
+go-back at the next sequence number, which would not end until the pointer
+had wrapped, replaying up to 1,023 stale buffer slots. A timeout whose
+go-back is loaded on the same edge as an ACK starts from the oldest number
+before that ACK, and the move-up of the replay pointer ends it, so at most
+one just-released flit is sent again.
 
 Credits
 ~~~~~~~
@@ -1141,14 +1159,11 @@ That row count keeps the M4 pins of the mirrored north SRAMs, which are
 flush with the top edge, on the M4 tracks. A margin of 2.16 um surrounds the
 core.
 
-On the first full netlist, with ``NAK_RANGES`` at 16, the flow measured
-12,966 um2 of cells after the scan swap, most of it the 20,265 scan flops,
-and 11,236 um2 for the eight ``fakeram_256x128`` macros at 16.72 x 84.0 um
-each. The core came to 170.64 um wide and 273.24 um tall (1,012 rows) at
-51.9% utilization, and the die to 174.96 x 277.56 um. The netlist with 8
-ranges is about 1,100 cells smaller, which by the same steps moves the
-width by about one 0.432 um step and leaves the height (estimate, until the
-flow has run on it).
+With ``NAK_RANGES`` at 8 the cells after the scan swap and the eight
+``fakeram_256x128`` macros (16.72 x 84.0 um each) take the areas given in
+the Size table. The core comes to 169.776 um wide and 271.08 um tall (1,004
+rows) at 52.1% utilization, and the die to 174.096 x 275.40 um. The
+netlist with 16 ranges gave a core of 170.64 x 273.24 um.
 
 The script places the two west SRAM columns in the least room that holds the
 west strip and their channels, so that the clock gap between columns 1 and
@@ -1161,16 +1176,16 @@ column 2. Room left over widens the strips and channels.
 
    * - Across the core, west to east
      - Least width (um)
-     - First netlist (um)
+     - 8 ranges (um)
      - Contents
    * - west strip
      - 23
-     - 25.69
+     - 25.47
      - transmit gearbox, word register, CRC generator and output registers
        above, input registers, CRC checker and sequence check below
    * - columns 0 and 1 with their west channels
      - 2 x (8 + 16.72)
-     - 9.73 + 16.72, 9.63 + 16.72
+     - 9.52 + 16.72, 9.63 + 16.72
      - SRAMs and pin channels
    * - clock gap, channel of column 2
      - 15
@@ -1186,16 +1201,16 @@ column 2. Room left over widens the strips and channels.
      - SRAMs and pin channel
    * - east strip
      - 15
-     - 25.62
+     - 25.18
      - egress port registers above, ingress port registers below
    * - total
      - 143.88
-     - 170.64
+     - 169.78
      -
 
 The SRAMs stand in two rows of four. One row is flush with the south edge of
 the core and one with the north edge, which leaves a central band of about
-105 um between them. Each SRAM has its pins on its west face on M4, so each
+103 um between them. Each SRAM has its pins on its west face on M4, so each
 gets a channel of at least 8 um on its west side, with soft blockages at the
 channel mouths. The north row is mirrored about x (MX), so both rows turn
 their clock pins towards the central band. The north row leaves a gap of
@@ -1225,7 +1240,7 @@ above about 55%.
        ``scan_clk`` in the central gap above the clock generator
      -
 
-The east edge is the densest. 523 pins in about 137 um is one pin every
+The east edge is the densest. 523 pins in about 136 um is one pin every
 0.26 um, which the pin script spreads over the horizontal layers M4 and M6.
 
 Power grid
@@ -1525,8 +1540,8 @@ staged add up to the link credits in every cycle.
      - 56 s
      - pass
 
-Five mutants stop with their errors within 5 s: a timeout that tests only
-the registered outstanding count, a cut range promoted from the present
+Five mutants stop with their errors within 5 s: a timeout load that tests
+only the registered outstanding count, a cut range promoted from the present
 oldest number, a replay gated by credit, a fresh flit that takes no credit,
 and a go-back ignore test of greater-or-equal instead of greater.
 
@@ -1545,9 +1560,12 @@ and a go-back ignore test of greater-or-equal instead of greater.
        next sequence number and runs until the pointer wraps, up to 1,023
        stale buffer slots, while fresh flits wait.
      - serious
-     - The go-back of a timeout also requires the next sequence number to
-       differ from the oldest unacknowledged number, read live, as stated
-       in Replay timeout. With that rule both runs pass.
+     - The model was fixed by a second test on the timeout's go-back, that
+       the next sequence number differs from the oldest unacknowledged
+       number, and both runs then pass. The design instead counts an ACK of
+       the same cycle as progress for the timer step, as stated in Replay
+       timeout, which the model names as an alternative but does not
+       check.
    * - M5
      - Selective range acknowledged one cycle before its promotion. The
        stale and cut tests use offsets one cycle old, but the run started at
