@@ -578,6 +578,10 @@ resource in the same cycle or while one is in flight.
    * - replay timer expiry on the ``clk_sw`` edge where an ACK empties
        the window
      - The ACK wins. No replay starts, and the timeout is not counted.
+   * - go-back of a replay timeout and an ACK on the same ``clk_sw`` edge
+     - The replay starts from the oldest unacknowledged number before the
+       ACK. At most one flit that the ACK released is sent again, and the
+       far end discards it as a duplicate.
    * - ACK that covers a queued selective range less than two ``clk_sw``
        cycles before the range's replay starts
      - The range may still be replayed, at most from the oldest
