@@ -181,9 +181,9 @@ in ``tests/cases``.
      - A replay timeout on the edge where an ACK emptied the window started
        a go-back at the next number, up to 1,023 stale replays.
      - serious
-     - The timeout's go-back also requires the next number to differ from
-       the oldest unacknowledged one.
-     - issue pipeline model
+     - The timer step counts an ACK of the same cycle as progress. The model
+       checked a guard on the go-back load instead.
+     - issue pipeline model, with the guard
    * - M5
      - A selective range acknowledged one cycle before its promotion ran
        from the present oldest number, behind which its last lay, and
