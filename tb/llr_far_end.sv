@@ -65,6 +65,7 @@ module llr_far_end;
 
   // crafted cells, sent ahead of everything else
   ctrl_cell_t crafted [$];
+  int crafted_gap [$];
 
   // slot output
   int beat = 0;
@@ -107,8 +108,15 @@ module llr_far_end;
     peer_seen = 1'b0;
     own_epoch = own_epoch + 1;
     crafted.delete();
+    crafted_gap.delete();
     sent_fresh = 0;
     clear();
+  endfunction
+
+  // queue a crafted cell after gap idle beats
+  function automatic void craft(ctrl_cell_t c, int gap);
+    crafted.push_back(c);
+    crafted_gap.push_back(gap);
   endfunction
 
   // the cell this end would send now
@@ -162,6 +170,7 @@ module llr_far_end;
       slots_since_progress = 0;
     end
     if (crafted.size() > 0) begin
+      void'(crafted_gap.pop_front());
       slot_flit = make_cell(crafted.pop_front());
       slot_valid = 1'b1;
       sent_cells++;
@@ -219,6 +228,10 @@ module llr_far_end;
         hold_beats--;
         return;
       end
+      if (crafted.size() > 0 && crafted_gap[0] > 0) begin
+        crafted_gap[0]--;
+        return;
+      end
       next_slot();
     end
     valid = slot_valid;
@@ -251,6 +264,7 @@ module llr_far_end;
           restarts++;
           up = 1'b0;
           crafted.delete();
+    crafted_gap.delete();
           own_epoch = own_epoch + 1;
           clear();
           peer_seen = 1'b1;

@@ -223,7 +223,9 @@ module llr_link_channel
         cut_delay--;
         void'(pipe.pop_front());
       end
-      b = pipe.size() > 0 ? pipe.pop_front() : '0;
+      // Keep the size test apart from the pop, because the simulator may run the pop first in a conditional.
+      b = '0;
+      if (pipe.size() > 0) b = pipe.pop_front();
     end
     pcs_rx_valid = b.valid;
     pcs_rx_sof = b.valid && b.sof;

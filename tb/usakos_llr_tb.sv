@@ -632,7 +632,7 @@ module usakos_llr_tb;
           c.ranges[0].last = u_ref.next_fresh + 10'd200;
         end
       endcase
-      u_far.crafted.push_back(c);
+      u_far.craft(c, 0);
       cycles(400);
       u_ref.expect_no_replay = 1'b0;
     end
@@ -1175,6 +1175,24 @@ module usakos_llr_tb;
     wait_delivered(flits, limit);
   endtask
 
+  // send n flits and wait until the far end holds them, unacknowledged
+  task automatic send_and_hold(int n);
+    int waited;
+    u_xbar.eg_budget = n;
+    u_xbar.eg_enable = 1'b1;
+    waited = 0;
+    while ((u_xbar.eg_budget != 0 || u_ref.eg_queue.size() != 0 || u_far.expected != u_ref.next_fresh) && waited < 2000) begin
+      cycles(4);
+      waited += 4;
+    end
+    if (waited >= 2000)
+      fail($sformatf("%0d flits not sent to the far end (budget left %0d, %0d staged, far end expects %0d, next fresh %0d, link up %b)",
+                     n, u_xbar.eg_budget, u_ref.eg_queue.size(), u_far.expected, u_ref.next_fresh, u_xbar.link_up));
+    if (waited >= 2000)
+      note($sformatf("channel depth %0d add %0d cut %0d, far end up %b with %0d crafted cells, %0d link credits on VC 0, oldest unacknowledged %0d",
+                     u_channel.depth(), u_channel.add_delay, u_channel.cut_delay, u_far.up, u_far.crafted.size(), u_xbar.eg_credits[0], u_ref.peer_ack));
+  endtask
+
   // counterexamples of the link protocol model
   task automatic test_cases();
     logic [7:0] credits [NUM_VC];
@@ -1295,6 +1313,47 @@ module usakos_llr_tb;
     far_traffic_check(20, 8000);
     if (u_ref.stale_start_cells == restarts) fail("no start cell of the far end's earlier start reached the enabled slice, case not reached");
     drain(8000);
+    u_channel.cut_delay = 1300;
+    cycles(1400);
+
+    step("replay timeout at the edge where the last ACK empties the window, ACK at 16 offsets");
+    reg_write(REG_REPLAY_TIMEOUT, 1);
+    u_far.auto_cells = 1'b0;
+    for (int round = 0; round < 16; round++) begin
+      send_and_hold(2);
+      u_far.craft(u_far.current_cell(), round % 8);
+      cycles(120);
+    end
+    u_far.auto_cells = 1'b1;
+    reg_write(REG_REPLAY_TIMEOUT, 1024);
+    drain(4000);
+
+    step("selective range acknowledged just before its promotion, ACK at 24 offsets");
+    u_far.auto_cells = 1'b0;
+    for (int round = 0; round < 24; round++) begin
+      ctrl_cell_t c;
+      logic [9:0] first;
+      send_and_hold(6);
+      first = u_ref.next_fresh - 10'd6;
+      c = u_far.current_cell();
+      c.ack_seq = first;
+      c.selective = 1'b1;
+      c.nak_count = 3'd1;
+      c.ranges[0].first = first;
+      c.ranges[0].last = first + 10'd3;
+      u_far.craft(c, 0);
+      c.ranges[0].first = first + 10'd4;
+      c.ranges[0].last = first + 10'd5;
+      u_far.craft(c, 0);
+      c = u_far.current_cell();
+      c.ack_seq = first + 10'd5;
+      u_far.craft(c, 0);
+      c.ack_seq = first + 10'd6;
+      u_far.craft(c, round);
+      cycles(200);
+    end
+    u_far.auto_cells = 1'b1;
+    drain(4000);
     loopback = 1'b1;
   endtask
 
