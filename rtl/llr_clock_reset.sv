@@ -7,6 +7,8 @@ module llr_clock_reset (
   input  logic pclk,
   input  logic scan_clk,
   input  logic scan_mode,
+  // east handshake outputs, idle when left open
+  input  logic [3:0] east_handshake = '0,
   output logic clk_link_g,
   output logic clk_sw,
   output logic clk_rb,
@@ -31,6 +33,7 @@ module llr_clock_reset (
   logic phase_mark;
   logic [STOP_CYCLES-1:0] request_age;
   logic entry_clocked;
+  logic [3:0] east_seen;
   logic divider_enable;
   logic divider_clear;
   logic [1:0] count;
@@ -107,10 +110,16 @@ module llr_clock_reset (
     end
   end
 
-  // Stop only once both divided domain resets have been clocked in. After
-  // power-up the age alone can claim a finished entry, and the divider would
-  // then stop with rst_sw and rst_rb never taken.
-  assign entry_clocked = rst_sw_q & rst_rb_q;
+  // Stop only once both divided domain resets have been clocked in and the
+  // east handshake outputs are seen idle. After power-up the age and the
+  // domain reset flops can all claim a finished entry that no divided edge
+  // has clocked, and the east outputs would then hold their power-up values
+  // through the whole reset, which the crossbar takes as transfers.
+  always_ff @(posedge clk_link_g) begin
+    east_seen <= east_handshake;
+  end
+
+  assign entry_clocked = rst_sw_q & rst_rb_q & ~|east_seen;
   assign divider_enable = ~(reset_request & request_age[RUN_CYCLES-1] & entry_clocked);
   assign divider_clear = reset_request & request_age[STOP_CYCLES-1] & entry_clocked;
 

@@ -145,6 +145,7 @@ module usakos_llr
     .pclk(pclk),
     .scan_clk(scan_clk),
     .scan_mode(scan_mode),
+    .east_handshake({xb_eg_ready, xb_eg_credit_valid, xb_eg_link_up, xb_ig_valid}),
     .clk_link_g(clk_link_g),
     .clk_sw(clk_sw),
     .clk_rb(clk_rb),
