@@ -44,12 +44,11 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# floorplan
+# ORFS sizes a first outline from these, and floorplan.tcl replaces it with
+# the outline derived from the same targets on the grid that the SRAMs need.
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 1.6
 export CORE_MARGIN = 2.16
-export LLR_UTILIZATION = 0.52
-export LLR_ASPECT = 1.6
 export PRE_FLOORPLAN_TCL = $(LLR_FLOW)/scan_swap.tcl
 export FOOTPRINT_TCL = $(LLR_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -62,6 +61,11 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.56
+
+# Place for timing alone. The routability mode took 3.6 of 14.5 minutes and
+# left clk_link at +10 ps against +29 ps without it, and global routing of
+# either placement has no overflow.
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(LLR_FLOW)/place.tcl
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1

@@ -21,8 +21,8 @@ foreach inst [$block getInsts] {
 # Widths step by 0.432 um (8 sites, 9 M5 tracks). Heights step by whole rows
 # with a row count of 4 mod 8, which leaves the mirrored north SRAMs, flush
 # with the top edge, with their M4 pins on the M4 tracks.
-set utilization $::env(LLR_UTILIZATION)
-set aspect $::env(LLR_ASPECT)
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set aspect $::env(CORE_ASPECT_RATIO)
 set margin $::env(CORE_MARGIN)
 set row_height 0.27
 set x_step 0.432
