@@ -66,10 +66,14 @@ module llr_tx_link
   logic [2:0] link_phase;
   logic [2:0] phase_next;
   logic load_word;
-  logic [LANES-1:0] lane;
+  logic [LANES-1:0] lane_next;
+  logic first_next;
   logic first_beat;
   logic last_beat;
   logic [1:0] slot_kind;
+  logic [1:0] kind_next;
+  logic [LANES-1:0] data_lane;
+  logic control_first;
   wire [WORD_W-1:0] gearbox;
   logic [LINK_W-1:0] control_beat;
   logic [LINK_W-1:0] beat;
@@ -86,19 +90,19 @@ module llr_tx_link
 
   // step the link phase and decode it one cycle ahead
   assign phase_next = link_phase + 3'd1;
+  assign lane_next = LANES'(1) << (phase_next[1:0] - 2'd1);
+  assign first_next = phase_next == 3'd1;
 
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
       link_phase <= 3'd0;
       load_word <= 1'b0;
-      lane <= '0;
       first_beat <= 1'b0;
       last_beat <= 1'b0;
     end else begin
       link_phase <= phase_next;
       load_word <= phase_next[1:0] == 2'd0;
-      lane <= LANES'(1) << (phase_next[1:0] - 2'd1);
-      first_beat <= phase_next == 3'd1;
+      first_beat <= first_next;
       last_beat <= phase_next == 3'd0;
     end
   end
@@ -122,11 +126,19 @@ module llr_tx_link
     assign gearbox[group*LINK_W +: LINK_W] = gearbox_q;
   end
 
+  assign kind_next = load_word && link_phase == 3'd0 ? word_kind : slot_kind;
+
+  // Decode the beat selects with the slot kind one cycle ahead, so that the
+  // 256-bit beat mux hangs off flops with no decode in front.
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
       slot_kind <= KIND_IDLE;
-    end else if (load_word && link_phase == 3'd0) begin
-      slot_kind <= word_kind;
+      data_lane <= '0;
+      control_first <= 1'b0;
+    end else begin
+      slot_kind <= kind_next;
+      data_lane <= kind_next[1] ? lane_next : '0;
+      control_first <= first_next && kind_next == KIND_CONTROL;
     end
   end
 
@@ -145,13 +157,13 @@ module llr_tx_link
     control_beat[CC_CREDIT_LSB +: NUM_VC*CREDIT_W] = ctl_cell.credits;
   end
 
-  assign ctl_taken = first_beat & (slot_kind == KIND_CONTROL);
+  assign ctl_taken = control_first;
 
   // select the beat, zero outside data and control beats
   always_comb begin
     beat = ctl_taken ? control_beat : '0;
     for (int index = 0; index < LANES; index++) begin
-      if (lane[index] && slot_kind[1]) begin
+      if (data_lane[index]) begin
         beat = beat | gearbox[index*LINK_W +: LINK_W];
       end
     end
