@@ -381,6 +381,15 @@ worst case.
      - The counter steps to 1, 2 and 3 and parks. Both divided clocks stay
        low.
 
+The divider parks only once ``rst_sw`` and ``rst_rb`` have been clocked in
+and a ``clk_link`` register sees the east handshake outputs
+(``xb_eg_ready``, ``xb_eg_credit_valid``, ``xb_eg_link_up`` and
+``xb_ig_valid``) all low. In an entry from a running link both hold long
+before edge 24, so the table is unchanged. After power-up the sequencer
+flops can start in any state and claim an entry already finished, and this
+test keeps the divided clocks running until the east pin flops have been
+cleared.
+
 ``rst_n`` exit
 ~~~~~~~~~~~~~~
 
@@ -1318,7 +1327,7 @@ scan flop pair. Every other reset is synchronous, and the east handshake
 outputs are ordinary scan flops.
 
 The scan flops are stitched on the netlist into 16 chains by location
-(``scan_in[15:0]`` to ``scan_out[15:0]``), about 1,260 flops each. A lockup
+(``scan_in[15:0]`` to ``scan_out[15:0]``), about 1,255 flops each. A lockup
 latch is inserted wherever a chain passes from one clock tree to another.
 Clock gates (``llr_icg``) take ``scan_en`` as their test enable. The scan
 ports stand in the RTL, with ``scan_out`` tied low there.
