@@ -71,5 +71,6 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # clock tree; the SDC is read again once the tree is built
+export PRE_CTS_TCL = $(LLR_FLOW)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LLR_FLOW)/post_cts.tcl

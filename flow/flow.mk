@@ -23,7 +23,7 @@ FLOORPLAN_INPUTS = $(FLOW_COMMON) $(FLOW_RESULTS)/1_synth.odb \
 PLACE_INPUTS = $(FLOW_COMMON) $(FLOW_RESULTS)/2_floorplan.odb \
   $(LLR_ROOT)/flow/place.tcl
 CTS_INPUTS = $(FLOW_COMMON) $(FLOW_RESULTS)/3_place.odb \
-  $(LLR_ROOT)/flow/post_cts.tcl
+  $(LLR_ROOT)/flow/cts.tcl $(LLR_ROOT)/flow/post_cts.tcl
 
 # Run stage $(1) with ORFS targets $(2) unless the SHA-256 of files $(3),
 # with the tool versions, matches the one recorded by its last good run and
