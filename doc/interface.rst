@@ -308,7 +308,9 @@ writes. A write to a read-only register without a clearing rule (``ID``,
 ``STATUS``, ``LINK_STATUS``) is ignored without an error.
 
 Registers at 0x000 and 0x004 live on ``pclk`` and end the access in the
-cycle after the setup phase. Every register from 0x100 up lives in the
+cycle after the setup phase, except that an access whose setup phase falls
+in the first two ``pclk`` cycles after ``presetn`` rises takes one wait
+state. Every register from 0x100 up lives in the
 ``clk_sw`` domain and is reached through the four-phase handshake, so
 ``apb_pready`` comes several ``pclk`` cycles later. The wait is normally 3
 to 5 ``pclk`` cycles and never more than 10 while the link is out of reset.
@@ -595,9 +597,10 @@ resource in the same cycle or while one is in flight.
    * - APB access in the first ``pclk`` cycle after ``rst_n`` rises
      - Ends with ``apb_pslverr`` until the synchronized ``link_in_reset``
        clears, and is serviced normally from then on.
-   * - APB access in the first ``pclk`` cycle after ``presetn`` is
-       released
-     - Serviced normally. A link-register access first waits for an
+   * - APB access whose setup phase falls in the first two ``pclk`` cycles
+       after ``presetn`` rises
+     - Served with the right data and no error, with one wait state on a
+       ``pclk`` register. A link-register access first waits for an
        acknowledge left over from a cut-off handshake to drop.
    * - link-register write cut off by ``presetn``
      - The order is free. The write may or may not take effect.
