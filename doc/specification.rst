@@ -79,27 +79,29 @@ the replay buffer's hold register.
 
 ``NAK_RANGES`` is therefore set to 8, the value within the allowed 8 to 32
 that comes nearest the planned size. The same flow on the RTL with 8 ranges
-(commit aa68423) gave the second column, 1,606 logic cells fewer.
+(commit aa68423) gave 1,606 logic cells fewer. The second column is the
+present RTL (commit eab680c), which also registers the transmit lane
+select.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
    * - Count
-     - 16 ranges
-     - 8 ranges
+     - 16 ranges, 768f14b
+     - 8 ranges, eab680c
    * - logic cells, buffers excluded
      - 70,534
-     - 68,928
+     - 69,222
    * - buffers
      - 5,323
-     - 5,024
+     - 5,107
    * - cells in all, with buffers and the eight SRAMs
      - 75,857
-     - 73,952
+     - 74,329
    * - flops with synchronous or no reset
      - 20,265
-     - 20,107
+     - 20,112
    * - flops with asynchronous inputs
      - 8
      - 8
@@ -108,13 +110,13 @@ that comes nearest the planned size. The same flow on the RTL with 8 ranges
      - 66
    * - SLVT share of the cells (limit 28%)
      - 11.2%
-     - 9.1%
+     - 13.9%
    * - cell area, before the scan swap
      - 11,260 um2
-     - 11,047 um2
+     - 11,104 um2
    * - cell area, after the scan swap
      - 12,966 um2
-     - 12,742 um2
+     - 12,798 um2
    * - SRAM area
      - 11,236 um2
      - 11,236 um2
@@ -466,8 +468,10 @@ edges after ``presetn`` falls.
 So ``presetn`` must stay low for at least 4 ``pclk`` cycles, and ``pclk``
 must run during the reset. After a shorter reset the first link access
 still waits for the acknowledge to drop before it raises its request, so
-the handshake stays correct, but the access takes longer. An access may
-start in the first ``pclk`` cycle after the synchronizer releases.
+the handshake stays correct, but the access takes longer. The APB side
+leaves reset on the second ``pclk`` rising edge after ``presetn`` rises. An
+access whose setup phase falls in the first two ``pclk`` cycles after
+``presetn`` rises is still served, with one extra wait state.
 
 Flit format
 -----------
@@ -1168,10 +1172,10 @@ That row count keeps the M4 pins of the mirrored north SRAMs, which are
 flush with the top edge, on the M4 tracks. A margin of 2.16 um surrounds the
 core.
 
-With ``NAK_RANGES`` at 8 the cells after the scan swap and the eight
+On the present RTL the cells after the scan swap and the eight
 ``fakeram_256x128`` macros (16.72 x 84.0 um each) take the areas given in
 the Size table. The core comes to 169.776 um wide and 271.08 um tall (1,004
-rows) at 52.1% utilization, and the die to 174.096 x 275.40 um. The
+rows) at 52.2% utilization, and the die to 174.096 x 275.40 um. The
 netlist with 16 ranges gave a core of 170.64 x 273.24 um.
 
 The script places the two west SRAM columns in the least room that holds the
@@ -1185,7 +1189,7 @@ column 2. Room left over widens the strips and channels.
 
    * - Across the core, west to east
      - Least width (um)
-     - 8 ranges (um)
+     - Present RTL (um)
      - Contents
    * - west strip
      - 23
