@@ -7,9 +7,9 @@ the table shows. Rows DR-01 to DR-15 come from the review of the first plan.
 Rows R2-1 to R2-4 come from the later changes to start-up, restart and
 reset, and rows L1, L2, M4 and M5 from the protocol models, whose findings
 changed the design. The covering tests are testbench runs (``test=``
-names), the model runs of ``make model``, and flow runs. No testbench run
-aims at the exact ``clk_sw`` edges of M4 and M5, and their traces are kept
-in ``tests/cases``.
+names), the model runs of ``make model``, and flow runs. The cases run
+sends the ACK of M4 and M5 at 16 and 24 offsets around the critical
+``clk_sw`` edge.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +183,7 @@ in ``tests/cases``.
      - serious
      - The timer step counts an ACK of the same cycle as progress. The model
        checked a guard on the go-back load instead.
-     - issue pipeline model, with the guard
+     - ``test=cases``, issue pipeline model with the guard
    * - M5
      - A selective range acknowledged one cycle before its promotion ran
        from the present oldest number, behind which its last lay, and
@@ -191,4 +191,4 @@ in ``tests/cases``.
      - serious
      - A cut range starts at the oldest number against which its offsets
        were taken.
-     - issue pipeline model
+     - ``test=cases``, issue pipeline model
