@@ -99,7 +99,8 @@ be unknown after reset.
      - in
      - 3
      - ``clk_sw``
-     - VC of the flit, the same on all four beats.
+     - VC of the flit, the same on all four beats. The slice takes it
+       from beat 0 and does not check the other beats.
    * - ``xb_eg_data``
      - in
      - 512
@@ -142,7 +143,8 @@ be unknown after reset.
      - out
      - 3
      - ``clk_sw``
-     - VC of the flit, the same on all four beats.
+     - VC of the flit, the same on all four beats. The slice takes it
+       from beat 0 and does not check the other beats.
    * - ``xb_ig_data``
      - out
      - 512
@@ -503,8 +505,7 @@ value clears it.
      - replay timer expiries
    * - 0x1B0
      - ``EG_FORMAT_ERRORS``
-     - egress flits with a non-zero link field, ``xb_eg_last`` off beat 3,
-       or a VC that changes within the flit
+     - egress flits with a non-zero link field or ``xb_eg_last`` off beat 3
    * - 0x1B4
      - ``LINK_RESTARTS``
      - transitions from UP to INIT, for a far-end restart or a cleared
