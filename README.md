@@ -12,36 +12,40 @@ credits travel in control cells. `clk_sw` (500 MHz) and `clk_rb` (250 MHz)
 are divided on the block from `clk_link`, and an APB port on `pclk` holds
 the timers, thresholds and counters.
 
-![placement](runs/r01_place.png)
+![placement](runs/r02_place.png)
 
 The design is **not signed off**. It is synthesized and placed at full size
-on the designed floorplan. The clock tree, routing, GDS and the whole
-sign-off run have not been done yet.
+on the designed floorplan, and a trial global route has no overflow. A clock
+tree was built only as a trial on a copy of the placed database. Detailed
+routing, GDS and the whole sign-off run have not been done yet.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, `func`, SS, 5% OCV | slack >= 0 | placed, ideal clocks: clk_link +10.4 ps, clk_sw +329.4 ps, clk_rb +732.2 ps, pclk +4146 ps | r01 |
+| setup, `func`, SS, 5% OCV | slack >= 0 | placed, ideal clocks: clk_link +33.4 ps, clk_sw +351.7 ps, clk_rb +661.4 ps, pclk +4150 ps | r02 |
 | setup, `shift` | slack >= 0 | not measured | |
-| hold, SS and FF | slack >= 0 | placed, before the tree: SS +12.2 ps, FF -1.5 ps | r01 |
-| skew within each domain | <= 80 ps | not measured, no tree yet | |
-| insertion clk_link / clk_sw, clk_rb | <= 350 / 420 ps | not measured, no tree yet | |
-| crossing skew at SS and FF | <= 80 ps | not measured, no tree yet | |
-| SLVT share of cells | <= 28% | 11.2% at synthesis (16 NAK ranges) | first synthesis |
-| outline | 1.6:1, long sides west and east, 52% | core 169.8 x 271.1 um (1.597:1), 52.1% | r01 |
-| routing layers | signals M1 to M7, power M8 and M9 | set in the flow, not routed yet | |
+| hold, SS and FF | slack >= 0 | placed, before the tree and hold repair: SS +2.4 ps, FF -6.2 ps | r02 |
+| skew within each domain | <= 80 ps | trial tree, placement parasitics: 71 / 48 / 51 ps at SS, 70 / 43 / 37 ps at FF | r03 |
+| insertion clk_link / clk_sw, clk_rb | <= 350 / 420 ps | trial tree: **464 / 464 / 460 ps at SS (missed)**, 302 / 295 / 290 ps at FF | r03 |
+| crossing skew at SS and FF | <= 80 ps | trial tree: 51 ps at SS, 45 ps at FF | r03 |
+| SLVT share of cells | <= 28% | 13.9% at synthesis, 8.93% after the trial tree | r02, r03 |
+| outline | 1.6:1, long sides west and east, 52% | core 169.8 x 271.1 um (1.597:1), 52.22% | r02 |
+| routing layers | signals M1 to M7, power M8 and M9 | set in the flow; trial global route on M2 to M7, no overflow | r02 |
 | static IR drop, 5 mW per SRAM | <= 3% per rail | not measured | |
-| size | about 50,000 cells planned | 73,952 cells with buffers and SRAMs, about 68,900 logic cells (NAK_RANGES 8) | r01 |
+| size | about 50,000 cells planned | 74,329 cells with buffers and SRAMs, 69,222 logic cells (NAK_RANGES 8) | r02 |
 | `tx_cycles_per_flit` | <= 8.0 | 8.0 | bench, test=workload |
 | `rx_cycles_per_flit` | <= 8.0 | 8.0 | bench, test=workload |
 | `replay_resume_idle_beats` | 0 | 0 | bench |
 | `nak_to_replay_cycles` | <= 32 | 31 | bench |
 | divider phase after every reset release and scan exit | passes | passes | tests/divider_phase |
+| scan shift through every chain | passes | passes on the 16 chains of the trial tree database | r03 |
+| bench runs | every run passes | 11 of 12; the resets run is pending (below) | bench |
 
 Figures that involve the SRAM rest on its typical-only timing view and are
-estimates. The bench figures come from `signoff run --only bench` on the
-RTL of the landing commit.
+estimates. The clock figures of r03 use placement parasitics and are
+estimates too. The bench figures come from `signoff run --only bench` on
+the RTL of the landing commit.
 
 ## Tools
 
@@ -81,7 +85,9 @@ The test command is `make ci`.
 ## Open items
 
 - Clock tree, routing, GDS and a whole `signoff run` in both modes.
-- Scan chain stitching into 16 chains and the scan shift simulation on the final netlist.
+- Scan stitching is written and tested on a copy of the placed database, but not yet a hook of the flow, so the flow's placed database has unstitched scan flops.
+- Clock insertion misses its SS limit on all three clocks in the trial tree (r03).
+- The resets run of the bench expects no wait state on an APB access whose setup phase falls in the first two pclk cycles after `presetn` rises. The interface gives that access one wait state, so the run's check is to be changed; it stands in `signoff/pending`. Mutants are not yet in CI, since they need every bench run to pass.
 - The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and the crossing-skew report.
 - Coverage and the RTL freeze.
 
