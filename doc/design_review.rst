@@ -198,17 +198,23 @@ sends the ACK of M4 and M5 at 16 and 24 offsets around the critical
        CRC errors, and with the last beat repeated its first eight beats
        are delivered as a good flit.
      - minor
-     - Open. The specification makes such a flit one bad flit, which needs
-       each verdict held until the next valid beat shows ``pcs_rx_sof``,
-       without bound on an idle link. The rule is to be settled before a
-       change.
-     - ``test=errors`` (fails, pending)
+     - Beats after the eighth stay out of the store and the CRC and make
+       the flit one bad flit, counted once. The verdict also looks at the
+       beat after the eighth, which is already in the pin register, so it
+       comes no later. A ninth beat after an idle cycle is counted as a CRC
+       error of its own, and the flit before it stays delivered, because a
+       verdict held on an idle link would leave the last cell received
+       unapplied. With a held verdict the goback, selective, errors and
+       resets runs did not drain.
+     - ``test=errors``, which sends the ninth beat straight after the
+       eighth only
    * - B2
      - An ID or STATUS read whose setup phase ends on the first ``pclk``
        edge after ``presetn`` rises takes two wait states. The interface
        gives one.
      - minor
-     - Open. The two-flop ``presetn`` synchronizer holds the access logic
-       in reset through the second edge, so one wait state cannot be given
-       there.
-     - ``test=resets`` (fails, pending)
+     - The response registers answer ``ID`` and ``STATUS`` on the second
+       edge, while the synchronized reset still holds the access logic,
+       when the setup phase was seen on the first edge. The two-flop
+       ``presetn`` synchronizer is unchanged.
+     - ``test=resets``

@@ -590,6 +590,12 @@ resource in the same cycle or while one is in flight.
      - The range may still be replayed, at most from the oldest
        unacknowledged number before that ACK up to the range's last number.
        The far end discards these flits as duplicates.
+   * - received flit with valid beats after the eighth and before the
+       next ``pcs_rx_sof``
+     - One bad flit, counted once in ``RX_CRC_ERRORS`` and handled as
+       missing. If the ninth beat comes after a cycle with ``pcs_rx_valid``
+       low, the first eight beats have already been delivered as a good
+       flit, and the later beats count as one CRC error of their own.
    * - ``xb_ig_ready`` low with the receive store full
      - The arriving data flit is dropped whole, counted in ``RX_DROPS``,
        sets ``IRQ_STATUS.rx_drop`` and is handled as missing.

@@ -456,7 +456,8 @@ edges after ``presetn`` falls.
    * - Edge
      - Event
    * - 1
-     - Every APB-side flop clears, and the handshake request drops.
+     - Every APB-side flop clears, apart from the setup-phase flop of the
+       early ``ID`` and ``STATUS`` answer, and the handshake request drops.
    * - 1 to 2
      - The link side sees the request low after its two-flop ``clk_sw``
        synchronizer and drops its acknowledge on the next ``clk_sw`` edge,
@@ -472,6 +473,19 @@ the handshake stays correct, but the access takes longer. The APB side
 leaves reset on the second ``pclk`` rising edge after ``presetn`` rises. An
 access whose setup phase falls in the first two ``pclk`` cycles after
 ``presetn`` rises is still served, with one extra wait state.
+
+A setup phase on the second edge is decoded from its access phase on the
+third edge, the first that the access logic runs. A setup phase on the
+first edge would wait for that third edge too, which is two wait states, so
+``ID`` and ``STATUS`` are answered by the response registers on the second
+edge instead. While the synchronized reset is still set, they load
+``apb_pready`` and the read data when the access phase of such a register
+is on the bus and its setup phase was seen on the edge before, also under
+the synchronized reset. The APB master is reset by ``presetn`` too, so a
+setup phase seen in that window follows the release of ``presetn``, and the
+synchronizer itself is unchanged. The flop that records the setup phase has
+no reset and is low one edge after ``apb_psel`` falls. Link registers and
+errors are still answered from the third edge.
 
 Flit format
 -----------
@@ -958,6 +972,24 @@ any beat counts as an FEC error, and a flit with a CRC mismatch and no FEC
 flag counts as a CRC error. A flit of type 00 or 11 with a good CRC is
 handled as a CRC error. Good control cells go to ``llr_ack_ctrl``. Good data
 flits go to the three-flit store.
+
+Valid beats after the eighth and before the next ``pcs_rx_sof`` belong to
+the flit that the eighth beat ended. They are not written to the store, and
+the flit counts once, as a CRC error unless one of its first eight beats
+carries ``pcs_rx_fec_err``. The verdict is formed while the beat
+after the eighth is in the pin register, so a ninth beat that follows the
+eighth directly makes the flit bad at no cost in latency, and the flit is
+dropped and handled as missing. A good verdict is not held on an idle link.
+If the ninth beat comes after one or more cycles with ``pcs_rx_valid`` low,
+the first eight beats have already been taken as a good flit. The ninth
+beat then gives a CRC error of its own two cycles after it reaches the pins,
+which in go-back mode also sends a NAK, and the flit stays delivered
+although the rule makes it bad. Holding every good verdict until the next
+valid beat shows ``pcs_rx_sof`` would cover this case as well. On an idle
+link, however, the last flit or cell would then wait for the far end's next
+refresh cell, which would itself wait for the one after, so the last cell
+received would never be applied, and the NAK-to-replay count below would not
+hold for a NAK cell followed by an idle slot.
 
 The store releases each 512-bit part as it leaves on the ingress port.
 Good data flits in order (in selective mode, any good new flit) leave as

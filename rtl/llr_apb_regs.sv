@@ -139,6 +139,19 @@ module llr_apb_regs
   assign local_status = aligned && apb_paddr[11:2] == 10'd1;
   assign access_index = apb_paddr[7:2];
 
+  // Serve ID and STATUS on the edge that the synchronizer still holds, when
+  // their setup phase came on the edge before. The master shares presetn, so
+  // a setup phase seen in that window follows the release. The setup flop
+  // takes no reset and is low one edge after psel falls.
+  logic early_setup;
+  logic early_local;
+
+  assign early_local = apb_reset & early_setup & apb_psel & apb_penable & (local_id | local_status);
+
+  always_ff @(posedge pclk) begin
+    early_setup <= apb_reset & apb_psel & ~apb_penable;
+  end
+
   always_comb begin
     link_access = 1'b0;
     if (aligned && apb_paddr[11:8] == 4'h1) begin
@@ -159,9 +172,12 @@ module llr_apb_regs
       request_index <= '0;
       request_wdata <= '0;
       request_write <= 1'b0;
-      apb_pready <= 1'b0;
+      apb_pready <= early_local;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
+      if (early_local && !apb_pwrite) begin
+        apb_prdata <= local_id ? ID_VALUE : {29'd0, status_sync};
+      end
     end else begin
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;

@@ -97,16 +97,25 @@ module llr_rx_link
   end
 
   // beat framing
+  // Valid beats after the eighth and before the next sof belong to the flit
+  // just ended. They stay out of the store and the CRC and make that flit
+  // bad, counted once, on the first of them.
   logic [2:0] next_index;
+  logic complete;
+  logic overrun;
   logic framing_bad;
   logic fec_seen;
   logic [2:0] index;
+  logic extra;
+  logic first_extra;
   logic start;
 
   assign index = in_sof ? 3'd0 : next_index;
-  assign start = in_valid && index == 3'd0;
+  assign extra = in_valid && !in_sof && complete;
+  assign first_extra = extra && !overrun;
+  assign start = in_valid && index == 3'd0 && !extra;
 
-  assign beat_valid = in_valid;
+  assign beat_valid = in_valid && !extra;
   assign beat_index = index;
   assign beat_last = in_valid && index == 3'd7;
   assign beat_abort = in_valid && in_sof && next_index != 3'd0;
@@ -115,12 +124,18 @@ module llr_rx_link
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
       next_index <= 3'd0;
+      complete <= 1'b0;
+      overrun <= 1'b0;
       framing_bad <= 1'b0;
       fec_seen <= 1'b0;
     end else if (in_valid) begin
-      next_index <= index + 3'd1;
-      framing_bad <= start ? !in_sof : framing_bad;
-      fec_seen <= start ? in_fec : fec_seen || in_fec;
+      overrun <= extra;
+      if (!extra) begin
+        next_index <= index + 3'd1;
+        complete <= index == 3'd7;
+        framing_bad <= start ? !in_sof : framing_bad;
+        fec_seen <= start ? in_fec : fec_seen || in_fec;
+      end
     end
   end
 
@@ -160,7 +175,7 @@ module llr_rx_link
       step_fec <= 1'b0;
       step_framing <= 1'b0;
     end else begin
-      step_valid <= in_valid && index != 3'd7;
+      step_valid <= beat_valid && index != 3'd7;
       step_first <= start;
       step_last <= beat_last;
       step_abort <= beat_abort;
@@ -213,15 +228,25 @@ module llr_rx_link
   end
 
   // verdict, with an unknown type counted as a CRC error
+  // The beat after the last one is in the pin register when the verdict is
+  // formed, so a ninth beat straight after the eighth turns the verdict bad
+  // with no added cycle. A ninth beat after an idle cycle comes too late for
+  // that verdict and gives a bad verdict of its own.
   logic crc_ok;
   logic header_ctrl;
   logic cell_clock;
-
   logic type_ok;
+  logic clean_last;
+  logic other_error;
 
   assign crc_ok = crc_next == 64'd0;
   assign header_ctrl = header[HDR_TYPE_LSB +: 2] == TYPE_CTRL;
   assign type_ok = header_ctrl || header[HDR_TYPE_LSB +: 2] == TYPE_DATA;
+
+  // form every term but the CRC compare ahead, so it stays the late input
+  assign clean_last = step_last && type_ok && !step_fec && !step_framing && !first_extra;
+  assign other_error = (step_last || step_abort) && !step_fec && (!type_ok || step_framing || step_abort)
+                       || first_extra && !(step_last && step_fec);
 
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
@@ -230,9 +255,9 @@ module llr_rx_link
       verdict_crc_error <= 1'b0;
       verdict_fec_error <= 1'b0;
     end else begin
-      verdict_valid <= step_last || step_abort;
-      verdict_good <= step_last && crc_ok && type_ok && !step_fec && !step_framing;
-      verdict_crc_error <= (step_last || step_abort) && !step_fec && (!crc_ok || !type_ok || step_framing || step_abort);
+      verdict_valid <= step_last || step_abort || first_extra;
+      verdict_good <= clean_last && crc_ok;
+      verdict_crc_error <= step_last && !step_fec && !crc_ok || other_error;
       verdict_fec_error <= (step_last || step_abort) && step_fec;
     end
   end

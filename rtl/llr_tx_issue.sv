@@ -103,21 +103,26 @@ module llr_tx_issue
   end
 
   // gains against the last accepted counts
-  logic [CREDIT_W-1:0] last_count [NUM_VC];
+  // Each VC keeps its own registers, so synthesis names them per VC.
   logic [CREDIT_W-1:0] gain [NUM_VC];
 
-  always_ff @(posedge clk_sw) begin
-    for (int v = 0; v < NUM_VC; v++) begin
+  for (genvar v = 0; v < NUM_VC; v++) begin : g_gain
+    logic [CREDIT_W-1:0] last_count;
+    logic [CREDIT_W-1:0] count;
+
+    always_ff @(posedge clk_sw) begin
       if (clear) begin
-        last_count[v] <= '0;
-        gain[v] <= '0;
+        last_count <= '0;
+        count <= '0;
       end else if (peer_valid_q) begin
-        gain[v] <= peer_credits_q[v] - last_count[v];
-        last_count[v] <= peer_credits_q[v];
+        count <= peer_credits_q[v] - last_count;
+        last_count <= peer_credits_q[v];
       end else begin
-        gain[v] <= '0;
+        count <= '0;
       end
     end
+
+    assign gain[v] = count;
   end
 
   // slot decision
@@ -270,16 +275,20 @@ module llr_tx_issue
     end
   end
 
-  always_ff @(posedge clk_sw) begin
-    for (int v = 0; v < NUM_VC; v++) begin
+  for (genvar v = 0; v < NUM_VC; v++) begin : g_owed
+    logic [CREDIT_W-1:0] count;
+
+    always_ff @(posedge clk_sw) begin
       if (clear) begin
-        owed[v] <= credit_init[v];
+        count <= credit_init[v];
       end else if (return_now && return_grant[v]) begin
-        owed[v] <= owed_less[v];
+        count <= owed_less[v];
       end else begin
-        owed[v] <= owed_sum[v];
+        count <= owed_sum[v];
       end
     end
+
+    assign owed[v] = count;
   end
 
   always_ff @(posedge clk_sw) begin
