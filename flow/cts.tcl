@@ -5,7 +5,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set tree_buffer BUFx12_ASAP7_75t_SL
 set root_buffer BUFx24_ASAP7_75t_SL
-set gate_master ICGx4_ASAP7_75t_L
+set gate_master ICGx8DC_ASAP7_75t_L
 set mux_master AO22x2_ASAP7_75t_L
 
 # Estimate clock wires on M5, whose resistance is under half the
@@ -52,8 +52,9 @@ foreach iterm [concat $divider $srams] {
 }
 puts "cts: [llength $divider] divider flops and [llength $srams] SRAM clock pins held off the trees"
 
-# Put the clock muxes and the clock gates in LVT, and the gates at x4.
-# The x1 that the RTL names is too weak to drive its group of registers.
+# Put the clock muxes and the clock gates in LVT, and the gates at x8.
+# At x4 a copy drove its group with 115 ps of slew at the typical corner,
+# against the 60 ps that the clock pins allow.
 set gates 0
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -66,31 +67,35 @@ foreach which {link sw rb pclk} {
 }
 puts "cts: $gates clock gates set to $gate_master, clock muxes to $mux_master"
 
-# Return groups of at most size sink points {iterm x y}, split in halves
-# across the wider side of their box until each group fits.
-proc cts_split {points size} {
+# Return groups of at most size sink points {iterm x y}, no wider and
+# taller together than span, split in halves across the wider side of
+# their box until each group fits.
+proc cts_split {points size span} {
   set count [llength $points]
-  if {$count <= $size} {
-    return [list $points]
-  }
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= 1 || ($count <= $size && $width + $height <= $span)} {
+    return [list $points]
+  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $points]
-  set groups [expr {($count + $size - 1) / $size}]
+  set groups [expr {max(2, ($count + $size - 1) / $size)}]
   set first [expr {($count * ($groups / 2)) / $groups}]
-  return [concat [cts_split [lrange $sorted 0 [expr {$first - 1}]] $size] \
-    [cts_split [lrange $sorted $first end] $size]]
+  return [concat [cts_split [lrange $sorted 0 [expr {$first - 1}]] $size $span] \
+    [cts_split [lrange $sorted $first end] $size $span]]
 }
 
 # Split every clock gate into one copy per group of about 20 nearby
 # registers, each placed at its group's centre. A single gate for up to
 # 516 registers across the die put a whole tree under it, and the builder
 # padded the ungated branches to that depth. A copy is then a leaf driver,
-# as deep as the tree's own leaf buffers.
+# as deep as the tree's own leaf buffers. Groups are also kept within
+# 40 um of half perimeter, since every copy over 60 ps of clock slew at
+# the typical corner drove a group more than 60 um across.
 set group_size 20
+set group_span [expr {40 * $dbu}]
 set gate_list {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -106,7 +111,7 @@ foreach gate $gate_list {
     lassign [[$iterm getInst] getLocation] x y
     lappend points [list $iterm $x $y]
   }
-  set groups [cts_split $points $group_size]
+  set groups [cts_split $points $group_size $group_span]
   set index 0
   foreach group $groups {
     set sum_x 0
@@ -161,10 +166,25 @@ set root_nets [lmap which {link sw rb pclk} {$mux($which) getName}]
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -distance_between_buffers 60 \
   -clk_nets $root_nets
 
-# Clock the divider straight from the port, as the first sink of the
-# link clock.
+# Clock the divider from the port through one SLVT buffer beside its
+# flops, ahead of every tree. Sign-off wants a buffer between a switching
+# port and its registers.
+set sum_x 0
+set sum_y 0
 foreach iterm $divider {
-  $iterm connect $link_port
+  lassign [[$iterm getInst] getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set divider_buffer [odb::dbInst_create $block [$db findMaster $tree_buffer] clock_divider_buffer]
+set divider_net [odb::dbNet_create $block clock_divider]
+$divider_net setSigType CLOCK
+[$divider_buffer findITerm A] connect $link_port
+[$divider_buffer findITerm Y] connect $divider_net
+$divider_buffer setLocation [expr {$sum_x / [llength $divider]}] [expr {$sum_y / [llength $divider]}]
+$divider_buffer setPlacementStatus PLACED
+foreach iterm $divider {
+  $iterm connect $divider_net
 }
 
 # Drive the trunk from each mux to its tree's root buffer, near the middle
@@ -244,7 +264,7 @@ proc cts_tree_levels {root gates} {
 # early enough, usually one that feeds the word clock gates.
 set stage_delay 25.0
 set last_stage_delay 38.0
-set rb_mean [cts_mean_arrival clk_rb $link_port]
+set rb_mean [cts_mean_arrival clk_rb $divider_net]
 set sources {}
 foreach level [cts_tree_levels $mux(rb) 0] {
   foreach inst $level {
@@ -296,10 +316,10 @@ foreach iterm $srams {
 # that is early gets buffers at its root. One that is late stays so, since
 # every tree is already SLVT.
 set tolerance 10.0
-set link_mean [cts_mean_arrival clk_link $link_port]
+set link_mean [cts_mean_arrival clk_link $divider_net]
 puts [format "cts: clk_link mean arrival %.1f ps" $link_mean]
 foreach which {sw rb} {
-  set mean [cts_mean_arrival clk_$which $link_port]
+  set mean [cts_mean_arrival clk_$which $divider_net]
   set start $mean
   set added 0
   while {$mean < $link_mean - $tolerance && $added < 4} {
@@ -313,7 +333,7 @@ foreach which {sw rb} {
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name clock_delay_${which}_$added
     incr added
-    set mean [cts_mean_arrival clk_$which $link_port]
+    set mean [cts_mean_arrival clk_$which $divider_net]
   }
   puts [format "cts: clk_%s mean arrival %.1f ps, was %.1f, %d delay buffers" $which $mean $start $added]
 }
@@ -322,7 +342,7 @@ foreach which {sw rb} {
 # asynchronous in func mode, but in shift every tree runs on scan_clk, and
 # the pclk registers, about 220 ps ahead of the others, missed hold on up
 # to 528 paths into the other trees and at apb_irq.
-set mean [cts_mean_arrival pclk $link_port]
+set mean [cts_mean_arrival pclk $divider_net]
 set start $mean
 set added 0
 foreach load [$mux(pclk) getITerms] {
@@ -336,7 +356,7 @@ while {$mean < $link_mean - $tolerance && $added < 16} {
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name clock_delay_pclk_$added
   incr added
-  set mean [cts_mean_arrival pclk $link_port]
+  set mean [cts_mean_arrival pclk $divider_net]
 }
 puts [format "cts: pclk mean arrival %.1f ps, was %.1f, %d delay buffers" $mean $start $added]
 
@@ -356,7 +376,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     set groups [dict create]
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
       set net [[sta::sta_to_db_pin $pin] getNet]
-      if {$net eq $link_port} continue
+      if {$net eq $divider_net} continue
       set driver [[cts_driver $net] getInst]
       set arrival [get_property $pin arrival_max_rise]
       lappend arrivals $arrival

@@ -27,7 +27,7 @@ PLACE_INPUTS = $(FLOW_COMMON) $(FLOW_RESULTS)/2_floorplan.odb \
 CTS_INPUTS = $(FLOW_COMMON) $(CLOCK_CONFIG) $(FLOW_RESULTS)/3_place.odb \
   $(LLR_ROOT)/flow/cts.tcl $(LLR_ROOT)/flow/post_cts.tcl
 HOLD_INPUTS = $(FLOW_COMMON) $(CLOCK_CONFIG) $(FLOW_RESULTS)/4_1_cts.odb $(LLR_ROOT)/flow/hold.tcl \
-  $(LLR_ROOT)/constraints/usakos_llr_func_scan.sdc
+  $(LLR_ROOT)/constraints/usakos_llr_func_scan.sdc $(LLR_ROOT)/constraints/usakos_llr_shift.sdc
 ROUTE_INPUTS = $(FLOW_COMMON) $(ROUTE_CONFIG) $(FLOW_RESULTS)/4_cts.odb
 ECO_INPUTS = $(FLOW_COMMON) $(ROUTE_CONFIG) $(FLOW_RESULTS)/5_3_fillcell.odb $(LLR_ROOT)/flow/eco.tcl
 FINAL_INPUTS = $(FLOW_COMMON) $(ROUTE_CONFIG) $(FLOW_RESULTS)/5_route.odb $(LLR_ROOT)/flow/final.tcl
@@ -65,26 +65,39 @@ flow-place: flow-floorplan
 flow-cts: flow-place
 	$(call flow_stage,cts,do-cts,$(CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb)
 
-# Hold is repaired at the fast corner and then at the slow one, each in a
-# session with that corner alone, as sign-off times them. The stage reads
+# Hold is repaired in func mode at the fast corner and then at the slow
+# one, then in shift mode at both, each in a session with that corner and
+# mode alone, as sign-off times them. The stage reads
 # the tree's database and writes 4_cts.odb over ORFS's copy of it.
 flow-hold: flow-cts
 	$(call flow_stage,hold,run RUN_SCRIPT=$(LLR_ROOT)/flow/hold.tcl RUN_LOG_NAME_STEM=4_2_hold_fast \
-	  CORNERS=fast LLR_HOLD_INPUT=4_1_cts.odb LLR_HOLD_OUTPUT=4_2_hold_fast.odb && \
+	  CORNERS=fast LLR_HOLD_MODE=func LLR_HOLD_INPUT=4_1_cts.odb LLR_HOLD_OUTPUT=4_2_hold_fast.odb && \
 	  $(ORFS) run RUN_SCRIPT=$(LLR_ROOT)/flow/hold.tcl RUN_LOG_NAME_STEM=4_3_hold_slow \
-	  CORNERS=slow LLR_HOLD_INPUT=4_2_hold_fast.odb LLR_HOLD_OUTPUT=4_cts.odb,$(HOLD_INPUTS),$(FLOW_RESULTS)/4_cts.odb)
+	  CORNERS=slow LLR_HOLD_MODE=func LLR_HOLD_INPUT=4_2_hold_fast.odb LLR_HOLD_OUTPUT=4_3_hold_slow.odb && \
+	  $(ORFS) run RUN_SCRIPT=$(LLR_ROOT)/flow/hold.tcl RUN_LOG_NAME_STEM=4_4_hold_shift_fast \
+	  CORNERS=fast LLR_HOLD_MODE=shift LLR_HOLD_INPUT=4_3_hold_slow.odb LLR_HOLD_OUTPUT=4_4_hold_shift_fast.odb && \
+	  $(ORFS) run RUN_SCRIPT=$(LLR_ROOT)/flow/hold.tcl RUN_LOG_NAME_STEM=4_5_hold_shift_slow \
+	  CORNERS=slow LLR_HOLD_MODE=shift LLR_HOLD_INPUT=4_4_hold_shift_fast.odb LLR_HOLD_OUTPUT=4_cts.odb,$(HOLD_INPUTS),$(FLOW_RESULTS)/4_cts.odb)
 
 flow-route: flow-hold
 	$(call flow_stage,route,do-route NUM_CORES=$(ROUTE_THREADS),$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_3_fillcell.odb)
 
 # The ECO repairs the slow corner and then the fast one, each alone in its
-# session. It reads the filled route and writes 5_route.odb over ORFS's copy
-# of it, so that the stage can run again from the same start.
+# sessions: one extracts the routed wires and times them, the next repairs
+# on that extraction and routes the changes. It reads the filled route and
+# writes 5_route.odb over ORFS's copy of it, so that the stage can run
+# again from the same start.
+ECO_RUN = $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(LLR_ROOT)/flow/eco.tcl
+
 flow-eco: flow-route
-	$(call flow_stage,eco,run RUN_SCRIPT=$(LLR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_slow \
-	  CORNERS=slow LLR_ECO_INPUT=5_3_fillcell.odb LLR_ECO_OUTPUT=5_4_eco_slow.odb && \
-	  $(ORFS) run RUN_SCRIPT=$(LLR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_fast \
-	  CORNERS=fast LLR_ECO_INPUT=5_4_eco_slow.odb LLR_ECO_OUTPUT=5_route.odb,$(ECO_INPUTS),$(FLOW_RESULTS)/5_route.odb)
+	$(call flow_stage,eco,NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(LLR_ROOT)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_slow_extract CORNERS=slow LLR_ECO_STEP=extract LLR_ECO_INPUT=5_3_fillcell.odb && \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_slow CORNERS=slow LLR_ECO_STEP=repair \
+	  LLR_ECO_INPUT=5_3_fillcell.odb LLR_ECO_OUTPUT=5_5_eco_slow.odb && \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_6_eco_fast_extract CORNERS=fast LLR_ECO_STEP=extract \
+	  LLR_ECO_INPUT=5_5_eco_slow.odb && \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_7_eco_fast CORNERS=fast LLR_ECO_STEP=repair \
+	  LLR_ECO_INPUT=5_5_eco_slow.odb LLR_ECO_OUTPUT=5_route.odb,$(ECO_INPUTS),$(FLOW_RESULTS)/5_route.odb)
 
 flow-final: flow-eco
 	$(call flow_stage,final,do-finish do-gds,$(FINAL_INPUTS),$(FLOW_RESULTS)/6_final.gds)

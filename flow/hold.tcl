@@ -1,17 +1,39 @@
 # Usakos-LLR hold repair at one corner
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(LLR_HOLD_INPUT) 4_cts.sdc
 set corner $::env(CORNERS)
-estimate_parasitics -placement
-puts [format "hold: %s corner before repair, setup %.1f ps, hold %.1f ps" $corner \
-  [sta::worst_slack -max] [sta::worst_slack -min]]
+set mode $::env(LLR_HOLD_MODE)
+if {$mode eq "func"} {
+  load_design $::env(LLR_HOLD_INPUT) 4_cts.sdc
 
-# Time the scan ports too. They come with the chains, so their constraints
-# stand in a file of their own, which sign-off reads after the main one.
-source /opt/signoff/sdc.tcl
-read_sdc $::env(LLR_ROOT)/constraints/usakos_llr_func_scan.sdc
+  # Time the scan ports too. They come with the chains, so their
+  # constraints stand in a file of their own, which sign-off reads after
+  # the main one.
+  source /opt/signoff/sdc.tcl
+  read_sdc $::env(LLR_ROOT)/constraints/usakos_llr_func_scan.sdc
+
+  # Leave 25 ps more hold margin where clk_link meets a divided clock.
+  # Routing moved the crossings' skew by up to 35 ps from the placement
+  # estimate, against about 10 ps within a clock.
+  foreach {from to} {clk_link clk_sw clk_sw clk_link clk_link clk_rb clk_rb clk_link clk_sw clk_rb clk_rb clk_sw} {
+    set_clock_uncertainty -hold 33 -from [get_clocks $from] -to [get_clocks $to]
+  }
+} elseif {$mode eq "shift"} {
+
+  # Load the tree with the shift constraints alone, every register on
+  # scan_clk.
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/$::env(LLR_HOLD_INPUT)
+  set ::clock_tree_built 1
+  read_sdc $::env(LLR_ROOT)/constraints/usakos_llr_shift.sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+} else {
+  error "hold: unknown mode $mode"
+}
 estimate_parasitics -placement
+puts [format "hold: %s mode, %s corner before repair, setup %.1f ps, hold %.1f ps" $mode $corner \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Return the first input pin after the startpoint on a path.
 proc hold_branch_pin {path} {
@@ -25,7 +47,8 @@ proc hold_branch_pin {path} {
   return ""
 }
 
-# Return whether a path starts at the divider, clocked at the clk_link pin.
+# Return whether a path starts at the divider, clocked from the clk_link
+# pin through its own buffer.
 proc hold_from_divider {path port_net} {
   set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path startpoint]]]
   set clock [$inst findITerm CLK]
@@ -38,7 +61,10 @@ proc hold_from_divider {path port_net} {
 # clocked at the pin 270 ps (FF) to 400 ps (SS) ahead of the trees, gets
 # its chain on the divider's own branch. At the register the chain delayed
 # the paths from the trees into it as well, and broke setup at SS by 64 ps.
-set port_net [[[ord::get_db_block] findBTerm clk_link] getNet]
+set port_net [[ord::get_db_block] findNet clock_divider]
+if {$port_net eq "NULL"} {
+  error "hold: no clock_divider net"
+}
 set chain_buffer BUFx2_ASAP7_75t_SL
 set chain_step [expr {$corner eq "fast" ? 8.0 : 14.0}]
 set chained 0
@@ -76,16 +102,22 @@ puts "hold: $chained buffers in chains"
 # cells for the fast corner alone.
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing_helper -hold
+# Leave shift 12 ps of margin, because the ECO after routing repairs func
+# alone.
+if {$mode eq "shift"} {
+  repair_timing_helper -hold -hold_margin 12
+} else {
+  repair_timing_helper -hold
+}
 
 # Repair the setup that the hold buffers cost at the slow corner.
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $mode eq "func"} {
   repair_timing_helper -setup
 }
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-puts [format "hold: %s corner after repair, setup %.1f ps, hold %.1f ps" $corner \
+puts [format "hold: %s mode, %s corner after repair, setup %.1f ps, hold %.1f ps" $mode $corner \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 report_tns
 orfs_write_db $::env(RESULTS_DIR)/$::env(LLR_HOLD_OUTPUT)

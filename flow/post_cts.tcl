@@ -7,6 +7,11 @@ set ::clock_tree_built 1
 read_sdc $::env(LLR_SDC)
 estimate_parasitics -placement
 
+# Repair slew against 180 ps rather than the SDC's 250. The scan enable
+# nets to the clock gate copies came out at up to 495 ps once routed,
+# where the placement estimate had them within 250.
+set_max_transition 180 [current_design]
+
 # Repair slew, load and fanout first. The clock gate copies hang on the
 # enable and scan_en nets that placement buffered for the single gates,
 # which left 2.9 ns of slew on scan_en and fanouts of 53 on enables.
