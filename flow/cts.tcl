@@ -107,7 +107,7 @@ foreach gate $gate_list {
   set output [[$gate findITerm GCLK] getNet]
   set points {}
   foreach iterm [$output getITerms] {
-    if {![$iterm isInputSignal]} continue
+    if {![$iterm isInputSignal] || [string match scan_lockup_* [[$iterm getInst] getName]]} continue
     lassign [[$iterm getInst] getLocation] x y
     lappend points [list $iterm $x $y]
   }
@@ -144,6 +144,36 @@ foreach gate $gate_list {
     incr index
   }
 }
+# Clock each lockup latch from the net of the flop that launches into it.
+# Left to the split, one latch went to a copy 86 ps later than that flop,
+# and chain 4 lost a bit on each shift in simulation.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} continue
+  set source NULL
+  set net [[$inst findITerm D] getNet]
+  while {$source eq "NULL" && $net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} break
+    set source [$driver findITerm CLK]
+    set net [expr {$source eq "NULL" ? [[$driver findITerm A] getNet] : "NULL"}]
+  }
+  if {$source eq "NULL"} {
+    error "cts: no clocked source for [$inst getName]"
+  }
+  set clock [$inst findITerm CLK]
+  if {[$clock getNet] ne [$source getNet]} {
+    $clock disconnect
+    $clock connect [$source getNet]
+    incr moved
+  }
+}
+puts "cts: $moved lockup latches moved to their source's clock net"
 global_connect
 puts "cts: [llength $gate_list] clock gates split into [expr {[llength $gate_list] + $copies}] copies of at most $group_size registers"
 
@@ -336,7 +366,30 @@ foreach which {sw rb} {
     set mean [cts_mean_arrival clk_$which $divider_net]
   }
   puts [format "cts: clk_%s mean arrival %.1f ps, was %.1f, %d delay buffers" $which $mean $start $added]
+  set divided_mean($which) $mean
 }
+
+# Delay clk_link at its root to the earlier divided tree, when both are
+# late. The divider and its buffer put them about 45 ps behind, and with
+# that the routed crossings reached 78 ps of skew against 80. This costs
+# clk_link insertion, which is over its limit either way.
+set target [expr {min($divided_mean(sw), $divided_mean(rb))}]
+set start $link_mean
+set added 0
+foreach load [$mux(link) getITerms] {
+  if {[$load isInputSignal]} {
+    set entry [$load getInst]
+  }
+}
+lassign [$entry getLocation] x y
+while {$link_mean < $target - $tolerance && $added < 4} {
+  insert_buffer -buffer_cell $tree_buffer -net [get_nets [[[$entry findITerm Y] getNet] getName]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clock_delay_link_$added
+  incr added
+  set link_mean [cts_mean_arrival clk_link $divider_net]
+}
+puts [format "cts: clk_link mean arrival %.1f ps, was %.1f, %d delay buffers" $link_mean $start $added]
 
 # Delay the pclk tree to the mean arrival of clk_link. pclk is
 # asynchronous in func mode, but in shift every tree runs on scan_clk, and
@@ -366,6 +419,23 @@ puts [format "cts: pclk mean arrival %.1f ps, was %.1f, %d delay buffers" $mean 
 # arrived up to 80 ps early, and every such
 # pair of registers took hold buffers. A delay buffer goes in front of the
 # leaf driver, so no register moves later than the latest ones already are.
+#
+# The three link clocks share one aim, the latest of their tenths, so
+# that the crossings among them see no offset of the aims.
+estimate_parasitics -placement
+set shared_target 0.0
+foreach clock {clk_link clk_sw clk_rb} {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[[sta::sta_to_db_pin $pin] getNet] eq $divider_net} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set sorted [lsort -real $arrivals]
+  set shared_target [expr {max($shared_target, [lindex $sorted [expr {int(0.9 * [llength $sorted])}]])}]
+}
+foreach clock {clk_link clk_sw clk_rb} {
+  set leaf_target($clock) $shared_target
+}
 set delay_buffer BUFx4_ASAP7_75t_L
 set delay_step 20.0
 set delayed 0
@@ -381,10 +451,6 @@ for {set pass 0} {$pass < 2} {incr pass} {
       set arrival [get_property $pin arrival_max_rise]
       lappend arrivals $arrival
       dict lappend groups [$driver getName] $arrival
-    }
-    if {$pass == 0} {
-      set sorted [lsort -real $arrivals]
-      set leaf_target($clock) [lindex $sorted [expr {int(0.9 * [llength $sorted])}]]
     }
     set target $leaf_target($clock)
     set count 0

@@ -27,6 +27,11 @@ if {$mode eq "func"} {
   read_db $::env(RESULTS_DIR)/$::env(LLR_HOLD_INPUT)
   set ::clock_tree_built 1
   read_sdc $::env(LLR_ROOT)/constraints/usakos_llr_shift.sdc
+
+  # Free scan_en again. With SE held at 1 OpenSTA passes no rising edge
+  # through a clock gate, which left every gated register untimed here,
+  # while sign-off times them. Capture on scan_clk is then timed too.
+  unset_case_analysis [get_ports scan_en]
   source $::env(PLATFORM_DIR)/setRC.tcl
 } else {
   error "hold: unknown mode $mode"
