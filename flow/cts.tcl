@@ -144,36 +144,43 @@ foreach gate $gate_list {
     incr index
   }
 }
-# Clock each lockup latch from the net of the flop that launches into it.
-# Left to the split, one latch went to a copy 86 ps later than that flop,
-# and chain 4 lost a bit on each shift in simulation.
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match scan_lockup_* [$inst getName]]} continue
-  set source NULL
-  set net [[$inst findITerm D] getNet]
-  while {$source eq "NULL" && $net ne "NULL"} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+# Clock each lockup latch from the net of the flop that launches into it,
+# through buffers on the scan path. Return how many were moved.
+proc cts_lockups {block} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match scan_lockup_* [$inst getName]]} continue
+    set source NULL
+    set net [[$inst findITerm D] getNet]
+    while {$source eq "NULL" && $net ne "NULL"} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
       }
+      if {$driver eq "NULL"} break
+      set source [$driver findITerm CLK]
+      set input [$driver findITerm A]
+      set net [expr {$source eq "NULL" && $input ne "NULL" ? [$input getNet] : "NULL"}]
     }
-    if {$driver eq "NULL"} break
-    set source [$driver findITerm CLK]
-    set net [expr {$source eq "NULL" ? [[$driver findITerm A] getNet] : "NULL"}]
+    if {$source eq "NULL"} {
+      error "cts: no clocked source for [$inst getName]"
+    }
+    set clock [$inst findITerm CLK]
+    if {[$clock getNet] ne [$source getNet]} {
+      $clock disconnect
+      $clock connect [$source getNet]
+      incr moved
+    }
   }
-  if {$source eq "NULL"} {
-    error "cts: no clocked source for [$inst getName]"
-  }
-  set clock [$inst findITerm CLK]
-  if {[$clock getNet] ne [$source getNet]} {
-    $clock disconnect
-    $clock connect [$source getNet]
-    incr moved
-  }
+  return $moved
 }
-puts "cts: $moved lockup latches moved to their source's clock net"
+
+# Move the lockup latches after the gate split. Left to it, one latch went
+# to a copy 86 ps later than its source, and chain 4 lost a bit on each
+# shift in simulation.
+puts "cts: [cts_lockups $block] lockup latches moved to their source's clock net"
 global_connect
 puts "cts: [llength $gate_list] clock gates split into [expr {[llength $gate_list] + $copies}] copies of at most $group_size registers"
 
@@ -475,6 +482,11 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
 }
 puts "cts: $delayed delay buffers at leaves"
+estimate_parasitics -placement
+
+# Move the lockup latches again, since the builder clusters the ungated
+# registers into leaves on its own and may split a latch from its source.
+puts "cts: [cts_lockups $block] lockup latches moved to their source's leaf net"
 estimate_parasitics -placement
 
 # The flow's own clock_tree_synthesis call follows this hook. Skip every

@@ -59,6 +59,13 @@ if [ ! -s "$work/usakos_llr.v" ]; then
   echo "shift: FAIL"
   exit 1
 fi
+lockup_line=$(grep '^shift: lockup clocks: ' "$work/netlist.log" || true)
+if [ -z "$lockup_line" ]; then
+  echo "shift: no lockup clock check in the netlist step"
+  echo "shift: FAIL"
+  exit 1
+fi
+lockup_misplaced=$(echo "$lockup_line" | awk '{print $4}')
 sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$work/usakos_llr.v" > "$work/usakos_llr_rvt.v"
 
 echo "shift: compiling with Icarus"
@@ -75,5 +82,10 @@ iverilog -g2012 -o "$work/shift.vvp" -s tb_scan_shift \
 echo "shift: simulating"
 vvp -n "$work/shift.vvp" "${lengths[@]}" | tee "$work/shift.log"
 if [ "$(tail -n 2 "$work/shift.log" | grep -c '^shift: PASS$')" -ne 1 ]; then
+  exit 1
+fi
+if [ "$lockup_misplaced" != "0" ]; then
+  echo "shift: $lockup_misplaced lockup latches off their source's clock net"
+  echo "shift: FAIL"
   exit 1
 fi
