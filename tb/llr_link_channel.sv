@@ -20,7 +20,7 @@ module llr_link_channel
     logic [255:0] data;
   } beat_t;
 
-  typedef enum int {PASS, DROP, FLIP, FEC, TRUNC, RETYPE, LONG} action_t;
+  typedef enum int {PASS, DROP, FLIP, FEC, TRUNC, RETYPE, LONG, LATE} action_t;
 
   // one-shot faults for the next flits of each kind
   int drop_data = 0;
@@ -33,6 +33,8 @@ module llr_link_channel
   int long_data = 0;
   logic long_last_beat = 1'b0;
   int long_last_seq = -1;
+  int late_data = 0;
+  int late_seq = -1;
   int drop_ctrl = 0;
   int flip_ctrl = 0;
   int fec_ctrl = 0;
@@ -72,6 +74,9 @@ module llr_link_channel
   flit_t out_flit = '0;
   logic out_fec = 1'b0;
   logic out_bad = 1'b0;
+  logic out_complete = 1'b0;
+  logic out_late = 1'b0;
+  logic out_extra = 1'b0;
 
   // totals
   int dropped_data = 0;
@@ -83,6 +88,7 @@ module llr_link_channel
   int truncated = 0;
   int retyped = 0;
   int lengthened = 0;
+  int late_extras = 0;
   int flits_out = 0;
 
   initial begin
@@ -139,6 +145,10 @@ module llr_link_channel
         long_data--;
         return LONG;
       end
+      if (late_data > 0) begin
+        late_data--;
+        return LATE;
+      end
       if (roll(drop_data_percent)) return DROP;
       if (roll(flip_data_percent)) return FLIP;
       if (roll(fec_data_percent)) return FEC;
@@ -193,6 +203,7 @@ module llr_link_channel
         in_bad_bit = $urandom_range(255);
         is_data = data[HDR_TYPE_LSB +: 2] == TYPE_DATA;
         if (in_action == LONG && is_data) long_last_seq = int'(data[9:0]);
+        if (in_action == LATE) late_seq = int'(data[9:0]);
         if (in_action == LONG && long_last_beat) begin
           long_last_beat = 1'b0;
           in_bad_beat = 7;
@@ -227,6 +238,15 @@ module llr_link_channel
           b.sof = 1'b0;
         end
       end
+      // Send the last beat twice more, each after an idle cycle. The two
+      // verdicts then fall in different clk_sw cycles, where a second count
+      // would show.
+      if (in_action == LATE && in_beat == 7) begin
+        pipe.push_back(b);
+        pipe.push_back('0);
+        pipe.push_back(b);
+        pipe.push_back('0);
+      end
       in_beat++;
       if (in_beat == 8) begin
         in_busy = 1'b0;
@@ -260,9 +280,21 @@ module llr_link_channel
     if (!b.valid && garbage_when_idle) begin
       for (int i = 0; i < 8; i++) pcs_rx_data[32 * i +: 32] = $urandom;
     end
+    // Beats after the eighth belong to that flit up to the next start of flit.
+    // Straight after the eighth they make it bad, which the source marks. After
+    // an idle cycle the flit stands and they count as one bad flit of their own.
+    if (!b.valid && out_complete) out_late = 1'b1;
+    if (b.valid && !b.sof && out_beat == 0 && out_complete) begin
+      if (out_late && !out_extra) begin
+        late_extras++;
+        usakos_llr_tb.u_ref.rx_short_flit();
+      end
+      out_extra = 1'b1;
+    end
     if (b.valid && (b.sof || out_beat != 0)) begin
       if (b.sof) begin
         if (out_beat != 0) usakos_llr_tb.u_ref.rx_short_flit();
+        out_complete = 1'b0;
         out_beat = 0;
         out_flit = '0;
         out_fec = 1'b0;
@@ -274,6 +306,9 @@ module llr_link_channel
       out_beat++;
       if (out_beat == 8) begin
         out_beat = 0;
+        out_complete = 1'b1;
+        out_late = 1'b0;
+        out_extra = 1'b0;
         flits_out++;
         if (out_bad) usakos_llr_tb.u_ref.rx_short_flit();
         else usakos_llr_tb.u_ref.rx_flit(out_flit, out_fec);
@@ -295,6 +330,7 @@ module llr_link_channel
     in_action = PASS;
     in_beat = 0;
     out_beat = 0;
+    out_complete = 1'b0;
   endfunction
 
   function automatic int depth();

@@ -474,7 +474,14 @@ module llr_ref_model;
     end
 
     // skip cells taken before the slice saw its own restart
-    if (now - rx_clear_cycle < 32 || ack_check_off) return;
+    if (now - rx_clear_cycle < 32) return;
+
+    // count every NAK, also while the ACK checks are off
+    if (c.nak_count != 0) begin
+      tx_naks++;
+      count[CNT_NAK_SENT]++;
+    end
+    if (ack_check_off) return;
 
     // check the ACK against what arrived
     if (seq_diff(c.ack_seq, last_tx_ack) >= 512) fail($sformatf("pcs_tx: ACK went back from %0d to %0d", last_tx_ack, c.ack_seq));
@@ -492,8 +499,6 @@ module llr_ref_model;
     // check the NAK
     if (c.selective !== rx_selective) fail($sformatf("pcs_tx: cell selective bit %b in receive mode %b", c.selective, rx_selective));
     if (c.nak_count != 0) begin
-      tx_naks++;
-      count[CNT_NAK_SENT]++;
       if (expect_no_nak) fail("pcs_tx: NAK sent where no flit was lost");
       if (!c.selective) begin
         if (c.nak_count != 1) fail($sformatf("pcs_tx: go-back NAK with %0d ranges", c.nak_count));

@@ -603,6 +603,7 @@ module usakos_llr_tb;
     logic [31:0] value;
     ctrl_cell_t c;
     int replays;
+    int naks;
     int waited;
 
     step("go-back with CRC errors, FEC flags, lost flits and lost or corrupted cells");
@@ -672,6 +673,31 @@ module usakos_llr_tb;
       fail($sformatf("data flit %0d with nine beats, the first eight good, was taken as good and not replayed within %0d cycles", u_channel.long_last_seq, waited));
     else u_ref.ack_check_off = 1'b0;
     drain(6000);
+
+    // The flit before the idle cycle stays delivered, so the NAK names the next
+    // number and the flit itself is never replayed.
+    step("one data flit followed by two more beats, each after an idle cycle, a good flit and one CRC error");
+    traffic_on();
+    wait_delivered(10, 4000);
+    naks = u_ref.tx_naks;
+    u_channel.late_data = 1;
+    waited = 0;
+    while (u_channel.late_extras == 0 && waited < 2000) begin
+      cycles(8);
+      waited += 8;
+    end
+    if (u_channel.late_extras == 0) fail("no beats after an idle cycle were sent");
+    waited = 0;
+    while (u_ref.tx_naks == naks && waited < 400) begin
+      cycles(8);
+      waited += 8;
+    end
+    if (u_ref.tx_naks == naks) fail($sformatf("no NAK within %0d cycles of the beats after data flit %0d", waited, u_channel.late_seq));
+    cycles(400);
+    if (u_channel.late_seq >= 0 && u_ref.replayed[u_channel.late_seq])
+      fail($sformatf("data flit %0d, followed by beats after an idle cycle, was replayed", u_channel.late_seq));
+    drain(6000);
+    check_counters(EXACT_LOSSY);
 
     step("selective with bursts of lost flits, filling the NAK table");
     link_reset(RESET_CYCLES);
@@ -1547,6 +1573,53 @@ module usakos_llr_tb;
       cycles(100);
     end
 
+    // Queue ranges behind a selective run, then go back while one of them
+    // waits, at three spacings. The go-back must replace every queued range.
+    step("a go-back NAK while selective ranges wait, replayed from its number to the last flit sent and no further");
+    for (int round = 0; round < 3; round++) begin
+      ctrl_cell_t c;
+      logic [9:0] base;
+      int start;
+      int tail [$];
+      int expected [$];
+      send_and_hold(12);
+      base = u_ref.next_fresh - 10'd12;
+      c = selective_nak(base);
+      c.nak_count = 3'd4;
+      c.ranges[0] = '{first: base + 10'd1, last: base + 10'd1};
+      c.ranges[1] = '{first: base + 10'd3, last: base + 10'd4};
+      c.ranges[2] = '{first: base + 10'd6, last: base + 10'd6};
+      c.ranges[3] = '{first: base + 10'd8, last: base + 10'd10};
+      expected.delete();
+      for (logic [9:0] s = base; s != base + 10'd12; s++) expected.push_back(int'(s));
+      u_ref.replay_log.delete();
+      u_ref.log_replays = 1'b1;
+      u_far.craft(c, 0);
+      c = u_far.current_cell();
+      c.ack_seq = base;
+      c.nak_count = 3'd1;
+      c.ranges[0] = '{first: base, last: base};
+      u_far.craft(c, 12 * round);
+      cycles(400);
+      u_ref.log_replays = 1'b0;
+
+      // the go-back run starts at the first replay of base, which no range names
+      start = -1;
+      foreach (u_ref.replay_log[i]) if (start < 0 && u_ref.replay_log[i] == int'(base)) start = i;
+      tail.delete();
+      if (start >= 0) for (int i = start; i < u_ref.replay_log.size(); i++) tail.push_back(u_ref.replay_log[i]);
+      if (tail != expected) begin
+        string text;
+        text = "";
+        foreach (u_ref.replay_log[i]) text = {text, $sformatf(" %0d", u_ref.replay_log[i])};
+        fail($sformatf("go-back NAK of %0d with ranges queued: replayed%s, expected %0d..%0d after the selective ones",
+                       base, text, base, base + 10'd11));
+      end
+      else step($sformatf("go-back of %0d at spacing %0d: %0d selective replays, then %0d..%0d", base, 12 * round, start, base, base + 10'd11));
+      u_far.craft(u_far.current_cell(), 0);
+      cycles(100);
+    end
+
     // Fill the table with two cells, then send one whose second range is the
     // oldest NAK'd number, so only a search of every range finds it.
     step("a cell with its ranges out of order meets a full table and goes back to the oldest of them");
@@ -1628,6 +1701,10 @@ module usakos_llr_tb;
     presetn = 1'b0;
     cycles(RESET_CYCLES + 8);
     u_ref.link_reset();
+
+    // Drop any beat that the slice put out before its reset acted. Random
+    // start states can leave pcs_tx_valid high for the first cycles.
+    if (loopback) u_channel.drop_partial();
     u_ref.armed = 1'b1;
     u_xbar.armed = 1'b1;
     rst_n = 1'b1;
