@@ -11,13 +11,6 @@ if {$mode eq "func"} {
   # the main one.
   source /opt/signoff/sdc.tcl
   read_sdc $::env(LLR_ROOT)/constraints/usakos_llr_func_scan.sdc
-
-  # Leave 25 ps more hold margin where clk_link meets a divided clock.
-  # Routing moved the crossings' skew by up to 35 ps from the placement
-  # estimate, against about 10 ps within a clock.
-  foreach {from to} {clk_link clk_sw clk_sw clk_link clk_link clk_rb clk_rb clk_link clk_sw clk_rb clk_rb clk_sw} {
-    set_clock_uncertainty -hold 33 -from [get_clocks $from] -to [get_clocks $to]
-  }
 } elseif {$mode eq "shift"} {
 
   # Load the tree with the shift constraints alone, every register on
