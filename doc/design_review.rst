@@ -206,8 +206,8 @@ sends the ACK of M4 and M5 at 16 and 24 offsets around the critical
        verdict held on an idle link would leave the last cell received
        unapplied. With a held verdict the goback, selective, errors and
        resets runs did not drain.
-     - ``test=errors``, which sends the ninth beat straight after the
-       eighth only
+     - ``test=errors``, with the ninth beat straight after the eighth and
+       with two extra beats each after an idle cycle
    * - B2
      - An ID or STATUS read whose setup phase ends on the first ``pclk``
        edge after ``presetn`` rises takes two wait states. The interface
