@@ -1,7 +1,6 @@
 # Usakos-LLR hold repair at one corner
 
 source $::env(SCRIPTS_DIR)/load.tcl
-set corner $::env(CORNERS)
 set mode $::env(LLR_HOLD_MODE)
 if {$mode eq "func"} {
   load_design $::env(LLR_HOLD_INPUT) 4_cts.sdc
@@ -29,6 +28,9 @@ if {$mode eq "func"} {
 } else {
   error "hold: unknown mode $mode"
 }
+
+# Name the corner only now, since the platform's Liberty reader unsets it.
+set corner $::env(CORNERS)
 estimate_parasitics -placement
 puts [format "hold: %s mode, %s corner before repair, setup %.1f ps, hold %.1f ps" $mode $corner \
   [sta::worst_slack -max] [sta::worst_slack -min]]
