@@ -6,8 +6,8 @@ with 5% OCV and the specification's uncertainty. Up to r03 it is read with
 ideal clocks after detailed placement, in r05 with the built trees and
 placement parasitics, and in r06 by ``signoff run`` on extracted wires.
 Hold is the worst hold slack at SS and FF. Figures that involve the SRAM
-rest on its typical-only view and are estimates. The RTL has been the same
-since eab680c.
+rest on its typical-only view and are estimates. The RTL was the same from
+eab680c to r07 and changed at bd14352 for r08.
 
 .. list-table::
    :header-rows: 1
@@ -84,3 +84,12 @@ since eab680c.
      - 0 (global route, 24.5% usage)
      - 0 (sign-off routing, DRC and LVS pass)
      - 94,937 cells, 56.72% utilization, die 174.1 x 275.4 um
+   * - :doc:`r08_clock_gates_and_hold`
+     - bd14352
+     - hold repair in both modes (not routed), flow at 13422a9
+     - +20.6 at SS (func, placement parasitics)
+     - 0
+     - +2.0 / -3.5 (func, placement parasitics)
+     - not routed
+     - not routed
+     - 1,473 clock gate copies, 15,214 chain buffers

@@ -29,11 +29,11 @@ name = "clk_sw_phase"
 modes = ["func"]
 input_ns = [0.0, 0.40]
 
-# The divider takes the crossbar phase mark on its own flop, clocked at the
-# clk_link pin ahead of the trees by design, about 350 ps from their mean.
+# The divider takes the crossbar phase mark on its own flop, clocked from the
+# clk_link pin through one buffer, ahead of the trees by design.
 [[timing.offset]]
 name = ["u_clock_reset.phase_mark*"]
-reason = "the divider's phase register is clocked at the clk_link pin, ahead of the trees, so that the divided clocks start from it"
+reason = "the divider's phase register is clocked from the clk_link pin through one buffer, ahead of the trees, so that the divided clocks start from it"
 
 # scan ports in func mode carry no data; a fifth of a clk_link period outside
 [[timing.port]]

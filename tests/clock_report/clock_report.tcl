@@ -61,7 +61,7 @@ proc tree_root {iterm} {
 }
 
 # Take each register's latency at its rising edge midway between the
-# early and late arrival. Flops clocked straight from the clk_link port are
+# early and late arrival. Flops clocked from the clk_link port through buffers alone are
 # the divider, whose tree is deliberately the shortest, and are listed
 # apart.
 set latency [dict create]

@@ -18,7 +18,9 @@ The design is **not signed off**. It is routed at full size on the designed
 floorplan, with GDS, and two whole `signoff run`s in both modes at SS, TT
 and FF are recorded (r06 and r07, SIGNOFF FAIL). Setup is met in both modes,
 and routing, DRC and LVS pass in r07. Every remaining miss stands in
-`signoff/pending` with its figure and cause.
+`signoff/pending` with its figure and cause. The RTL changed after r07
+(bd14352), and r08, with the flow's answers to r07's misses, has reached
+the end of hold repair and is not yet routed (runs/r08_clock_gates_and_hold.rst).
 
 ## Targets and results
 
@@ -43,9 +45,11 @@ and routing, DRC and LVS pass in r07. Every remaining miss stands in
 | `replay_resume_idle_beats` | 0 | 0 | bench |
 | `nak_to_replay_cycles` | <= 32 | 31 | bench |
 | divider phase after every reset release and scan exit | passes | passes | tests/divider_phase |
-| scan shift through every chain | passes | **15 of 16 chains on the final netlist; chain 4 fails** (all 16 passed in r06) | r07 |
-| bench runs | every run passes | 10 of 12; errors and resets fail on the RTL (pending); gate simulation of the final netlist fails five more runs at one seed | bench, r07 |
-| mutants, coverage | 85% / 90% | not run by `signoff` while two runs fail; on a copy without those two checks 27 of 30 mutants caught, 99.7% lines, 99.2% branches | bench |
+| scan shift through every chain | passes | **15 of 16 chains on the final netlist; chain 4 fails** on a lockup latch clocked from a later gate copy (all 16 passed in r06) | r07 |
+| bench runs | every run passes | 12 of 12 | bench, RTL bd14352 |
+| gate simulation | every run passes | five runs failed at seed 2 on the final netlist of r07, on a bench fault since fixed (a beat sent before reset acted); not rerun | r07 |
+| mutants | 85% / 70% of control | 27 of 30 (90%), 17 of 20 (85%) | `signoff` mutants, RTL bd14352 |
+| coverage | 90% lines and branches | 99.7% lines, 99.2% branches | `signoff` coverage, RTL bd14352 |
 
 Figures that involve the SRAM rest on its typical-only timing view and are
 estimates, and so does the power figure (`signoff` power, r07). The bench figures
@@ -55,14 +59,15 @@ level.
 
 ## RTL freeze
 
-The RTL is frozen at commit eab680c, the last one that changed `rtl/`.
-Every run from r02 on uses it. The outline that the measured utilization
+The RTL was frozen at commit eab680c, which every run from r02 to r07
+uses. The outline that the measured utilization
 gives is a die of 174.096 x 275.400 um (47,946 um2) around a core of
 169.776 x 271.080 um (46,023 um2), and the core area stands as a goal in
 `signoff/usakos_llr.toml`. From here an RTL change needs a reason from a
-report, a review or a failing test. Two such reasons are open: the
-nine-beat flit (B1) and the wait state after `presetn` (B2) of the design
-review, each with a failing bench run.
+report, a review or a failing test. Commit bd14352 is the one change since,
+for three such reasons: the nine-beat flit (B1, failing run test=errors),
+the wait state after `presetn` (B2, failing run test=resets), and the
+register names of `u_tx_issue` that the `signoff` rtl check could not match.
 
 ## Tools
 
@@ -80,7 +85,7 @@ needs rumur, which its script installs from Debian.
 | `make model` | the two Murphi protocol models (outside CI, about 10 minutes) |
 | `make divider`, `make xcheck` | the divider-phase simulation and the four-state reset check |
 | `make flow-place`, `make flow-check`, `make early` | the flow to placement, the floorplan and scan check, the early sign-off |
-| `make flow-final` | the flow to GDS: tree, hold repair, route, timing report on extracted wires, final report and GDS |
+| `make flow-final` | the flow to GDS: tree, hold repair in both modes, route, the ECO on the routed database (slew and hold, one corner a session), final report and GDS |
 | `make signoff` | the flow to GDS, the own scripts on the final database, the hand-off views and the whole `signoff run` (about three hours from a clean checkout) |
 | `make views` | the hand-off views in `build/views`: GDS, abstract LEF, Liberty for each corner and mode, netlists, SPEF, SDC, the crossing-skew report |
 
@@ -103,9 +108,9 @@ The test command is `make ci`.
 
 ## Open items
 
-- Clock insertion at SS misses on all three clocks (394.8 / 425.7 / 430.5 ps, r07) after three attempts (r03, the r04 trials, r05 to r07): the farthest registers lie about 360 um of wire from the north clock pins. Clock-pin slew at TT misses where each gate copy drives its group unbuffered, and the divider flops hang on the clk_link pin with no buffer.
-- Hold in `func` at SS and FF, and hold and removal in `shift`: the hold stage repairs on placement parasitics, and the routed trees moved clk_sw up to 78 ps after clk_link. The ECO on the routed database could not be routed incrementally here (r06), so these go back into the hold stage with a margin.
-- Gate simulation of the final netlist (five runs at seed 2) and the scan shift of chain 4 fail in r07 and not in r06; neither cause was traced.
-- Bench findings B1 (nine-beat flit) and B2 (two wait states after `presetn`) fail on the RTL; until they are settled, mutants and coverage cannot run in `signoff`, and their CI job ends OPEN.
-- `signoff` rtl: 44 registers of `u_tx_issue` are not matched to the RTL.
+- Clock insertion at SS misses on all three clocks (394.8 / 425.7 / 430.5 ps, r07) after three attempts (r03, the r04 trials, r05 to r07): the farthest registers lie about 360 um of wire from the north clock pins. r08 delays `clk_link` at its root to keep the crossings within 80 ps, which adds to its insertion.
+- r08 carries the flow's answers to the r07 misses (clock gate copies and their slew, the divider buffer, hold in both modes, lockup latch clocks, slew margin, the ECO stage on the routed database) but was stopped after hold repair. Routing, the ECO, GDS and a whole sign-off of r08 are still to run (`make signoff`), and the pending list still gives the r07 figures.
+- The hold stage of r08 added 15,214 SLVT chain buffers, about three times r05's, because the shared leaf aim removed the offset that gave the 1,024-bit word crossing its hold margin. Their SLVT share (limit 28%) was not counted.
+- A ninth received beat after an idle cycle counts as a CRC error of its own while the eight beats before it stay delivered (design review B1).
+- `signoff` rtl: 44 registers of `u_tx_issue` were not matched to the RTL in r07; the names change at bd14352 and the check has not been rerun on a layout.
 - The `func` Liberty views have no arcs on the `xb_*` ports, since `write_timing_model` ties arcs to clock ports and `clk_sw` is generated inside the block (doc/integration.rst).
