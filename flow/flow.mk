@@ -35,11 +35,13 @@ FINAL_INPUTS = $(FLOW_COMMON) $(ROUTE_CONFIG) $(FLOW_RESULTS)/5_route.odb $(LLR_
 # Run stage $(1) with ORFS targets $(2) unless the SHA-256 of files $(3),
 # with the tool versions, matches the one recorded by its last good run and
 # its database $(4) exists. File dates are not read, because a checkout or a
-# rebuilt earlier stage with the same content must not start a rerun. Each
+# rebuilt earlier stage with the same content must not start a rerun. Names
+# are hashed relative to the checkout, so that a checkout at another path
+# keeps the stamps of the build folder that it is given. Each
 # stage keeps the database that ORFS writes for it in build/flow.
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
-	@hash=$$( { openroad -version; yosys -V; for f in $(3); do echo "$$f"; cat "$$f"; done; } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { openroad -version; yosys -V; for f in $(3); do echo "$${f#$(LLR_ROOT)/}"; cat "$$f"; done; } | sha256sum | cut -c1-64 ); \
 	if [ -f "$(4)" ] && [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1).sha256 2>/dev/null)" ]; then \
 	  echo "flow: $(1) inputs unchanged, keeping $(4)"; \
 	else \

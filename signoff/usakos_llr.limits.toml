@@ -89,3 +89,10 @@ max = 0
 [[goal]]
 figure = "bench_nak_to_replay_cycles"
 max = 32
+
+# outline at RTL freeze: die 174.096 x 275.400 um around a 169.776 x 271.080 um
+# core, 1.6:1 with the long sides west and east, at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 47940
+max = 47950

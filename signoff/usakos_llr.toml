@@ -119,7 +119,3 @@ reason = "index, data and direction held on pclk while the request is up, taken 
 [[goal]]
 figure = "core_area_um2"
 max = 46023
-
-[[goal]]
-figure = "die_area_um2"
-max = 47946.1
