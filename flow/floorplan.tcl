@@ -17,20 +17,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the starting utilization at 1.6:1, taller than wide.
-# Widths step by 0.432 um (8 sites, 9 M5 tracks). Heights step by whole rows
-# with a row count of 4 mod 8, which leaves the mirrored north SRAMs, flush
-# with the top edge, with their M4 pins on the M4 tracks.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT_RATIO)
+# The outline is frozen at the RTL freeze (eab680c): a 169.776 x 271.080 um
+# core in a 174.096 x 275.400 um die. It was sized then for 52% starting
+# utilization at 1.6:1, taller than wide, with widths in steps of 0.432 um
+# (8 sites, 9 M5 tracks) and a row count of 4 mod 8, which leaves the
+# mirrored north SRAMs, flush with the top edge, with their M4 pins on the
+# M4 tracks. It is written here rather than derived from each netlist, so
+# that no later netlist moves it; the utilization that this netlist gives
+# is printed.
 set margin $::env(CORE_MARGIN)
 set row_height 0.27
 set x_step 0.432
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {$x_step * round(sqrt($core_area / $aspect) / $x_step)}]
-set rows [expr {round($aspect * $core_width / $row_height)}]
-set rows [expr {8 * round(($rows - 4) / 8.0) + 4}]
+set core_width 169.776
+set rows 1004
 set core_height [expr {$rows * $row_height}]
+if {$rows % 8 != 4 || abs($core_width / $x_step - round($core_width / $x_step)) > 1e-6} {
+  error "floorplan: the frozen core is off the row or M5 track grid"
+}
 set core_lx $margin
 set core_ly $margin
 set core_ux [expr {$margin + $core_width}]

@@ -77,7 +77,13 @@ set core_uy [microns [$core yMax]]
 set core_width [expr {$core_ux - $core_lx}]
 set core_height [expr {$core_uy - $core_ly}]
 
-# outline
+# outline, held to the one frozen at the RTL freeze (eab680c)
+set frozen_die {0.000 0.000 174.096 275.400}
+set frozen_core {2.160 2.160 171.936 273.240}
+set placed_die [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {format %.3f [microns $value]}]
+set placed_core [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {format %.3f [microns $value]}]
+result [expr {$placed_die eq $frozen_die && $placed_core eq $frozen_core}] frozen_outline \
+  "die $placed_die and core $placed_core um, required die $frozen_die and core $frozen_core"
 set aspect [expr {$core_height / $core_width}]
 result [expr {abs($aspect - 1.6) <= 0.02}] outline \
   [format "core %.3f x %.3f um, height over width %.3f, required 1.6 +- 0.02" $core_width $core_height $aspect]
