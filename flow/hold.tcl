@@ -25,8 +25,49 @@ if {$mode eq "func"} {
   # while sign-off times them. Capture on scan_clk is then timed too.
   unset_case_analysis [get_ports scan_en]
   source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # Leave the D pins of the scan flops out of hold repair here. With scan_en
+  # free they are timed on scan_clk, but in shift they capture nothing, and
+  # sign-off holds scan_en at 1. In r08 this repair put HB4 cells of about
+  # 120 ps each at SS on functional paths, and func setup at SS fell to
+  # -186.5 ps once routed.
+  set scan_data {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"]] {
+    if {[get_property $pin lib_pin_name] eq "D"} {
+      lappend scan_data $pin
+    }
+  }
+  set_false_path -hold -to $scan_data
+  puts "hold: [llength $scan_data] scan flop D pins left out of shift-mode hold repair"
 } else {
   error "hold: unknown mode $mode"
+}
+
+# Put each clock entry buffer back beside its mux, once, in the first
+# session. The tree stage leaves them there, but its legalization moved the
+# clk_link and clk_sw ones 60 and 54 um away among the delay buffers at the
+# clock pins, and their muxes then drove the trunk (62 ps and 131 ps of
+# slew at SS in r08). The leaf aims were set with them at the muxes.
+if {$::env(LLR_HOLD_INPUT) eq "4_1_cts.odb"} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach which {link sw rb pclk} {
+    set mux [$block findInst u_clock_reset.u_${which}_mux.u_cell]
+    foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set entry [$iterm getInst]
+      }
+    }
+    if {![string match clock_entry_* [$entry getName]]} {
+      error "hold: $which mux drives [$entry getName], not an entry buffer"
+    }
+    lassign [$mux getLocation] mux_x mux_y
+    lassign [$entry getLocation] x y
+    puts [format "hold: %s entry buffer %s put back from %.1f um off its mux" $which [$entry getName] \
+      [expr {double(abs($x - $mux_x) + abs($y - $mux_y)) / $dbu}]]
+    $entry setLocation $mux_x $mux_y
+  }
+  detailed_placement
 }
 
 # Name the corner only now, since the platform's Liberty reader unsets it.
