@@ -6,5 +6,8 @@
 # hiding others. The ECO repairs on extracted wires, one corner at a time.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# double width and spacing on the clock trunks
+export PRE_GLOBAL_ROUTE_TCL = $(LLR_FLOW)/clock_trunks.tcl
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(LLR_FLOW)/final.tcl

@@ -28,7 +28,7 @@ CTS_INPUTS = $(FLOW_COMMON) $(CLOCK_CONFIG) $(FLOW_RESULTS)/3_place.odb \
   $(LLR_ROOT)/flow/cts.tcl $(LLR_ROOT)/flow/post_cts.tcl
 HOLD_INPUTS = $(FLOW_COMMON) $(CLOCK_CONFIG) $(FLOW_RESULTS)/4_1_cts.odb $(LLR_ROOT)/flow/hold.tcl \
   $(LLR_ROOT)/constraints/usakos_llr_func_scan.sdc $(LLR_ROOT)/constraints/usakos_llr_shift.sdc
-ROUTE_INPUTS = $(FLOW_COMMON) $(ROUTE_CONFIG) $(FLOW_RESULTS)/4_cts.odb
+ROUTE_INPUTS = $(FLOW_COMMON) $(ROUTE_CONFIG) $(FLOW_RESULTS)/4_cts.odb $(LLR_ROOT)/flow/clock_trunks.tcl
 ECO_INPUTS = $(FLOW_COMMON) $(ROUTE_CONFIG) $(FLOW_RESULTS)/5_3_fillcell.odb $(LLR_ROOT)/flow/eco.tcl
 FINAL_INPUTS = $(FLOW_COMMON) $(ROUTE_CONFIG) $(FLOW_RESULTS)/5_route.odb $(LLR_ROOT)/flow/final.tcl
 
@@ -53,7 +53,7 @@ define flow_stage
 endef
 
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-hold flow-route flow-eco flow-final \
-  flow-report-place flow-image flow-check
+  flow-report-place flow-picture flow-check
 
 flow-synth:
 	$(call flow_stage,synth,do-yosys-canonicalize do-yosys do-1_synth,$(SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb)
@@ -108,6 +108,10 @@ flow-final: flow-eco
 flow-report-place: flow-place
 	cd $(LLR_ROOT) && $(ORFS) run RUN_SCRIPT=$(LLR_ROOT)/flow/report_place.tcl \
 	  LLR_ODB=$(FLOW_RESULTS)/3_place.odb LLR_REPORTS=$(FLOW_WORK)/place_reports
+
+# layout picture of the routed block, supplies hidden
+flow-picture: flow-final
+	$(PYTHON_EXE) $(LLR_ROOT)/flow/picture.py $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/layout.png 500
 
 flow-check: flow-place
 	$(LLR_ROOT)/tests/floorplan_check/run.sh $(FLOW_RESULTS)/3_place.odb
