@@ -121,7 +121,41 @@ foreach net [$block getNets] {
 }
 puts "eco: $touched nets to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_$corner.rpt
-detailed_route -output_drc $reports/5_eco_${corner}_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Route, and when the router stops on a pin without an access point
+# (DRT-1231), remove the wires of every net on that pin's cell and route
+# again. In r08 this stopped the slow-corner ECO on a scan enable pin of an
+# unchanged flop beside new cells.
+set route_log $reports/5_eco_${corner}_route.log
+for {set attempt 0} {1} {incr attempt} {
+  utl::redirectFileBegin $route_log
+  set failed [catch {detailed_route -output_drc $reports/5_eco_${corner}_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  utl::redirectFileEnd
+  set handle [open $route_log]
+  set text [read $handle]
+  close $handle
+  puts [join [lrange [split [string trim $text] \n] end-5 end] \n]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {$attempt >= 3 || ![llength $pins]} {
+    error "eco: detailed route failed: $message"
+  }
+  set cleared 0
+  foreach {match pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no cell for pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  puts "eco: attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, wires of $cleared nets removed"
+}
 check_antennas -report_file $reports/eco_${corner}_antennas.log
 
 # Fill the rows again and tie new cells to the supplies.
