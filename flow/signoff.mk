@@ -18,6 +18,9 @@ VIEWS_CORNERS = slow fast
 VIEWS_MODES = func shift
 VIEWS_SUPPLY_LAYER = M9
 VIEWS_SCRIPT = $(SIGNOFF_ROOT)/flow/views.tcl
+VIEWS_EAST = $(SIGNOFF_ROOT)/flow/views_east.tcl
+VIEWS_GDS = $(SIGNOFF_ROOT)/flow/views_gds.py
+VIEWS_CHECK = $(SIGNOFF_ROOT)/tests/views_check/run.sh
 VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(SIGNOFF_ROOT)/constraints/usakos_llr_$(mode).sdc)
 VIEWS_OPENROAD = openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit $(VIEWS_SCRIPT)
 
@@ -68,13 +71,14 @@ signoff: flow-final
 	fi; \
 	echo "signoff: PASS"
 
-# hand-off views from the final database
+# hand-off views from the final database, checked once all are written
 views: views-inputs $(VIEWS)/manifest.txt
 	@echo "views: $(words $(VIEW_FILES)) views in $(VIEWS)"
+	@$(VIEWS_CHECK) $(VIEWS)
 
 views-inputs:
 	@missing=0; \
-	for file in $(FINAL_ODB) $(FINAL_GDS) $(FINAL_SPEF) $(VIEWS_SDC) $(VIEWS_SCRIPT); do \
+	for file in $(FINAL_ODB) $(FINAL_GDS) $(FINAL_SPEF) $(VIEWS_SDC) $(VIEWS_SCRIPT) $(VIEWS_EAST) $(VIEWS_GDS) $(VIEWS_CHECK); do \
 	  if [ ! -f "$$file" ]; then \
 	    echo "views: missing $$file"; \
 	    missing=1; \
@@ -86,10 +90,26 @@ views-inputs:
 	fi; \
 	mkdir -p $(VIEWS)/work
 
-$(VIEWS)/usakos_llr.gds: $(FINAL_GDS) | views-inputs
-	@echo "views: copying $(notdir $<)"
-	@cp $< $@
+# Draw the SRAM abstracts into the flow's GDS, whose fakeram_256x128 cells
+# are empty because the kit has a LEF, Liberty and Verilog model of that
+# macro and no layout.
+$(VIEWS)/usakos_llr.gds: $(FINAL_GDS) $(VIEWS_GDS) | views-inputs
+	@settings=$$(env -u MAKEFLAGS -u MFLAGS make --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(SIGNOFF_ROOT)/flow/config.mk print-KLAYOUT_TECH_FILE print-ADDITIONAL_LEFS); \
+	technology=$$(echo "$$settings" | sed -n 's/^KLAYOUT_TECH_FILE: //p'); \
+	lefs=$$(echo "$$settings" | sed -n 's/^ADDITIONAL_LEFS: //p'); \
+	if [ ! -f "$$technology" ] || [ -z "$$lefs" ]; then \
+	  echo "views: FAIL, no KLayout technology or macro LEF from the flow settings"; \
+	  exit 1; \
+	fi; \
+	set -o pipefail; \
+	$(PYTHON_EXE) $(VIEWS_GDS) $< $(VIEWS)/work/usakos_llr.gds $$technology $$lefs 2>&1 | tee $(VIEWS)/work/gds.log \
+	  || { rm -f $(VIEWS)/work/usakos_llr.gds; echo "views: FAIL, see $(VIEWS)/work/gds.log"; exit 1; }; \
+	mv $(VIEWS)/work/usakos_llr.gds $@
 
+# One SPEF serves both corners. The platform has one set of extraction
+# rules (rcx_patterns.rules) and the flow one RC corner, so the slow and
+# fast extractions would be the same file.
 $(VIEWS)/usakos_llr.spef: $(FINAL_SPEF) | views-inputs
 	@echo "views: copying $(notdir $<)"
 	@cp $< $@
@@ -108,7 +128,7 @@ $(VIEW_LAYOUT) &: $(FINAL_ODB) $(VIEWS_SCRIPT) | views-inputs
 
 # Write one timing model per corner and mode, each in a session of its own,
 # with that corner's libraries from the flow settings.
-$(VIEWS)/usakos_llr_%.lib: $(FINAL_ODB) $(FINAL_SPEF) $(VIEWS_SCRIPT) $(VIEWS_SDC) | views-inputs
+$(VIEWS)/usakos_llr_%.lib: $(FINAL_ODB) $(FINAL_SPEF) $(VIEWS_SCRIPT) $(VIEWS_EAST) $(VIEWS_SDC) | views-inputs
 	@corner=$(word 1,$(subst _, ,$*)); \
 	mode=$(word 2,$(subst _, ,$*)); \
 	variable=$$(echo $$corner | tr a-z A-Z)_LIB_FILES; \
