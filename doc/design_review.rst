@@ -1,8 +1,8 @@
 Usakos-LLR design review
 ========================
 
-The plan was reviewed against the requirements by people who had no part in
-it. Each finding was worked as a concrete case, and the plan was changed as
+The plan was reviewed against the requirements alone, in a review that had
+no part in writing it. Each finding was worked as a concrete case, and the plan was changed as
 the table shows. Rows DR-01 to DR-15 come from the review of the first plan.
 Rows R2-1 to R2-4 come from the later changes to start-up, restart and
 reset, and rows L1, L2, M4 and M5 from the protocol models, whose findings

@@ -124,10 +124,10 @@ own flop.
 Pins and power
 --------------
 
-The block is a 1.6:1 rectangle with its long sides west and east. Its
-outline is derived from the measured cell area, as the specification's
-Floorplan section shows, so it can change with each netlist until the RTL
-is frozen.
+The block is a 1.6:1 rectangle with its long sides west and east. Its die
+is 174.096 x 275.400 um (47,946 um2) around a core of 169.776 x
+271.080 um, frozen at the RTL freeze and held by the floorplan script and
+the floorplan check.
 
 ``pcs_tx_*`` is on the upper half of the west edge and ``pcs_rx_*`` on the
 lower half. ``xb_eg_*`` is on the upper half of the east edge and
@@ -150,7 +150,7 @@ The repository's Makefile builds every view from its own checkout.
    * - View
      - Use
    * - GDS
-     - layout for chip assembly
+     - layout for chip assembly, with the SRAM abstracts drawn in
    * - LEF
      - abstract with pins, blockages and M9 power pins
    * - Liberty
@@ -243,18 +243,29 @@ Each Liberty model is written by ``write_timing_model`` in an OpenROAD
 session that loads only its own corner's libraries and the final SPEF,
 because with both corners loaded the fast model gets the slow corner's
 clock-to-output delays. The models are written from the mode's constraints
-without ``set_driving_cell``, since the tool would otherwise add the clock
-port's driver to every arc. They keep the block's 5% OCV derate and its
-10% SRAM derate, so leave the model cell out of your own derate, and they
-carry no clock source latency. In ``func`` the scan enable is held low, as
+without ``set_driving_cell`` and ``set_load``, since the tool would
+otherwise add the clock port's driver to every arc and the constraints'
+4 fF to every output table. ``write_timing_model`` sets the constraints'
+derates and clock uncertainty aside, so the models carry neither the
+block's 5% OCV derate nor its 10% SRAM derate. Apply your own derate to the
+model cell. The models carry no source latency on the clocks defined at
+ports, while ``clk_sw`` keeps its latency from the ``clk_link`` pin through
+the divider. In ``func`` the scan enable is held low, as
 in sign-off. The header of each model lists the ports left without arcs
 and repeats that its SRAM figures are estimates.
 
 ``write_timing_model`` relates every arc to a clock port. The east ports are
-timed against ``clk_sw``, which is generated inside the block, so the
-``func`` models have no arcs for ``xb_*``. Time those ports flat, with
-``usakos_llr.v`` and ``usakos_llr.spef``, or against the budgets in the
-port timing table. Sign-off times them inside the block.
+timed against ``clk_sw``, which is generated inside the block, so the tool
+writes no arcs for ``xb_*``. ``flow/views_east.tcl`` measures them in the
+same session, as the tool would against ``clk_sw``, and adds them to the
+``func`` models against ``clk_link``: setup and hold on each of the 522
+east inputs and clock-to-output on each of the 523 east outputs. Each arc
+refers to the ``clk_link`` rising edge on which ``clk_sw`` rises, the edge
+that ends a ``clk_link`` cycle with ``clk_sw_phase`` high. Time them at the
+top with a multicycle path of 2 for setup and 1 for hold on ``clk_link``.
+Clock-to-output uses the latest arrival only, as the tool does, so the
+fast model is optimistic for hold at the top by the spread of the east
+output registers' clock arrivals.
 
 The ``shift`` models leave ``scan_en`` free. Held at 1, it holds every clock
 gate open, and OpenSTA then passes no clock edge through the gate, which
