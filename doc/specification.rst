@@ -657,7 +657,8 @@ meaning only when ``init_ack`` is 1. The epoch lets an end tell a start cell
 of the far end's latest start from one sent before it. ``own_epoch`` is the
 one piece of link state that ``rst_n`` does not clear, because each reset
 must give the end an epoch that its earlier cells did not carry. Its value
-after power-up is arbitrary, which the protocol allows. A four-state
+after power-up is arbitrary, which the protocol allows, and so is its value
+after a scan shift, which loads it as it loads every flop. A four-state
 simulation therefore sees it as unknown, and a link looped back in such a
 simulation does not come UP.
 

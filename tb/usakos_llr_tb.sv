@@ -1110,6 +1110,11 @@ module usakos_llr_tb;
     @(negedge scan_clk);
     @(negedge clk_link);
     scan_mode = 1'b0;
+
+    // Forget the slice's epoch. On a gate netlist the shift loads every
+    // flop, own_epoch too, which rst_n does not clear, so it leaves an
+    // arbitrary epoch as power-up does. The RTL has no chains and keeps it.
+    u_ref.dut_epoch_known = 1'b0;
     link_reset(RESET_CYCLES);
     apb_reset(PRESET_CYCLES);
     wait_link_registers();
