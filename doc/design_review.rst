@@ -6,7 +6,8 @@ no part in writing it. Each finding was worked as a concrete case, and the plan 
 the table shows. Rows DR-01 to DR-15 come from the review of the first plan.
 Rows R2-1 to R2-4 come from the later changes to start-up, restart and
 reset, and rows L1, L2, M4 and M5 from the protocol models, whose findings
-changed the design. The covering tests are testbench runs (``test=``
+changed the design. Row C1 is a proposal from the closure runs that has
+not been made. The covering tests are testbench runs (``test=``
 names), the model runs of ``make model``, and flow runs. The cases run
 sends the ACK of M4 and M5 at 16 and 24 offsets around the critical
 ``clk_sw`` edge.
@@ -218,3 +219,24 @@ sends the ACK of M4 and M5 at 16 and 24 offsets around the critical
        when the setup phase was seen on the first edge. The two-flop
        ``presetn`` synchronizer is unchanged.
      - ``test=resets``
+   * - C1
+     - Insertion stays over the limits after four attempts (r03, r04, r05
+       to r08, r09). The divided trees start behind ``clk_link`` by the
+       divider flop, its inverter and the mux, and the crossing skew limit
+       makes ``clk_link`` follow them. Trees balanced at SS drift apart at
+       FF, since the long branches are mostly wire and the balancing
+       buffers are cells, and the 1,024-bit word crossing then needs
+       thousands of hold buffers.
+     - target missed
+     - Proposed, not made: clock the ``clk_sw`` and ``clk_rb`` registers
+       from the ``clk_link`` tree through their leaf clock gates, enabled in
+       the divider's phase, so that the three domains are one tree with a
+       common path up to the gates. This changes the RTL of the clock and
+       reset unit and every gate enable, the clocks of the SDC (a clock
+       generated at each gate copy, or the divided clocks timed as
+       ``clk_link`` with multicycle paths), the SRAMs' clock pulse, which
+       would be one ``clk_link`` high phase wide, and the east interface,
+       whose ``clk_sw`` would no longer exist as a clock at the block.
+     - not covered; it would need the divider phase simulation, the
+       resets and workload runs and a whole sign-off run again
+

@@ -1,10 +1,10 @@
-r08: clock gates, divider buffer, hold by mode, ECO stage (to hold repair)
-==========================================================================
+r08: clock gates, divider buffer, hold by mode, ECO stage (routed, ECO stopped)
+===============================================================================
 
 r08 is the first run after the RTL changes at bd14352 (B1, B2 and the
-per-VC registers of ``u_tx_issue``). It reached the end of the hold stage
-(``4_cts.odb``) and was not routed in this session, so it has no sign-off
-run. r07 stays the latest whole sign-off.
+per-VC registers of ``u_tx_issue``), with the flow of commit cfaeee2. It
+was routed, and its sign-off ran on the routed database, since its ECO
+stopped on a pin without access.
 
 Changes and their causes
 ------------------------
@@ -70,10 +70,81 @@ corner setup to -209 ps, and was dropped.
 These slacks use placement parasitics. Shift setup at SS is -21.5 ps with
 ``scan_en`` free, on a path that sign-off times with ``scan_en`` held.
 
-Not done
---------
+Route, ECO and sign-off
+-----------------------
 
-Routing, the ECO, GDS, the own scripts and the sign-off run of r08 were not
-run. The chain buffers are many more than in r05 (4,577), because the
-shared leaf aim removed the offset that had given the word crossing hold
-margin, and their share of SLVT cells was not counted.
+Global routing had no overflow and detailed routing ended clean after 59
+minutes (40.8 GB peak at 12 threads). The ECO's slow-corner extraction
+read setup at -186.5 ps and hold at -26.6 ps at SS, with 1,170 slew
+misses. Its repair took hold to +3.1 ps and the slew misses to 20, but its
+detailed routing stopped::
+
+    [ERROR DRT-1231] Pin u_replay_buffer.g_group\[3\].word_q\[126\]$_DFF_P_/SE does not have access point
+
+so the ECO was not applied. The final stage, the own scripts, the views
+and ``signoff run`` ran on the routed database before the ECO, by hand
+(``do-finish do-gds`` and ``make signoff`` with the flow stages taken as
+made), so r08 has no ``final`` stamp.
+
+The setup miss is a hold repair's doing. With ``scan_en`` free, the shift
+sessions timed the scan flops' D pins on ``scan_clk`` and put HB4 cells on
+functional paths. The worst path, ``u_ack_ctrl.expected[1]`` to
+``u_ack_ctrl.scan_count[0]``, carried three of them at 127.6, 117.4 and
+130.5 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item (``signoff run``, extracted)
+     - r07
+     - r08, before the ECO
+   * - setup, func, SS
+     - met
+     - -186.5 ps, 182 endpoints
+   * - setup, shift, SS
+     - met
+     - -42.4 ps, 4 endpoints (``u_clock_reset.count[0]`` to ``reset_hold``)
+   * - hold, func, SS / TT / FF
+     - -45.2 / -31.2 / -29.9 ps
+     - -26.6 / -17.3 / -11.7 ps
+   * - hold, shift, SS / FF
+     - -61.5 / -50.8 ps
+     - -26.6 / -10.2 ps
+   * - removal, shift
+     - -68.2 ps
+     - met
+   * - slew, SS
+     - 461 pins, worst 495 ps
+     - 222 pins, worst 474 ps, the ENA pins of ``u_rx_buffer`` bank gate copies
+   * - insertion at SS, clk_link / clk_sw / clk_rb
+     - 394.8 / 425.7 / 430.5 ps
+     - 455.5 / 453.1 / 451.0 ps
+   * - skew at SS, clk_link / clk_sw / clk_rb
+     - 54.5 / 53.1 / 66.3 ps
+     - 76.1 / 58.7 / 67.8 ps
+   * - crossing skew, SS / FF
+     - 78.0 / 44.4 ps
+     - 57.0 / 52.9 ps
+   * - insertion at FF
+     - 248.0 / 266.1 / 266.4 ps
+     - 301.1 / 273.7 / 278.8 ps
+   * - scan shift, 16 chains
+     - chain 4 fails
+     - passes
+   * - port buffer between ``clk_link`` and the divider
+     - missing
+     - passes
+   * - SLVT share
+     - 19.05%
+     - 18.07% (20,336 of 112,554)
+   * - gate simulation
+     - five runs failed at seed 2
+     - ``test=errors`` passes; ``final/test=resets`` fails at one seed
+       (``verilator+seed+7``): ``pcs_tx: epoch 9 after entering INIT, 12
+       before``
+
+Insertion rose by about 60 ps on ``clk_link`` as planned, since it is now
+delayed to the divided trees, and on the others as well, because the entry
+buffers of ``clk_link``, ``clk_sw`` and ``clk_rb`` ended 132, 123 and 81 um
+from their muxes, which then drove the trunks (62 ps and 131 ps of slew at
+SS on the ``clk_link`` mux). r09 takes up these causes.
