@@ -1191,10 +1191,11 @@ an estimate until a slow-corner SRAM view exists.
 Floorplan
 ---------
 
-The floorplan script sets the outline from the netlist after the scan swap.
-It adds up the standard-cell area *A*\ :sub:`c` and the SRAM area
-*A*\ :sub:`s` and sizes the core for 52% starting utilization as a 1.6:1
-rectangle with the long sides west and east:
+The outline was set at the RTL freeze from the netlist after the scan swap,
+and the floorplan script has written it as fixed figures since, so that no
+later netlist moves it. It added up the standard-cell area *A*\ :sub:`c`
+and the SRAM area *A*\ :sub:`s` and sized the core for 52% starting
+utilization as a 1.6:1 rectangle with the long sides west and east:
 
 * core area *A* = (*A*\ :sub:`c` + *A*\ :sub:`s`) / 0.52,
 * width *W* = sqrt(*A* / 1.6), rounded to a multiple of 0.432 um (8 sites),
@@ -1205,9 +1206,9 @@ That row count keeps the M4 pins of the mirrored north SRAMs, which are
 flush with the top edge, on the M4 tracks. A margin of 2.16 um surrounds the
 core.
 
-On the present RTL the cells after the scan swap and the eight
-``fakeram_256x128`` macros (16.72 x 84.0 um each) take the areas given in
-the Size table. The core comes to 169.776 um wide and 271.08 um tall (1,004
+On the RTL of the freeze the cells after the scan swap and the eight
+``fakeram_256x128`` macros (16.72 x 84.0 um each) took the areas given in
+the Size table. The core came to 169.776 um wide and 271.08 um tall (1,004
 rows) at 52.2% utilization, and the die to 174.096 x 275.40 um. The
 netlist with 16 ranges gave a core of 170.64 x 273.24 um.
 
