@@ -7,11 +7,13 @@
 set_routing_layers -clock M4-M7
 
 # Give every clock net that feeds only tree buffers (the trunks from the
-# muxes and the upper tree levels) double width and spacing on M4 to M7.
+# muxes and the upper tree levels) double width and spacing on M6 and M7.
+# On M4 and M5 the double width left about 2,000 rect-only markers after
+# three passes of detailed routing, which did not converge.
 # Leaf nets keep the default rule, since their wires are short and the
 # pins on them many, and so do the x4 delay chains, whose buffers stand
 # together.
-create_ndr -name clock_trunk -width {M4:M5 0.048 M6:M7 0.064} -spacing {M4:M5 0.048 M6:M7 0.064}
+create_ndr -name clock_trunk -width {M6:M7 0.064} -spacing {M6:M7 0.064}
 set trunks 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
