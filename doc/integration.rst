@@ -25,6 +25,38 @@ The crossbar's clock at the far end must be balanced to it at the top, with
 the crossbar clock's insertion matched to the block's ``clk_sw`` insertion
 (390 ps budget, 420 ps limit).
 
+The clocks reach the registers with these insertions from the pins (r09,
+extracted, the block's clock report without derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS, min / mean / max (ps)
+     - FF, min / mean / max (ps)
+     - Limit at SS (ps)
+   * - ``clk_link``
+     - 370.5 / 393.7 / 441.0
+     - 253.4 / 269.5 / 307.5
+     - 350
+   * - ``clk_sw``, divider included
+     - 380.6 / 408.3 / 437.8
+     - 246.2 / 264.9 / 282.7
+     - 420
+   * - ``clk_rb``, divider included
+     - 368.0 / 408.0 / 429.8
+     - 230.6 / 260.0 / 278.2
+     - 420
+
+The SS limits are missed, by 91, 18 and 10 ps, and stand open. The east
+port budgets count from the mean ``clk_sw`` arrival (408.3 ps at SS).
+
+Balance the crossbar's clock to the block's ``clk_sw`` at the east pins:
+its insertion at the crossbar's flops, seen from the common point of the
+two clocks, must equal the ``clk_sw`` insertion above, and the east port
+budgets assume that it does. ``clk_sw_phase`` is timed on ``clk_link``
+with 400 ps outside the block, like the west ports.
+
 ``scan_mode`` may change only while ``clk_link`` and ``scan_clk`` are both
 low, and you must apply ``rst_n`` after leaving scan mode.
 
@@ -45,7 +77,8 @@ Resets
      - 4 ``pclk`` cycles
      - ``pclk`` runs during the reset.
 
-Each may be asserted alone at any time. ``rst_n`` clears the link side and
+Each may be asserted alone at any time, in any order, and ``clk_link``,
+``clk_sw_phase`` and ``pclk`` must run while it is low. ``rst_n`` clears the link side and
 all link registers, so software must write ``CREDIT_INIT``, the timers and
 ``CTRL`` again afterwards. ``presetn`` clears only the APB side. The link
 side is out of reset at most 22 ``clk_link`` cycles after ``rst_n`` rises,
@@ -137,6 +170,42 @@ The block routes signals on M1 to M7. Its ``VDD`` and ``VSS`` pins are on
 M9, and the top grid must connect to them there. The block's static IR
 drop is held within 3% of the supply on each rail, which is its share of
 the chip's drop.
+
+Scan
+----
+
+The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
+stitched by location after placement, 1,245 to 1,258 flops long (20,115
+scan flops in all). Every flop shifts on ``scan_clk`` while ``scan_mode``
+is high, since the four clock muxes then select it, and ``scan_en`` selects
+the scan inputs and holds every clock gate open. Three lockup latches
+(``scan_lockup_4_0``, ``scan_lockup_4_1``, ``scan_lockup_10_0``) sit where
+chains 4 and 10 pass from one clock tree to another, each clocked from the
+leaf net of the flop before it. The chains invert, since the scan flops
+have only a QN output. The eight flops with an asynchronous set or reset
+(the six divider flops among them) are on no chain. Change
+``scan_mode`` only with ``clk_link`` and ``scan_clk`` low, and apply
+``rst_n`` after scan mode. A scan shift leaves ``own_epoch`` arbitrary, as
+power-up does, which the protocol allows.
+
+Keep-outs and supply
+--------------------
+
+Route nothing of the top over the block below M9, since its abstract
+blocks M1 to M8 over the whole outline. Signal pins can be reached only at
+the edges, on M4 (west and east) and M5 (north). The block's ``VDD`` and
+``VSS`` pins are 16 straps each on M9, and the top grid must join them
+there along their length.
+
+Sign-off's static drop on r09 is 1.16% on ``VDD`` and 0.93% on ``VSS``,
+against the block's 3% share. It assumes ideal supplies over the 16 M9 pin
+straps of each rail, the workload run's activity and 5 mW in each SRAM, so
+your grid and bumps add their own drop on top.
+
+The block draws 92.1 mW at TT in the workload run (r09, sign-off's power
+check), with the SRAMs at 5 mW each. This is an estimate, since the SRAM
+figure is the specification's and the activity comes from a run without
+cell delays.
 
 Hand-off views
 --------------
@@ -281,3 +350,19 @@ budgets against the mean clock arrival, so you need the sign-off tools
 installed to read them. The crossing-skew reports are the clock report of
 ``tests/clock_report`` on the final database and SPEF, one corner per
 session.
+
+What the block's checks do not cover
+------------------------------------
+
+- Timing at the top. The models carry no derate, and the east arcs need
+  the multicycle path given above. Flat timing of the block inside the
+  chip was not run.
+- The SRAMs. Their timing view is typical only and is derated by 10% at
+  SS and FF, their layout is an abstract, and their power is the 5 mW per
+  SRAM of the specification.
+- Antennas, since the kit has no antenna rules.
+- Scan test coverage. The chains are flushed in simulation, but no ATPG
+  was run.
+- IR drop with real bumps, and dynamic drop.
+- The ECO on r09's routed database was not run, so its hold and slew
+  figures are those of routing.

@@ -86,10 +86,19 @@ eab680c to r07 and changed at bd14352 for r08.
      - 94,937 cells, 56.72% utilization, die 174.1 x 275.4 um
    * - :doc:`r08_clock_gates_and_hold`
      - bd14352
-     - hold repair in both modes (not routed), flow at 13422a9
-     - +20.6 at SS (func, placement parasitics)
-     - 0
-     - +2.0 / -3.5 (func, placement parasitics)
-     - not routed
-     - not routed
-     - 1,473 clock gate copies, 15,214 chain buffers
+     - routed, GDS, whole sign-off before the ECO (FAIL), flow at cfaeee2
+     - -186.5 at SS (func), -42.4 (shift)
+     - 15,410 ps (func, 182 endpoints)
+     - -26.6 / -11.7 (func)
+     - 0 (global route)
+     - 2 V1.S.2 markers (sign-off DRC); LVS passes
+     - 112,554 cells, 61.88% utilization
+   * - :doc:`r09_clock_wires_and_hold`
+     - bd14352
+     - routed, GDS, whole sign-off before the ECO (FAIL), flow at 9d9e5fc
+     - -320.5 at SS (func), -15.7 (shift)
+     - 17,940 ps (func, 141 endpoints)
+     - -26.4 / -17.7 (func)
+     - 0 (global route)
+     - 0 after detailed routing
+     - 113,788 cells, 62.00% utilization
