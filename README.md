@@ -176,4 +176,4 @@ The block is not signed off, and `signoff run --release` was not run,
 since items are open. Each stands in `signoff/pending` and above with its
 figure and cause.
 
-@@RELEASECOMMIT
+Release 1.0 is commit 6548e50, tagged `v1.0`.
