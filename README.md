@@ -163,7 +163,9 @@ The test command is `make ci`.
 
 Release 1.0 hands the block to chip integration with open items. Its
 design is the RTL of bd14352 with the flow of commit 9d9e5fc, and its
-views come from r09's routed database. `make signoff` and then
+views come from r09's routed database. A clean `make signoff` also runs
+the ECO stage on the routed database, which r09 did not reach, so its
+figures will differ from r09's. `make signoff` and then
 `make views` rebuild everything from a clean checkout into
 `build/views`: the GDS with the SRAM abstracts drawn in, the abstract LEF,
 Liberty models at SS and FF for `func` and `shift`, the netlists with and
