@@ -83,7 +83,7 @@ module llr_tx_issue
 
   // received credit counts
   logic peer_valid_q;
-  logic [CREDIT_W-1:0] peer_credits_q [NUM_VC];
+  logic [CREDIT_W-1:0] peer_credits [NUM_VC];
   logic [CREDIT_W-1:0] credit_init [NUM_VC];
 
   always_ff @(posedge clk_sw) begin
@@ -94,12 +94,19 @@ module llr_tx_issue
     end
   end
 
+  // Each VC keeps its own register. As one array, synthesis took it for a
+  // memory and widened it to two words of four VCs, so that the flops'
+  // names no longer gave their VC.
   for (genvar v = 0; v < NUM_VC; v++) begin : g_vc_fields
+    logic [CREDIT_W-1:0] peer_credits_q;
+
     assign credit_init[v] = cfg.credit_init[v];
 
     always_ff @(posedge clk_sw) begin
-      peer_credits_q[v] <= peer_cell.credits[v];
+      peer_credits_q <= peer_cell.credits[v];
     end
+
+    assign peer_credits[v] = peer_credits_q;
   end
 
   // gains against the last accepted counts
@@ -115,8 +122,8 @@ module llr_tx_issue
         last_count <= '0;
         count <= '0;
       end else if (peer_valid_q) begin
-        count <= peer_credits_q[v] - last_count;
-        last_count <= peer_credits_q[v];
+        count <= peer_credits[v] - last_count;
+        last_count <= peer_credits[v];
       end else begin
         count <= '0;
       end
