@@ -33,12 +33,20 @@ if {$step eq "extract"} {
 }
 
 read_spef $spef
+
+# Give the fast corner the stand-in for SS setup that the hold stage uses,
+# so that its hold repair leaves the setup that SS needs.
+if {$corner eq "fast"} {
+  set_timing_derate -late -data -cell_delay 2.1
+}
+set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set slew [sta::max_slew_violation_count]
-puts [format "eco: %s corner before repair, hold %.1f ps, %d slew violations" $corner $hold $slew]
+puts [format "eco: %s corner before repair, setup %.1f ps, hold %.1f ps, %d slew violations" $corner \
+  $setup $hold $slew]
 
 # Leave the database as it is when the corner is met.
-if {$hold >= 0 && ($slew == 0 || $corner ne "slow")} {
+if {$hold >= 0 && ($corner ne "slow" || ($slew == 0 && $setup >= 0))} {
   puts "eco: $corner corner met, database unchanged"
   orfs_write_db $::env(RESULTS_DIR)/$::env(LLR_ECO_OUTPUT)
   exit
@@ -73,16 +81,19 @@ estimate_parasitics -placement
 read_spef $spef
 
 # Repair slew at the slow corner, against 220 ps to leave room under the
-# SDC's 250, then hold. Both only insert buffers and resize, since the
+# SDC's 250, then setup there, then hold. None removes a buffer, since the
 # incremental global router stops on a removed cell (GRT-0703).
 set_dont_use $::env(DONT_USE_CELLS)
 if {$corner eq "slow" && $slew > 0} {
   set_max_transition 220 [current_design]
   repair_design -verbose
 }
+if {$corner eq "slow" && $setup < 0} {
+  repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
+}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 if {$hold < 0} {
-  repair_timing -hold -hold_margin 3 -verbose
+  repair_timing -hold -hold_margin 3 -setup_margin 5 -verbose
 }
 puts [format "eco: after repair, setup %.1f ps, hold %.1f ps, %d slew violations" \
   [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count]]

@@ -25,20 +25,6 @@ if {$mode eq "func"} {
   # while sign-off times them. Capture on scan_clk is then timed too.
   unset_case_analysis [get_ports scan_en]
   source $::env(PLATFORM_DIR)/setRC.tcl
-
-  # Leave the D pins of the scan flops out of hold repair here. With scan_en
-  # free they are timed on scan_clk, but in shift they capture nothing, and
-  # sign-off holds scan_en at 1. In r08 this repair put HB4 cells of about
-  # 120 ps each at SS on functional paths, and func setup at SS fell to
-  # -186.5 ps once routed.
-  set scan_data {}
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"]] {
-    if {[get_property $pin lib_pin_name] eq "D"} {
-      lappend scan_data $pin
-    }
-  }
-  set_false_path -hold -to $scan_data
-  puts "hold: [llength $scan_data] scan flop D pins left out of shift-mode hold repair"
 } else {
   error "hold: unknown mode $mode"
 }
@@ -73,6 +59,15 @@ if {$::env(LLR_HOLD_INPUT) eq "4_1_cts.odb"} {
 # Name the corner only now, since the platform's Liberty reader unsets it.
 set corner $::env(CORNERS)
 estimate_parasitics -placement
+
+# Give the fast sessions a stand-in for SS setup. Late data cell delays
+# times 2.1 put the worst setup of r09's tree at FF within 5 ps of its SS
+# figure, and the repair below keeps SETUP_SLACK_MARGIN against it. Hold
+# buffers sized at FF take 2.2 times their delay at SS, and without this the
+# fast session saw 190 ps of setup slack where SS had 17.
+if {$corner eq "fast"} {
+  set_timing_derate -late -data -cell_delay 2.1
+}
 puts [format "hold: %s mode, %s corner before repair, setup %.1f ps, hold %.1f ps" $mode $corner \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
@@ -96,47 +91,176 @@ proc hold_from_divider {path port_net} {
   return [expr {$clock ne "NULL" && [$clock getNet] eq $port_net}]
 }
 
-# Give the paths that are more than 40 ps short a chain of SLVT buffers
-# first. SLVT buffers scale with the SLVT trees, while hold buffers sized at
-# FF are three times slower at SS. A path from the divider, which is
-# clocked at the pin 270 ps (FF) to 400 ps (SS) ahead of the trees, gets
-# its chain on the divider's own branch. At the register the chain delayed
-# the paths from the trees into it as well, and broke setup at SS by 64 ps.
-set port_net [[ord::get_db_block] findNet clock_divider]
-if {$port_net eq "NULL"} {
-  error "hold: no clock_divider net"
-}
-set chain_buffer BUFx2_ASAP7_75t_SL
-set chain_step [expr {$corner eq "fast" ? 8.0 : 14.0}]
-set chained 0
-for {set round 0} {$round < 8} {incr round} {
-  set short [dict create]
-  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max -40] {
-    if {[hold_from_divider $path $port_net]} {
-      set pin [hold_branch_pin $path]
-    } else {
-      set pin [get_property $path endpoint]
-    }
-    if {$pin eq ""} continue
-    set stages [expr {min(40, int(ceil((10.0 - [get_property $path slack]) / $chain_step)))}]
-    set name [string map {[ \\[ ] \\]} [get_full_name $pin]]
-    if {![dict exists $short $name] || [dict get $short $name] < $stages} {
-      dict set short $name $stages
+# Return the pins whose delay counts in func mode: register data pins but
+# the scan input and enable, clock gate enables and SRAM inputs but the
+# clock.
+proc hold_func_inputs {} {
+  set pins {}
+  foreach pin [all_registers -data_pins] {
+    if {[get_property $pin lib_pin_name] ni {SI SE}} {
+      lappend pins $pin
     }
   }
-  if {[dict size $short] == 0} break
-  dict for {name stages} $short {
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"]] {
+    if {[get_property $pin lib_pin_name] eq "ENA"} {
+      lappend pins $pin
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"]] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ne "clk"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Return a pin's setup slack, unconstrained as 1 us.
+proc hold_setup_slack {pin} {
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || $slack > 1e6} {
+    return 1e6
+  }
+  return $slack
+}
+
+# Insert a chain of buffers ahead of each pin in a dict of pin names and
+# pins with stage counts.
+set chain_buffer BUFx2_ASAP7_75t_SL
+set chained 0
+proc hold_chain {stages_by_pin} {
+  global chain_buffer chained
+  dict for {name entry} $stages_by_pin {
+    lassign $entry pin stages
     for {set stage 0} {$stage < $stages} {incr stage} {
-      set pin [get_pins $name]
       insert_buffer -buffer_cell $chain_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
         -buffer_name hold_chain_$chained
       incr chained
     }
   }
-  puts "hold: round $round, chains at [dict size $short] pins"
-  estimate_parasitics -placement
 }
-puts "hold: $chained buffers in chains"
+
+# Chain stages are counted at 8 ps (FF) and 14 ps (SS) of hold each, and
+# 25 ps of SS setup each, with 20 ps of setup left over. The first buffers
+# of a chain drive the old load and took up to 29 ps at SS.
+set chain_step [expr {$corner eq "fast" ? 8.0 : 14.0}]
+set chain_cost 25.0
+set setup_left 20.0
+set port_net [[ord::get_db_block] findNet clock_divider]
+if {$port_net eq "NULL"} {
+  error "hold: no clock_divider net"
+}
+set slack_file $::env(RESULTS_DIR)/4_hold_func_slack.txt
+
+if {$mode eq "func"} {
+
+  # Give the paths that are more than 40 ps short a chain of SLVT buffers
+  # first. SLVT buffers scale with the SLVT trees, while hold buffers sized
+  # at FF are three times slower at SS. A path from the divider, which is
+  # clocked at the pin 270 ps (FF) to 400 ps (SS) ahead of the trees, gets
+  # its chain on the divider's own branch. At the register the chain
+  # delayed the paths from the trees into it as well, and broke setup at SS
+  # by 64 ps. No chain takes a pin below the setup that it leaves.
+  set capped [dict create]
+  for {set round 0} {$round < 8} {incr round} {
+    set short [dict create]
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max -40] {
+      if {[hold_from_divider $path $port_net]} {
+        set pin [hold_branch_pin $path]
+      } else {
+        set pin [get_property $path endpoint]
+      }
+      if {$pin ne ""} {
+        lappend misses $pin [get_property $path slack]
+      }
+    }
+
+    # Read setup only once the paths are read, since it times again and
+    # frees them.
+    foreach {pin slack} $misses {
+      set full [get_full_name $pin]
+      set stages [expr {min(40, int(ceil((10.0 - $slack) / $chain_step)))}]
+      set room [expr {int(floor(([hold_setup_slack $pin] - $setup_left) / $chain_cost))}]
+      if {$room < $stages} {
+        set stages [expr {max(0, $room)}]
+        dict set capped $full 1
+      }
+      if {$stages == 0} continue
+      if {![dict exists $short $full] || [lindex [dict get $short $full] 1] < $stages} {
+        dict set short $full [list $pin $stages]
+      }
+    }
+    if {[dict size $short] == 0} break
+    hold_chain $short
+    puts "hold: round $round, chains at [dict size $short] pins"
+    estimate_parasitics -placement
+  }
+  puts "hold: $chained buffers in chains, [dict size $capped] pins with chains cut short by setup"
+} else {
+
+  # Repair shift hold at the func inputs by chains at the pin alone, within
+  # the SS setup that the func session left there. Sign-off times D and
+  # ENA in shift too, though they capture nothing there. In r09 the
+  # repair put five HB4 cells on u_apb_regs.ack_timer to
+  # u_ack_ctrl.credit_changed for a shift path through them, and func setup
+  # at SS fell to -320.5 ps once routed.
+  set func_slack [dict create]
+  set file [open $slack_file]
+  while {[gets $file line] >= 0} {
+    dict set func_slack [lindex $line 0] [lindex $line 1]
+  }
+  close $file
+  set func_inputs [hold_func_inputs]
+  set func_names [dict create]
+  foreach pin $func_inputs {
+    dict set func_names [get_full_name $pin] 1
+  }
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 12] {
+    set pin [get_property $path endpoint]
+    if {[dict exists $func_names [get_full_name $pin]]} {
+      lappend misses $pin [get_property $path slack]
+    }
+  }
+
+  # Keep both the func setup and the shift setup at SS. In a trial on r09's
+  # tree the chains of the fast session took u_clock_reset.reset_hold to
+  # -140.3 ps of shift setup at SS, which func setup had left room for.
+  set capped 0
+  set short [dict create]
+  foreach {pin slack} $misses {
+    set full [get_full_name $pin]
+    if {![dict exists $func_slack $full]} {
+      error "hold: no func slack for $full"
+    }
+    set setup [expr {min([dict get $func_slack $full], [hold_setup_slack $pin])}]
+    set stages [expr {int(ceil((12.0 - $slack) / $chain_step))}]
+    set room [expr {int(floor(($setup - $setup_left) / $chain_cost))}]
+    if {$room < $stages} {
+      puts [format "hold: %s short %.1f ps, room for %d of %d stages" $full $slack \
+        [expr {max(0, $room)}] $stages]
+      set stages [expr {max(0, $room)}]
+      incr capped
+    }
+    if {$stages == 0} continue
+    dict set short $full [list $pin $stages]
+    dict set func_slack $full [expr {[dict get $func_slack $full] - $stages * $chain_cost}]
+  }
+  hold_chain $short
+  puts "hold: $chained buffers in chains at [dict size $short] func inputs, $capped cut short by setup"
+  estimate_parasitics -placement
+
+  # Write back the setup that the chains used, for the next shift session.
+  set file [open $slack_file w]
+  dict for {name slack} $func_slack {
+    puts $file [list $name $slack]
+  }
+  close $file
+
+  # Leave the func inputs to the chains above, and the scan inputs to the
+  # repair below.
+  set_false_path -hold -to $func_inputs
+}
 
 # Free ASAP7's hold buffers (HB1 to HB4) for the rest. The platform bars
 # every *xp* cell, which takes them in too, and plain buffers took 15,875
@@ -151,14 +275,35 @@ if {$mode eq "shift"} {
   repair_timing_helper -hold
 }
 
-# Repair the setup that the hold buffers cost at the slow corner.
+# Repair the setup that the hold buffers cost at the slow corner. Shift
+# setup at SS is repaired too, without taking out buffers, which would undo
+# func hold. In r09 u_clock_reset.phase_mark missed reset_hold by 15.7 ps in
+# shift, through the divider branch's chain.
 if {$corner eq "slow" && $mode eq "func"} {
   repair_timing_helper -setup
+} elseif {$corner eq "slow"} {
+  repair_timing_helper -setup -skip_buffer_removal
 }
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+if {$corner eq "fast"} {
+  puts [format "hold: %s mode, fast corner after repair, SS stand-in setup %.1f ps" $mode [sta::worst_slack -max]]
+  unset_timing_derate
+}
 puts [format "hold: %s mode, %s corner after repair, setup %.1f ps, hold %.1f ps" $mode $corner \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 report_tns
+
+# Keep the SS setup at each func input for the shift sessions.
+if {$corner eq "slow" && $mode eq "func"} {
+  set file [open $slack_file w]
+  set count 0
+  foreach pin [hold_func_inputs] {
+    puts $file [list [get_full_name $pin] [hold_setup_slack $pin]]
+    incr count
+  }
+  close $file
+  puts "hold: SS setup of $count func inputs written"
+}
 orfs_write_db $::env(RESULTS_DIR)/$::env(LLR_HOLD_OUTPUT)

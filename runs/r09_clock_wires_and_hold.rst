@@ -274,13 +274,16 @@ latest ``clk_link`` register still sits behind four x4 padding buffers
 Insertion therefore stays over its limits after this fourth attempt, by
 91 ps on ``clk_link`` and 18 and 10 ps on ``clk_sw`` and ``clk_rb``.
 
-Setup at SS got worse, and for the same reason as in r08, in another
-session. The worst path, ``u_apb_regs.ack_timer[13]`` (``clk_sw``) to
-``u_ack_ctrl.credit_changed`` (``clk_link``), carries five HB4 cells of
-the func FF session (``hold42740`` to ``hold42744``, 107 to 115 ps each at
-SS) and an eight-buffer chain. The FF session sees no SS setup, and the SS
-session's setup repair could not take them out once routing added its
-delay. The next run should keep the HB4 cells out of the FF session.
+Setup at SS got worse, and for the same reason as in r08. The worst path,
+``u_apb_regs.ack_timer[13]`` (``clk_sw``) to ``u_ack_ctrl.credit_changed``
+(``clk_link``), carries five HB4 cells (``hold42740`` to ``hold42744``,
+107 to 115 ps each at SS) and an eight-buffer chain of the func FF
+session. The HB4 cells are not in ``4_3_hold_slow.odb`` and are in
+``4_cts.odb``, so the shift FF session put them there, for a shift path
+through them to an input other than a scan flop's D pin. No shift session
+sees func setup, and the func SS session had ended with 31.7 ps of slack
+on this path at placement. (This record first gave them to the func FF
+session; reading the stage databases in r10 corrected that.)
 
 Shift hold at ``rst_n`` went from -26.6 to -105.2 ps, because the shift
 sessions now leave out every scan flop's D pin, and the first stage of the
