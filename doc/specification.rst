@@ -1336,6 +1336,20 @@ time. The ``pclk`` tree is delayed to the mean arrival of ``clk_link``. In
 every tree runs on ``scan_clk`` and an early ``pclk`` tree gives hold
 misses into the others.
 
+Hold is repaired after the tree in four sessions, func at FF and then SS,
+shift at FF and then SS, each with one corner and one mode loaded as
+sign-off times them. A hold buffer sized at FF takes about 2.2 times its
+delay at SS, so the FF sessions read setup with late data cell delays
+scaled by 2.1, which put r09's tree at FF within 5 ps of its SS setup, and
+no repair there takes a path below 20 ps of that setup. In shift, sign-off
+also times the D pins, clock gate enables and SRAM inputs, which capture
+nothing while ``scan_en`` is high. Their hold is repaired by buffer chains
+at the pin alone, each within the func setup that the SS session left at
+that pin, so that a shift repair never costs func timing. Scan inputs get
+hold buffers. Routing then adds the ECO, which repairs slew, setup and hold
+at SS and hold at FF on the extracted wires, FF again against the setup
+stand-in.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20

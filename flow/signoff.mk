@@ -32,35 +32,45 @@ VIEW_FILES = $(VIEWS)/usakos_llr.gds $(VIEW_LAYOUT) $(VIEW_LIBERTY) $(VIEWS)/usa
 
 .PHONY: signoff views views-inputs
 
-# Run every check to the end and fail after the summary. Views are built by
-# calling make by name, because a recipe that names $(MAKE) runs even under
-# make -n.
+# Run every check side by side to the end and fail after the summary. Each
+# check writes its own log, whose last lines are shown when it ends. Views
+# are built by calling make by name, because a recipe that names $(MAKE)
+# runs even under make -n.
 signoff: flow-final
 	@cd $(SIGNOFF_ROOT); \
 	mkdir -p $(SIGNOFF_LOGS); \
-	results=(); \
-	failed=0; \
+	names=(); \
+	pids=(); \
 	check() { \
 	  local name=$$1; \
 	  shift; \
-	  echo "signoff: running $$name"; \
-	  "$$@" 2>&1 | tee "$(SIGNOFF_LOGS)/$${name// /_}.log"; \
-	  if [ "$${PIPESTATUS[0]}" -eq 0 ]; then \
+	  echo "signoff: starting $$name"; \
+	  "$$@" > "$(SIGNOFF_LOGS)/$${name// /_}.log" 2>&1 & \
+	  names+=("$$name"); \
+	  pids+=($$!); \
+	}; \
+	check "signoff run" signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); \
+	check "views" make --no-print-directory views; \
+	check "scan shift" tests/scan_shift/run.sh $(FINAL_ODB) $(FINAL_CHAINS); \
+	check "clock report SS" tests/clock_report/run.sh --corner slow --spef $(FINAL_SPEF) $(FINAL_ODB); \
+	check "clock report FF" tests/clock_report/run.sh --corner fast --spef $(FINAL_SPEF) $(FINAL_ODB); \
+	check "SLVT share" tests/slvt_share/run.sh $(FINAL_ODB); \
+	check "route check" tests/route_check/run.sh $(FINAL_ODB); \
+	check "xcheck" tests/xcheck/run.sh; \
+	check "divider phase" tests/divider_phase/run.sh; \
+	results=(); \
+	failed=0; \
+	for index in "$${!pids[@]}"; do \
+	  name=$${names[$$index]}; \
+	  if wait "$${pids[$$index]}"; then \
 	    results+=("PASS $$name"); \
 	  else \
 	    results+=("FAIL $$name"); \
 	    failed=$$((failed + 1)); \
 	  fi; \
-	}; \
-	check "scan shift" tests/scan_shift/run.sh $(FINAL_ODB) $(FINAL_CHAINS); \
-	check "xcheck" tests/xcheck/run.sh; \
-	check "divider phase" tests/divider_phase/run.sh; \
-	check "clock report SS" tests/clock_report/run.sh --corner slow --spef $(FINAL_SPEF) $(FINAL_ODB); \
-	check "clock report FF" tests/clock_report/run.sh --corner fast --spef $(FINAL_SPEF) $(FINAL_ODB); \
-	check "SLVT share" tests/slvt_share/run.sh $(FINAL_ODB); \
-	check "route check" tests/route_check/run.sh $(FINAL_ODB); \
-	check "views" make --no-print-directory views; \
-	check "signoff run" signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); \
+	  echo "signoff: $$name ended"; \
+	  tail -n 5 "$(SIGNOFF_LOGS)/$${name// /_}.log"; \
+	done; \
 	echo "signoff: summary"; \
 	for line in "$${results[@]}"; do \
 	  echo "signoff: $$line"; \
