@@ -451,6 +451,8 @@ for {set pass 0} {$pass < 2} {incr pass} {
   foreach clock {clk_link clk_sw clk_rb} {
     set arrivals {}
     set groups [dict create]
+    set group_pins [dict create]
+    set group_loads [dict create]
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
       set net [[sta::sta_to_db_pin $pin] getNet]
       if {$net eq $divider_net} continue
@@ -458,6 +460,8 @@ for {set pass 0} {$pass < 2} {incr pass} {
       set arrival [get_property $pin arrival_max_rise]
       lappend arrivals $arrival
       dict lappend groups [$driver getName] $arrival
+      dict lappend group_pins [$driver getName] $pin
+      dict set group_loads [$driver getName] [expr {[llength [$net getITerms]] - 1}]
     }
     set target $leaf_target($clock)
     set count 0
@@ -468,10 +472,22 @@ for {set pass 0} {$pass < 2} {incr pass} {
       set driver [$block findInst $name]
       set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
       lassign [$driver getLocation] x y
+
+      # Delay a driver that also feeds tree cells at its registers alone.
+      # Delayed at its input, it took its lower leaves along, which were
+      # delayed too, and in r10 30 clk_link registers ended 12 buffers
+      # behind the tree's mux, at up to 625 ps at SS.
+      set pins [dict get $group_pins $name]
+      set mixed [expr {[dict get $group_loads $name] > [llength $pins]}]
       for {set stage 0} {$stage < $stages} {incr stage} {
-        set net [[$driver findITerm $input] getNet]
-        insert_buffer -buffer_cell $delay_buffer -net [get_nets [$net getName]] \
-          -load_pins [get_pins [$driver getName]/$input] \
+        if {$mixed} {
+          set net [get_nets -of_objects [lindex $pins 0]]
+          set loads $pins
+        } else {
+          set net [get_nets [[[$driver findITerm $input] getNet] getName]]
+          set loads [get_pins [$driver getName]/$input]
+        }
+        insert_buffer -buffer_cell $delay_buffer -net $net -load_pins $loads \
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
           -buffer_name clock_skew_$delayed
         incr delayed
