@@ -7,7 +7,8 @@ ideal clocks after detailed placement, in r05 with the built trees and
 placement parasitics, and in r06 by ``signoff run`` on extracted wires.
 Hold is the worst hold slack at SS and FF. Figures that involve the SRAM
 rest on its typical-only view and are estimates. The RTL was the same from
-eab680c to r07 and changed at bd14352 for r08.
+eab680c to r07 and changed at bd14352 for r08 and at 4826741 for r10.
+``runs/signoff.csv`` holds the figures of r10.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +103,13 @@ eab680c to r07 and changed at bd14352 for r08.
      - 0 (global route)
      - 0 after detailed routing
      - 113,788 cells, 62.00% utilization
+   * - :doc:`r10_setup_stand_in_and_eco`
+     - 4826741
+     - synthesis to GDS from a clean build folder, ECO stopped in routing,
+       whole sign-off before the ECO (FAIL), flow at 0ecb775
+     - -346.9 at SS (func), +18.3 (shift)
+     - 10,530 ps (func, 185 endpoints)
+     - -25.2 / -20.9 (func)
+     - 0 (global route)
+     - 0 after detailed routing; 4 V1.S.2 markers (sign-off DRC); LVS passes
+     - 122,286 cells, 63.18% utilization
