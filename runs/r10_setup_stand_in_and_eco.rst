@@ -179,7 +179,10 @@ level-four buffers drive registers as well as lower leaves, so those
 leaves were delayed twice. The tree stage now delays such a driver at its
 registers alone (5ce16bb). Run at the tree stage on r10's placement, it
 moves the latest ``clk_link`` register from 696.7 to 566.7 ps (SS,
-placement parasitics); it has not been routed.
+placement parasitics); it has not been routed. The func hold sessions
+run on that tree start from -244.5 ps of hold at FF (r10: -312.0 ps), add
+15,752 chain buffers (r10: 16,005) and end at +7.3 ps (FF) and +21.9 ps of
+setup and +2.0 ps of hold (SS), with placement parasitics.
 
 The worst setup path, ``pcs_rx_data[125]`` to
 ``u_rx_link.beat_data[125]``, carries 16 chain buffers, ten of the func FF
