@@ -192,6 +192,13 @@ drives up to 23 fF and the sixteen take 768 ps at SS, against the 25 ps a
 buffer that their bound counts. Chains need a bound read after
 legalization, or buffers strong enough for the wire they end up driving.
 
+The whole ``signoff run`` ended in SIGNOFF FAIL on rows of the old pending
+list and on ``record``. With the list and ``runs/signoff.csv`` brought to
+r10, the groups that failed were run again (``--only
+slack,clocks,record,electrical,drc``): slack, electrical and drc stay open
+on listed rows, and clocks and record pass. rtl passed in the whole run,
+so every miss of r10 now stands in ``signoff/pending``.
+
 The layout is ``runs/r10_layout.png`` (supplies hidden).
 
 Not run
