@@ -95,6 +95,15 @@ set_output_delay {*}$outside -min 0 [get_ports {xb_ig_valid xb_ig_last xb_ig_vc*
 
 # The replay SRAMs and their word registers have no port of their own.
 
+# Check the word register to gearbox crossing for hold against the clk_link
+# edge before the load. The gearbox gates pass only the clk_link edge after
+# each clk_rb edge, never the edge on which clk_rb rises, so a word never
+# races its own capture. An assertion in usakos_llr shows this in every
+# bench run.
+set_multicycle_path -hold 1 -end \
+  -from [get_cells u_replay_buffer.g_group*.word_q*] \
+  -to [get_cells u_tx_link.g_gearbox*.gearbox_q*]
+
 # pclk
 
 set outside [at_mean_arrival pclk]

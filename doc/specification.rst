@@ -282,6 +282,16 @@ Captures from ``clk_sw`` or ``clk_rb`` into ``clk_link`` need no such
 rule. A multicycle path is used only
 where an enable qualifies the capture and a testbench assertion shows it.
 
+The gearbox register is the one such capture. Its clock gates pass only the
+``clk_link`` edge one cycle after each ``clk_rb`` edge, never the edge on
+which ``clk_rb`` rises, so a new word never races its own capture. Its hold
+from the word register is therefore checked against the ``clk_link`` edge
+before the load (a multicycle of 1 for hold), while setup keeps the 1.0 ns
+from the ``clk_rb`` edge. An assertion in ``usakos_llr`` fails any bench run
+in which a gearbox gate passes a ``clk_rb`` edge, from the first link reset
+after scan mode on. Scan shift moves the link phase against the divider, so
+the rule holds again only once ``rst_n`` has been applied.
+
 Resets
 ------
 
@@ -1159,7 +1169,7 @@ Timing budgets
      - 1.0 ns, 0.40 ns outside
      - flop at the pin
    * - ``clk_rb`` word register to ``clk_link`` gearbox
-     - 1.0 ns
+     - 1.0 ns, hold against the ``clk_link`` edge before the load
      - word register placed at the gearbox
    * - ``clk_sw`` to ``clk_link`` and back
      - 1.0 ns

@@ -275,6 +275,31 @@ module usakos_llr
     .pcs_tx_data(pcs_tx_data)
   );
 
+  // Check that no gearbox gate passes a clk_link edge on which clk_rb rises,
+  // from the first link reset after scan mode. The hold exception from the
+  // word register to the gearbox rests on it. Scan shift moves the link
+  // phase against the divider until rst_n is applied again. Simulation only:
+  // synthesis would keep the check register.
+  // pragma translate_off
+  logic words_aligned;
+
+  always_ff @(posedge clk_link_g) begin
+    if (scan_mode) begin
+      words_aligned <= 1'b0;
+    end else if (rst_link) begin
+      words_aligned <= 1'b1;
+    end
+  end
+
+  always @(posedge clk_rb) begin
+    if (words_aligned === 1'b1 && !scan_mode && !scan_en) begin
+      assert (!u_tx_link.g_gearbox[0].gearbox_clk && !u_tx_link.g_gearbox[1].gearbox_clk &&
+              !u_tx_link.g_gearbox[2].gearbox_clk && !u_tx_link.g_gearbox[3].gearbox_clk)
+        else $error("gearbox loaded on a clk_rb edge");
+    end
+  end
+  // pragma translate_on
+
   // receive checks
   llr_rx_link u_rx_link (
     .clk_link(clk_link_g),
