@@ -139,6 +139,121 @@ proc hold_chain {stages_by_pin} {
   }
 }
 
+# Return the distance in DBU along a list of points.
+proc hold_path_length {points} {
+  set length 0
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+  }
+  return $length
+}
+
+# Return the place of a chain's driver, or of its own first cell.
+proc hold_driver_place {first} {
+  foreach iterm [[[$first findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [lrange [[$iterm getInst] getLocation] 0 1]
+    }
+  }
+  return [lrange [$first getLocation] 0 1]
+}
+
+# Give the buffers of each chain the places that its cells hold, in the
+# order of a short path from its driver to its load. Legalization spreads a
+# chain's buffers around its pin in no order, and in r10 a 16-buffer chain
+# ran 768 ps at SS where 25 ps a buffer was counted. The buffers of a chain
+# are alike, so swapping places keeps the rows legal.
+proc hold_thread_chains {} {
+  set block [ord::get_db_block]
+  set before 0
+  set after 0
+  set chains 0
+  foreach tail [$block getInsts] {
+    if {![string match hold_chain_* [$tail getName]]} continue
+    set loads {}
+    foreach iterm [[[$tail findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [string match hold_chain_* [[[lindex $loads 0] getInst] getName]]} continue
+
+    # walk back to the first buffer of the chain
+    set cells [list $tail]
+    set first $tail
+    while {1} {
+      set previous ""
+      foreach iterm [[[$first findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match hold_chain_* [[$iterm getInst] getName]]} {
+          set previous [$iterm getInst]
+        }
+      }
+      if {$previous eq ""} break
+      set first $previous
+      set cells [linsert $cells 0 $first]
+    }
+    if {[llength $cells] < 3} continue
+    set master [[$first getMaster] getName]
+    set slots {}
+    foreach cell $cells {
+      if {[[$cell getMaster] getName] ne $master} {
+        set slots {}
+        break
+      }
+      lappend slots [concat [lrange [$cell getLocation] 0 1] [$cell getOrient]]
+    }
+    if {![llength $slots]} continue
+    set start [hold_driver_place $first]
+    set end [lrange [[[lindex $loads 0] getInst] getLocation] 0 1]
+
+    # nearest slot first from the driver
+    set left $slots
+    set order {}
+    set here $start
+    while {[llength $left]} {
+      set best 0
+      set best_distance ""
+      for {set index 0} {$index < [llength $left]} {incr index} {
+        set slot [lindex $left $index]
+        set distance [expr {abs([lindex $slot 0] - [lindex $here 0]) + abs([lindex $slot 1] - [lindex $here 1])}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      set here [lindex $left $best]
+      lappend order $here
+      set left [lreplace $left $best $best]
+    }
+
+    # reverse segments while the path gets shorter, ends fixed
+    set count [llength $order]
+    set improved 1
+    while {$improved} {
+      set improved 0
+      for {set i 0} {$i < $count - 1} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+          set trial [concat [lrange $order 0 [expr {$i - 1}]] [lreverse [lrange $order $i $j]] [lrange $order [expr {$j + 1}] end]]
+          if {[hold_path_length [concat [list $start] $trial [list $end]]] < [hold_path_length [concat [list $start] $order [list $end]]]} {
+            set order $trial
+            set improved 1
+          }
+        }
+      }
+    }
+    incr before [hold_path_length [concat [list $start] $slots [list $end]]]
+    incr after [hold_path_length [concat [list $start] $order [list $end]]]
+    foreach cell $cells slot $order {
+      $cell setOrient [lindex $slot 2]
+      $cell setLocation [lindex $slot 0] [lindex $slot 1]
+    }
+    incr chains
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "hold: %d chains threaded, wire along them %.0f um, was %.0f um" $chains \
+    [expr {double($after) / $dbu}] [expr {double($before) / $dbu}]]
+}
+
 # Chain stages are counted at 8 ps (FF) and 14 ps (SS) of hold each, and
 # 25 ps of SS setup each, with 20 ps of setup left over. The first buffers
 # of a chain drive the old load and took up to 29 ps at SS.
@@ -179,7 +294,7 @@ if {$mode eq "func"} {
     # frees them.
     foreach {pin slack} $misses {
       set full [get_full_name $pin]
-      set stages [expr {min(40, int(ceil((10.0 - $slack) / $chain_step)))}]
+      set stages [expr {min(40, int(ceil((20.0 - $slack) / $chain_step)))}]
       set room [expr {int(floor(([hold_setup_slack $pin] - $setup_left) / $chain_cost))}]
       if {$room < $stages} {
         set stages [expr {max(0, $room)}]
@@ -216,7 +331,7 @@ if {$mode eq "func"} {
     dict set func_names [get_full_name $pin] 1
   }
   set misses {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 12] {
+  foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 25] {
     set pin [get_property $path endpoint]
     if {[dict exists $func_names [get_full_name $pin]]} {
       lappend misses $pin [get_property $path slack]
@@ -234,7 +349,7 @@ if {$mode eq "func"} {
       error "hold: no func slack for $full"
     }
     set setup [expr {min([dict get $func_slack $full], [hold_setup_slack $pin])}]
-    set stages [expr {int(ceil((12.0 - $slack) / $chain_step))}]
+    set stages [expr {int(ceil((25.0 - $slack) / $chain_step))}]
     set room [expr {int(floor(($setup - $setup_left) / $chain_cost))}]
     if {$room < $stages} {
       puts [format "hold: %s short %.1f ps, room for %d of %d stages" $full $slack \
@@ -266,11 +381,20 @@ if {$mode eq "func"} {
 # every *xp* cell, which takes them in too, and plain buffers took 15,875
 # cells for the fast corner alone.
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Buffer long nets at SS before hold repair. r10's clock gate enable and
+# scan enable nets to the gate copies spanned up to 130 um from one fanout
+# buffer and met 180 ps on placement parasitics, but reached 569 ps once
+# routed.
+if {$corner eq "slow" && $mode eq "func"} {
+  repair_design -max_wire_length 80 -verbose
+}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-# Leave shift 12 ps of margin, because the ECO after routing repairs func
-# alone.
+# Leave shift 25 ps of margin and func 15 ps (HOLD_SLACK_MARGIN). Routing
+# took r10's shift hold from +12.3 to -17.9 ps and its func hold from +3.3
+# to -25.2 ps, and the ECO after routing repairs func alone.
 if {$mode eq "shift"} {
-  repair_timing_helper -hold -hold_margin 12
+  repair_timing_helper -hold -hold_margin 25
 } else {
   repair_timing_helper -hold
 }
@@ -285,6 +409,7 @@ if {$corner eq "slow" && $mode eq "func"} {
   repair_timing_helper -setup -skip_buffer_removal
 }
 detailed_placement
+hold_thread_chains
 check_placement -verbose
 estimate_parasitics -placement
 if {$corner eq "fast"} {
