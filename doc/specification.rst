@@ -1346,6 +1346,15 @@ time. The ``pclk`` tree is delayed to the mean arrival of ``clk_link``. In
 every tree runs on ``scan_clk`` and an early ``pclk`` tree gives hold
 misses into the others.
 
+In shift the divider is bypassed, so ``scan_clk`` reaches the ``clk_rb``
+and ``clk_sw`` trees without the divider's delay that func gives them, and
+their registers capture ahead of the ``clk_link`` registers on the same
+edge. The first shift hold session therefore delays ``scan_clk`` at the
+scan input of the ``clk_rb`` and ``clk_sw`` muxes with x4 buffers, measured
+one at a time, until the mean ``scan_clk`` latency of each tree's registers
+is within half a buffer of the mean of the ``clk_link`` registers. The
+delay is on the scan input alone, so it changes no func timing.
+
 Hold is repaired after the tree in four sessions, func at FF and then SS,
 shift at FF and then SS, each with one corner and one mode loaded as
 sign-off times them. A hold buffer sized at FF takes about 2.2 times its

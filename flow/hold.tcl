@@ -60,6 +60,87 @@ if {$::env(LLR_HOLD_INPUT) eq "4_1_cts.odb"} {
 set corner $::env(CORNERS)
 estimate_parasitics -placement
 
+# Return the register and SRAM clock pins below a clock mux, as names.
+proc hold_tree_sinks {mux_name} {
+  set block [ord::get_db_block]
+  set mux [$block findInst $mux_name]
+  if {$mux eq "NULL"} {
+    error "hold: no $mux_name"
+  }
+  set sinks {}
+  set nets [list [[$mux findITerm Y] getNet]]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$inst isBlock] || ([[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master])} {
+        lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Return the mean scan_clk latency in ps at each of a list of clock pins.
+proc hold_mean_latency {latencies pins} {
+  set sum 0.0
+  set count 0
+  foreach name $pins {
+    set pin [get_pins $name]
+    if {![dict exists $latencies $pin]} continue
+    set sum [expr {$sum + [lindex [dict get $latencies $pin] 1]}]
+    incr count
+  }
+  if {!$count} {
+    error "hold: no scan_clk latency at [lindex $pins 0] and the rest"
+  }
+  return [expr {$sum / $count * 1e12}]
+}
+
+# Delay scan_clk at the clk_rb and clk_sw muxes by what the divider delays
+# those clocks in func mode, once, in the first shift session. Shift bypasses
+# the divider, and r11's first hold run found the clk_rb registers 187 ps
+# (FF) ahead of the clk_link gearbox registers on scan_clk, where func
+# balances them at the crossing; the shift FF session then put 17,136 chain
+# buffers on the gearbox inputs. Each delay stage is measured as it goes in.
+if {$mode eq "shift" && $::env(LLR_HOLD_INPUT) eq "4_3_hold_slow.odb"} {
+  set link_pins [hold_tree_sinks u_clock_reset.u_link_mux.u_cell]
+  foreach which {rb sw} {
+    set mux u_clock_reset.u_${which}_mux.u_cell
+    set pins [hold_tree_sinks $mux]
+    set stage 0.0
+    for {set count 0} {$count < 40} {incr count} {
+      set latencies [dict get [::clock_arrival::latencies] scan_clk]
+      set link [hold_mean_latency $latencies $link_pins]
+      set here [hold_mean_latency $latencies $pins]
+      if {$count == 0} {
+        puts [format "hold: scan_clk mean latency %.1f ps at %d clk_link sinks, %.1f ps at %d clk_%s sinks" \
+          $link [llength $link_pins] $here [llength $pins] $which]
+      } else {
+        set stage [expr {$here - $last}]
+      }
+      set last $here
+      if {$link - $here < max($stage, 10.0) / 2} break
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_pins $mux/B1]] \
+        -load_pins [get_pins $mux/B1] -buffer_name scan_entry_${which}_$count
+    }
+    puts [format "hold: clk_%s scan entry delayed by %d buffers, mean latency %.1f ps against %.1f ps on clk_link" \
+      $which $count $here $link]
+  }
+}
+
 # Give the fast sessions a stand-in for SS setup. Late data cell delays
 # times 2.1 put the worst setup of r09's tree at FF within 5 ps of its SS
 # figure, and the repair below keeps SETUP_SLACK_MARGIN against it. Hold
