@@ -463,12 +463,72 @@ if {$mode eq "func"} {
 # cells for the fast corner alone.
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Drive the far loads of the scan_mode net, and of each net that a cell on
+# it drives, from one buffer at their centre. repair_design leaves these
+# constant nets alone, and in r11 the inverted scan_mode from an INVx1 by
+# the pin reached the clock muxes and divider 97 um south at 338 ps (SS,
+# placement parasitics).
+proc hold_buffer_mode_nets {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port_net [get_nets scan_mode]
+  set nets [list $port_net]
+  foreach pin [get_pins -of_objects $port_net -filter "direction == input"] {
+    foreach out [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+      lappend nets {*}[get_nets -of_objects $out]
+    }
+  }
+  set count 0
+  foreach net $nets {
+    set driver ""
+    foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+      set driver [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2]
+    }
+    if {$net eq $port_net} {
+      set driver [lrange [[$block findBTerm scan_mode] getFirstPinLocation] 1 2]
+    }
+    if {$driver eq ""} {
+      error "hold: no driver on [get_full_name $net]"
+    }
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+      if {abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1]) > 40 * $dbu} {
+        lappend far $pin
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {[llength $far] < 2} continue
+    set x [expr {double($sum_x) / [llength $far] / $dbu}]
+    set y [expr {double($sum_y) / [llength $far] / $dbu}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -load_pins $far -location [list $x $y] \
+      -buffer_name mode_buffer_$count
+
+    # A weak inverter or buffer still drives the long wire to that buffer.
+    foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(INV|BUF)x[12]_(ASAP7_75t_\w+)$} $master -> kind flavour]} {
+        replace_cell $cell ${kind}x4_$flavour
+        puts "hold: [get_full_name $cell] $master to ${kind}x4_$flavour"
+      }
+    }
+    puts [format "hold: %s, %d loads over 40 um from the driver, buffered at (%.1f, %.1f)" \
+      [get_full_name $net] [llength $far] $x $y]
+    incr count
+  }
+}
+
 # Buffer long nets at SS before hold repair. r10's clock gate enable and
 # scan enable nets to the gate copies spanned up to 130 um from one fanout
 # buffer and met 180 ps on placement parasitics, but reached 569 ps once
 # routed.
 if {$corner eq "slow" && $mode eq "func"} {
   repair_design -max_wire_length 80 -verbose
+  hold_buffer_mode_nets
 }
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # Leave shift 25 ps of margin and func 15 ps (HOLD_SLACK_MARGIN). Routing
