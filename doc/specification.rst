@@ -1365,9 +1365,13 @@ also times the D pins, clock gate enables and SRAM inputs, which capture
 nothing while ``scan_en`` is high. Their hold is repaired by buffer chains
 at the pin alone, each within the func setup that the SS session left at
 that pin, so that a shift repair never costs func timing. Scan inputs get
-hold buffers. Routing then adds the ECO, which repairs slew, setup and hold
-at SS and hold at FF on the extracted wires, FF again against the setup
-stand-in.
+hold buffers. Legalization spreads a chain's buffers around its pin, so
+each session then gives a chain's alike buffers their places again in the
+order of a short path from the driver to the load. Hold is repaired to
+15 ps in func and 25 ps in shift, which is what routing took from r10's
+hold. The ECO stage on the routed database (slew, setup and hold at SS,
+hold at FF on the extracted wires) is off: a detailed route in a new
+session routes every net again, so each corner took as long as the route.
 
 .. list-table::
    :header-rows: 1

@@ -101,13 +101,23 @@ puts [format "eco: after repair, setup %.1f ps, hold %.1f ps, %d slew violations
 # Legalize the new and resized cells alone. The others are locked, so
 # that their wires stay as routed.
 set locked {}
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend changed [string map {[ \\[ ] \\]} [$inst getName]]
   }
+}
+
+# Keep a free site beside each new or resized cell. In r10 the router found
+# no access point on the D pin of an unchanged flop and on the SE pin of
+# another, each beside new cells.
+if {[llength $changed]} {
+  set_placement_padding -instances [get_cells $changed] -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {
@@ -130,8 +140,21 @@ foreach net [$block getNets] {
     incr touched
   }
 }
-puts "eco: $touched nets to route again"
+puts "eco: $touched nets with changed pins"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_$corner.rpt
+
+# Route every signal net again from its guide. The router takes a guide for
+# every net after the incremental global route, and in r10 it laid new wires
+# over the kept ones (102,150 markers after its first pass, 930,845 um of
+# wire, against 34,690 markers for the whole route from empty).
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "eco: wires of $cleared nets removed, guides kept"
 
 # Route, and when the router stops on a pin without an access point
 # (DRT-1231), remove the wires of every net on that pin's cell and route

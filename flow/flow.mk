@@ -84,6 +84,16 @@ flow-hold: flow-cts
 flow-route: flow-hold
 	$(call flow_stage,route,do-route NUM_CORES=$(ROUTE_THREADS),$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_3_fillcell.odb)
 
+# The ECO is off (LLR_ECO = 0): flow-eco then takes the filled route as
+# 5_route.odb. A detailed route in a new session routes every net again,
+# also where the ECO keeps the wires (r10: 1,101,683 guides and 102,150
+# markers after the first pass over the kept wires, where the whole route
+# from empty had 34,690), so each corner's ECO took as long as the route
+# itself and r10's did not finish. The hold stage leaves margins for routing
+# instead. With LLR_ECO = 1 the stage below runs; in its present form, which
+# routes every signal net again from its guide, it has not been run.
+LLR_ECO ?= 0
+
 # The ECO repairs the slow corner and then the fast one, each alone in its
 # sessions: one extracts the routed wires and times them, the next repairs
 # on that extraction and routes the changes. It reads the filled route and
@@ -92,6 +102,7 @@ flow-route: flow-hold
 ECO_RUN = $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(LLR_ROOT)/flow/eco.tcl
 
 flow-eco: flow-route
+ifeq ($(LLR_ECO),1)
 	$(call flow_stage,eco,NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(LLR_ROOT)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco_slow_extract CORNERS=slow LLR_ECO_STEP=extract LLR_ECO_INPUT=5_3_fillcell.odb && \
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_slow CORNERS=slow LLR_ECO_STEP=repair \
@@ -100,6 +111,11 @@ flow-eco: flow-route
 	  LLR_ECO_INPUT=5_5_eco_slow.odb && \
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_7_eco_fast CORNERS=fast LLR_ECO_STEP=repair \
 	  LLR_ECO_INPUT=5_5_eco_slow.odb LLR_ECO_OUTPUT=5_route.odb,$(ECO_INPUTS),$(FLOW_RESULTS)/5_route.odb)
+else
+	@echo "flow: eco off, 5_route.odb is the filled route"
+	@cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
+	@rm -f $(FLOW_STAMPS)/eco.sha256
+endif
 
 flow-final: flow-eco
 	$(call flow_stage,final,do-finish do-gds,$(FINAL_INPUTS),$(FLOW_RESULTS)/6_final.gds)
