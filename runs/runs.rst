@@ -7,7 +7,8 @@ ideal clocks after detailed placement, in r05 with the built trees and
 placement parasitics, and in r06 by ``signoff run`` on extracted wires.
 Hold is the worst hold slack at SS and FF. Figures that involve the SRAM
 rest on its typical-only view and are estimates. The RTL was the same from
-eab680c to r07 and changed at bd14352 for r08 and at 4826741 for r10.
+eab680c to r07 and changed at bd14352 for r08, at 4826741 for r10 and at
+4793b40 for r11 (a simulation-only assertion; the netlist is unchanged).
 ``runs/signoff.csv`` holds the figures of r10.
 
 .. list-table::
@@ -113,3 +114,13 @@ eab680c to r07 and changed at bd14352 for r08 and at 4826741 for r10.
      - 0 (global route)
      - 0 after detailed routing; 4 V1.S.2 markers (sign-off DRC); LVS passes
      - 122,286 cells, 63.18% utilization
+   * - :doc:`r11_word_crossing_and_chains`
+     - 4793b40
+     - synthesis to GDS from a clean build folder without the ECO, whole
+       sign-off (FAIL), hold stage at 854457a
+     - -30.9 at SS (func), -6.5 (shift)
+     - 519.8 ps (func, 45 endpoints)
+     - -3.8 / -3.1 (func), -3.8 / -7.6 (shift)
+     - 0 (global route)
+     - 0 after detailed routing; 2 V1.S.2 markers (sign-off DRC); LVS passes
+     - 124,930 cells, 64.31% utilization
