@@ -8,7 +8,7 @@ placement parasitics, and in r06 by ``signoff run`` on extracted wires.
 Hold is the worst hold slack at SS and FF. Figures that involve the SRAM
 rest on its typical-only view and are estimates. The RTL was the same from
 eab680c to r07 and changed at bd14352 for r08, at 4826741 for r10 and at
-4793b40 for r11 (a simulation-only assertion; the netlist is unchanged).
+4793b40 for r11 (a simulation-only assertion, which synthesis leaves out).
 ``runs/signoff.csv`` holds the figures of r10.
 
 .. list-table::
