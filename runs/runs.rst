@@ -9,7 +9,7 @@ Hold is the worst hold slack at SS and FF. Figures that involve the SRAM
 rest on its typical-only view and are estimates. The RTL was the same from
 eab680c to r07 and changed at bd14352 for r08, at 4826741 for r10 and at
 4793b40 for r11 (a simulation-only assertion, which synthesis leaves out).
-``runs/signoff.csv`` holds the figures of r10.
+``runs/signoff.csv`` holds the figures of r12.
 
 .. list-table::
    :header-rows: 1
@@ -124,3 +124,13 @@ eab680c to r07 and changed at bd14352 for r08, at 4826741 for r10 and at
      - 0 (global route)
      - 0 after detailed routing; 2 V1.S.2 markers (sign-off DRC); LVS passes
      - 124,930 cells, 64.31% utilization
+   * - :doc:`r12_mode_nets`
+     - 4793b40
+     - r11 rerun from the hold stage with the mode nets buffered, without
+       the ECO, whole sign-off, flow at b8ab119
+     - -35.5 at SS (func), met (shift)
+     - 573.8 ps (func, 48 endpoints)
+     - -3.2 / -2.1 (func), -5.9 / -11.4 (shift)
+     - 0 (global route)
+     - 0 after detailed routing; 2 V1.S.2 markers (sign-off DRC); LVS passes
+     - 124,649 cells, 64.27% utilization
