@@ -91,6 +91,12 @@ misses are scan inputs again (``u_tx_link.g_gearbox[2].gearbox_q[248]`` to
 at 25 ps and routing took below zero. The marker at (124.52, 208.61) was
 in r10 too.
 
+With the pending list brought to r12, a whole ``signoff run`` on the
+same database with ``--record`` (which wrote ``runs/signoff.csv``) ended in
+SIGNOFF OPEN: 26 groups pass, and drc and slack are open on listed rows
+alone. The own clock report at SS fails on insertion, which is listed
+too; every other own script passes.
+
 The layout is ``runs/r12_layout.png`` (supplies hidden).
 
 Not run

@@ -18,7 +18,8 @@ The design is **not signed off**. Release 1.0 hands it over from r09
 (flow of commit 9d9e5fc, RTL of bd14352), whose sign-off run ends in
 SIGNOFF FAIL. The latest run, r12 (RTL of 4793b40, flow of b8ab119, no
 ECO), is r11, built from a clean build folder, rerun from the hold stage.
-It is not signed off either, but much closer: func setup -35.5 ps at SS
+It ends in SIGNOFF OPEN, every failed item listed, and is not signed
+off, but much closer than r10: func setup -35.5 ps at SS
 (r10: -346.9 ps), hold within 3.2 ps in func and 11.4 ps in shift
 (r10: 25.2 and 17.9 ps), slew and shift setup met, crossing skew within
 41.2 ps, SLVT 20.33%. Routing, LVS,
