@@ -644,6 +644,12 @@ In the datapaths the CRC is split into a data term, computed one
 ``clk_link`` cycle ahead from the beat alone, and a 64-bit state term in the
 loop. Only the state term is on the 1 GHz feedback path.
 
+In the transmitter the beat mux ahead of the data term takes its lane
+selects from registers decoded a cycle ahead, eight copies of the four
+selects, each copy driving one 32-bit slice of the beat. With one register
+a lane, each select drove 256 mux gates through a chain of buffers and held
+the slowest data-term path at SS (r12).
+
 Link protocol
 -------------
 
@@ -1311,6 +1317,15 @@ power, and the block's power pins are on M9. Signals route on M1 to M7
 only. Via arrays use a cut pitch no smaller than the cut width plus the
 kit's cut spacing for each via layer (0.078 um on V7 and 0.097 um on V8).
 
+The technology LEF gives V1 cuts 18 nm of spacing, while the rule deck asks
+23 nm corner to corner between cuts under an M2 end cap (V1.S.2), and the
+router does not check a routed cut against the cuts inside a pin of its own
+net. At the clock gates (``ICG*DC``), whose pins reach M2 through cuts of
+their own, it put a cut 18 nm from the CLK pin's cut twice a run (r10 to
+r12). Global routing therefore starts with a V1 obstruction over each of
+those pin cuts, grown by 5 nm, and detailed routing ends by removing them
+(``flow/via_keepout.tcl``).
+
 Static IR drop must stay within 3% of the supply on each rail, which is
 18.9 mV at 0.63 V, with 5 mW for each SRAM and the logic power taken from
 the workload run's activity. The 3% is this block's share of the chip's
@@ -1355,8 +1370,9 @@ one at a time, until the mean ``scan_clk`` latency of each tree's registers
 is within half a buffer of the mean of the ``clk_link`` registers. The
 delay is on the scan input alone, so it changes no func timing.
 
-Hold is repaired after the tree in four sessions, func at FF and then SS,
-shift at FF and then SS, each with one corner and one mode loaded as
+Hold is repaired after the tree in five sessions, func at FF and then SS,
+shift at FF and then SS, and func at FF again after the slow sessions'
+setup repair, each with one corner and one mode loaded as
 sign-off times them. A hold buffer sized at FF takes about 2.2 times its
 delay at SS, so the FF sessions read setup with late data cell delays
 scaled by 2.1, which put r09's tree at FF within 5 ps of its SS setup, and
@@ -1368,8 +1384,12 @@ that pin, so that a shift repair never costs func timing. Scan inputs get
 hold buffers. Legalization spreads a chain's buffers around its pin, so
 each session then gives a chain's alike buffers their places again in the
 order of a short path from the driver to the load. Hold is repaired to
-15 ps in func and 25 ps in shift, which is what routing took from r10's
-hold. The ECO stage on the routed database (slew, setup and hold at SS,
+20 ps in func and 30 ps in shift, and the shift chains at func inputs aim at
+25 ps within one tree and 40 ps between trees, since routing moved the
+``clk_link`` tree against the ``clk_sw`` tree on ``scan_clk`` (r12: 36 ps
+at least 36 ps taken from ``u_rx_link.rx_cell`` into ``u_replay_ctrl``). Setup is
+repaired after the tree and in the func SS session to 50 ps on placement
+parasitics, since routing took 71 ps from r12's worst path. The ECO stage on the routed database (slew, setup and hold at SS,
 hold at FF on the extracted wires) is off: a detailed route in a new
 session routes every net again, so each corner took as long as the route.
 

@@ -8,3 +8,8 @@
 # nets are routed as signals (r09: 88% of the 14,140 um above the leaves on
 # M4 and M5, 75% of the 56,005 um of leaf wire on M2 and M3).
 set_routing_layers -clock M4-M7
+
+# V1 keep-outs at the clock gates' pin cuts, before pin access (V1.S.2);
+# the detailed route stage removes them.
+source $::env(LLR_FLOW)/via_keepout.tcl
+llr_via_keepout_add {ICG*DC_*}

@@ -6,8 +6,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LLR_FLOW)/post_cts.tcl
 
 # hold repair, one corner per session
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 20
 
-# Leave setup margin for routing, which took 26 ps from the slack that
-# placement parasitics gave on the transmit CRC data term.
+# Setup that hold repair keeps on a path it buffers.
 export SETUP_SLACK_MARGIN = 20
+
+# Setup that the setup repairs after the tree aim at, on placement
+# parasitics. Routing took 71 ps from r12's worst path, +35.8 ps in the hold
+# stage and -35.5 ps signed off (64 ps of it in the data path's fanout
+# buffers and wires), and r12 signed off at -35.5 ps after repairs to 20.
+export LLR_SETUP_REPAIR_MARGIN = 50

@@ -6,8 +6,11 @@
 # hiding others. The ECO repairs on extracted wires, one corner at a time.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# double width and spacing on the clock trunks
+# clock wire layers, and V1 keep-outs at the clock gates' pin cuts
 export PRE_GLOBAL_ROUTE_TCL = $(LLR_FLOW)/clock_trunks.tcl
+
+# the keep-outs come out again before the routed database is written
+export POST_DETAIL_ROUTE_TCL = $(LLR_FLOW)/route_post.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(LLR_FLOW)/final.tcl

@@ -1,4 +1,11 @@
-# Usakos-LLR timing ECO on the routed database, one corner
+# Usakos-LLR timing ECO on the routed database
+#
+# Steps, each a session of its own with one corner loaded:
+#   extract  extract the filled route at one corner and time it
+#   repair   repair that corner on its extraction, place the changes and
+#            route them globally, without detailed routing
+#   route    route every signal net again from its guide, once for both
+#            corners' changes, and fill the rows
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(LLR_ECO_INPUT) 5_route.sdc
@@ -27,6 +34,9 @@ if {$step eq "extract"} {
   report_check_types -max_slew -violators
   report_checks -path_delay max -group_path_count 10 -format end
   report_checks -path_delay min -group_path_count 10 -format end
+  exit
+} elseif {$step eq "route"} {
+  source $::env(LLR_ROOT)/flow/eco_route.tcl
   exit
 } elseif {$step ne "repair"} {
   error "eco: unknown step $step"
@@ -125,8 +135,9 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Remove the wires of every net whose pins changed or moved, and route
-# them again. The router keeps the others.
+# Remove the wires of every net whose pins changed or moved, so that the
+# incremental global route gives them new guides. The route step routes
+# every signal net again from its guide.
 set after [eco_net_pins $block]
 set touched 0
 foreach net [$block getNets] {
@@ -143,57 +154,4 @@ foreach net [$block getNets] {
 puts "eco: $touched nets with changed pins"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_$corner.rpt
 
-# Route every signal net again from its guide. The router takes a guide for
-# every net after the incremental global route, and in r10 it laid new wires
-# over the kept ones (102,150 markers after its first pass, 930,845 um of
-# wire, against 34,690 markers for the whole route from empty).
-set cleared 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-}
-puts "eco: wires of $cleared nets removed, guides kept"
-
-# Route, and when the router stops on a pin without an access point
-# (DRT-1231), remove the wires of every net on that pin's cell and route
-# again. In r08 this stopped the slow-corner ECO on a scan enable pin of an
-# unchanged flop beside new cells.
-set route_log $reports/5_eco_${corner}_route.log
-for {set attempt 0} {1} {incr attempt} {
-  utl::redirectFileBegin $route_log
-  set failed [catch {detailed_route -output_drc $reports/5_eco_${corner}_drc.rpt -droute_end_iter 64 -verbose 1} message]
-  utl::redirectFileEnd
-  set handle [open $route_log]
-  set text [read $handle]
-  close $handle
-  puts [join [lrange [split [string trim $text] \n] end-5 end] \n]
-  if {!$failed} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {$attempt >= 3 || ![llength $pins]} {
-    error "eco: detailed route failed: $message"
-  }
-  set cleared 0
-  foreach {match pin} $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: no cell for pin $pin"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-  }
-  puts "eco: attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, wires of $cleared nets removed"
-}
-check_antennas -report_file $reports/eco_${corner}_antennas.log
-
-# Fill the rows again and tie new cells to the supplies.
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/$::env(LLR_ECO_OUTPUT)

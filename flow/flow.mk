@@ -28,8 +28,10 @@ CTS_INPUTS = $(FLOW_COMMON) $(CLOCK_CONFIG) $(FLOW_RESULTS)/3_place.odb \
   $(LLR_ROOT)/flow/cts.tcl $(LLR_ROOT)/flow/post_cts.tcl
 HOLD_INPUTS = $(FLOW_COMMON) $(CLOCK_CONFIG) $(FLOW_RESULTS)/4_1_cts.odb $(LLR_ROOT)/flow/hold.tcl \
   $(LLR_ROOT)/constraints/usakos_llr_func_scan.sdc $(LLR_ROOT)/constraints/usakos_llr_shift.sdc
-ROUTE_INPUTS = $(FLOW_COMMON) $(ROUTE_CONFIG) $(FLOW_RESULTS)/4_cts.odb $(LLR_ROOT)/flow/clock_trunks.tcl
-ECO_INPUTS = $(FLOW_COMMON) $(ROUTE_CONFIG) $(FLOW_RESULTS)/5_3_fillcell.odb $(LLR_ROOT)/flow/eco.tcl
+ROUTE_INPUTS = $(FLOW_COMMON) $(ROUTE_CONFIG) $(FLOW_RESULTS)/4_cts.odb $(LLR_ROOT)/flow/clock_trunks.tcl \
+  $(LLR_ROOT)/flow/via_keepout.tcl $(LLR_ROOT)/flow/route_post.tcl
+ECO_INPUTS = $(FLOW_COMMON) $(ROUTE_CONFIG) $(FLOW_RESULTS)/5_3_fillcell.odb $(LLR_ROOT)/flow/eco.tcl \
+  $(LLR_ROOT)/flow/eco_route.tcl $(LLR_ROOT)/flow/via_keepout.tcl
 FINAL_INPUTS = $(FLOW_COMMON) $(ROUTE_CONFIG) $(FLOW_RESULTS)/5_route.odb $(LLR_ROOT)/flow/final.tcl
 
 # Run stage $(1) with ORFS targets $(2) unless the SHA-256 of files $(3),
@@ -69,8 +71,10 @@ flow-cts: flow-place
 
 # Hold is repaired in func mode at the fast corner and then at the slow
 # one, then in shift mode at both, each in a session with that corner and
-# mode alone, as sign-off times them. The stage reads
-# the tree's database and writes 4_cts.odb over ORFS's copy of it.
+# mode alone, as sign-off times them, and last in func mode at the fast
+# corner again, after the slow sessions' setup repair has resized cells.
+# The stage reads the tree's database and writes 4_cts.odb over ORFS's
+# copy of it.
 flow-hold: flow-cts
 	$(call flow_stage,hold,run RUN_SCRIPT=$(LLR_ROOT)/flow/hold.tcl RUN_LOG_NAME_STEM=4_2_hold_fast \
 	  CORNERS=fast LLR_HOLD_MODE=func LLR_HOLD_INPUT=4_1_cts.odb LLR_HOLD_OUTPUT=4_2_hold_fast.odb && \
@@ -79,7 +83,9 @@ flow-hold: flow-cts
 	  $(ORFS) run RUN_SCRIPT=$(LLR_ROOT)/flow/hold.tcl RUN_LOG_NAME_STEM=4_4_hold_shift_fast \
 	  CORNERS=fast LLR_HOLD_MODE=shift LLR_HOLD_INPUT=4_3_hold_slow.odb LLR_HOLD_OUTPUT=4_4_hold_shift_fast.odb && \
 	  $(ORFS) run RUN_SCRIPT=$(LLR_ROOT)/flow/hold.tcl RUN_LOG_NAME_STEM=4_5_hold_shift_slow \
-	  CORNERS=slow LLR_HOLD_MODE=shift LLR_HOLD_INPUT=4_4_hold_shift_fast.odb LLR_HOLD_OUTPUT=4_cts.odb,$(HOLD_INPUTS),$(FLOW_RESULTS)/4_cts.odb)
+	  CORNERS=slow LLR_HOLD_MODE=shift LLR_HOLD_INPUT=4_4_hold_shift_fast.odb LLR_HOLD_OUTPUT=4_5_hold_shift_slow.odb && \
+	  $(ORFS) run RUN_SCRIPT=$(LLR_ROOT)/flow/hold.tcl RUN_LOG_NAME_STEM=4_6_hold_fast_last \
+	  CORNERS=fast LLR_HOLD_MODE=func LLR_HOLD_INPUT=4_5_hold_shift_slow.odb LLR_HOLD_OUTPUT=4_cts.odb,$(HOLD_INPUTS),$(FLOW_RESULTS)/4_cts.odb)
 
 flow-route: flow-hold
 	$(call flow_stage,route,do-route NUM_CORES=$(ROUTE_THREADS),$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_3_fillcell.odb)
@@ -88,29 +94,30 @@ flow-route: flow-hold
 # 5_route.odb. A detailed route in a new session routes every net again,
 # also where the ECO keeps the wires (r10: 1,101,683 guides and 102,150
 # markers after the first pass over the kept wires, where the whole route
-# from empty had 34,690), so each corner's ECO took as long as the route
-# itself and r10's did not finish. The hold stage leaves margins for routing
-# instead. With LLR_ECO = 1 the stage below runs; in its present form, which
-# routes every signal net again from its guide, it has not been run.
+# from empty had 34,690), so the ECO costs one whole detailed route. The
+# hold stage leaves margins for routing instead. With LLR_ECO = 1 the stage
+# below runs; in its present form it has not been run to its end.
 LLR_ECO ?= 0
 
-# The ECO repairs the slow corner and then the fast one, each alone in its
-# sessions: one extracts the routed wires and times them, the next repairs
-# on that extraction and routes the changes. It reads the filled route and
-# writes 5_route.odb over ORFS's copy of it, so that the stage can run
-# again from the same start.
+# The ECO extracts the filled route at SS and at FF, each alone in its
+# session, repairs SS on its extraction and then FF on its own, placing
+# and globally routing the changes, and then routes every signal net once
+# from its guide. It reads the filled route and writes 5_route.odb over
+# ORFS's copy of it, so that the stage can run again from the same start.
 ECO_RUN = $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(LLR_ROOT)/flow/eco.tcl
 
 flow-eco: flow-route
 ifeq ($(LLR_ECO),1)
 	$(call flow_stage,eco,NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(LLR_ROOT)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco_slow_extract CORNERS=slow LLR_ECO_STEP=extract LLR_ECO_INPUT=5_3_fillcell.odb && \
-	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_slow CORNERS=slow LLR_ECO_STEP=repair \
-	  LLR_ECO_INPUT=5_3_fillcell.odb LLR_ECO_OUTPUT=5_5_eco_slow.odb && \
-	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_6_eco_fast_extract CORNERS=fast LLR_ECO_STEP=extract \
-	  LLR_ECO_INPUT=5_5_eco_slow.odb && \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_fast_extract CORNERS=fast LLR_ECO_STEP=extract \
+	  LLR_ECO_INPUT=5_3_fillcell.odb && \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_6_eco_slow CORNERS=slow LLR_ECO_STEP=repair \
+	  LLR_ECO_INPUT=5_3_fillcell.odb LLR_ECO_OUTPUT=5_6_eco_slow.odb && \
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_7_eco_fast CORNERS=fast LLR_ECO_STEP=repair \
-	  LLR_ECO_INPUT=5_5_eco_slow.odb LLR_ECO_OUTPUT=5_route.odb,$(ECO_INPUTS),$(FLOW_RESULTS)/5_route.odb)
+	  LLR_ECO_INPUT=5_6_eco_slow.odb LLR_ECO_OUTPUT=5_7_eco_fast.odb && \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_8_eco_route CORNERS=slow LLR_ECO_STEP=route \
+	  LLR_ECO_INPUT=5_7_eco_fast.odb LLR_ECO_OUTPUT=5_route.odb,$(ECO_INPUTS),$(FLOW_RESULTS)/5_route.odb)
 else
 	@echo "flow: eco off, 5_route.odb is the filled route"
 	@cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb

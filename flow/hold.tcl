@@ -411,26 +411,62 @@ if {$mode eq "func"} {
   foreach pin $func_inputs {
     dict set func_names [get_full_name $pin] 1
   }
-  set misses {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 25] {
-    set pin [get_property $path endpoint]
-    if {[dict exists $func_names [get_full_name $pin]]} {
-      lappend misses $pin [get_property $path slack]
+
+  # Chain to 25 ps within one tree and to 40 ps between trees. On scan_clk
+  # the clk_link tree launches into the clk_sw and clk_rb trees, whose
+  # entry delays are set on placement parasitics, and routing moved the
+  # trees apart: r12's shift hold misses at FF were all u_rx_link.rx_cell
+  # (clk_link tree) into u_replay_ctrl (clk_sw tree), down to -11.4 ps where
+  # this session had left 25 ps; 19 of the 21 func inputs among those
+  # misses were u_rx_link.rx_cell into u_replay_ctrl.
+  set tree_of [dict create]
+  foreach which {link sw rb pclk} {
+    foreach name [hold_tree_sinks u_clock_reset.u_${which}_mux.u_cell] {
+      dict set tree_of [string range $name 0 [expr {[string last / $name] - 1}]] $which
     }
   }
+  set cross_target 40.0
+  set within_target 25.0
+  set crossing 0
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max $cross_target] {
+    set pin [get_property $path endpoint]
+    if {![dict exists $func_names [get_full_name $pin]]} continue
+    set slack [get_property $path slack]
+    set target $within_target
+    set start [get_property $path startpoint]
+    set cells {}
+    catch {set cells [get_cells -quiet -of_objects $start]}
+    if {[llength $cells] == 1} {
+      set from [get_full_name $cells]
+      set to [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $tree_of $from] && [dict exists $tree_of $to] &&
+          [dict get $tree_of $from] ne [dict get $tree_of $to]} {
+        set target $cross_target
+        if {$slack < $target} {
+          incr crossing
+        }
+      }
+    }
+    if {$slack < $target} {
+      lappend misses $pin $slack $target
+    }
+  }
+  puts "hold: [expr {[llength $misses] / 3}] func inputs under their shift target, $crossing of them between trees"
 
   # Keep both the func setup and the shift setup at SS. In a trial on r09's
   # tree the chains of the fast session took u_clock_reset.reset_hold to
   # -140.3 ps of shift setup at SS, which func setup had left room for.
   set capped 0
   set short [dict create]
-  foreach {pin slack} $misses {
+  foreach {pin slack target} $misses {
     set full [get_full_name $pin]
     if {![dict exists $func_slack $full]} {
       error "hold: no func slack for $full"
     }
     set setup [expr {min([dict get $func_slack $full], [hold_setup_slack $pin])}]
-    set stages [expr {int(ceil((25.0 - $slack) / $chain_step))}]
+    set stages [expr {int(ceil(($target - $slack) / $chain_step))}]
     set room [expr {int(floor(($setup - $setup_left) / $chain_cost))}]
     if {$room < $stages} {
       puts [format "hold: %s short %.1f ps, room for %d of %d stages" $full $slack \
@@ -531,11 +567,12 @@ if {$corner eq "slow" && $mode eq "func"} {
   hold_buffer_mode_nets
 }
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-# Leave shift 25 ps of margin and func 15 ps (HOLD_SLACK_MARGIN). Routing
+# Leave shift 30 ps of margin and func 20 ps (HOLD_SLACK_MARGIN). Routing
 # took r10's shift hold from +12.3 to -17.9 ps and its func hold from +3.3
-# to -25.2 ps, and the ECO after routing repairs func alone.
+# to -25.2 ps; with 25 and 15 ps, r12's scan inputs missed by up to 2.1 ps
+# in shift and 3.2 ps in func once routed.
 if {$mode eq "shift"} {
-  repair_timing_helper -hold -hold_margin 25
+  repair_timing_helper -hold -hold_margin 30
 } else {
   repair_timing_helper -hold
 }
@@ -544,8 +581,16 @@ if {$mode eq "shift"} {
 # setup at SS is repaired too, without taking out buffers, which would undo
 # func hold. In r09 u_clock_reset.phase_mark missed reset_hold by 15.7 ps in
 # shift, through the divider branch's chain.
+#
+# Func setup is then repaired on to LLR_SETUP_REPAIR_MARGIN without taking
+# out buffers, since the chains that the func FF session put in may stand on
+# paths with less setup than that.
 if {$corner eq "slow" && $mode eq "func"} {
   repair_timing_helper -setup
+  set hold_margin $::env(SETUP_SLACK_MARGIN)
+  set ::env(SETUP_SLACK_MARGIN) $::env(LLR_SETUP_REPAIR_MARGIN)
+  repair_timing_helper -setup -skip_buffer_removal
+  set ::env(SETUP_SLACK_MARGIN) $hold_margin
 } elseif {$corner eq "slow"} {
   repair_timing_helper -setup -skip_buffer_removal
 }

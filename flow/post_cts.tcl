@@ -16,6 +16,9 @@ set_max_transition 180 [current_design]
 # enable and scan_en nets that placement buffered for the single gates,
 # which left 2.9 ns of slew on scan_en and fanouts of 53 on enables.
 repair_design_helper
+set hold_margin $::env(SETUP_SLACK_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) $::env(LLR_SETUP_REPAIR_MARGIN)
 repair_timing_helper -setup
+set ::env(SETUP_SLACK_MARGIN) $hold_margin
 detailed_placement
 check_placement -verbose

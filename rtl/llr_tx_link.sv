@@ -62,6 +62,8 @@ module llr_tx_link
 
   localparam logic [MATRIX_W-1:0] CRC_STEP = crc_step_matrix();
   localparam logic [CRC_W-1:0] CRC_FIRST = crc_first_state();
+  localparam int SELECT_COPIES = 8;
+  localparam int SELECT_W = LINK_W / SELECT_COPIES;
 
   logic [2:0] link_phase;
   logic [2:0] phase_next;
@@ -72,7 +74,6 @@ module llr_tx_link
   logic last_beat;
   logic [1:0] slot_kind;
   logic [1:0] kind_next;
-  logic [LANES-1:0] data_lane;
   logic control_first;
   wire [WORD_W-1:0] gearbox;
   logic [LINK_W-1:0] control_beat;
@@ -133,13 +134,42 @@ module llr_tx_link
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
       slot_kind <= KIND_IDLE;
-      data_lane <= '0;
       control_first <= 1'b0;
     end else begin
       slot_kind <= kind_next;
-      data_lane <= kind_next[1] ? lane_next : '0;
       control_first <= first_next && kind_next == KIND_CONTROL;
     end
+  end
+
+  // Each SELECT_W-bit slice of the beat mux has its own copy of the lane
+  // selects, kept apart from the other copies in synthesis. With one
+  // register a lane, each select drove 256 mux gates through a chain of
+  // three buffers, about 250 ps at SS ahead of the CRC data term.
+  logic [LINK_W-1:0] data_beat;
+
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_select
+    logic [LANES-1:0] data_lane;
+    logic [SELECT_W-1:0] slice;
+
+    (* keep *)
+    always_ff @(posedge clk_link) begin
+      if (rst_link) begin
+        data_lane <= '0;
+      end else begin
+        data_lane <= kind_next[1] ? lane_next : '0;
+      end
+    end
+
+    always_comb begin
+      slice = '0;
+      for (int index = 0; index < LANES; index++) begin
+        if (data_lane[index]) begin
+          slice = slice | gearbox[index*LINK_W + copy*SELECT_W +: SELECT_W];
+        end
+      end
+    end
+
+    assign data_beat[copy*SELECT_W +: SELECT_W] = slice;
   end
 
   // build beat 0 of a control cell
@@ -160,14 +190,7 @@ module llr_tx_link
   assign ctl_taken = control_first;
 
   // select the beat, zero outside data and control beats
-  always_comb begin
-    beat = ctl_taken ? control_beat : '0;
-    for (int index = 0; index < LANES; index++) begin
-      if (data_lane[index]) begin
-        beat = beat | gearbox[index*LINK_W +: LINK_W];
-      end
-    end
-  end
+  assign beat = (ctl_taken ? control_beat : '0) | data_beat;
 
   // compute the data term a cycle ahead of the CRC loop. The 64 bits above
   // the CRC field of the previous beat lead each chunk, so beat 7 ends at
