@@ -1389,9 +1389,12 @@ order of a short path from the driver to the load. Hold is repaired to
 ``clk_link`` tree against the ``clk_sw`` tree on ``scan_clk`` (r12: 36 ps
 at least 36 ps taken from ``u_rx_link.rx_cell`` into ``u_replay_ctrl``). Setup is
 repaired after the tree and in the func SS session to 50 ps on placement
-parasitics, since routing took 71 ps from r12's worst path. The ECO stage on the routed database (slew, setup and hold at SS,
-hold at FF on the extracted wires) is off: a detailed route in a new
-session routes every net again, so each corner took as long as the route.
+parasitics, since routing took 71 ps from r12's worst path. The ECO stage on the routed database extracts the filled route at SS and at
+FF, each in a session of its own, repairs slew, setup and hold at SS on the
+SS extraction and then hold at FF on the FF extraction, placing the new and
+resized cells with the others locked, and routes once for both. A detailed
+route in a new session routes every net again, so the ECO costs a whole
+detailed route; it is off unless ``LLR_ECO=1`` is given.
 
 .. list-table::
    :header-rows: 1
