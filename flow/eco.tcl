@@ -1,23 +1,46 @@
 # Usakos-LLR timing ECO on the routed database
 #
-# Steps, each a session of its own with one corner loaded:
-#   extract  extract the filled route at one corner and time it
-#   repair   repair that corner on its extraction, place the changes and
-#            route them globally, without detailed routing
-#   route    route every signal net again from its guide, once for both
-#            corners' changes, and fill the rows
+# Steps, each a session of its own with one corner and one mode loaded:
+#   extract  extract the filled route at one corner and time it in func
+#   repair   repair func at that corner on its extraction, place the
+#            changes and route them globally, without detailed routing
+#   shift    repair shift hold at FF on the FF extraction, at the func
+#            inputs by buffer chains within the func setup that the SS
+#            repair left there, and place and route them globally
+#   route    route every signal net again from its guide, once for all
+#            the repairs, and fill the rows
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(LLR_ECO_INPUT) 5_route.sdc
-set block [ord::get_db_block]
-set corner $::env(CORNERS)
 set step $::env(LLR_ECO_STEP)
 set reports $::env(REPORTS_DIR)
-set spef $::env(RESULTS_DIR)/5_eco_$corner.spef
+set slack_file $::env(RESULTS_DIR)/5_eco_func_slack.txt
+source $::env(LLR_ROOT)/flow/timing_pins.tcl
 
-# Time the scan ports too, as sign-off does.
-source /opt/signoff/sdc.tcl
-read_sdc $::env(LLR_ROOT)/constraints/usakos_llr_func_scan.sdc
+if {$step eq "shift"} {
+
+  # Shift constraints alone, every register on scan_clk, with scan_en free
+  # as in the hold stage: with SE held at 1 OpenSTA passes no rising edge
+  # through a clock gate, while sign-off times the gated registers.
+  source $::env(SCRIPTS_DIR)/load.tcl
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/$::env(LLR_ECO_INPUT)
+  set ::clock_tree_built 1
+  read_sdc $::env(LLR_ROOT)/constraints/usakos_llr_shift.sdc
+  unset_case_analysis [get_ports scan_en]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+} else {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design $::env(LLR_ECO_INPUT) 5_route.sdc
+
+  # Time the scan ports too, as sign-off does.
+  source /opt/signoff/sdc.tcl
+  read_sdc $::env(LLR_ROOT)/constraints/usakos_llr_func_scan.sdc
+}
+set block [ord::get_db_block]
+
+# Name the corner only now, since the platform's Liberty reader unsets it.
+set corner $::env(CORNERS)
+set spef $::env(RESULTS_DIR)/5_eco_$corner.spef
 
 # Extract the routed wires in a session of its own and time the corner on
 # them. The extraction drops the router's minimum-area patches from the
@@ -38,25 +61,68 @@ if {$step eq "extract"} {
 } elseif {$step eq "route"} {
   source $::env(LLR_ROOT)/flow/eco_route.tcl
   exit
-} elseif {$step ne "repair"} {
+} elseif {$step ni {repair shift}} {
   error "eco: unknown step $step"
 }
 
 read_spef $spef
 
-# Give the fast corner the stand-in for SS setup that the hold stage uses,
-# so that its hold repair leaves the setup that SS needs.
-if {$corner eq "fast"} {
-  set_timing_derate -late -data -cell_delay 2.1
+# Write the func setup at SS of each func input, for the shift step.
+proc eco_write_func_slack {file_name} {
+  set file [open $file_name w]
+  set count 0
+  foreach pin [timing_func_inputs] {
+    puts $file [list [get_full_name $pin] [timing_setup_slack $pin]]
+    incr count
+  }
+  close $file
+  puts "eco: SS setup of $count func inputs written"
 }
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
-set slew [sta::max_slew_violation_count]
-puts [format "eco: %s corner before repair, setup %.1f ps, hold %.1f ps, %d slew violations" $corner \
-  $setup $hold $slew]
+
+# Return the func inputs with shift hold under a target, as a list of pins
+# and slacks.
+proc eco_shift_misses {target} {
+  set names [dict create]
+  foreach pin [timing_func_inputs] {
+    dict set names [get_full_name $pin] 1
+  }
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max $target] {
+    set pin [get_property $path endpoint]
+    if {[dict exists $names [get_full_name $pin]]} {
+      lappend misses $pin [get_property $path slack]
+    }
+  }
+  return $misses
+}
+
+if {$step eq "repair"} {
+
+  # Give the fast corner the stand-in for SS setup that the hold stage
+  # uses, so that its hold repair leaves the setup that SS needs.
+  if {$corner eq "fast"} {
+    set_timing_derate -late -data -cell_delay 2.1
+  }
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set slew [sta::max_slew_violation_count]
+  puts [format "eco: %s corner before repair, setup %.1f ps, hold %.1f ps, %d slew violations" $corner \
+    $setup $hold $slew]
+  set met [expr {$hold >= 0 && ($corner ne "slow" || ($slew == 0 && $setup >= 0))}]
+} else {
+  set hold [sta::worst_slack -min]
+  set shift_misses [eco_shift_misses 0]
+  puts [format "eco: shift mode, %s corner before repair, hold %.1f ps, %d func inputs short" $corner \
+    $hold [expr {[llength $shift_misses] / 2}]]
+  set met [expr {$hold >= 0}]
+}
 
 # Leave the database as it is when the corner is met.
-if {$hold >= 0 && ($corner ne "slow" || ($slew == 0 && $setup >= 0))} {
+if {$met} {
+  if {$step eq "repair" && $corner eq "slow"} {
+    eco_write_func_slack $slack_file
+  }
   puts "eco: $corner corner met, database unchanged"
   orfs_write_db $::env(RESULTS_DIR)/$::env(LLR_ECO_OUTPUT)
   exit
@@ -90,23 +156,64 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_spef $spef
 
-# Repair slew at the slow corner, against 220 ps to leave room under the
-# SDC's 250, then setup there, then hold. None removes a buffer, since the
-# incremental global router stops on a removed cell (GRT-0703).
-set_dont_use $::env(DONT_USE_CELLS)
-if {$corner eq "slow" && $slew > 0} {
-  set_max_transition 220 [current_design]
-  repair_design -verbose
+if {$step eq "repair"} {
+
+  # Repair slew at the slow corner, against 220 ps to leave room under the
+  # SDC's 250, then setup there, then hold. None removes a buffer, since
+  # the incremental global router stops on a removed cell (GRT-0703).
+  set_dont_use $::env(DONT_USE_CELLS)
+  if {$corner eq "slow" && $slew > 0} {
+    set_max_transition 220 [current_design]
+    repair_design -verbose
+  }
+  if {$corner eq "slow" && $setup < 0} {
+    repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
+  }
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  if {$hold < 0} {
+    repair_timing -hold -hold_margin 3 -setup_margin 5 -verbose
+  }
+  puts [format "eco: after repair, setup %.1f ps, hold %.1f ps, %d slew violations" \
+    [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count]]
+  if {$corner eq "slow"} {
+    eco_write_func_slack $slack_file
+  }
+} else {
+
+  # Chain SLVT buffers at each func input short of 5 ps, as the hold stage
+  # does, each stage counted at 8 ps at FF and 25 ps of func setup at SS,
+  # and no chain taking a pin's func setup below 10 ps.
+  set func_slack [dict create]
+  set file [open $slack_file]
+  while {[gets $file line] >= 0} {
+    dict set func_slack [lindex $line 0] [lindex $line 1]
+  }
+  close $file
+  set chained 0
+  set capped 0
+  foreach {pin slack} [eco_shift_misses 5] {
+    set name [get_full_name $pin]
+    if {![dict exists $func_slack $name]} {
+      error "eco: no func slack for $name"
+    }
+    set stages [expr {int(ceil((5.0 - $slack) / 8.0))}]
+    set room [expr {int(floor(([dict get $func_slack $name] - 10.0) / 25.0))}]
+    if {$room < $stages} {
+      puts [format "eco: %s short %.1f ps, room for %d of %d stages" $name $slack [expr {max(0, $room)}] $stages]
+      set stages [expr {max(0, $room)}]
+      incr capped
+    }
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [get_nets -of_objects $pin] -load_pins $pin \
+        -buffer_name eco_chain_$chained
+      incr chained
+    }
+  }
+  estimate_parasitics -placement
+  read_spef $spef
+  puts [format "eco: %d chain buffers, %d pins cut short by func setup; shift hold %.1f ps" \
+    $chained $capped [sta::worst_slack -min]]
 }
-if {$corner eq "slow" && $setup < 0} {
-  repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
-}
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-if {$hold < 0} {
-  repair_timing -hold -hold_margin 3 -setup_margin 5 -verbose
-}
-puts [format "eco: after repair, setup %.1f ps, hold %.1f ps, %d slew violations" \
-  [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count]]
 
 # Legalize the new and resized cells alone. The others are locked, so
 # that their wires stay as routed.
@@ -152,6 +259,6 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $touched nets with changed pins"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco_$corner.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_eco_${step}_$corner.rpt
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(LLR_ECO_OUTPUT)

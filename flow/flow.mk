@@ -27,11 +27,13 @@ PLACE_INPUTS = $(FLOW_COMMON) $(FLOW_RESULTS)/2_floorplan.odb \
 CTS_INPUTS = $(FLOW_COMMON) $(CLOCK_CONFIG) $(FLOW_RESULTS)/3_place.odb \
   $(LLR_ROOT)/flow/cts.tcl $(LLR_ROOT)/flow/post_cts.tcl
 HOLD_INPUTS = $(FLOW_COMMON) $(CLOCK_CONFIG) $(FLOW_RESULTS)/4_1_cts.odb $(LLR_ROOT)/flow/hold.tcl \
+  $(LLR_ROOT)/flow/timing_pins.tcl \
   $(LLR_ROOT)/constraints/usakos_llr_func_scan.sdc $(LLR_ROOT)/constraints/usakos_llr_shift.sdc
 ROUTE_INPUTS = $(FLOW_COMMON) $(ROUTE_CONFIG) $(FLOW_RESULTS)/4_cts.odb $(LLR_ROOT)/flow/clock_trunks.tcl \
   $(LLR_ROOT)/flow/via_keepout.tcl $(LLR_ROOT)/flow/route_post.tcl
 ECO_INPUTS = $(FLOW_COMMON) $(ROUTE_CONFIG) $(FLOW_RESULTS)/5_3_fillcell.odb $(LLR_ROOT)/flow/eco.tcl \
-  $(LLR_ROOT)/flow/eco_route.tcl $(LLR_ROOT)/flow/via_keepout.tcl
+  $(LLR_ROOT)/flow/eco_route.tcl $(LLR_ROOT)/flow/via_keepout.tcl $(LLR_ROOT)/flow/timing_pins.tcl \
+  $(LLR_ROOT)/constraints/usakos_llr_func_scan.sdc $(LLR_ROOT)/constraints/usakos_llr_shift.sdc
 FINAL_INPUTS = $(FLOW_COMMON) $(ROUTE_CONFIG) $(FLOW_RESULTS)/5_route.odb $(LLR_ROOT)/flow/final.tcl
 
 # Run stage $(1) with ORFS targets $(2) unless the SHA-256 of files $(3),
@@ -100,9 +102,9 @@ flow-route: flow-hold
 LLR_ECO ?= 0
 
 # The ECO extracts the filled route at SS and at FF, each alone in its
-# session, repairs SS on its extraction and then FF on its own, placing
-# and globally routing the changes, and then routes every signal net once
-# from its guide. It reads the filled route and writes 5_route.odb over
+# session, repairs func at SS on its extraction and then at FF on its own,
+# then shift hold at FF, placing and globally routing the changes in each
+# session, and then routes every signal net once from its guide. It reads the filled route and writes 5_route.odb over
 # ORFS's copy of it, so that the stage can run again from the same start.
 ECO_RUN = $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(LLR_ROOT)/flow/eco.tcl
 
@@ -116,8 +118,10 @@ ifeq ($(LLR_ECO),1)
 	  LLR_ECO_INPUT=5_3_fillcell.odb LLR_ECO_OUTPUT=5_6_eco_slow.odb && \
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_7_eco_fast CORNERS=fast LLR_ECO_STEP=repair \
 	  LLR_ECO_INPUT=5_6_eco_slow.odb LLR_ECO_OUTPUT=5_7_eco_fast.odb && \
-	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_8_eco_route CORNERS=slow LLR_ECO_STEP=route \
-	  LLR_ECO_INPUT=5_7_eco_fast.odb LLR_ECO_OUTPUT=5_route.odb,$(ECO_INPUTS),$(FLOW_RESULTS)/5_route.odb)
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_8_eco_shift_fast CORNERS=fast LLR_ECO_STEP=shift \
+	  LLR_ECO_INPUT=5_7_eco_fast.odb LLR_ECO_OUTPUT=5_8_eco_shift_fast.odb && \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_9_eco_route CORNERS=slow LLR_ECO_STEP=route \
+	  LLR_ECO_INPUT=5_8_eco_shift_fast.odb LLR_ECO_OUTPUT=5_route.odb,$(ECO_INPUTS),$(FLOW_RESULTS)/5_route.odb)
 else
 	@echo "flow: eco off, 5_route.odb is the filled route"
 	@cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb

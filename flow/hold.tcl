@@ -172,37 +172,8 @@ proc hold_from_divider {path port_net} {
   return [expr {$clock ne "NULL" && [$clock getNet] eq $port_net}]
 }
 
-# Return the pins whose delay counts in func mode: register data pins but
-# the scan input and enable, clock gate enables and SRAM inputs but the
-# clock.
-proc hold_func_inputs {} {
-  set pins {}
-  foreach pin [all_registers -data_pins] {
-    if {[get_property $pin lib_pin_name] ni {SI SE}} {
-      lappend pins $pin
-    }
-  }
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"]] {
-    if {[get_property $pin lib_pin_name] eq "ENA"} {
-      lappend pins $pin
-    }
-  }
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"]] {
-    if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ne "clk"} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-# Return a pin's setup slack, unconstrained as 1 us.
-proc hold_setup_slack {pin} {
-  set slack [get_property $pin slack_max]
-  if {![string is double -strict $slack] || $slack > 1e6} {
-    return 1e6
-  }
-  return $slack
-}
+# The func inputs and a pin's setup slack.
+source $::env(LLR_ROOT)/flow/timing_pins.tcl
 
 # Insert a chain of buffers ahead of each pin in a dict of pin names and
 # pins with stage counts.
@@ -376,7 +347,7 @@ if {$mode eq "func"} {
     foreach {pin slack} $misses {
       set full [get_full_name $pin]
       set stages [expr {min(40, int(ceil((20.0 - $slack) / $chain_step)))}]
-      set room [expr {int(floor(([hold_setup_slack $pin] - $setup_left) / $chain_cost))}]
+      set room [expr {int(floor(([timing_setup_slack $pin] - $setup_left) / $chain_cost))}]
       if {$room < $stages} {
         set stages [expr {max(0, $room)}]
         dict set capped $full 1
@@ -406,7 +377,7 @@ if {$mode eq "func"} {
     dict set func_slack [lindex $line 0] [lindex $line 1]
   }
   close $file
-  set func_inputs [hold_func_inputs]
+  set func_inputs [timing_func_inputs]
   set func_names [dict create]
   foreach pin $func_inputs {
     dict set func_names [get_full_name $pin] 1
@@ -415,14 +386,18 @@ if {$mode eq "func"} {
   # Chain to 25 ps within one tree and to 40 ps between trees. On scan_clk
   # the clk_link tree launches into the clk_sw and clk_rb trees, whose
   # entry delays are set on placement parasitics, and routing moved the
-  # trees apart: r12's shift hold misses at FF were all u_rx_link.rx_cell
-  # (clk_link tree) into u_replay_ctrl (clk_sw tree), down to -11.4 ps where
-  # this session had left 25 ps; 19 of the 21 func inputs among those
-  # misses were u_rx_link.rx_cell into u_replay_ctrl.
+  # trees apart: 19 of the 21 func inputs among r12's shift hold misses at
+  # FF were u_rx_link.rx_cell (clk_link tree) into u_replay_ctrl (clk_sw
+  # tree), down to -11.4 ps where this session had left 25 ps.
+  #
+  # The database escapes the brackets in instance names, and the timer's
+  # names do not. r13 ran with the escaped names and found 4 of its 4,211
+  # func inputs under target between trees.
   set tree_of [dict create]
   foreach which {link sw rb pclk} {
     foreach name [hold_tree_sinks u_clock_reset.u_${which}_mux.u_cell] {
-      dict set tree_of [string range $name 0 [expr {[string last / $name] - 1}]] $which
+      set inst [string range $name 0 [expr {[string last / $name] - 1}]]
+      dict set tree_of [string map {\\[ [ \\] ]} $inst] $which
     }
   }
   set cross_target 40.0
@@ -465,7 +440,7 @@ if {$mode eq "func"} {
     if {![dict exists $func_slack $full]} {
       error "hold: no func slack for $full"
     }
-    set setup [expr {min([dict get $func_slack $full], [hold_setup_slack $pin])}]
+    set setup [expr {min([dict get $func_slack $full], [timing_setup_slack $pin])}]
     set stages [expr {int(ceil(($target - $slack) / $chain_step))}]
     set room [expr {int(floor(($setup - $setup_left) / $chain_cost))}]
     if {$room < $stages} {
@@ -610,8 +585,8 @@ report_tns
 if {$corner eq "slow" && $mode eq "func"} {
   set file [open $slack_file w]
   set count 0
-  foreach pin [hold_func_inputs] {
-    puts $file [list [get_full_name $pin] [hold_setup_slack $pin]]
+  foreach pin [timing_func_inputs] {
+    puts $file [list [get_full_name $pin] [timing_setup_slack $pin]]
     incr count
   }
   close $file
