@@ -84,3 +84,13 @@ set_output_delay {*}$outside -min 0 $functional_outputs
 set_max_delay 10000 -ignore_clock_latency -from [get_ports clk_sw_phase] -to [get_clocks clk_link]
 # Drop its hold check, for the same reason.
 set_false_path -hold -from [get_ports clk_sw_phase] -to [get_clocks clk_link]
+
+# Bound the paths from the divider's flops on clk_link into the scan_clk
+# registers to one scan_clk period as well. scan_mode holds those flops
+# asynchronously through shift (the count at 3; running, the clock levels
+# and the phase mark at 0), so they launch nothing on clk_link there; the
+# divider-phase bench checks them at every clk_link edge in scan mode, with
+# clk_link running. Their hold checks stay.
+set divider_flops [get_cells {u_clock_reset.count*$_DFF_PP?_ u_clock_reset.running$_DFF_PP?_ \
+  u_clock_reset.sw_divided$_DFF_PP?_ u_clock_reset.rb_divided$_DFF_PP?_ u_clock_reset.phase_mark$_DFF_PP?_}]
+set_max_delay 10000 -ignore_clock_latency -from $divider_flops -to [get_clocks scan_clk]

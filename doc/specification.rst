@@ -246,6 +246,15 @@ the domain resets follow the ``rst_n`` pin, which the tester holds high.
 low, so each mux switches between two low clocks. You must apply ``rst_n``
 after leaving scan mode and before any traffic.
 
+The divider's six flops (two count flops, the run flop, the two clock-level
+flops and the ``clk_sw_phase`` pin flop) take ``clk_link`` at the pin and
+are held asynchronously by ``scan_mode``, so through shift they launch and
+capture nothing, whether ``clk_link`` runs or not. The shift constraints
+therefore bound the paths from ``clk_sw_phase`` into them and from them
+into the ``scan_clk`` registers to one ``scan_clk`` period rather than one
+``clk_link`` period, and the divider-phase bench checks the six flops at
+every ``clk_link`` edge in scan mode with ``clk_link`` running.
+
 Slot phase
 ~~~~~~~~~~
 

@@ -92,14 +92,14 @@ flow-hold: flow-cts
 flow-route: flow-hold
 	$(call flow_stage,route,do-route NUM_CORES=$(ROUTE_THREADS),$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_3_fillcell.odb)
 
-# The ECO is off (LLR_ECO = 0): flow-eco then takes the filled route as
-# 5_route.odb. A detailed route in a new session routes every net again,
-# also where the ECO keeps the wires (r10: 1,101,683 guides and 102,150
-# markers after the first pass over the kept wires, where the whole route
-# from empty had 34,690), so the ECO costs one whole detailed route. The
-# hold stage leaves margins for routing instead. With LLR_ECO = 1 the stage
-# below runs; in its present form it has not been run to its end.
-LLR_ECO ?= 0
+# The ECO stage is on (LLR_ECO = 1). A detailed route in a new session
+# routes every net again, also where the ECO keeps the wires (r10: 1,101,683
+# guides and 102,150 markers after the first pass over the kept wires; a
+# trial on r12's ECO assigned every guide again and held 28.8 GB at 20% of
+# its first pass), so the ECO costs one whole detailed route: r14's took
+# 76 minutes in all. With LLR_ECO = 0, flow-eco takes the filled route as
+# 5_route.odb, as r11 to r13 were built.
+LLR_ECO ?= 1
 
 # The ECO extracts the filled route at SS and at FF, each alone in its
 # session, repairs func at SS on its extraction and then at FF on its own,

@@ -107,6 +107,39 @@ module tb_divider_phase;
     end
   endtask
 
+  // While scan_mode is high the divider's flops on clk_link hold their
+  // values, clk_link running or not. The shift constraints bound the paths
+  // from them to one scan_clk period on this ground.
+  bit scan_held = 1'b0;
+  int held_checks = 0;
+
+  always @(posedge scan_mode) begin
+    #50;
+    scan_held = scan_mode;
+  end
+
+  always @(negedge scan_mode) begin
+    scan_held = 1'b0;
+  end
+
+  always @(dut.count or dut.running or dut.sw_divided or dut.rb_divided or dut.phase_mark) begin
+    if (scan_held) begin
+      fail($sformatf("divider flop changed in scan mode (count %b running %b levels %b%b mark %b)",
+                     dut.count, dut.running, dut.sw_divided, dut.rb_divided, dut.phase_mark));
+    end
+  end
+
+  always @(posedge clk_link) begin
+    if (scan_held) begin
+      held_checks++;
+      checks++;
+      if (dut.count !== 2'd3 || dut.running !== 1'b0 || dut.sw_divided !== 1'b0 ||
+          dut.rb_divided !== 1'b0 || dut.phase_mark !== 1'b0) begin
+        fail("divider not held at a clk_link edge in scan mode");
+      end
+    end
+  end
+
   // check every divided clock edge
   always @(posedge clk_sw) begin
     sw_rise_time = $time;
@@ -318,6 +351,19 @@ module tb_divider_phase;
     if (clk_sw !== scan_clk || clk_rb !== scan_clk || dut.count !== 2'd3 || dut.running !== 1'b0) begin
       fail($sformatf("%s: scan mode did not take the clocks or hold the divider", where));
     end
+    // Run clk_link for eight cycles in scan mode, an even count that keeps
+    // the crossbar model's phase. +bad_scan_hold disturbs the count there,
+    // which the hold checks above must report.
+    link_run = 1'b1;
+    repeat (4) @(posedge clk_link);
+    if ($test$plusargs("bad_scan_hold")) begin
+      dut.count = 2'd1;
+    end
+    repeat (4) @(posedge clk_link);
+    if (!level) begin
+      @(negedge clk_link);
+    end
+    link_run = 1'b0;
     scan_run = 1'b1;
     repeat (4 + offset) @(posedge scan_clk);
     @(negedge scan_clk);
@@ -445,6 +491,11 @@ module tb_divider_phase;
     checks++;
     if (worst_park_edge > 27 || worst_start_edge > 6 || worst_release_edge > 22) begin
       fail("reset sequence longer than its bounds (park 27, start 6, release 22)");
+    end
+    $display("divider_phase: %0d clk_link edges checked in scan mode", held_checks);
+    checks++;
+    if (held_checks < 32 * 8) begin
+      fail("fewer clk_link edges in scan mode than the scan cases run");
     end
     $display("divider_phase: %0d checks, %0d clk_sw edges, %0d clk_rb edges", checks, sw_edges, rb_edges);
     if (errors == 0) begin
