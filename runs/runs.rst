@@ -8,8 +8,9 @@ placement parasitics, and in r06 by ``signoff run`` on extracted wires.
 Hold is the worst hold slack at SS and FF. Figures that involve the SRAM
 rest on its typical-only view and are estimates. The RTL was the same from
 eab680c to r07 and changed at bd14352 for r08, at 4826741 for r10 and at
-4793b40 for r11 (a simulation-only assertion, which synthesis leaves out).
-``runs/signoff.csv`` holds the figures of r12.
+4793b40 for r11 (a simulation-only assertion, which synthesis leaves out)
+and at b50c23d for r13 (copies of the transmit lane selects).
+``runs/signoff.csv`` holds the figures of r14.
 
 .. list-table::
    :header-rows: 1
@@ -134,3 +135,23 @@ eab680c to r07 and changed at bd14352 for r08, at 4826741 for r10 and at
      - 0 (global route)
      - 0 after detailed routing; 2 V1.S.2 markers (sign-off DRC); LVS passes
      - 124,649 cells, 64.27% utilization
+   * - :doc:`r13_selects_keepouts_eco`
+     - b50c23d
+     - synthesis to GDS from a clean build folder without the ECO; own
+       scripts, sign-off stopped; figures from the ECO's extraction
+     - -64.9 at SS (func)
+     - 4,275 ps (func)
+     - +19.6 / +7.2 (func), -14.6 at FF (shift, ``scan_en`` free)
+     - 0 (global route)
+     - 0 after detailed routing
+     - 128,379 cells
+   * - :doc:`r13_selects_keepouts_eco`
+     - b50c23d
+     - r14: r13's filled route through the ECO (a553b93), final stage,
+       whole sign-off
+     - +7.6 at SS (func), +64.8 (shift)
+     - 0
+     - +20.2 / +6.8 (func), +5.9 / +3.6 (shift)
+     - 0 (global route)
+     - 0 after detailed routing; none judged (sign-off DRC); LVS passes
+     - 128,545 cells, 65.02% utilization

@@ -12,49 +12,50 @@ credits travel in control cells. `clk_sw` (500 MHz) and `clk_rb` (250 MHz)
 are divided on the block from `clk_link`, and an APB port on `pclk` holds
 the timers, thresholds and counters.
 
-![layout](runs/r12_layout.png)
+![layout](runs/r14_layout.png)
 
 The design is **not signed off**. Release 1.0 hands it over from r09
 (flow of commit 9d9e5fc, RTL of bd14352), whose sign-off run ends in
-SIGNOFF FAIL. The latest run, r12 (RTL of 4793b40, flow of b8ab119, no
-ECO), is r11, built from a clean build folder, rerun from the hold stage.
-It ends in SIGNOFF OPEN, every failed item listed, and is not signed
-off, but much closer than r10: func setup -35.5 ps at SS
-(r10: -346.9 ps), hold within 3.2 ps in func and 11.4 ps in shift
-(r10: 25.2 and 17.9 ps), slew and shift setup met, crossing skew within
-41.2 ps, SLVT 20.33%. Routing, LVS,
-IR drop, the bench on RTL and netlists, equivalence, the register match,
-crossings, mutants and coverage pass; what is still open stands below and
-in `signoff/pending`, each with its figure and cause. The picture is r12's
-routed block with the supplies hidden.
+SIGNOFF FAIL. The latest run, r14, is r13 (RTL and flow of b50c23d, built
+from a clean build folder) taken through the ECO stage on the routed
+database (a553b93) and signed off with the shift constraints and pending
+list of 915538a (`runs/r13_selects_keepouts_eco.rst`). Its
+`signoff run` ends in SIGNOFF OPEN (26 groups pass; clocks is open on
+its listed row alone): setup and hold are met in both modes at
+SS, TT and FF (func setup +7.6 ps at SS, hold at least +3.4 ps), DRC is
+clean, and what stays open is one register clock pin at 61.69 ps of slew
+at TT (limit 60) and the clock insertion at SS of `clk_link` and `clk_sw`
+(433.0 and 422.9 ps against 350 and 420), each in `signoff/pending` with
+its cause. Routing, LVS, IR drop, the bench on RTL and netlists,
+equivalence, the register match, crossings, mutants and coverage pass.
+The picture is r14's routed block with the supplies hidden.
 
 ## Targets and results
 
 Figures are extracted, at SS with 5% OCV unless a row says otherwise,
-from r09 (`runs/r09_clock_wires_and_hold.rst`) and r12
-(`runs/r12_mode_nets.rst`, which follows
-`runs/r11_word_crossing_and_chains.rst`), neither with the ECO, and from
-the bench on the RTL of 4793b40.
+from r09 (`runs/r09_clock_wires_and_hold.rst`, no ECO) and r14
+(`runs/r13_selects_keepouts_eco.rst`, with the ECO), and from the bench on
+the RTL of b50c23d.
 
-| target | limit | r09 (release 1.0) | r12 (latest) |
+| target | limit | r09 (release 1.0) | r14 (latest) |
 |---|---|---|---|
-| setup, `func`, SS | slack >= 0 | **-320.5 ps, 141 endpoints** (HB4 cells of the shift FF hold session) | **-35.5 ps, 48 endpoints** (transmit CRC data term); TT met |
-| setup, `shift`, SS | slack >= 0 | **-15.7 ps** | met |
-| hold, `func`, SS / TT / FF | slack >= 0 | **-26.4 / -19.4 / -17.7 ps** | **-3.2 / -2.3 / -2.1 ps** (2 scan inputs) |
-| hold, `shift`, SS / TT / FF | slack >= 0 | **-105.2 / -70.7 / -68.5 ps** | **-5.9 / -9.7 / -11.4 ps** |
-| insertion clk_link / clk_sw / clk_rb, SS | <= 350 / 420 / 420 ps | **441.0 / 437.8 / 429.8 ps (missed after four attempts)** | **445.9 / 436.2 / 446.1 ps** (latest register) |
-| insertion, FF | <= 350 / 420 / 420 ps | 307.5 / 282.7 / 278.2 ps | met (clock report at FF passes) |
-| skew within each domain, SS | <= 80 ps | 70.6 / 57.2 / 61.7 ps | 62.3 / 42.5 / 70.4 ps |
-| crossing skew, SS / FF | <= 80 ps | 50.2 / 58.5 ps | 41.2 ps at SS; FF passes |
-| clock-pin slew, TT | <= 60 ps (sign-off) | **72.2 ps on 7 of 20,126 pins** | met |
+| setup, `func`, SS | slack >= 0 | **-320.5 ps, 141 endpoints** (HB4 cells of the shift FF hold session) | +7.6 ps; TT +238.4 ps |
+| setup, `shift`, SS | slack >= 0 | **-15.7 ps** | +64.8 ps (paths out of the held divider flops bound to one `scan_clk` period) |
+| hold, `func`, SS / TT / FF | slack >= 0 | **-26.4 / -19.4 / -17.7 ps** | +20.2 / +12.9 / +6.8 ps |
+| hold, `shift`, SS / TT / FF | slack >= 0 | **-105.2 / -70.7 / -68.5 ps** | +5.9 / +3.4 / +3.6 ps |
+| insertion clk_link / clk_sw / clk_rb, SS | <= 350 / 420 / 420 ps | **441.0 / 437.8 / 429.8 ps** | **433.0 / 422.9 ps**, 417.0 ps (latest register; missed after five attempts) |
+| insertion, FF | <= 350 / 420 / 420 ps | 307.5 / 282.7 / 278.2 ps | 288.8 / 269.9 / 270.6 ps |
+| skew within each domain, SS | <= 80 ps | 70.6 / 57.2 / 61.7 ps | 73.7 / 54.8 / 74.5 ps |
+| crossing skew, SS / FF | <= 80 ps | 50.2 / 58.5 ps | 51.6 / 40.6 ps |
+| clock-pin slew, TT | <= 60 ps (sign-off) | **72.2 ps on 7 of 20,126 pins** | **61.69 ps on 1 of 20,154 pins** |
 | slew, SS | <= 250 ps | **188 pins over, worst 448 ps** | met |
-| SLVT share of cells | <= 28% | 20.10% | 20.33% (25,344 of 124,649) |
-| outline | 1.6:1, long sides west and east, 52% | die 174.096 x 275.400 um (47,946 um2, locked 47,940 to 47,950), core 1.597:1, 52.17% at the floorplan, 62.00% routed | same outline, 52.13% at the floorplan, 64.27% routed |
+| SLVT share of cells | <= 28% | 20.10% | 21.33% (27,420 of 128,545) |
+| outline | 1.6:1, long sides west and east, 52% | die 174.096 x 275.400 um (47,946 um2, locked 47,940 to 47,950), core 1.597:1, 52.17% at the floorplan, 62.00% routed | same outline, 52.14% at the floorplan, 65.02% routed |
 | routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supplies on M8 and M9 | same |
-| static IR drop, 5 mW per SRAM | <= 3% per rail | 1.16% VDD, 0.93% VSS | 0.98% (sign-off figure) |
-| DRC, LVS | clean | LVS passes; **4 M6.W.3, 2 V1.S.2** | LVS passes; **2 V1.S.2** |
-| power, workload at TT | reported | 92.1 mW, estimate | 93.8 mW, estimate |
-| size | about 50,000 cells planned | 74,248 cells at synthesis, 113,788 routed | 74,024 at synthesis, 124,649 routed |
+| static IR drop, 5 mW per SRAM | <= 3% per rail | 1.16% VDD, 0.93% VSS | 1.12% (7.81 mV, sign-off figure) |
+| DRC, LVS | clean | LVS passes; **4 M6.W.3, 2 V1.S.2** | clean; LVS passes |
+| power, workload at TT | reported | 92.1 mW, estimate | 93.6 mW, estimate |
+| size | about 50,000 cells planned | 74,248 cells at synthesis, 113,788 routed | 74,089 at synthesis, 128,545 routed |
 | register match (`signoff` rtl) | every register matched | **24 registers of `u_tx_issue.peer_credits_q[1]`** | met |
 | gate simulation | every run passes | passes | passes (24 of 24) |
 | scan shift through every chain | passes | 16 of 16 chains | 16 of 16 chains |
@@ -72,50 +73,54 @@ does not apply, since the block is one flat level.
 
 ## Closed and open
 
+Closed in r13 and r14, against r12: setup in `func` at SS (-35.5 to
++7.6 ps), hold in both modes (-3.2 and -11.4 to +3.4 ps at worst), the
+V1.S.2 markers, and insertion on `clk_rb`. The transmit beat mux has a
+copy of its lane selects for each 32-bit slice (r12's worst paths started
+at one select register that drove 256 gates). The router keeps its V1
+cuts 23 nm from the clock gates' own pin cuts, through V1 obstructions
+that global routing puts in and detailed routing takes out. The ECO stage
+on the routed database extracts SS and FF, repairs func at both and shift
+hold at FF on the extraction, and routes once: on r13 it took func setup
+at SS from -64.9 to +7.6 ps with 12 added or resized cells, and shift hold
+at FF from -14.6 ps (its own view, with `scan_en` free) to +3.6 ps with
+159 chain buffers. The shift constraints bound
+the paths out of the divider's flops, which `scan_mode` holds through
+shift, to one `scan_clk` period, as they did the path into them; the
+divider-phase bench checks that hold with `clk_link` running.
+
 Closed in r11 and r12, against r10: setup in `func` at TT and in
 `shift` at SS, slew at SS and TT, and the crossing skew (182.0 to
 41.2 ps) and `clk_link` skew (202.0 to 62.3 ps) that r10's tree stage
-fault had made. The hold check of the word registers into the gearbox is
-now made against the `clk_link` edge before the load, since the gearbox
-gates never pass the edge on which `clk_rb` rises; a bench assertion
-shows it. Hold chains are threaded from driver to load after
-legalization; in shift, `scan_clk` is delayed at the `clk_rb` and
-`clk_sw` muxes by what the divider gives those clocks in func; and the
-constant `scan_mode` nets, which `repair_design` leaves alone, are
-buffered. Chain buffers went from 26,425 (r10) to 19,953, and the gearbox
-inputs' from 13,238 to 6,624.
-
-Closed in r10, against r09: the register match of `signoff` rtl,
-clock-pin slew at TT, setup in `shift` at SS (open in r11 by
-6.5 ps, met again in r12), and DRC rule M6.W.3. Closed in r08 and r09, against r07: the
-buffer between the `clk_link` pin and the divider flops, reset removal in
-`shift`, scan shift through all 16 chains, gate simulation of
-test=errors, the outline held at its frozen value, clock-pin slew on
-2,282 of r07's 2,289 pins, and the east-port arcs of the `func` timing
+fault had made. Closed in r10, against r09: the register match of
+`signoff` rtl, clock-pin slew at TT (open again in r14 on one pin), and
+DRC rule M6.W.3. Closed in r08 and r09, against r07: the buffer between
+the `clk_link` pin and the divider flops, reset removal in `shift`, scan
+shift through all 16 chains, gate simulation of test=errors, the outline
+held at its frozen value, and the east-port arcs of the `func` timing
 models.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Clock insertion at SS: r12 445.9 / 436.2 / 446.1 ps against
-  350 / 420 / 420 (r09's 441.0 / 437.8 / 429.8 ps is the best after four
-  attempts, r03, r04, r05 to r08 and r09). The divided trees start behind
-  `clk_link` by the divider and the crossing skew limit makes `clk_link`
-  follow them, and the leaf nets, most of the clock wire, are routed as
-  signals on M2 and M3. Design review C1 proposes one tree for the three
-  clocks, an RTL change not made.
-- Setup in `func` at SS: -35.5 ps (48 endpoints) on the transmit CRC data
-  term, whose launch register's tree branch is about 50 ps later than the
-  capture's.
-- Hold: -3.2 ps in `func` on two scan inputs and -11.4 ps in `shift` at
-  FF on `u_replay_ctrl` inputs from `u_rx_link`, where routing took more
-  than the hold stage's 15 and 25 ps of margin. The ECO stage, which would
-  repair these on extracted wires, is off: a detailed route in a new
-  session routes every net again, so each corner costs a whole route, and
-  r10's did not finish.
-- DRC: 2 markers of V1.S.2 left by detailed routing, at the same places
-  in r11 and r12.
+- Clock insertion at SS: r14 433.0 / 422.9 / 417.0 ps against
+  350 / 420 / 420, so `clk_rb` is met and `clk_sw` is 2.9 ps over
+  (r09's 441.0 / 437.8 / 429.8 ps after the fourth attempt; r13's tree is
+  the fifth). The divided trees start behind `clk_link` by the divider and
+  the crossing skew limit makes `clk_link` follow them. Design review C1
+  proposes one tree for the three clocks, an RTL change not made.
+- Clock-pin slew at TT: 61.69 ps on `u_rx_buffer.g_credit[5].count[5]`,
+  a leaf of six loads whose driver is already an SLVT BUFx12. The ECO's
+  detailed route routed the clock nets again; a stronger driver is a
+  placement change and another whole route, which did not fit.
 - A ninth received beat after an idle cycle counts as a CRC error of its
   own while the eight beats before it stay delivered (design review B1).
+
+The hold stage in main (a553b93) differs from r13's: it reads the tree
+membership of its shift chains with unescaped names, so that func inputs
+reached from another tree get 40 ps. That fix and the new shift
+constraint of the recording commit have not been through a flow run; a
+trial of the fixed session on r13's database put 22,908 buffers in chains
+where r13 had 17,746.
 
 ## RTL freeze
 
@@ -132,7 +137,11 @@ the nine-beat flit (B1, failing run test=errors), the wait state after
 used by r10, keeps each VC's credit register in its own generate block
 for the last of these, which bd14352 had not cleared. Commit 4793b40,
 used by r11, adds the simulation-only assertion on which the gearbox hold
-check rests; a `translate_off` pragma keeps it out of synthesis.
+check rests; a `translate_off` pragma keeps it out of synthesis. Commit
+b50c23d, used by r13, gives each 32-bit slice of the transmit beat mux its
+own copy of the four lane-select registers, since r12's worst setup paths
+started at one of them (`u_tx_link.data_lane[0]`, 256 mux gates behind
+three buffers).
 
 ## Tools
 
@@ -151,9 +160,8 @@ Debian. No item of `signoff/pending` is a fault of the `signoff` command.
 | `make model` | the two Murphi protocol models (outside CI, about 10 minutes) |
 | `make divider`, `make xcheck` | the divider-phase simulation and the four-state reset check |
 | `make flow-place`, `make flow-check`, `make early` | the flow to placement, the floorplan and scan check, the early sign-off |
-| `make flow-final` | the flow to GDS: tree, hold repair in both modes, route, final report and GDS; the ECO stage on the routed database is off (`LLR_ECO = 0`, see `flow/flow.mk`) |
-| `make signoff` | the flow to GDS, then side by side the own scripts on the final database, the hand-off views and the whole `signoff run` (about three hours from a clean checkout: r11 took 2 min of synthesis, 17 of placement, 13 of tree, 17 of hold repair, 60 of routing, 15 of final stage and 55 of sign-off with 4 jobs beside another route; r12 routed in 56 min and signed off in 32) |
-| `make LLR_ECO=1 flow-final` | the flow with the ECO stage, which in its present form routes every signal net again for each corner; not run in that form |
+| `make flow-final` | the flow to GDS: tree, hold repair in both modes, route, the ECO stage on the routed database (extraction at SS and FF, func repair at both, shift hold repair at FF, one detailed route), final report and GDS; `LLR_ECO=0` leaves the ECO out |
+| `make signoff` | the flow to GDS, then side by side the own scripts on the final database, the hand-off views and the whole `signoff run` (about four and a half hours from a clean checkout: r13 took 2 min of synthesis, 16 of placement, 14 of tree, 17 of hold repair, 76 of routing with ECO trials beside it, r14's ECO 76, the final stage 12 and the sign-off 28) |
 | `make views` | the hand-off views in `build/views`: GDS, abstract LEF, Liberty for each corner and mode, netlists, SPEF, SDC, the crossing-skew report, then the views check |
 | `make flow-picture` | the layout picture of the routed block, supplies hidden, in `build/flow/layout.png` |
 
@@ -178,10 +186,12 @@ The test command is `make ci`.
 
 Release 1.0 hands the block to chip integration with open items. Its
 design is the RTL of bd14352 with the flow of commit 9d9e5fc, and its
-views come from r09's routed database. Main has moved on since: r12, built by
-`make signoff`, betters r09 on every timing item but clock insertion, and
-its views were built and checked too (`make views` passes), but it is not
-signed off either, so release 1.0 stays at r09. `make signoff` and then
+views come from r09's routed database. Main has moved on since: r14,
+built by `make signoff` with the ECO, meets setup and hold in both modes
+and is DRC clean where r09 was not, and its views were built and checked
+too (the views check passes), but it is not signed off either (one clock
+pin's slew at TT and the clock insertion stay open), so release 1.0 stays
+at r09. `make signoff` and then
 `make views` rebuild everything from a clean checkout into
 `build/views`: the GDS with the SRAM abstracts drawn in, the abstract LEF,
 Liberty models at SS and FF for `func` and `shift`, the netlists with and
