@@ -43,7 +43,7 @@ the RTL of b50c23d.
 | setup, `shift`, SS | slack >= 0 | **-15.7 ps** | +64.8 ps (paths out of the held divider flops bound to one `scan_clk` period) |
 | hold, `func`, SS / TT / FF | slack >= 0 | **-26.4 / -19.4 / -17.7 ps** | +20.2 / +12.9 / +6.8 ps |
 | hold, `shift`, SS / TT / FF | slack >= 0 | **-105.2 / -70.7 / -68.5 ps** | +5.9 / +3.4 / +3.6 ps |
-| insertion clk_link / clk_sw / clk_rb, SS | <= 350 / 420 / 420 ps | **441.0 / 437.8 / 429.8 ps** | **433.0 / 422.9 ps**, 417.0 ps (latest register; missed after five attempts) |
+| insertion clk_link / clk_sw / clk_rb, SS | <= 350 / 420 / 420 ps | **441.0 / 437.8 / 429.8 ps** | **433.0 / 422.9 ps**, 417.0 ps (latest register; missed after four attempts) |
 | insertion, FF | <= 350 / 420 / 420 ps | 307.5 / 282.7 / 278.2 ps | 288.8 / 269.9 / 270.6 ps |
 | skew within each domain, SS | <= 80 ps | 70.6 / 57.2 / 61.7 ps | 73.7 / 54.8 / 74.5 ps |
 | crossing skew, SS / FF | <= 80 ps | 50.2 / 58.5 ps | 51.6 / 40.6 ps |
@@ -104,8 +104,8 @@ Open, each in `signoff/pending` with its figure and cause:
 
 - Clock insertion at SS: r14 433.0 / 422.9 / 417.0 ps against
   350 / 420 / 420, so `clk_rb` is met and `clk_sw` is 2.9 ps over
-  (r09's 441.0 / 437.8 / 429.8 ps after the fourth attempt; r13's tree is
-  the fifth). The divided trees start behind `clk_link` by the divider and
+  (r09's 441.0 / 437.8 / 429.8 ps after the fourth attempt; r11 to r14
+  changed no tree structure). The divided trees start behind `clk_link` by the divider and
   the crossing skew limit makes `clk_link` follow them. Design review C1
   proposes one tree for the three clocks, an RTL change not made.
 - Clock-pin slew at TT: 61.69 ps on `u_rx_buffer.g_credit[5].count[5]`,
