@@ -1400,7 +1400,9 @@ at least 36 ps taken from ``u_rx_link.rx_cell`` into ``u_replay_ctrl``). Setup i
 repaired after the tree and in the func SS session to 50 ps on placement
 parasitics, since routing took 71 ps from r12's worst path. The ECO stage on the routed database extracts the filled route at SS and at
 FF, each in a session of its own, repairs slew, setup and hold at SS on the
-SS extraction, then func hold at FF and shift hold at FF on the FF
+SS extraction, sizing up the driver of any register clock pin over 60 ps
+there (sign-off holds those pins to 60 ps at TT, and routed they read about
+0.92 of their SS slew at TT), then func hold at FF and shift hold at FF on the FF
 extraction (the shift repair by chains at the func inputs within the func
 setup that the SS repair left), placing the new and resized cells with the
 others locked, and routes once for all. A detailed

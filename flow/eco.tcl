@@ -97,6 +97,57 @@ proc eco_shift_misses {target} {
   return $misses
 }
 
+# Size up, one step in its family, the buffer or inverter that drives each
+# register clock pin whose slew is over a limit, and return how many pins
+# are still over it.
+proc eco_size_clock_drivers {limit} {
+  set steps {2 3 4 5 6f 8 10 12 16f 24}
+  set drivers [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $limit} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] [list $cell [get_full_name $pin] $slew]
+    }
+  }
+  dict for {name entry} $drivers {
+    lassign $entry cell pin slew
+    set master [get_property $cell ref_name]
+    if {![regexp {^(BUF|INV)x(\w+?)_(ASAP7_75t_\w+)$} $master -> kind size flavour]} {
+      puts [format "eco: %s at %.1f ps, driver %s (%s) not sized" $pin $slew $name $master]
+      continue
+    }
+    set at [lsearch -exact $steps $size]
+    set bigger ""
+    foreach next [lrange $steps [expr {$at + 1}] end] {
+      if {$at >= 0 && [llength [get_lib_cells -quiet */${kind}x${next}_$flavour]]} {
+        set bigger ${kind}x${next}_$flavour
+        break
+      }
+    }
+    if {$bigger eq ""} {
+      puts [format "eco: %s at %.1f ps, driver %s (%s) has no larger size" $pin $slew $name $master]
+      continue
+    }
+    replace_cell $cell $bigger
+    puts [format "eco: %s at %.1f ps, driver %s %s to %s" $pin $slew $name $master $bigger]
+  }
+  set over 0
+  set worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} continue
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $limit} {
+      incr over
+    }
+  }
+  puts [format "eco: register clock pins after sizing, worst %.1f ps, %d over %.0f ps (routed wires of the old driver)" \
+    $worst $over $limit]
+  return $over
+}
+
 if {$step eq "repair"} {
 
   # Give the fast corner the stand-in for SS setup that the hold stage
@@ -107,9 +158,16 @@ if {$step eq "repair"} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   set slew [sta::max_slew_violation_count]
-  puts [format "eco: %s corner before repair, setup %.1f ps, hold %.1f ps, %d slew violations" $corner \
-    $setup $hold $slew]
-  set met [expr {$hold >= 0 && ($corner ne "slow" || ($slew == 0 && $setup >= 0))}]
+  set clock_over 0
+  foreach pin [all_registers -clock_pins] {
+    set pin_slew [get_property $pin slew_max]
+    if {[string is double -strict $pin_slew] && $pin_slew > 60.0} {
+      incr clock_over
+    }
+  }
+  puts [format "eco: %s corner before repair, setup %.1f ps, hold %.1f ps, %d slew violations, %d register clock pins over 60 ps" \
+    $corner $setup $hold $slew $clock_over]
+  set met [expr {$hold >= 0 && ($corner ne "slow" || ($slew == 0 && $setup >= 0 && $clock_over == 0))}]
 } else {
   set hold [sta::worst_slack -min]
   set shift_misses [eco_shift_misses 0]
@@ -168,6 +226,14 @@ if {$step eq "repair"} {
   }
   if {$corner eq "slow" && $setup < 0} {
     repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
+  }
+
+  # Size up the drivers of register clock pins over 60 ps at SS. Sign-off
+  # holds them to 60 ps at TT; routed, their slew is mostly wire, and r14's
+  # one pin over that limit read 61.69 ps at TT and 66.8 ps at SS, the next
+  # ones 58.2 ps at SS and less.
+  if {$corner eq "slow"} {
+    for {set round 0} {$round < 3 && [eco_size_clock_drivers 60.0] > 0} {incr round} {}
   }
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   if {$hold < 0} {

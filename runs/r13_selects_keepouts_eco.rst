@@ -249,7 +249,12 @@ Weaknesses found
 
 - No stage of the flow times clock-pin slew at TT on the routed wires;
   the ECO's route step routes the clock nets again, and r14's one pin over
-  60 ps was first seen by sign-off.
+  60 ps was first seen by sign-off. On r14's sign-off parasitics that pin
+  reads 66.8 ps at SS and 61.69 ps at TT, and no other register clock pin
+  is over 58.2 ps at SS. After r14, the ECO's SS step sizes up the driver
+  of any register clock pin over 60 ps at SS; a trial of that step on
+  r14's routed database went from BUFx12 to BUFx16f to BUFx24 and took the
+  pin to 61.9 ps at SS on the old wires. It has not been through a route.
 - The flow's shift timing frees ``scan_en``, as the hold stage must for
   the clock gates, while sign-off holds it at 1: the ECO read -14.6 ps of
   shift hold at FF on r13 where sign-off's view of r12 read -11.4 ps, and

@@ -111,7 +111,11 @@ Open, each in `signoff/pending` with its figure and cause:
 - Clock-pin slew at TT: 61.69 ps on `u_rx_buffer.g_credit[5].count[5]`,
   a leaf of six loads whose driver is already an SLVT BUFx12. The ECO's
   detailed route routed the clock nets again; a stronger driver is a
-  placement change and another whole route, which did not fit.
+  placement change and another whole route, which did not fit. The ECO's
+  SS step now sizes up the driver of any register clock pin over 60 ps at
+  SS; tried on r14's database up to that step, it took the pin from 66.8
+  to 61.9 ps at SS with a BUFx24 on the old wires (about 57 ps at TT by
+  the 0.92 ratio that r14 shows), without a route after it.
 - A ninth received beat after an idle cycle counts as a CRC error of its
   own while the eight beats before it stay delivered (design review B1).
 
