@@ -3,6 +3,8 @@
 SIGNOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SIGNOFF_CONFIG = signoff/usakos_llr.toml
 SIGNOFF_JOBS = 8
+# extra flags for signoff run, such as --record
+SIGNOFF_FLAGS ?=
 SIGNOFF_OUT = build/signoff/full
 SIGNOFF_LOGS = build/signoff/scripts
 
@@ -49,7 +51,7 @@ signoff: flow-final
 	  names+=("$$name"); \
 	  pids+=($$!); \
 	}; \
-	check "signoff run" signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); \
+	check "signoff run" signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
 	check "views" make --no-print-directory views; \
 	check "scan shift" tests/scan_shift/run.sh $(FINAL_ODB) $(FINAL_CHAINS); \
 	check "clock report SS" tests/clock_report/run.sh --corner slow --spef $(FINAL_SPEF) $(FINAL_ODB); \
