@@ -25,7 +25,7 @@ The crossbar's clock at the far end must be balanced to it at the top, with
 the crossbar clock's insertion matched to the block's ``clk_sw`` insertion
 (390 ps budget, 420 ps limit).
 
-The clocks reach the registers with these insertions from the pins (r09,
+The clocks reach the registers with these insertions from the pins (r15,
 extracted, the block's clock report without derate):
 
 .. list-table::
@@ -36,20 +36,21 @@ extracted, the block's clock report without derate):
      - FF, min / mean / max (ps)
      - Limit at SS (ps)
    * - ``clk_link``
-     - 370.5 / 393.7 / 441.0
-     - 253.4 / 269.5 / 307.5
+     - 360.2 / 387.1 / 432.8
+     - 248.4 / 263.6 / 292.7
      - 350
    * - ``clk_sw``, divider included
-     - 380.6 / 408.3 / 437.8
-     - 246.2 / 264.9 / 282.7
+     - 367.6 / 389.3 / 420.6
+     - 234.7 / 247.5 / 267.7
      - 420
    * - ``clk_rb``, divider included
-     - 368.0 / 408.0 / 429.8
-     - 230.6 / 260.0 / 278.2
+     - 342.9 / 387.4 / 415.6
+     - 212.1 / 242.4 / 268.3
      - 420
 
-The SS limits are missed, by 91, 18 and 10 ps, and stand open. The east
-port budgets count from the mean ``clk_sw`` arrival (408.3 ps at SS).
+The SS limits of ``clk_link`` and ``clk_sw`` are missed, by 82.8 and
+0.6 ps, and stand open; ``clk_rb`` meets its limit. The east port budgets
+count from the mean ``clk_sw`` arrival (389.3 ps at SS).
 
 Balance the crossbar's clock to the block's ``clk_sw`` at the east pins:
 its insertion at the crossbar's flops, seen from the common point of the
@@ -175,8 +176,8 @@ Scan
 ----
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
-stitched by location after placement, 1,245 to 1,258 flops long (20,115
-scan flops in all). Every flop shifts on ``scan_clk`` while ``scan_mode``
+stitched by location after placement, 1,258 to 1,259 flops long (20,143
+scan flops in all, r15). Every flop shifts on ``scan_clk`` while ``scan_mode``
 is high, since the four clock muxes then select it, and ``scan_en`` selects
 the scan inputs and holds every clock gate open. Three lockup latches
 (``scan_lockup_4_0``, ``scan_lockup_4_1``, ``scan_lockup_10_0``) sit where
@@ -197,12 +198,12 @@ the edges, on M4 (west and east) and M5 (north). The block's ``VDD`` and
 ``VSS`` pins are 16 straps each on M9, and the top grid must join them
 there along their length.
 
-Sign-off's static drop on r09 is 1.16% on ``VDD`` and 0.93% on ``VSS``,
+Sign-off's static drop on r15 is 1.08% on ``VDD`` and 0.95% on ``VSS``,
 against the block's 3% share. It assumes ideal supplies over the 16 M9 pin
 straps of each rail, the workload run's activity and 5 mW in each SRAM, so
 your grid and bumps add their own drop on top.
 
-The block draws 92.1 mW at TT in the workload run (r09, sign-off's power
+The block draws 94.2 mW at TT in the workload run (r15, sign-off's power
 check), with the SRAMs at 5 mW each. This is an estimate, since the SRAM
 figure is the specification's and the activity comes from a run without
 cell delays.
@@ -336,6 +337,14 @@ Clock-to-output uses the latest arrival only, as the tool does, so the
 fast model is optimistic for hold at the top by the spread of the east
 output registers' clock arrivals.
 
+In r15 the models are faster than the block's own ``report_checks`` in
+the same session by 25 to 36 ps at SS and 16 to 21 ps at FF on the sample
+arcs that ``flow/views_east.tcl`` prints (for example ``xb_ig_data[0]``
+clock-to-output 545.4 ps in the SS model against 572.7 ps, and
+``xb_eg_data[0]`` hold 121.8 against 139.4 ps at FF), which is the 5% OCV
+derate that the models leave out, as said above. The east arcs that the
+script measures equal the model's to 0.05 ps.
+
 The ``shift`` models leave ``scan_en`` free. Held at 1, it holds every clock
 gate open, and OpenSTA then passes no clock edge through the gate, which
 would leave most chains without arcs at ``scan_in`` and ``scan_out``. With
@@ -364,5 +373,5 @@ What the block's checks do not cover
 - Scan test coverage. The chains are flushed in simulation, but no ATPG
   was run.
 - IR drop with real bumps, and dynamic drop.
-- The ECO on r09's routed database was not run, so its hold and slew
-  figures are those of routing.
+- The clock insertion at SS of ``clk_link`` and ``clk_sw``, which misses
+  its limits (see Clocks) and which the top's clock budget must allow for.

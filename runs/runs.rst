@@ -10,7 +10,7 @@ rest on its typical-only view and are estimates. The RTL was the same from
 eab680c to r07 and changed at bd14352 for r08, at 4826741 for r10 and at
 4793b40 for r11 (a simulation-only assertion, which synthesis leaves out)
 and at b50c23d for r13 (copies of the transmit lane selects).
-``runs/signoff.csv`` holds the figures of r14.
+``runs/signoff.csv`` holds the figures of r15.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +155,14 @@ and at b50c23d for r13 (copies of the transmit lane selects).
      - 0 (global route)
      - 0 after detailed routing; none judged (sign-off DRC); LVS passes
      - 128,545 cells, 65.02% utilization
+   * - :doc:`r15_hold_fix_signoff`
+     - b50c23d
+     - r13's tree through the hold stage of a553b93, route, the ECO of
+       bad49c8, final stage, whole sign-off (flow inputs of bad49c8, run
+       at fb1cf88): SIGNOFF PASS
+     - +4.1 at SS (func), +48.6 (shift)
+     - 0
+     - +24.4 / +8.7 (func), +10.2 / +6.5 (shift)
+     - 0 (global route)
+     - 0 after detailed routing; none judged (sign-off DRC); LVS passes
+     - 133,728 cells, 66.38% utilization
