@@ -164,11 +164,15 @@ The ECO stage took 55 minutes:
 
 The clock-pin slew at TT closed without the new clock-driver step: on this
 route no register clock pin was over 60 ps at SS, so the step sized
-nothing. r14's pin (``u_rx_buffer.g_credit[5].count[5]``) lies on another
-leaf after the hold stage changed the placement around it. The step stays
-in the ECO as the repair for such a pin; it has been seen to act only in
-the trial on r14's database (BUFx12 to BUFx24, 66.8 to 61.9 ps at SS on
-the old wires, not routed).
+nothing. The worst pin at TT is still r14's,
+``u_rx_buffer.g_credit[5].count[5]``, on the same leaf net
+(``clknet_leaf_31_clk_sw_regs``, six registers) with the same SLVT BUFx12
+driver, now at 49.02 ps against 61.69: the tree is the same, so the
+difference lies in that net's route and the cells placed around it after
+the hold stage's new chains; the route was not read layer by layer. The
+step stays in the ECO as the repair for such a pin; it has been seen to
+act only in the trial on r14's database (BUFx12 to BUFx24, 66.8 to
+61.9 ps at SS on the old wires, not routed).
 
 The final stage took 5 minutes; the whole sign-off run about 26 minutes
 beside the own scripts and the views.

@@ -12,50 +12,47 @@ credits travel in control cells. `clk_sw` (500 MHz) and `clk_rb` (250 MHz)
 are divided on the block from `clk_link`, and an APB port on `pclk` holds
 the timers, thresholds and counters.
 
-![layout](runs/r14_layout.png)
+![layout](runs/r15_layout.png)
 
-The design is **not signed off**. Release 1.0 hands it over from r09
-(flow of commit 9d9e5fc, RTL of bd14352), whose sign-off run ends in
-SIGNOFF FAIL. The latest run, r14, is r13 (RTL and flow of b50c23d, built
-from a clean build folder) taken through the ECO stage on the routed
-database (a553b93) and signed off with the shift constraints and pending
-list of 915538a (`runs/r13_selects_keepouts_eco.rst`). Its
-`signoff run` ends in SIGNOFF OPEN (26 groups pass; clocks is open on
-its listed row alone): setup and hold are met in both modes at
-SS, TT and FF (func setup +7.6 ps at SS, hold at least +3.4 ps), DRC is
-clean, and what stays open is one register clock pin at 61.69 ps of slew
-at TT (limit 60) and the clock insertion at SS of `clk_link` and `clk_sw`
-(433.0 and 422.9 ps against 350 and 420), each in `signoff/pending` with
-its cause. Routing, LVS, IR drop, the bench on RTL and netlists,
-equivalence, the register match, crossings, mutants and coverage pass.
-The picture is r14's routed block with the supplies hidden.
+r15 is **signed off**: its whole `signoff run` ends in SIGNOFF PASS
+(28 groups pass, the rest not applicable), with setup and hold met in both
+modes at SS, TT and FF, clock-pin slew at TT within 60 ps, DRC clean and
+LVS passing (`runs/r15_hold_fix_signoff.rst`). r15 is the RTL of b50c23d
+through the flow of bad49c8, built by `make signoff` at fb1cf88. One
+target of the specification stays open, judged by the project's own
+clock report, not by `signoff`: the clock insertion at SS of `clk_link`
+and `clk_sw` (432.8 and 420.6 ps against 350 and 420), missed after four
+tree attempts and listed in `signoff/pending` with its cause. So
+`make signoff` ends in FAIL on that one own check. Release 1.1 hands r15
+to chip integration (see the release notes below); release 1.0 was r09.
+The picture is r15's routed block with the supplies hidden.
 
 ## Targets and results
 
 Figures are extracted, at SS with 5% OCV unless a row says otherwise,
-from r09 (`runs/r09_clock_wires_and_hold.rst`, no ECO) and r14
-(`runs/r13_selects_keepouts_eco.rst`, with the ECO), and from the bench on
-the RTL of b50c23d.
+from r09 (`runs/r09_clock_wires_and_hold.rst`, no ECO) and r15
+(`runs/r15_hold_fix_signoff.rst`, with the ECO), and from the bench on
+the RTL of b50c23d in r15's sign-off run.
 
-| target | limit | r09 (release 1.0) | r14 (latest) |
+| target | limit | r09 (release 1.0) | r15 (release 1.1) |
 |---|---|---|---|
-| setup, `func`, SS | slack >= 0 | **-320.5 ps, 141 endpoints** (HB4 cells of the shift FF hold session) | +7.6 ps; TT +238.4 ps |
-| setup, `shift`, SS | slack >= 0 | **-15.7 ps** | +64.8 ps (paths out of the held divider flops bound to one `scan_clk` period) |
-| hold, `func`, SS / TT / FF | slack >= 0 | **-26.4 / -19.4 / -17.7 ps** | +20.2 / +12.9 / +6.8 ps |
-| hold, `shift`, SS / TT / FF | slack >= 0 | **-105.2 / -70.7 / -68.5 ps** | +5.9 / +3.4 / +3.6 ps |
-| insertion clk_link / clk_sw / clk_rb, SS | <= 350 / 420 / 420 ps | **441.0 / 437.8 / 429.8 ps** | **433.0 / 422.9 ps**, 417.0 ps (latest register; missed after four attempts) |
-| insertion, FF | <= 350 / 420 / 420 ps | 307.5 / 282.7 / 278.2 ps | 288.8 / 269.9 / 270.6 ps |
-| skew within each domain, SS | <= 80 ps | 70.6 / 57.2 / 61.7 ps | 73.7 / 54.8 / 74.5 ps |
-| crossing skew, SS / FF | <= 80 ps | 50.2 / 58.5 ps | 51.6 / 40.6 ps |
-| clock-pin slew, TT | <= 60 ps (sign-off) | **72.2 ps on 7 of 20,126 pins** | **61.69 ps on 1 of 20,154 pins** |
+| setup, `func`, SS | slack >= 0 | **-320.5 ps, 141 endpoints** (HB4 cells of the shift FF hold session) | +4.1 ps; TT +237.5 ps |
+| setup, `shift`, SS | slack >= 0 | **-15.7 ps** | +48.6 ps |
+| hold, `func`, SS / TT / FF | slack >= 0 | **-26.4 / -19.4 / -17.7 ps** | +24.4 / +17.7 / +8.7 ps |
+| hold, `shift`, SS / TT / FF | slack >= 0 | **-105.2 / -70.7 / -68.5 ps** | +10.2 / +6.5 / +6.5 ps |
+| insertion clk_link / clk_sw / clk_rb, SS | <= 350 / 420 / 420 ps | **441.0 / 437.8 / 429.8 ps** | **432.8 / 420.6 ps**, 415.6 ps (latest register; missed after four attempts) |
+| insertion, FF | <= 350 / 420 / 420 ps | 307.5 / 282.7 / 278.2 ps | 292.7 / 267.7 / 268.3 ps |
+| skew within each domain, SS | <= 80 ps | 70.6 / 57.2 / 61.7 ps | 72.7 / 53.0 / 72.7 ps |
+| crossing skew, SS / FF | <= 80 ps | 50.2 / 58.5 ps | 51.0 / 67.3 ps |
+| clock-pin slew, TT | <= 60 ps (sign-off) | **72.2 ps on 7 of 20,126 pins** | 49.02 ps at worst |
 | slew, SS | <= 250 ps | **188 pins over, worst 448 ps** | met |
-| SLVT share of cells | <= 28% | 20.10% | 21.33% (27,420 of 128,545) |
-| outline | 1.6:1, long sides west and east, 52% | die 174.096 x 275.400 um (47,946 um2, locked 47,940 to 47,950), core 1.597:1, 52.17% at the floorplan, 62.00% routed | same outline, 52.14% at the floorplan, 65.02% routed |
+| SLVT share of cells | <= 28% | 20.10% | 24.37% (32,593 of 133,728) |
+| outline | 1.6:1, long sides west and east, 52% | die 174.096 x 275.400 um (47,946 um2, locked 47,940 to 47,950), core 1.597:1, 52.17% at the floorplan, 62.00% routed | same outline, 52.14% at the floorplan, 65.84% routed |
 | routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supplies on M8 and M9 | same |
-| static IR drop, 5 mW per SRAM | <= 3% per rail | 1.16% VDD, 0.93% VSS | 1.12% (7.81 mV, sign-off figure) |
+| static IR drop, 5 mW per SRAM | <= 3% per rail | 1.16% VDD, 0.93% VSS | 1.08% (7.57 mV, sign-off figure) |
 | DRC, LVS | clean | LVS passes; **4 M6.W.3, 2 V1.S.2** | clean; LVS passes |
-| power, workload at TT | reported | 92.1 mW, estimate | 93.6 mW, estimate |
-| size | about 50,000 cells planned | 74,248 cells at synthesis, 113,788 routed | 74,089 at synthesis, 128,545 routed |
+| power, workload at TT | reported | 92.1 mW, estimate | 94.2 mW, estimate |
+| size | about 50,000 cells planned | 74,248 cells at synthesis, 113,788 routed | 74,089 at synthesis, 133,728 routed |
 | register match (`signoff` rtl) | every register matched | **24 registers of `u_tx_issue.peer_credits_q[1]`** | met |
 | gate simulation | every run passes | passes | passes (24 of 24) |
 | scan shift through every chain | passes | 16 of 16 chains | 16 of 16 chains |
@@ -73,6 +70,20 @@ does not apply, since the block is one flat level.
 
 ## Closed and open
 
+Closed in r15, against r14: clock-pin slew at TT (61.69 ps on one pin to
+49.02 ps at worst), and with it the last item that `signoff` judged open.
+r15 ran main's hold stage, whose shift chains read the clock-tree
+membership with unescaped names, so that every func input reached from
+another tree got its 40 ps target (23,078 chain buffers in the shift FF
+session against r13's 17,746), and the shift constraints that bound the
+paths out of the divider's held flops. Hold in both modes rose to at
+least +6.5 ps at every corner, the SLVT share to 24.37% and the cell count
+to 133,728. The ECO's new clock-driver step found no register clock pin
+over 60 ps at SS on r15's route and sized nothing: r14's pin is still the
+worst, on the same leaf net and driver, at 49.02 ps, so the slew closed
+with that net's new route, and the step has acted only in a trial on
+r14's database.
+
 Closed in r13 and r14, against r12: setup in `func` at SS (-35.5 to
 +7.6 ps), hold in both modes (-3.2 and -11.4 to +3.4 ps at worst), the
 V1.S.2 markers, and insertion on `clk_rb`. The transmit beat mux has a
@@ -82,49 +93,41 @@ cuts 23 nm from the clock gates' own pin cuts, through V1 obstructions
 that global routing puts in and detailed routing takes out. The ECO stage
 on the routed database extracts SS and FF, repairs func at both and shift
 hold at FF on the extraction, and routes once: on r13 it took func setup
-at SS from -64.9 to +7.6 ps with 12 added or resized cells, and shift hold
-at FF from -14.6 ps (its own view, with `scan_en` free) to +3.6 ps with
-159 chain buffers. The shift constraints bound
-the paths out of the divider's flops, which `scan_mode` holds through
-shift, to one `scan_clk` period, as they did the path into them; the
-divider-phase bench checks that hold with `clk_link` running.
+at SS from -64.9 to +7.6 ps with 12 added or resized cells, and on r15
+from -65.5 to +4.1 ps. The shift constraints bound the paths out of the
+divider's flops, which `scan_mode` holds through shift, to one `scan_clk`
+period, as they did the path into them; the divider-phase bench checks
+that hold with `clk_link` running.
 
 Closed in r11 and r12, against r10: setup in `func` at TT and in
 `shift` at SS, slew at SS and TT, and the crossing skew (182.0 to
 41.2 ps) and `clk_link` skew (202.0 to 62.3 ps) that r10's tree stage
 fault had made. Closed in r10, against r09: the register match of
-`signoff` rtl, clock-pin slew at TT (open again in r14 on one pin), and
-DRC rule M6.W.3. Closed in r08 and r09, against r07: the buffer between
-the `clk_link` pin and the divider flops, reset removal in `shift`, scan
-shift through all 16 chains, gate simulation of test=errors, the outline
-held at its frozen value, and the east-port arcs of the `func` timing
-models.
+`signoff` rtl and DRC rule M6.W.3. Closed in r08 and r09, against r07:
+the buffer between the `clk_link` pin and the divider flops, reset
+removal in `shift`, scan shift through all 16 chains, gate simulation of
+test=errors, the outline held at its frozen value, and the east-port arcs
+of the `func` timing models.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open, in `signoff/pending` with its figure and cause:
 
-- Clock insertion at SS: r14 433.0 / 422.9 / 417.0 ps against
-  350 / 420 / 420, so `clk_rb` is met and `clk_sw` is 2.9 ps over
-  (r09's 441.0 / 437.8 / 429.8 ps after the fourth attempt; r11 to r14
-  changed no tree structure). The divided trees start behind `clk_link` by the divider and
-  the crossing skew limit makes `clk_link` follow them. Design review C1
-  proposes one tree for the three clocks, an RTL change not made.
-- Clock-pin slew at TT: 61.69 ps on `u_rx_buffer.g_credit[5].count[5]`,
-  a leaf of six loads whose driver is already an SLVT BUFx12. The ECO's
-  detailed route routed the clock nets again; a stronger driver is a
-  placement change and another whole route, which did not fit. The ECO's
-  SS step now sizes up the driver of any register clock pin over 60 ps at
-  SS; tried on r14's database up to that step, it took the pin from 66.8
-  to 61.9 ps at SS with a BUFx24 on the old wires (about 57 ps at TT by
-  the 0.92 ratio that r14 shows), without a route after it.
+- Clock insertion at SS, judged by the own clock report
+  (`tests/clock_report`): r15 432.8 / 420.6 / 415.6 ps against
+  350 / 420 / 420, so `clk_rb` is met, `clk_sw` is 0.6 ps over and
+  `clk_link` 82.8 ps over (r09's 441.0 / 437.8 / 429.8 ps after the fourth
+  attempt; r11 to r15 changed no tree structure). The divided trees start
+  behind `clk_link` by the divider, and the crossing skew limit makes
+  `clk_link` follow them. Design review C1 proposes one tree for the three
+  clocks, an RTL change not made.
+
+Weaknesses, listed and not fixed:
+
 - A ninth received beat after an idle cycle counts as a CRC error of its
   own while the eight beats before it stay delivered (design review B1).
-
-The hold stage in main (a553b93) differs from r13's: it reads the tree
-membership of its shift chains with unescaped names, so that func inputs
-reached from another tree get 40 ps. That fix and the new shift
-constraint of the recording commit have not been through a flow run; a
-trial of the fixed session on r13's database put 22,908 buffers in chains
-where r13 had 17,746.
+- The flow's shift view leaves `scan_en` free, so that shift paths get
+  hold repair, while sign-off holds it at 1; sign-off's shift figures
+  above are the ones that count.
+- The ECO's clock-driver step has not acted in a routed run.
 
 ## RTL freeze
 
@@ -165,7 +168,7 @@ Debian. No item of `signoff/pending` is a fault of the `signoff` command.
 | `make divider`, `make xcheck` | the divider-phase simulation and the four-state reset check |
 | `make flow-place`, `make flow-check`, `make early` | the flow to placement, the floorplan and scan check, the early sign-off |
 | `make flow-final` | the flow to GDS: tree, hold repair in both modes, route, the ECO stage on the routed database (extraction at SS and FF, func repair at both, shift hold repair at FF, one detailed route), final report and GDS; `LLR_ECO=0` leaves the ECO out |
-| `make signoff` | the flow to GDS, then side by side the own scripts on the final database, the hand-off views and the whole `signoff run` (about four and a half hours from a clean checkout: r13 took 2 min of synthesis, 16 of placement, 14 of tree, 17 of hold repair, 76 of routing with ECO trials beside it, r14's ECO 76, the final stage 12 and the sign-off 28) |
+| `make signoff` | the flow to GDS, then side by side the own scripts on the final database, the hand-off views and the whole `signoff run` (about four hours from a clean checkout: r13 took 2 min of synthesis, 16 of placement and 14 of tree, and r15 16 of hold repair, 57 of routing, 55 of ECO, 5 of the final stage and 26 of sign-off); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make views` | the hand-off views in `build/views`: GDS, abstract LEF, Liberty for each corner and mode, netlists, SPEF, SDC, the crossing-skew report, then the views check |
 | `make flow-picture` | the layout picture of the routed block, supplies hidden, in `build/flow/layout.png` |
 
@@ -186,26 +189,40 @@ The test command is `make ci`.
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, records and `signoff.csv` |
 
+## Release 1.1
+
+Release 1.1 hands r15 to chip integration. Its design is the RTL of
+b50c23d with the flow of bad49c8, built by `make signoff
+SIGNOFF_FLAGS=--record` at fb1cf88 (`runs/r15_hold_fix_signoff.rst`).
+`signoff run --release` on r15's database, in a run of its own, ended in
+SIGNOFF PASS (29 groups pass, `record` among them; frozen, antenna,
+rebuilt, levels and faults not applicable). One target of the
+specification is open and is not judged by `signoff`: the clock insertion
+at SS of `clk_link` (432.8 ps against 350) and `clk_sw` (420.6 ps against
+420), in `signoff/pending` with its cause; the top's clock budget must
+allow for it (`doc/integration.rst`).
+
+`make signoff` and then `make views` rebuild everything from a clean
+checkout into `build/views`: the GDS with the SRAM abstracts drawn in, the
+abstract LEF, Liberty models at SS and FF for `func` and `shift` (each
+written in a session with its corner alone, from the constraints without
+`set_driving_cell`), the netlists with and without physical cells, the
+SPEF, the SDC of both modes, the crossing-skew reports at SS and FF, and
+`manifest.txt` with the SHA-256 of each. The views check
+(`tests/views_check`) read each of r15's views back and passed (8 of 8).
+What the top level needs is in `doc/integration.rst`, with r15's figures.
+
+Changes against release 1.0: the register match of `u_tx_issue`, the
+lane-select copies of the transmit beat mux, V1 keep-outs at the clock
+gates' pin cuts, the ECO stage on the routed database, hold chains with a
+margin between clock trees, and the shift constraints on the divider's
+held flops; with them setup, hold, slew, clock-pin slew and DRC, which
+release 1.0 missed, are met.
+
 ## Release 1.0
 
-Release 1.0 hands the block to chip integration with open items. Its
-design is the RTL of bd14352 with the flow of commit 9d9e5fc, and its
-views come from r09's routed database. Main has moved on since: r14,
-built by `make signoff` with the ECO, meets setup and hold in both modes
-and is DRC clean where r09 was not, and its views were built and checked
-too (the views check passes), but it is not signed off either (one clock
-pin's slew at TT and the clock insertion stay open), so release 1.0 stays
-at r09. `make signoff` and then
-`make views` rebuild everything from a clean checkout into
-`build/views`: the GDS with the SRAM abstracts drawn in, the abstract LEF,
-Liberty models at SS and FF for `func` and `shift`, the netlists with and
-without physical cells, the SPEF, the SDC of both modes, the crossing-skew
-reports at SS and FF, and `manifest.txt` with the SHA-256 of each. The
-views check (`tests/views_check`) reads each view back. What the top level
-needs is in `doc/integration.rst`.
-
-The block is not signed off, and `signoff run --release` was not run,
-since items are open. Each stands in `signoff/pending` and above with its
-figure and cause.
-
-Release 1.0 is commit 6548e50, tagged `v1.0`.
+Release 1.0 handed the block to chip integration with open items, from
+r09's routed database (the RTL of bd14352 with the flow of commit
+9d9e5fc), whose sign-off run ended in SIGNOFF FAIL; `signoff run
+--release` was not run for it. Release 1.0 is commit 6548e50, tagged
+`v1.0`.
