@@ -200,7 +200,8 @@ rebuilt, levels and faults not applicable). One target of the
 specification is open and is not judged by `signoff`: the clock insertion
 at SS of `clk_link` (432.8 ps against 350) and `clk_sw` (420.6 ps against
 420), in `signoff/pending` with its cause; the top's clock budget must
-allow for it (`doc/integration.rst`).
+allow for it (`doc/integration.rst`). Release 1.1 is commit 39a9923,
+tagged `v1.1`.
 
 `make signoff` and then `make views` rebuild everything from a clean
 checkout into `build/views`: the GDS with the SRAM abstracts drawn in, the
