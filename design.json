@@ -5,6 +5,7 @@
     "rtl/llr_sync.sv",
     "rtl/llr_reset_sync.sv",
     "rtl/llr_icg.sv",
+    "rtl/llr_div_gate.sv",
     "rtl/llr_clock_mux.sv",
     "rtl/llr_clock_reset.sv",
     "rtl/llr_sram_256x128.sv",

@@ -17,12 +17,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 
 create_clock -name clk_link -period 1000 [get_ports clk_link]
 
-# Define the divided clocks on the scan mux outputs, with clk_link as master,
-# so that every crossing among the three is timed at its real edge relation.
+# Define the divided clocks on the outputs of their clock gates and of every
+# copy that the tree stage makes, with clk_link as master, so that every
+# crossing among the three is timed at its real edge relation. Each gate
+# passes one clk_link pulse in two or four.
 create_generated_clock -name clk_sw -source [get_ports clk_link] \
-  -master_clock clk_link -divide_by 2 [get_pins *u_sw_mux.u_cell/Y]
+  -master_clock clk_link -edges {1 2 5} [get_pins *g_sw.u_cell*/GCLK]
 create_generated_clock -name clk_rb -source [get_ports clk_link] \
-  -master_clock clk_link -divide_by 4 [get_pins *u_rb_mux.u_cell/Y]
+  -master_clock clk_link -edges {1 2 9} [get_pins *g_rb.u_cell*/GCLK]
 
 create_clock -name pclk -period 10000 [get_ports pclk]
 
@@ -103,6 +105,24 @@ set_output_delay {*}$outside -min 0 [get_ports {xb_ig_valid xb_ig_last xb_ig_vc*
 set_multicycle_path -hold 1 -end \
   -from [get_cells u_replay_buffer.g_group*.word_q*] \
   -to [get_cells u_tx_link.g_gearbox*.gearbox_q*]
+
+# divided clock gates
+
+# Take the enables of the divided gates from clk_sw and clk_rb registers
+# over a whole divided period. A gate passes only the clk_link edge after
+# its phase term, which is never high on two clk_link edges in a row for
+# clk_sw, nor twice within four for clk_rb, and the clk_rb term is high
+# only with the clk_sw term. An assertion in llr_clock_reset checks this
+# in every bench run. Hold stays on the launching edge, where the gate's
+# latch closes.
+set sw_gate_enables [get_pins *g_sw.u_cell*/ENA]
+set rb_gate_enables [get_pins *g_rb.u_cell*/ENA]
+set_multicycle_path -setup 2 -end -from [get_clocks clk_sw] -to $sw_gate_enables
+set_multicycle_path -hold 1 -end -from [get_clocks clk_sw] -to $sw_gate_enables
+set_multicycle_path -setup 2 -end -from [get_clocks clk_sw] -to $rb_gate_enables
+set_multicycle_path -hold 1 -end -from [get_clocks clk_sw] -to $rb_gate_enables
+set_multicycle_path -setup 4 -end -from [get_clocks clk_rb] -to $rb_gate_enables
+set_multicycle_path -hold 3 -end -from [get_clocks clk_rb] -to $rb_gate_enables
 
 # pclk
 

@@ -2,8 +2,8 @@
 
 # mode
 
-# Select scan_clk in every clock mux, hold the divider stopped and open the
-# reset bypass.
+# Select scan_clk in the clock muxes, open the divided gates, hold the
+# divider stopped and open the reset bypass.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Select the scan input of every scan flop and force clock gates open.
@@ -11,20 +11,15 @@ set_case_analysis 1 [get_ports scan_en]
 
 # clocks
 
-# scan_clk reaches every register through the clock mux outputs, which pass
-# it while scan_mode is high, so no clock is defined on the muxes.
+# scan_clk reaches every register through the clock muxes and the open
+# divided gates, so no clock is defined on either.
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-
-# Keep clk_link on the divider's own flops, which take it ahead of the
-# muxes and stay held by scan_mode, so that no register is unclocked.
-create_clock -name clk_link -period 1000 [get_ports clk_link]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
-set_clock_uncertainty -setup 30 [get_clocks clk_link]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # on-chip variation
@@ -75,22 +70,3 @@ set_input_delay {*}$outside -max 5000 $functional_inputs
 set_input_delay {*}$outside -min 0 $functional_inputs
 set_output_delay {*}$outside -max 5000 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs
-
-# clk_link
-
-# Bound the path from the phase mark pin into the divider to one scan_clk
-# period. The divider's flops on clk_link are held by scan_mode through
-# shift and capture nothing, so the clk_link period does not apply.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports clk_sw_phase] -to [get_clocks clk_link]
-# Drop its hold check, for the same reason.
-set_false_path -hold -from [get_ports clk_sw_phase] -to [get_clocks clk_link]
-
-# Bound the paths from the divider's flops on clk_link into the scan_clk
-# registers to one scan_clk period as well. scan_mode holds those flops
-# asynchronously through shift (the count at 3; running, the clock levels
-# and the phase mark at 0), so they launch nothing on clk_link there; the
-# divider-phase bench checks them at every clk_link edge in scan mode, with
-# clk_link running. Their hold checks stay.
-set divider_flops [get_cells {u_clock_reset.count*$_DFF_PP?_ u_clock_reset.running$_DFF_PP?_ \
-  u_clock_reset.sw_divided$_DFF_PP?_ u_clock_reset.rb_divided$_DFF_PP?_ u_clock_reset.phase_mark$_DFF_PP?_}]
-set_max_delay 10000 -ignore_clock_latency -from $divider_flops -to [get_clocks scan_clk]

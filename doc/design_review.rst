@@ -6,8 +6,8 @@ no part in writing it. Each finding was worked as a concrete case, and the plan 
 the table shows. Rows DR-01 to DR-15 come from the review of the first plan.
 Rows R2-1 to R2-4 come from the later changes to start-up, restart and
 reset, and rows L1, L2, M4 and M5 from the protocol models, whose findings
-changed the design. Row C1 is a proposal from the closure runs that has
-not been made. The covering tests are testbench runs (``test=``
+changed the design. Row C1 is a proposal from the closure runs, and rows
+N1 to N9 come from the review of the clocking that carried it out. The covering tests are testbench runs (``test=``
 names), the model runs of ``make model``, and flow runs. The cases run
 sends the ACK of M4 and M5 at 16 and 24 offsets around the critical
 ``clk_sw`` edge.
@@ -228,15 +228,86 @@ sends the ACK of M4 and M5 at 16 and 24 offsets around the critical
        buffers are cells, and the 1,024-bit word crossing then needs
        thousands of hold buffers.
      - target missed
-     - Proposed, not made: clock the ``clk_sw`` and ``clk_rb`` registers
-       from the ``clk_link`` tree through their leaf clock gates, enabled in
-       the divider's phase, so that the three domains are one tree with a
-       common path up to the gates. This changes the RTL of the clock and
-       reset unit and every gate enable, the clocks of the SDC (a clock
-       generated at each gate copy, or the divided clocks timed as
-       ``clk_link`` with multicycle paths), the SRAMs' clock pulse, which
-       would be one ``clk_link`` high phase wide, and the east interface,
-       whose ``clk_sw`` would no longer exist as a clock at the block.
-     - not covered; it would need the divider phase simulation, the
-       resets and workload runs and a whole sign-off run again
-
+     - The ``clk_sw`` and ``clk_rb`` registers are clocked from the
+       ``clk_link`` tree through gates enabled in the divider's phase
+       (``llr_div_gate``), so that the three domains are one tree with a
+       common path down to the gate copies. The SDC generates the divided
+       clocks at every gate and gate copy, and the SRAMs take a pulse one
+       ``clk_link`` high phase wide.
+     - divider-phase simulation, every testbench run, the clock report at
+       the tree stage and on r16
+   * - N1
+     - A unit gate passes an edge only when its functional enable is high,
+       so a register behind it would miss a domain reset while the
+       crossbar holds its ready low.
+     - none
+     - Holds as planned. Every gated register is a data register without
+       a reset, and every valid flag and counter is ungated, so the
+       domain resets reach all of them. The text now says so.
+     - ``test=resets``, ``test=ingress``
+   * - N2
+     - The phase registers were ordinary scan flops, so chain data, or
+       their value from before shift, opened the gates on the first
+       ``clk_link`` edge after scan exit, ahead of the divider. A lone
+       ``clk_sw`` or ``clk_rb`` edge followed.
+     - serious
+     - The six phase registers are held low asynchronously by
+       ``scan_mode``, like the divider, and stay out of the chains.
+     - divider-phase simulation, ``+scan_without_shift`` (fails before
+       the fix) and the scan cases
+   * - N3
+     - The east port delays count from a clock that reaches the gates
+       about 285 ps after the pin, so an output would be timed against
+       more than the 0.70 ns left inside.
+     - none
+     - Holds as planned. The port delays are given against the mean
+       arrival of the port registers' clock (``at_mean_arrival``), and
+       sign-off judges the port budgets and the skew at the port
+       registers.
+     - sign-off timing, port budgets
+   * - N4
+     - A hold multicycle of 1 given without ``-end`` moves the latch's hold
+       check a whole cycle early, and one on ``clk_rb`` of 3 by three.
+     - serious if written so
+     - The multicycles on the divided gate enables are given with
+       ``-end`` for setup and hold, only from ``clk_sw`` and ``clk_rb``
+       (east inputs count from ``clk_sw``), and an assertion in
+       ``llr_clock_reset`` checks the phase spacing that they rest on.
+     - sign-off timing, every testbench run
+   * - N5
+     - The clocking text held the counter at 3 for the whole synchronized
+       reset, while the entry sequence needs it running until the domain
+       resets are clocked in.
+     - minor
+     - Text corrected. The counter parks only after the domain resets are
+       clocked in.
+     - ``test=resets``, divider-phase simulation
+   * - N6
+     - The insertion budget tables disagreed (340 ps in the stage table,
+       330 ps in the margins table).
+     - minor
+     - One design figure of 340 ps for every link clock against the
+       limits of 350 and 420 ps.
+     - clock report
+   * - N7
+     - 130 ps for the tree levels is optimistic for about 1,000 leaves on
+       this die. Three x12 levels with the root net reach 155 to 175 ps,
+       which puts the latest path at 365 to 385 ps.
+     - minor, estimate
+     - Judged at the tree stage against the stage budget before routing.
+       Gate copies are ICGx8DC.
+     - tree-stage clock report, r16
+   * - N8
+     - Parts of the text still described the divider on the pin, two
+       clock-level flops and separate divided trees.
+     - minor
+     - Test, clock tree and hold text rewritten for one tree.
+     - floorplan check (flop counts), clock report
+   * - N9
+     - The note that OpenSTA passes no edge through a clock gate whose
+       enable is held at 1 did not show on a small case, where the register
+       stayed timed.
+     - note
+     - The flow frees ``scan_en`` and holds the mux selects alone in its
+       shift timing, which times every register either way.
+     - hold stage shift sessions

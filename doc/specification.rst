@@ -219,41 +219,107 @@ Clocks
      - 10 ns
      - every flop in scan shift
 
-Both divided clocks come from one two-bit binary counter on ``clk_link``.
-``clk_sw`` is the inverted bit 0 and ``clk_rb`` the inverted bit 1, so both
-rise when the count wraps from 3 to 0. While the counter runs, every
-``clk_rb`` rising edge is also a ``clk_sw`` rising edge and a ``clk_link``
-rising edge.
+Both divided clocks are gated from the ``clk_link`` tree. A two-bit binary
+counter on ``clk_link`` sets two phase terms, each high in the ``clk_link``
+cycle before a divided rising edge. ``clk_sw`` passes every second and
+``clk_rb`` every fourth ``clk_link`` pulse, and both rise when the count
+wraps from 3 to 0. While the counter runs, every ``clk_rb`` rising edge is
+also a ``clk_sw`` rising edge and a ``clk_link`` rising edge. Each divided
+pulse is one ``clk_link`` high phase wide (500 ps at 1.0 GHz), so ``clk_sw``
+has a duty cycle of 25% and ``clk_rb`` one of 12.5%.
 
 ``clk_sw`` is the crossbar's core clock and must be edge-aligned with it.
 The top supplies ``clk_sw_phase``, a ``clk_link`` input that is high in the
-cycle before each rising edge of the crossbar's clock. The counter is held
-at 3, with both divided clocks low, while the synchronized ``rst_n`` or
-``scan_mode`` is asserted. When released, it waits for ``clk_sw_phase`` and
+cycle before each rising edge of the crossbar's clock. After a reset
+request the counter runs until the sequencer has clocked the domain resets
+in, and then parks at 3 with both phase terms low until the release (see
+`rst_n entry`_). Scan mode holds it at 3. When released, it waits for ``clk_sw_phase`` and
 takes its first step, from 3 to 0, on the ``clk_link`` edge where the
 crossbar's clock rises, so both divided clocks rise on that edge. A running
 counter that disagrees with ``clk_sw_phase`` is not moved. It sets
 ``phase_error`` instead, which stays set until the next ``rst_n``, because
 only a reset realigns the divider.
 
-Each of ``clk_link``, ``clk_sw``, ``clk_rb`` and ``pclk`` passes through
-one scan-bypass clock mux (``llr_clock_mux``). The generated clocks are defined
-on the mux outputs, never on a divider flop. In scan shift (``scan_mode``
-high) every mux selects ``scan_clk``, the counter is held at 3, the SRAM
-chip enables are held low, and the reset synchronizers are bypassed so that
-the domain resets follow the ``rst_n`` pin, which the tester holds high.
-``scan_mode`` may change only while ``clk_link`` and ``scan_clk`` are both
-low, so each mux switches between two low clocks. You must apply ``rst_n``
-after leaving scan mode and before any traffic.
+Divided clock gates
+~~~~~~~~~~~~~~~~~~~
 
-The divider's six flops (two count flops, the run flop, the two clock-level
-flops and the ``clk_sw_phase`` pin flop) take ``clk_link`` at the pin and
-are held asynchronously by ``scan_mode``, so through shift they launch and
-capture nothing, whether ``clk_link`` runs or not. The shift constraints
-therefore bound the paths from ``clk_sw_phase`` into them and from them
-into the ``scan_clk`` registers to one ``scan_clk`` period rather than one
-``clk_link`` period, and the divider-phase bench checks the six flops at
-every ``clk_link`` edge in scan mode with ``clk_link`` running.
+Every divided register is clocked by a clock gate (``llr_div_gate``) on the
+``clk_link`` tree. The gate's latch takes its functional enable ANDed with
+the phase term of its clock while ``clk_link`` is low, and passes the next
+``clk_link`` pulse when both were high. The ungated divided registers hang
+on one gate of each clock in ``llr_clock_reset`` with the enable tied high.
+The gated ones are data registers without a reset (the builder's beat
+store, the egress port registers in ``u_eg_port``, the ingress port and skid
+registers in ``u_rx_buffer`` and the replay buffer's data, hold and word
+registers), and each has its unit's own gate, which replaces the former
+gate on the divided clock. Every valid flag, counter and other register
+with a reset is ungated, so a domain reset reaches it on every divided
+edge. A functional enable therefore changes only
+after a divided edge, while the phase term is low for at least one
+``clk_link`` cycle, and the latch never sees it change in the cycle that
+it passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Phase register
+     - Copies
+     - Gates
+   * - ``sw_phase_q``
+     - 4
+     - ``u_sw_gate`` (ungated ``clk_sw`` registers), and the gates of
+       ``u_eg_port``, ``u_flit_builder`` and ``u_rx_buffer``
+   * - ``rb_phase_q``
+     - 2
+     - ``u_rb_gate`` (ungated ``clk_rb`` registers and the SRAM clock pins),
+       and the gates of ``u_replay_buffer``
+
+The copies are kept apart in synthesis, so that each unit's enable net
+starts at its own register. Each term is ORed with ``scan_mode``, and each
+gate takes ``scan_en`` as its test enable, so that every divided register
+takes ``scan_clk`` in shift and in capture. The tree stage splits every
+gate into copies near its registers (see `Clock trees`_), and each copy
+keeps the enable of its gate.
+
+The constraints define ``clk_sw`` and ``clk_rb`` as clocks generated from
+``clk_link`` on the output of every gate and gate copy, with the edges 1, 2
+and 5 (``clk_sw``) or 1, 2 and 9 (``clk_rb``) of ``clk_link``. The gates'
+enables are captured on ``clk_link``. An enable launched by a ``clk_sw``
+register has two ``clk_link`` cycles, and one launched by a ``clk_rb``
+register into a ``clk_rb`` gate has four, because the phase term is never
+high on two ``clk_link`` edges in a row for ``clk_sw``, nor twice within four
+for ``clk_rb``, and the ``clk_rb`` term is high only with the ``clk_sw``
+term. These multicycle paths keep their hold check on the launching edge,
+where the latch closes. An assertion in ``llr_clock_reset`` checks the
+phase spacing in every testbench run, from the fourth ``clk_link`` edge
+after each ``rst_n`` release or scan exit.
+
+The SRAMs take a ``clk_rb`` pulse of 500 ps high in 4 ns. The macro's
+Liberty view gives no minimum pulse width, and its typical-only timing is
+an estimate, so the pulse width at the SRAM clock pin rests on the
+assumption that the macro captures on the rising edge alone, as its model
+does.
+
+Only ``clk_link`` and ``pclk`` pass through a scan-bypass clock mux
+(``llr_clock_mux``), and the divided clocks follow ``clk_link``'s. In scan
+shift (``scan_mode`` high) both muxes select ``scan_clk``, every divided
+gate is open, the counter is held at 3, the SRAM chip enables are held low,
+and the reset synchronizers are bypassed so that the domain resets follow
+the ``rst_n`` pin, which the tester holds high. ``scan_mode`` may change
+only while ``clk_link`` and ``scan_clk`` are both low, so each mux switches
+between two low clocks and no gate latch is open on a high clock. You must
+apply ``rst_n`` after leaving scan mode and before any traffic.
+
+The divider's three flops (two count flops and the run flop), the six
+phase registers and the ``clk_sw_phase`` pin flop are clocked from the
+``clk_link`` tree and are held asynchronously by ``scan_mode``, so through
+shift they launch and capture nothing and leave the counter parked at 3
+and every phase term low at scan exit. A phase register left high by
+chain data or by its value before shift would otherwise open its gates on
+the first ``clk_link`` edge after scan exit, ahead of the divider. The
+divider-phase simulation checks every divided pulse at each reset release
+and scan exit, with gate copies on the phase terms of the units.
 
 Slot phase
 ~~~~~~~~~~
@@ -283,8 +349,8 @@ period. A ``clk_link`` register that ``clk_rb`` logic reads likewise loads
 only on edges that are not ``clk_rb`` edges (enable ``~link_rb_end``) and
 holds for four cycles. A register that changed on a shared edge would be
 captured there in a zero-delay netlist simulation but only one ``clk_sw``
-cycle later in RTL simulation and in silicon, where the divided trees are
-balanced to ``clk_link``, and this rule keeps the three in agreement. A
+cycle later in RTL simulation and in silicon, where the divided clocks
+come from the ``clk_link`` tree, and this rule keeps the three in agreement. A
 one-cycle ``clk_sw`` pulse read by ``clk_link`` logic spans two
 ``clk_link`` cycles and is counted once, when ``link_sw_end`` is high.
 Captures from ``clk_sw`` or ``clk_rb`` into ``clk_link`` need no such
@@ -1343,41 +1409,67 @@ drop.
 Clock trees
 -----------
 
-The clock generator (divider and scan muxes) sits under the clock pins in
-the central gap of the north edge, and no matching delay is put on
-``clk_link``. Each divided tree is built shorter than the ``clk_link`` tree
-by the divider's delay less about 40 ps. ``clk_rb`` reaches the eight SRAM
-clock pins and the word registers, ``clk_sw`` the east strip and the central
-band, and ``clk_link`` the west strip. SRAM clock pins are taken off the
-macro tree and balanced with the register tree. The divided trees may use
-SLVT clock buffers and wide clock wires on M5.
+The clock generator (divider, phase registers and scan muxes) sits under
+the clock pins in the central gap of the north edge. One tree is built from
+the ``clk_link`` mux for all three link clocks, and one from the ``pclk``
+mux. SRAM clock pins are taken off the macro tree and clocked like
+registers.
 
-As built (``flow/cts.tcl``), each clock gate is split into copies, one for
-each group of about 20 nearby registers, and each copy drives its group
-directly as a leaf of the tree. The four trees are built from the clock mux
-outputs in SLVT buffers, with an x24 entry buffer at each mux, so that the
-gated and the ungated registers sit at nearly the same depth. Delay buffers
-in front of the early leaf drivers then bring each clock's registers to
-within about 60 ps of its latest tenth. The divided trees are aimed at the
-mean arrival of ``clk_link`` rather than 40 ps after it, because the spread
-inside ``clk_link`` left no room for that offset at the crossings. The
-register-to-register paths from the divider, which is clocked at the pin,
-into the trees are 270 ps (FF) to 400 ps (SS) short for hold and get a
-chain of SLVT buffers that scales with the trees, on the divider's own
-branch so that paths from the trees into the same registers keep their
-time. The ``pclk`` tree is delayed to the mean arrival of ``clk_link``. In
-``func`` its timing is free, since ``pclk`` is asynchronous, but in shift
-every tree runs on ``scan_clk`` and an early ``pclk`` tree gives hold
-misses into the others.
+As built (``flow/cts.tcl``), each clock gate, divided or not, is split into
+copies, one for each group of about 20 nearby registers, and each copy
+drives its group directly as a leaf of the tree. Each SRAM clock pin gets a
+``clk_rb`` gate copy of its own. The ``clk_link`` tree is then built from
+the mux output in SLVT buffers down to the gate copies and the ungated
+``clk_link`` registers, with an x24 entry buffer at the mux. Every register
+is therefore one cell below the tree's last buffer level, a gate copy or a
+leaf buffer, and the three link clocks share every level above the copies.
+Delay buffers in front of the early leaf drivers bring the registers to
+within about 60 ps of the latest tenth. The ``pclk`` tree is delayed to the
+mean arrival of ``clk_link``. In ``func`` its timing is free, since
+``pclk`` is asynchronous, but in shift every tree runs on ``scan_clk`` and
+an early ``pclk`` tree gives hold misses into the others.
 
-In shift the divider is bypassed, so ``scan_clk`` reaches the ``clk_rb``
-and ``clk_sw`` trees without the divider's delay that func gives them, and
-their registers capture ahead of the ``clk_link`` registers on the same
-edge. The first shift hold session therefore delays ``scan_clk`` at the
-scan input of the ``clk_rb`` and ``clk_sw`` muxes with x4 buffers, measured
-one at a time, until the mean ``scan_clk`` latency of each tree's registers
-is within half a buffer of the mean of the ``clk_link`` registers. The
-delay is on the scan input alone, so it changes no func timing.
+Insertion is measured from the ``clk_link`` pin to each register's clock
+pin. For the divided clocks it includes the gate copy, which replaces the
+former divider, its clock-to-output and its scan mux. The budget of the
+latest path at SS is built up stage by stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Stage
+     - Budget at SS
+     - Running total
+   * - ``clk_link`` pin and wire to the mux
+     - 15 ps
+     - 15 ps
+   * - scan mux (AO22) driving the entry buffer
+     - 40 ps
+     - 55 ps
+   * - entry buffer and trunk to the tree's root buffer
+     - 50 ps
+     - 105 ps
+   * - tree levels, SLVT x12 buffers with their wires
+     - 130 ps
+     - 235 ps
+   * - gate copy or leaf buffer, with its delay buffer
+     - 50 ps
+     - 285 ps
+   * - leaf net to the register
+     - 15 ps
+     - 300 ps
+   * - allowance for routing against placement parasitics
+     - 40 ps
+     - 340 ps
+
+The limits stay 350 ps on ``clk_link`` and 420 ps on ``clk_sw`` and
+``clk_rb``. Since the divided clocks now take ``clk_link``'s path, the
+350 ps budget binds all three.
+
+In shift, ``scan_clk`` takes the same tree and the same gate copies as
+``clk_link``, so the three link clocks keep their func skew on
+``scan_clk``.
 
 Hold is repaired after the tree in five sessions, func at FF and then SS,
 shift at FF and then SS, and func at FF again after the slow sessions'
@@ -1387,16 +1479,20 @@ delay at SS, so the FF sessions read setup with late data cell delays
 scaled by 2.1, which put r09's tree at FF within 5 ps of its SS setup, and
 no repair there takes a path below 20 ps of that setup. In shift, sign-off
 also times the D pins, clock gate enables and SRAM inputs, which capture
-nothing while ``scan_en`` is high. Their hold is repaired by buffer chains
+nothing while ``scan_en`` is high. The flow's shift sessions leave
+``scan_en`` free and hold only the clock mux selects, so they also close
+capture (``scan_mode`` high, ``scan_en`` low) on ``scan_clk``, which no
+sign-off mode times. Their hold is repaired by buffer chains
 at the pin alone, each within the func setup that the SS session left at
 that pin, so that a shift repair never costs func timing. Scan inputs get
 hold buffers. Legalization spreads a chain's buffers around its pin, so
 each session then gives a chain's alike buffers their places again in the
 order of a short path from the driver to the load. Hold is repaired to
 20 ps in func and 30 ps in shift, and the shift chains at func inputs aim at
-25 ps within one tree and 40 ps between trees, since routing moved the
-``clk_link`` tree against the ``clk_sw`` tree on ``scan_clk`` (r12: 36 ps
-at least 36 ps taken from ``u_rx_link.rx_cell`` into ``u_replay_ctrl``). Setup is
+25 ps within one tree and 40 ps between the ``clk_link`` and ``pclk``
+trees, since routing moves two trees apart (r12: 36 ps taken from
+``u_rx_link.rx_cell`` on the ``clk_link`` tree into ``u_replay_ctrl`` on
+the former ``clk_sw`` tree). Setup is
 repaired after the tree and in the func SS session to 50 ps on placement
 parasitics, since routing took 71 ps from r12's worst path. The ECO stage on the routed database extracts the filled route at SS and at
 FF, each in a session of its own, repairs slew, setup and hold at SS on the
@@ -1418,13 +1514,13 @@ detailed route; it is off unless ``LLR_ECO=1`` is given.
      - Limit
      - Margin
    * - insertion, ``clk_link``
-     - 330 ps
+     - 340 ps
      - 350 ps
-     - 20 ps
-   * - insertion, ``clk_sw`` and ``clk_rb``, divider included
-     - 390 ps
+     - 10 ps
+   * - insertion, ``clk_sw`` and ``clk_rb``, gate copy included
+     - 340 ps
      - 420 ps
-     - 30 ps
+     - 80 ps
    * - skew at every crossing among the link clocks, SS and FF
      - 50 ps
      - 80 ps
@@ -1440,16 +1536,15 @@ Test
 ----
 
 Every flop becomes an ASAP7 SDFH scan flop. Its output is inverting, so the
-value shifted along a chain inverts at each flop. Eight flops are left
+value shifted along a chain inverts at each flop. Twelve flops are left
 out, all with an asynchronous input:
 
 * the two flops of the ``presetn`` synchronizer, which assert at once on
   ``presetn`` low,
-* the divider's two count flops, its run flop and its two clock-level
-  flops, and the ``clk_sw_phase`` pin flop, which run on the ``clk_link``
-  pin ahead of the scan muxes and are held asynchronously by
-  ``scan_mode``, so they stay still through shift and leave the divider
-  parked at 3 at scan exit.
+* the divider's two count flops and its run flop, the six phase registers
+  and the ``clk_sw_phase`` pin flop, which are held asynchronously by
+  ``scan_mode``, so they stay still through shift, leave the divider
+  parked at 3 and every phase term low at scan exit.
 
 The ``rst_n`` synchronizer has no asynchronous input and is an ordinary
 scan flop pair. Every other reset is synchronous, and the east handshake

@@ -1,17 +1,23 @@
 // Clock divider and reset sequencer
 
-module llr_clock_reset (
+module llr_clock_reset #(
+  parameter int SW_COPIES = 3,
+  parameter int RB_COPIES = 1
+) (
   input  logic clk_link,
   input  logic clk_sw_phase,
   input  logic rst_n,
   input  logic pclk,
   input  logic scan_clk,
   input  logic scan_mode,
+  input  logic scan_en,
   // east handshake outputs, idle when left open
   input  logic [3:0] east_handshake = '0,
   output logic clk_link_g,
   output logic clk_sw,
   output logic clk_rb,
+  output logic [SW_COPIES-1:0] sw_phase,
+  output logic [RB_COPIES-1:0] rb_phase,
   output logic pclk_g,
   output logic rst_link,
   output logic rst_sw,
@@ -42,8 +48,10 @@ module llr_clock_reset (
   logic running_next;
   logic sw_end_next;
   logic rb_end_next;
-  logic sw_divided;
-  logic rb_divided;
+  logic [SW_COPIES:0] sw_phase_q;
+  logic [RB_COPIES:0] rb_phase_q;
+  logic [SW_COPIES:0] sw_gate_phase;
+  logic [RB_COPIES:0] rb_gate_phase;
   logic reset_hold;
   logic [2:0] restart_edges;
   logic rst_link_q;
@@ -56,20 +64,6 @@ module llr_clock_reset (
     .scan_clk(scan_clk),
     .scan_mode(scan_mode),
     .mux_clk(clk_link_g)
-  );
-
-  llr_clock_mux u_sw_mux (
-    .func_clk(sw_divided),
-    .scan_clk(scan_clk),
-    .scan_mode(scan_mode),
-    .mux_clk(clk_sw)
-  );
-
-  llr_clock_mux u_rb_mux (
-    .func_clk(rb_divided),
-    .scan_clk(scan_clk),
-    .scan_mode(scan_mode),
-    .mux_clk(clk_rb)
   );
 
   llr_clock_mux u_pclk_mux (
@@ -89,10 +83,10 @@ module llr_clock_reset (
 
   assign reset_request = ~rst_n_sync;
 
-  // Register the phase mark at the pin, beside the divider. It is cleared
-  // in scan mode, so that a mark left over from shift cannot start the
-  // divider at scan exit.
-  always_ff @(posedge clk_link or posedge scan_mode) begin
+  // Register the phase mark beside the divider. It is cleared in scan mode,
+  // so that a mark left over from shift cannot start the divider at scan
+  // exit.
+  always_ff @(posedge clk_link_g or posedge scan_mode) begin
     if (scan_mode) begin
       phase_mark <= 1'b0;
     end else begin
@@ -143,8 +137,8 @@ module llr_clock_reset (
 
   // Hold the divider at 3 asynchronously in scan mode. Shift can stop
   // clk_link at any level, and a count other than 3 at scan exit would
-  // send a lone clk_rb edge or a runt pulse through the muxes.
-  always_ff @(posedge clk_link or posedge scan_mode) begin
+  // leave the phase terms out of step with the crossbar.
+  always_ff @(posedge clk_link_g or posedge scan_mode) begin
     if (scan_mode) begin
       count <= 2'd3;
       running <= 1'b0;
@@ -154,22 +148,6 @@ module llr_clock_reset (
     end
   end
 
-  // Keep the clock levels in their own flops, set with blocking assignments.
-  // A simulator then raises the divided clocks in the same step as clk_link,
-  // ahead of the nonblocking updates of clk_link flops, as the balanced
-  // trees do in silicon. Each level always equals its inverted count bit.
-  /* verilator lint_off BLKSEQ */
-  always @(posedge clk_link or posedge scan_mode) begin
-    if (scan_mode) begin
-      sw_divided = 1'b0;
-      rb_divided = 1'b0;
-    end else begin
-      sw_divided = ~count_next[0];
-      rb_divided = ~count_next[1];
-    end
-  end
-  /* verilator lint_on BLKSEQ */
-
   // flag the cycles before divided edges
   assign sw_end_next = running_next & count_next[0];
   assign rb_end_next = running_next & (count_next == 2'd3);
@@ -178,6 +156,80 @@ module llr_clock_reset (
     link_sw_end <= sw_end_next;
     link_rb_end <= rb_end_next;
   end
+
+  // Keep one phase register for the ungated divided registers and one for
+  // each unit with gates of its own, so that no enable net spans the die.
+  // Synthesis would merge them otherwise. They are cleared asynchronously
+  // in scan mode like the divider, so that no chain data or value from
+  // before shift opens a gate at scan exit.
+  (* keep *)
+  always_ff @(posedge clk_link_g or posedge scan_mode) begin
+    if (scan_mode) begin
+      sw_phase_q <= '0;
+      rb_phase_q <= '0;
+    end else begin
+      sw_phase_q <= {(SW_COPIES + 1){sw_end_next}};
+      rb_phase_q <= {(RB_COPIES + 1){rb_end_next}};
+    end
+  end
+
+  // Open every divided gate in scan mode, so that capture and shift clock
+  // all registers from scan_clk.
+  assign sw_gate_phase = sw_phase_q | {(SW_COPIES + 1){scan_mode}};
+  assign rb_gate_phase = rb_phase_q | {(RB_COPIES + 1){scan_mode}};
+  assign sw_phase = sw_gate_phase[SW_COPIES:1];
+  assign rb_phase = rb_gate_phase[RB_COPIES:1];
+
+  // Check the phase spacing that the multicycles on the divided gate
+  // enables rest on: the clk_sw term is never high on two clk_link edges in
+  // a row, the clk_rb term never twice within four and never without the
+  // clk_sw term. The check starts
+  // four edges after rst_n or scan mode, once its history is known.
+  // Simulation only.
+  // pragma translate_off
+  logic [3:0] phase_history;
+  logic sw_phase_last;
+  logic [2:0] rb_phase_last;
+
+  always @(posedge clk_link_g or posedge scan_mode) begin
+    if (!scan_mode && phase_history[3] === 1'b1) begin
+      assert (!(sw_phase_q[0] === 1'b1 && sw_phase_last === 1'b1))
+        else $error("clk_sw phase term high on consecutive clk_link edges");
+      assert (!(rb_phase_q[0] === 1'b1 && |rb_phase_last === 1'b1))
+        else $error("clk_rb phase term high twice within four clk_link edges");
+      assert (!(rb_phase_q[0] === 1'b1 && sw_phase_q[0] !== 1'b1))
+        else $error("clk_rb phase term high without the clk_sw term");
+    end
+    if (scan_mode || reset_request) begin
+      phase_history <= '0;
+    end else begin
+      phase_history <= {phase_history[2:0], 1'b1};
+    end
+    sw_phase_last <= sw_phase_q[0];
+    rb_phase_last <= {rb_phase_last[1:0], rb_phase_q[0]};
+  end
+  // pragma translate_on
+
+  // gate clk_link down to the divided clocks
+  llr_div_gate #(
+    .RATIO(2)
+  ) u_sw_gate (
+    .clk(clk_link_g),
+    .phase(sw_gate_phase[0]),
+    .enable(1'b1),
+    .test_enable(scan_en),
+    .gated_clk(clk_sw)
+  );
+
+  llr_div_gate #(
+    .RATIO(4)
+  ) u_rb_gate (
+    .clk(clk_link_g),
+    .phase(rb_gate_phase[0]),
+    .enable(1'b1),
+    .test_enable(scan_en),
+    .gated_clk(clk_rb)
+  );
 
   // check the running divider against the phase mark
   always_ff @(posedge clk_link_g) begin

@@ -3,7 +3,9 @@
 module llr_eg_port
   import llr_pkg::*;
 (
+  input  logic clk_link,
   input  logic clk_sw,
+  input  logic gate_phase,
   input  logic rst_sw,
   input  logic scan_en,
   input  logic link_up,
@@ -104,15 +106,21 @@ module llr_eg_port
     logic [GROUP_W-1:0] main_q;
     logic [GROUP_W-1:0] skid_q;
 
-    llr_icg u_main_gate (
-      .clk(clk_sw),
+    llr_div_gate #(
+      .RATIO(2)
+    ) u_main_gate (
+      .clk(clk_link),
+      .phase(gate_phase),
       .enable(main_load),
       .test_enable(scan_en),
       .gated_clk(main_clk)
     );
 
-    llr_icg u_skid_gate (
-      .clk(clk_sw),
+    llr_div_gate #(
+      .RATIO(2)
+    ) u_skid_gate (
+      .clk(clk_link),
+      .phase(gate_phase),
       .enable(skid_load),
       .test_enable(scan_en),
       .gated_clk(skid_clk)

@@ -3,7 +3,9 @@
 module llr_flit_builder
   import llr_pkg::*;
 (
+  input  logic clk_link,
   input  logic clk_sw,
+  input  logic gate_phase,
   input  logic rst_sw,
   input  logic scan_en,
   input  logic link_up,
@@ -163,8 +165,11 @@ module llr_flit_builder
         logic group_clk;
         logic [GROUP_W-1:0] group_q;
 
-        llr_icg u_gate (
-          .clk(clk_sw),
+        llr_div_gate #(
+          .RATIO(2)
+        ) u_gate (
+          .clk(clk_link),
+          .phase(gate_phase),
           .enable(beat_write),
           .test_enable(scan_en),
           .gated_clk(group_clk)

@@ -3,7 +3,9 @@
 module llr_replay_buffer
   import llr_pkg::*;
 (
+  input  logic clk_link,
   input  logic clk_rb,
+  input  logic gate_phase,
   input  logic rst_rb,
   input  logic scan_mode,
   input  logic scan_en,
@@ -97,22 +99,31 @@ module llr_replay_buffer
     logic [GROUP_W-1:0] hold_q;
     logic [GROUP_W-1:0] word_q;
 
-    llr_icg u_data_gate (
-      .clk(clk_rb),
+    llr_div_gate #(
+      .RATIO(4)
+    ) u_data_gate (
+      .clk(clk_link),
+      .phase(gate_phase),
       .enable(data_load),
       .test_enable(scan_en),
       .gated_clk(data_clk)
     );
 
-    llr_icg u_hold_gate (
-      .clk(clk_rb),
+    llr_div_gate #(
+      .RATIO(4)
+    ) u_hold_gate (
+      .clk(clk_link),
+      .phase(gate_phase),
       .enable(sram_write),
       .test_enable(scan_en),
       .gated_clk(hold_clk)
     );
 
-    llr_icg u_word_gate (
-      .clk(clk_rb),
+    llr_div_gate #(
+      .RATIO(4)
+    ) u_word_gate (
+      .clk(clk_link),
+      .phase(gate_phase),
       .enable(read_kind[1]),
       .test_enable(scan_en),
       .gated_clk(word_clk)

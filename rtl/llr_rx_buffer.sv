@@ -5,6 +5,7 @@ module llr_rx_buffer
 (
   input  logic clk_link,
   input  logic clk_sw,
+  input  logic gate_phase,
   input  logic rst_link,
   input  logic rst_sw,
   input  logic link_sw_end,
@@ -401,22 +402,31 @@ module llr_rx_buffer
 
   assign output_load = (xb_ig_ready || !xb_ig_valid) && (skid_valid || push);
 
-  llr_icg output_gate_low (
-    .clk(clk_sw),
+  llr_div_gate #(
+    .RATIO(2)
+  ) output_gate_low (
+    .clk(clk_link),
+    .phase(gate_phase),
     .enable(output_load),
     .test_enable(scan_en),
     .gated_clk(output_clock_low)
   );
 
-  llr_icg output_gate_high (
-    .clk(clk_sw),
+  llr_div_gate #(
+    .RATIO(2)
+  ) output_gate_high (
+    .clk(clk_link),
+    .phase(gate_phase),
     .enable(output_load),
     .test_enable(scan_en),
     .gated_clk(output_clock_high)
   );
 
-  llr_icg skid_gate (
-    .clk(clk_sw),
+  llr_div_gate #(
+    .RATIO(2)
+  ) skid_gate (
+    .clk(clk_link),
+    .phase(gate_phase),
     .enable(push),
     .test_enable(scan_en),
     .gated_clk(skid_clock)

@@ -61,6 +61,8 @@ module usakos_llr
   logic clk_link_g;
   logic clk_sw;
   logic clk_rb;
+  logic [2:0] sw_phase;
+  logic [0:0] rb_phase;
   logic pclk_g;
   logic rst_link;
   logic rst_sw;
@@ -145,10 +147,13 @@ module usakos_llr
     .pclk(pclk),
     .scan_clk(scan_clk),
     .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .east_handshake({xb_eg_ready, xb_eg_credit_valid, xb_eg_link_up, xb_ig_valid}),
     .clk_link_g(clk_link_g),
     .clk_sw(clk_sw),
     .clk_rb(clk_rb),
+    .sw_phase(sw_phase),
+    .rb_phase(rb_phase),
     .pclk_g(pclk_g),
     .rst_link(rst_link),
     .rst_sw(rst_sw),
@@ -161,7 +166,9 @@ module usakos_llr
 
   // egress port
   llr_eg_port u_eg_port (
+    .clk_link(clk_link_g),
     .clk_sw(clk_sw),
+    .gate_phase(sw_phase[0]),
     .rst_sw(rst_sw),
     .scan_en(scan_en),
     .link_up(link_up),
@@ -184,7 +191,9 @@ module usakos_llr
 
   // flit staging
   llr_flit_builder u_flit_builder (
+    .clk_link(clk_link_g),
     .clk_sw(clk_sw),
+    .gate_phase(sw_phase[1]),
     .rst_sw(rst_sw),
     .scan_en(scan_en),
     .link_up(link_up),
@@ -249,7 +258,9 @@ module usakos_llr
 
   // replay SRAMs
   llr_replay_buffer u_replay_buffer (
+    .clk_link(clk_link_g),
     .clk_rb(clk_rb),
+    .gate_phase(rb_phase[0]),
     .rst_rb(rst_rb),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
@@ -291,10 +302,11 @@ module usakos_llr
     end
   end
 
-  always @(posedge clk_rb) begin
-    if (words_aligned === 1'b1 && !scan_mode && !scan_en) begin
-      assert (!u_tx_link.g_gearbox[0].gearbox_clk && !u_tx_link.g_gearbox[1].gearbox_clk &&
-              !u_tx_link.g_gearbox[2].gearbox_clk && !u_tx_link.g_gearbox[3].gearbox_clk)
+  // The clk_rb gate passes this edge when its phase register was set.
+  always @(posedge clk_link_g) begin
+    if (words_aligned === 1'b1 && !scan_mode && !scan_en && u_clock_reset.rb_phase_q[0] === 1'b1) begin
+      assert (!u_tx_link.g_gearbox[0].u_gate.enable && !u_tx_link.g_gearbox[1].u_gate.enable &&
+              !u_tx_link.g_gearbox[2].u_gate.enable && !u_tx_link.g_gearbox[3].u_gate.enable)
         else $error("gearbox loaded on a clk_rb edge");
     end
   end
@@ -328,6 +340,7 @@ module usakos_llr
   llr_rx_buffer u_rx_buffer (
     .clk_link(clk_link_g),
     .clk_sw(clk_sw),
+    .gate_phase(sw_phase[2]),
     .rst_link(rst_link),
     .rst_sw(rst_sw),
     .link_sw_end(link_sw_end),

@@ -29,12 +29,6 @@ name = "clk_sw_phase"
 modes = ["func"]
 input_ns = [0.0, 0.40]
 
-# The divider takes the crossbar phase mark on its own flop, clocked from the
-# clk_link pin through one buffer, ahead of the trees by design.
-[[timing.offset]]
-name = ["u_clock_reset.phase_mark*"]
-reason = "the divider's phase register is clocked from the clk_link pin through one buffer, ahead of the trees, so that the divided clocks start from it"
-
 # scan ports in func mode carry no data; a fifth of a clk_link period outside
 [[timing.port]]
 name = "scan_in*"
@@ -45,13 +39,6 @@ input_ns = [0.0, 0.20]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.20]
-
-# scan shift: the clk_link port still clocks the divider flops
-[[timing.clock]]
-name = "clk_link"
-modes = ["shift"]
-period_ns = 1.0
-uncertainty_ns = [0.008, 0.030]
 
 # scan shift: every port counts from scan_clk, half a period outside
 [[timing.port]]
