@@ -27,6 +27,8 @@ if {$step eq "shift"} {
   set ::clock_tree_built 1
   read_sdc $::env(LLR_ROOT)/constraints/usakos_llr_shift.sdc
   unset_case_analysis [get_ports scan_en]
+  source $::env(LLR_ROOT)/flow/shift_selects.tcl
+  llr_shift_mux_selects
   source $::env(PLATFORM_DIR)/setRC.tcl
 } else {
   source $::env(SCRIPTS_DIR)/load.tcl

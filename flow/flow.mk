@@ -27,12 +27,13 @@ PLACE_INPUTS = $(FLOW_COMMON) $(FLOW_RESULTS)/2_floorplan.odb \
 CTS_INPUTS = $(FLOW_COMMON) $(CLOCK_CONFIG) $(FLOW_RESULTS)/3_place.odb \
   $(LLR_ROOT)/flow/cts.tcl $(LLR_ROOT)/flow/post_cts.tcl
 HOLD_INPUTS = $(FLOW_COMMON) $(CLOCK_CONFIG) $(FLOW_RESULTS)/4_1_cts.odb $(LLR_ROOT)/flow/hold.tcl \
-  $(LLR_ROOT)/flow/timing_pins.tcl \
+  $(LLR_ROOT)/flow/timing_pins.tcl $(LLR_ROOT)/flow/shift_selects.tcl \
   $(LLR_ROOT)/constraints/usakos_llr_func_scan.sdc $(LLR_ROOT)/constraints/usakos_llr_shift.sdc
 ROUTE_INPUTS = $(FLOW_COMMON) $(ROUTE_CONFIG) $(FLOW_RESULTS)/4_cts.odb $(LLR_ROOT)/flow/clock_trunks.tcl \
   $(LLR_ROOT)/flow/via_keepout.tcl $(LLR_ROOT)/flow/route_post.tcl
 ECO_INPUTS = $(FLOW_COMMON) $(ROUTE_CONFIG) $(FLOW_RESULTS)/5_3_fillcell.odb $(LLR_ROOT)/flow/eco.tcl \
   $(LLR_ROOT)/flow/eco_route.tcl $(LLR_ROOT)/flow/via_keepout.tcl $(LLR_ROOT)/flow/timing_pins.tcl \
+  $(LLR_ROOT)/flow/shift_selects.tcl \
   $(LLR_ROOT)/constraints/usakos_llr_func_scan.sdc $(LLR_ROOT)/constraints/usakos_llr_shift.sdc
 FINAL_INPUTS = $(FLOW_COMMON) $(ROUTE_CONFIG) $(FLOW_RESULTS)/5_route.odb $(LLR_ROOT)/flow/final.tcl
 

@@ -19,11 +19,15 @@ if {$mode eq "func"} {
   read_db $::env(RESULTS_DIR)/$::env(LLR_HOLD_INPUT)
   set ::clock_tree_built 1
   read_sdc $::env(LLR_ROOT)/constraints/usakos_llr_shift.sdc
+  source $::env(LLR_ROOT)/flow/shift_selects.tcl
 
   # Free scan_en again. With SE held at 1 OpenSTA passes no rising edge
   # through a clock gate, which left every gated register untimed here,
   # while sign-off times them. Capture on scan_clk is then timed too.
   unset_case_analysis [get_ports scan_en]
+
+  # hold the mux selects alone
+  llr_shift_mux_selects
   source $::env(PLATFORM_DIR)/setRC.tcl
 } else {
   error "hold: unknown mode $mode"
@@ -37,7 +41,7 @@ if {$mode eq "func"} {
 if {$::env(LLR_HOLD_INPUT) eq "4_1_cts.odb"} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  foreach which {link sw rb pclk} {
+  foreach which {link pclk} {
     set mux [$block findInst u_clock_reset.u_${which}_mux.u_cell]
     foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
       if {[$iterm isInputSignal]} {
@@ -49,8 +53,12 @@ if {$::env(LLR_HOLD_INPUT) eq "4_1_cts.odb"} {
     }
     lassign [$mux getLocation] mux_x mux_y
     lassign [$entry getLocation] x y
-    puts [format "hold: %s entry buffer %s put back from %.1f um off its mux" $which [$entry getName] \
-      [expr {double(abs($x - $mux_x) + abs($y - $mux_y)) / $dbu}]]
+    set distance [expr {double(abs($x - $mux_x) + abs($y - $mux_y)) / $dbu}]
+    if {$distance < 2.0} {
+      puts [format "hold: %s entry buffer %s stays %.1f um off its mux" $which [$entry getName] $distance]
+      continue
+    }
+    puts [format "hold: %s entry buffer %s put back from %.1f um off its mux" $which [$entry getName] $distance]
     $entry setLocation $mux_x $mux_y
   }
   detailed_placement
@@ -93,54 +101,6 @@ proc hold_tree_sinks {mux_name} {
   return $sinks
 }
 
-# Return the mean scan_clk latency in ps at each of a list of clock pins.
-proc hold_mean_latency {latencies pins} {
-  set sum 0.0
-  set count 0
-  foreach name $pins {
-    set pin [get_pins $name]
-    if {![dict exists $latencies $pin]} continue
-    set sum [expr {$sum + [lindex [dict get $latencies $pin] 1]}]
-    incr count
-  }
-  if {!$count} {
-    error "hold: no scan_clk latency at [lindex $pins 0] and the rest"
-  }
-  return [expr {$sum / $count * 1e12}]
-}
-
-# Delay scan_clk at the clk_rb and clk_sw muxes by what the divider delays
-# those clocks in func mode, once, in the first shift session. Shift bypasses
-# the divider, and r11's first hold run found the clk_rb registers 187 ps
-# (FF) ahead of the clk_link gearbox registers on scan_clk, where func
-# balances them at the crossing; the shift FF session then put 17,136 chain
-# buffers on the gearbox inputs. Each delay stage is measured as it goes in.
-if {$mode eq "shift" && $::env(LLR_HOLD_INPUT) eq "4_3_hold_slow.odb"} {
-  set link_pins [hold_tree_sinks u_clock_reset.u_link_mux.u_cell]
-  foreach which {rb sw} {
-    set mux u_clock_reset.u_${which}_mux.u_cell
-    set pins [hold_tree_sinks $mux]
-    set stage 0.0
-    for {set count 0} {$count < 40} {incr count} {
-      set latencies [dict get [::clock_arrival::latencies] scan_clk]
-      set link [hold_mean_latency $latencies $link_pins]
-      set here [hold_mean_latency $latencies $pins]
-      if {$count == 0} {
-        puts [format "hold: scan_clk mean latency %.1f ps at %d clk_link sinks, %.1f ps at %d clk_%s sinks" \
-          $link [llength $link_pins] $here [llength $pins] $which]
-      } else {
-        set stage [expr {$here - $last}]
-      }
-      set last $here
-      if {$link - $here < max($stage, 10.0) / 2} break
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_pins $mux/B1]] \
-        -load_pins [get_pins $mux/B1] -buffer_name scan_entry_${which}_$count
-    }
-    puts [format "hold: clk_%s scan entry delayed by %d buffers, mean latency %.1f ps against %.1f ps on clk_link" \
-      $which $count $here $link]
-  }
-}
-
 # Give the fast sessions a stand-in for SS setup. Late data cell delays
 # times 2.1 put the worst setup of r09's tree at FF within 5 ps of its SS
 # figure, and the repair below keeps SETUP_SLACK_MARGIN against it. Hold
@@ -167,6 +127,9 @@ proc hold_branch_pin {path} {
 # Return whether a path starts at the divider, clocked from the clk_link
 # pin through its own buffer.
 proc hold_from_divider {path port_net} {
+  if {$port_net eq "NULL"} {
+    return 0
+  }
   set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path startpoint]]]
   set clock [$inst findITerm CLK]
   return [expr {$clock ne "NULL" && [$clock getNet] eq $port_net}]
@@ -313,9 +276,6 @@ set chain_step [expr {$corner eq "fast" ? 8.0 : 14.0}]
 set chain_cost 25.0
 set setup_left 20.0
 set port_net [[ord::get_db_block] findNet clock_divider]
-if {$port_net eq "NULL"} {
-  error "hold: no clock_divider net"
-}
 set slack_file $::env(RESULTS_DIR)/4_hold_func_slack.txt
 
 if {$mode eq "func"} {
@@ -394,7 +354,7 @@ if {$mode eq "func"} {
   # names do not. r13 ran with the escaped names and found 4 of its 4,211
   # func inputs under target between trees.
   set tree_of [dict create]
-  foreach which {link sw rb pclk} {
+  foreach which {link pclk} {
     foreach name [hold_tree_sinks u_clock_reset.u_${which}_mux.u_cell] {
       set inst [string range $name 0 [expr {[string last / $name] - 1}]]
       dict set tree_of [string map {\\[ [ \\] ]} $inst] $which

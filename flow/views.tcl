@@ -205,9 +205,14 @@ puts "views: reading [file tail $spef]"
 read_spef $spef
 puts "views: reading [file tail $::env(VIEWS_SDC)] without [join $dropped {, }]"
 read_sdc $model_sdc
+if {$mode eq "shift"} {
+  source [file join [file dirname [info script]] shift_selects.tcl]
+  llr_shift_mux_selects
+}
 
 # Keep the source latency of the port clocks out of the model. The
-# generated clocks keep theirs, which runs from clk_link through the divider.
+# generated clocks keep theirs, which runs from clk_link through the tree to
+# their gate copies.
 foreach clock [all_clocks] {
   if {![get_property $clock is_generated]} {
     set_clock_latency -source 0 $clock

@@ -5,8 +5,8 @@
 # clk_link. This file measures their arcs in the session that wrote the
 # model, as write_timing_model would against clk_sw, and adds them to the
 # model against clk_link. clk_sw's latency then runs from the clk_link pin
-# through the divider, so each arc refers to the clk_link edge on which
-# clk_sw rises. Sourced by flow/views.tcl with body, the model text.
+# through the tree and its gate copy, so each arc refers to the clk_link
+# edge on which clk_sw rises. Sourced by flow/views.tcl with body, the model text.
 
 set east_clock clk_sw
 set east_reference clk_link

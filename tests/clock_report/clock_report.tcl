@@ -60,6 +60,74 @@ proc tree_root {iterm} {
   return none
 }
 
+# Return the cells on the latest path from the clk_link port to a clock
+# pin, port first, each as name, master, late arrival and slew at its
+# output. At each cell the walk takes the live input with the latest
+# arrival, through clock gates to their CLK pin.
+proc clock_path {pin} {
+  set stages {}
+  set load $pin
+  set transition rise
+  for {set depth 0} {$depth < 200} {incr depth} {
+    set net [get_nets -quiet -of_objects $load]
+    if {$net eq ""} {
+      error "[get_full_name $load] has no net"
+    }
+    set driver ""
+    foreach candidate [get_pins -quiet -of_objects $net] {
+      if {[$candidate is_driver]} {
+        set driver $candidate
+      }
+    }
+
+    # the port ends the path
+    if {$driver eq ""} {
+      set ports [get_ports -quiet -of_objects $net]
+      if {[llength $ports] != 1 || [get_full_name $ports] ne "clk_link"} {
+        error "net [get_full_name $net] has no driver and is not the clk_link port"
+      }
+      set port_pin [sta::get_port_pin $ports]
+      set arrival [get_property $port_pin arrival_max_$transition]
+      if {![string is double -strict $arrival]} {
+        error "the clk_link port has no arrival"
+      }
+      lappend stages [list clk_link port $arrival [get_property $port_pin slew_max_$transition]]
+      return [lreverse $stages]
+    }
+
+    set cell [get_cells -of_objects $driver]
+    set arrival [get_property $driver arrival_max_$transition]
+    if {![string is double -strict $arrival]} {
+      error "[get_full_name $driver] has no arrival"
+    }
+    lappend stages [list [get_full_name $cell] [get_property $cell ref_name] $arrival \
+      [get_property $driver slew_max_$transition]]
+
+    # latest live input
+    set next ""
+    foreach edge [get_timing_edges -to $driver] {
+      if {[$edge role] eq "Reg Set/Clr" || [$edge is_disabled_constant]
+          || [$edge sim_timing_sense] eq "none"} continue
+      foreach arc [$edge timing_arcs] {
+        if {[$arc to_edge_name] ne $transition} continue
+        set arrival [get_property [$edge from_pin] arrival_max_[$arc from_edge_name]]
+        if {![string is double -strict $arrival]} continue
+        if {$next eq "" || $arrival > $next_arrival} {
+          set next [$edge from_pin]
+          set next_transition [$arc from_edge_name]
+          set next_arrival $arrival
+        }
+      }
+    }
+    if {$next eq ""} {
+      error "no live input of [get_full_name $cell] has an arrival"
+    }
+    set load $next
+    set transition $next_transition
+  }
+  error "more than 200 cells ahead of [get_full_name $pin]"
+}
+
 # Take each register's latency at its rising edge midway between the
 # early and late arrival. Flops clocked from the clk_link port through buffers alone are
 # the divider, whose tree is deliberately the shortest, and are listed
@@ -104,6 +172,7 @@ foreach pin [all_registers -clock_pins] {
 
 # insertion and skew per clock
 set limits [dict create {*}$::env(CLOCK_LIMITS)]
+set latest [dict create]
 foreach clock {clk_link clk_sw clk_rb pclk} {
   if {![dict exists $domain $clock]} {
     puts "clock: $clock reaches no register"
@@ -117,6 +186,7 @@ foreach clock {clk_link clk_sw clk_rb pclk} {
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   set late_pin [lindex $pins [lsearch -exact -real $values $high]]
   set early_pin [lindex $pins [lsearch -exact -real $values $low]]
+  dict set latest $clock $late_pin
   if {[dict exists $limits insertion_$clock]} {
     set limit [dict get $limits insertion_$clock]
     puts [format "clock: %-8s insertion min %.1f max %.1f mean %.1f ps over %d registers, limit %s: %s" \
@@ -190,6 +260,42 @@ foreach from {clk_link clk_sw clk_rb} {
 if {$pairs_total == 0} {
   puts "clock: no crossing paths among the link clocks"
   incr unknown
+}
+
+# Print the latest register's clock path per link clock, a cell a line.
+# A stage's delay is its cell and the wire ahead of it, and the last line
+# is the register, with the arrival and slew at its clock pin.
+foreach clock {clk_link clk_sw clk_rb} {
+  if {![dict exists $latest $clock]} {
+    puts "clock: $clock latest clock path not traced, no register: FAIL"
+    incr unknown
+    continue
+  }
+  set name [dict get $latest $clock]
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    puts "clock: $clock latest clock path not traced, no pin $name: FAIL"
+    incr unknown
+    continue
+  }
+  if {[catch {clock_path $pin} stages]} {
+    puts "clock: $clock latest clock path to $name not traced, $stages: FAIL"
+    incr unknown
+    continue
+  }
+  set register [get_cells -of_objects $pin]
+  lappend stages [list [get_full_name $register] [get_property $register ref_name] \
+    [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
+  puts [format "clock: %-8s latest clock path to %s, latency %.1f ps, late arrival %.1f ps, %d cells" \
+    $clock $name [dict get $latency $name] [lindex $stages end 2] [expr {[llength $stages] - 2}]]
+  puts [format "clock: %-8s %7s %8s %6s  %-24s %s" $clock delay arrival slew master cell]
+  set previous 0.0
+  foreach stage $stages {
+    lassign $stage cell master arrival slew
+    puts [format "clock: %-8s %7.1f %8.1f %6.1f  %-24s %s" \
+      $clock [expr {$arrival - $previous}] $arrival $slew $master $cell]
+    set previous $arrival
+  }
 }
 
 if {$unknown} {
