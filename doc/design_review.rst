@@ -251,8 +251,8 @@ sends the ACK of M4 and M5 at 16 and 24 offsets around the critical
        ``clk_link`` edge after scan exit, ahead of the divider. A lone
        ``clk_sw`` or ``clk_rb`` edge followed.
      - serious
-     - The six phase registers are held low asynchronously by
-       ``scan_mode``, like the divider, and stay out of the chains.
+     - The phase registers are held low asynchronously by ``scan_mode``,
+       like the divider, and stay out of the chains.
      - divider-phase simulation, ``+scan_without_shift`` (fails before
        the fix) and the scan cases
    * - N3
@@ -286,8 +286,9 @@ sends the ACK of M4 and M5 at 16 and 24 offsets around the critical
      - The insertion budget tables disagreed (340 ps in the stage table,
        330 ps in the margins table).
      - minor
-     - One design figure of 340 ps for every link clock against the
-       limits of 350 and 420 ps.
+     - One stage budget of 380 ps of late arrival (350 ps as judged) at
+       the tree stage, and a routed design figure of 336 ps for every link
+       clock against the limits of 350 and 420 ps.
      - clock report
    * - N7
      - 130 ps for the tree levels is optimistic for about 1,000 leaves on

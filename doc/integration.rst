@@ -12,7 +12,9 @@ Clocks
 
 You supply ``clk_link`` (1.0 GHz, from the port PLL), ``pclk`` (100 MHz,
 asynchronous) and ``scan_clk`` (100 MHz). The block divides ``clk_link`` by
-2 for ``clk_sw`` and by 4 for ``clk_rb``. ``clk_sw`` must match the
+2 for ``clk_sw`` and by 4 for ``clk_rb`` with clock gates on its one
+``clk_link`` tree, so each divided pulse is one ``clk_link`` high phase
+wide (500 ps). ``clk_sw`` must match the
 crossbar's core clock, so you also supply ``clk_sw_phase`` on ``clk_link``.
 It is high in the ``clk_link`` cycle before each rising edge of the
 crossbar's clock, and it must keep pulsing while ``clk_link`` runs. After
@@ -59,7 +61,11 @@ budgets assume that it does. ``clk_sw_phase`` is timed on ``clk_link``
 with 400 ps outside the block, like the west ports.
 
 ``scan_mode`` may change only while ``clk_link`` and ``scan_clk`` are both
-low, and you must apply ``rst_n`` after leaving scan mode.
+low, and you must apply ``rst_n`` after leaving scan mode. If ``clk_link``
+cannot be parked low, note that the scan mux cuts a high ``clk_link``
+pulse short when ``scan_mode`` rises, and every open gate passes that short
+pulse. Hold ``scan_en`` low whenever ``scan_mode`` is low, since it opens
+every clock gate.
 
 Resets
 ------
@@ -178,13 +184,15 @@ Scan
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 stitched by location after placement, 1,258 to 1,259 flops long (20,143
 scan flops in all, r15). Every flop shifts on ``scan_clk`` while ``scan_mode``
-is high, since the four clock muxes then select it, and ``scan_en`` selects
-the scan inputs and holds every clock gate open. Three lockup latches
+is high, since the two clock muxes then select it and every divided clock
+gate is open, and ``scan_en`` selects the scan inputs and holds every clock
+gate open. Three lockup latches
 (``scan_lockup_4_0``, ``scan_lockup_4_1``, ``scan_lockup_10_0``) sit where
 chains 4 and 10 pass from one clock tree to another, each clocked from the
 leaf net of the flop before it. The chains invert, since the scan flops
 have only a QN output. The eight flops with an asynchronous set or reset
-(the six divider flops among them) are on no chain. Change
+(the ``presetn`` synchronizer, the divider's three flops, its two phase
+registers and the ``clk_sw_phase`` pin flop) are on no chain. Change
 ``scan_mode`` only with ``clk_link`` and ``scan_clk`` low, and apply
 ``rst_n`` after scan mode. A scan shift leaves ``own_epoch`` arbitrary, as
 power-up does, which the protocol allows.
@@ -320,7 +328,7 @@ derates and clock uncertainty aside, so the models carry neither the
 block's 5% OCV derate nor its 10% SRAM derate. Apply your own derate to the
 model cell. The models carry no source latency on the clocks defined at
 ports, while ``clk_sw`` keeps its latency from the ``clk_link`` pin through
-the divider. In ``func`` the scan enable is held low, as
+the tree and its gate copy. In ``func`` the scan enable is held low, as
 in sign-off. The header of each model lists the ports left without arcs
 and repeats that its SRAM figures are estimates.
 

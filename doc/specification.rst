@@ -261,22 +261,26 @@ it passes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 18 56
+   :widths: 22 56 22
 
    * - Phase register
-     - Copies
      - Gates
+     - Copies in the netlist
    * - ``sw_phase_q``
-     - 4
      - ``u_sw_gate`` (ungated ``clk_sw`` registers), and the gates of
        ``u_eg_port``, ``u_flit_builder`` and ``u_rx_buffer``
+     - 1
    * - ``rb_phase_q``
-     - 2
      - ``u_rb_gate`` (ungated ``clk_rb`` registers and the SRAM clock pins),
        and the gates of ``u_replay_buffer``
+     - 1
 
-The copies are kept apart in synthesis, so that each unit's enable net
-starts at its own register. Each term is ORed with ``scan_mode``, and each
+The RTL writes one copy of each register for every unit with gates of its
+own, marked to be kept, but synthesis merges the copies, which have an
+asynchronous clear, into one register for each clock (r16). Each phase net
+then reaches all of its gate copies through the buffers that repair puts
+on it, and its timing to the farthest copy is checked like any other path.
+Each term is ORed with ``scan_mode``, and each
 gate takes ``scan_en`` as its test enable, so that every divided register
 takes ``scan_clk`` in shift and in capture. The tree stage splits every
 gate into copies near its registers (see `Clock trees`_), and each copy
@@ -311,8 +315,8 @@ only while ``clk_link`` and ``scan_clk`` are both low, so each mux switches
 between two low clocks and no gate latch is open on a high clock. You must
 apply ``rst_n`` after leaving scan mode and before any traffic.
 
-The divider's three flops (two count flops and the run flop), the six
-phase registers and the ``clk_sw_phase`` pin flop are clocked from the
+The divider's three flops (two count flops and the run flop), the phase
+registers and the ``clk_sw_phase`` pin flop are clocked from the
 ``clk_link`` tree and are held asynchronously by ``scan_mode``, so through
 shift they launch and capture nothing and leave the counter parked at 3
 and every phase term low at scan exit. A phase register left high by
@@ -1430,42 +1434,65 @@ mean arrival of ``clk_link``. In ``func`` its timing is free, since
 an early ``pclk`` tree gives hold misses into the others.
 
 Insertion is measured from the ``clk_link`` pin to each register's clock
-pin. For the divided clocks it includes the gate copy, which replaces the
-former divider, its clock-to-output and its scan mux. The budget of the
-latest path at SS is built up stage by stage:
+pin, midway between the early and the late arrival, which at SS lies about
+30 ps below the late arrival with 5% OCV. For the divided clocks it
+includes the gate copy, which replaces the former divider, its
+clock-to-output and its scan mux. The latest path is budgeted stage by
+stage in late arrival at SS, on placement parasitics with clock wires on
+M5, against the figures of r16's tree stage:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 52 16 16 16
 
    * - Stage
-     - Budget at SS
+     - Budget
+     - r16 tree stage
      - Running total
-   * - ``clk_link`` pin and wire to the mux
-     - 15 ps
-     - 15 ps
-   * - scan mux (AO22) driving the entry buffer
-     - 40 ps
-     - 55 ps
-   * - entry buffer and trunk to the tree's root buffer
-     - 50 ps
-     - 105 ps
-   * - tree levels, SLVT x12 buffers with their wires
-     - 130 ps
-     - 235 ps
-   * - gate copy or leaf buffer, with its delay buffer
-     - 50 ps
-     - 285 ps
-   * - leaf net to the register
-     - 15 ps
-     - 300 ps
-   * - allowance for routing against placement parasitics
-     - 40 ps
-     - 340 ps
+   * - ``clk_link`` pin and scan mux (AO22) driving the entry buffer
+     - 35 ps
+     - 32.5 ps
+     - 32.5 ps
+   * - entry buffer beside the mux
+     - 30 ps
+     - 29.5 ps
+     - 62.0 ps
+   * - trunk from the north edge to the tree's root buffer
+     - 95 ps
+     - 94.7 ps
+     - 156.7 ps
+   * - three tree levels, SLVT x12 and x24 buffers with their wires
+     - 115 ps
+     - 112.2 ps
+     - 268.9 ps
+   * - leaf buffer, six gate copies within 30 um
+     - 72 ps
+     - 75.5 ps
+     - 344.4 ps
+   * - gate copy (SLVT x8) and its leaf net
+     - 33 ps
+     - 33.2 ps
+     - 377.6 ps
+   * - total, late arrival
+     - 380 ps
+     - 377.6 ps
+     -
+   * - total, midway latency as judged
+     - 350 ps
+     - 348.2 ps
+     -
+
+Routing took r15's latest register 14 ps below its figure after the tree
+and hold stages (447.0 to 432.8 ps), so the routed figure is expected at
+about 335 ps, and those 14 ps are the margin. The budget was set from r16's first tree trials. The trunk and the
+leaf stage are the long ones. Repeaters on the trunk every 60 um made it
+slower (three x24 stages of 36 ps), and the builder's default clustering of
+the gate copies, four to a leaf buffer over up to 168 um, took 86 to 102 ps
+at the leaf stage.
 
 The limits stay 350 ps on ``clk_link`` and 420 ps on ``clk_sw`` and
 ``clk_rb``. Since the divided clocks now take ``clk_link``'s path, the
-350 ps budget binds all three.
+``clk_link`` budget binds all three.
 
 In shift, ``scan_clk`` takes the same tree and the same gate copies as
 ``clk_link``, so the three link clocks keep their func skew on
@@ -1513,14 +1540,14 @@ detailed route; it is off unless ``LLR_ECO=1`` is given.
      - Design budget
      - Limit
      - Margin
-   * - insertion, ``clk_link``
-     - 340 ps
+   * - insertion, ``clk_link``, routed
+     - 336 ps
      - 350 ps
-     - 10 ps
-   * - insertion, ``clk_sw`` and ``clk_rb``, gate copy included
-     - 340 ps
+     - 14 ps
+   * - insertion, ``clk_sw`` and ``clk_rb``, gate copy included, routed
+     - 336 ps
      - 420 ps
-     - 80 ps
+     - 84 ps
    * - skew at every crossing among the link clocks, SS and FF
      - 50 ps
      - 80 ps
@@ -1536,12 +1563,12 @@ Test
 ----
 
 Every flop becomes an ASAP7 SDFH scan flop. Its output is inverting, so the
-value shifted along a chain inverts at each flop. Twelve flops are left
+value shifted along a chain inverts at each flop. Eight flops are left
 out, all with an asynchronous input:
 
 * the two flops of the ``presetn`` synchronizer, which assert at once on
   ``presetn`` low,
-* the divider's two count flops and its run flop, the six phase registers
+* the divider's two count flops and its run flop, the two phase registers
   and the ``clk_sw_phase`` pin flop, which are held asynchronously by
   ``scan_mode``, so they stay still through shift, leave the divider
   parked at 3 and every phase term low at scan exit.
