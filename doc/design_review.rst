@@ -309,6 +309,9 @@ sends the ACK of M4 and M5 at 16 and 24 offsets around the critical
        enable is held at 1 did not show on a small case, where the register
        stayed timed.
      - note
-     - The flow frees ``scan_en`` and holds the mux selects alone in its
-       shift timing, which times every register either way.
-     - hold stage shift sessions
+     - Holds in the flow. On r16's database before the shift sessions,
+       the shift constraints read as written (``scan_mode`` and ``scan_en``
+       held at 1) left 18,533 of 20,160 register clock pins without a
+       rising edge. The flow frees ``scan_en`` and holds the mux selects
+       alone in its shift timing, which times every register.
+     - hold stage shift sessions, r16 record

@@ -1509,7 +1509,12 @@ also times the D pins, clock gate enables and SRAM inputs, which capture
 nothing while ``scan_en`` is high. The flow's shift sessions leave
 ``scan_en`` free and hold only the clock mux selects, so they also close
 capture (``scan_mode`` high, ``scan_en`` low) on ``scan_clk``, which no
-sign-off mode times. Their hold is repaired by buffer chains
+sign-off mode times. On r16's database before its shift FF session the
+flow's view found 3,020 func inputs under their target and gave them 7,304
+chain buffers. The same database timed as sign-off's shift mode, with its
+clock gates open, needs 7,549 buffers at 3,046 inputs, and no input misses
+in capture alone, so capture costs no chain buffers. Their hold is
+repaired by buffer chains
 at the pin alone, each within the func setup that the SS session left at
 that pin, so that a shift repair never costs func timing. Scan inputs get
 hold buffers. Legalization spreads a chain's buffers around its pin, so
@@ -1519,7 +1524,12 @@ order of a short path from the driver to the load. Hold is repaired to
 25 ps within one tree and 40 ps between the ``clk_link`` and ``pclk``
 trees, since routing moves two trees apart (r12: 36 ps taken from
 ``u_rx_link.rx_cell`` on the ``clk_link`` tree into ``u_replay_ctrl`` on
-the former ``clk_sw`` tree). Setup is
+the former ``clk_sw`` tree). With one tree for the link clocks, a crossing
+among them differs only below its last shared buffer, at most the leaf
+buffer and the gate copy (about 110 ps of late arrival at SS), so the 5% OCV
+on the two sides leaves about 11 ps where the separate trees of release
+1.1 left about 39 ps over the whole path. The margins stay as they were,
+since they cover what routing moves. Setup is
 repaired after the tree and in the func SS session to 50 ps on placement
 parasitics, since routing took 71 ps from r12's worst path. The ECO stage on the routed database extracts the filled route at SS and at
 FF, each in a session of its own, repairs slew, setup and hold at SS on the
