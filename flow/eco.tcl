@@ -99,6 +99,36 @@ proc eco_shift_misses {target} {
   return $misses
 }
 
+# Move the register clock pins of a net that are over a limit to a buffer
+# of their own at their centre. r16's pclk leaf driver, a BUFx24 with no
+# larger size, left seven synchronizer clock pins at up to 80.4 ps at SS.
+proc eco_split_clock_net {net limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  set worst 0.0
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set slew [get_property $load slew_max]
+    if {![string is double -strict $slew] || $slew <= $limit} continue
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] ok x y
+    lappend far $load
+    incr sum_x $x
+    incr sum_y $y
+    set worst [expr {max($worst, $slew)}]
+  }
+  if {![llength $far]} return
+  set x [expr {double($sum_x) / [llength $far] / $dbu}]
+  set y [expr {double($sum_y) / [llength $far] / $dbu}]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net $net -load_pins $far -location [list $x $y] \
+    -buffer_name eco_clock_split_$::eco_splits
+  puts [format "eco: %d clock pins of %s at up to %.1f ps moved to a buffer at (%.1f, %.1f)" \
+    [llength $far] [get_full_name $net] $worst $x $y]
+  incr ::eco_splits
+}
+set ::eco_splits 0
+
 # Size up, one step in its family, the buffer or inverter that drives each
 # register clock pin whose slew is over a limit, and return how many pins
 # are still over it.
@@ -110,11 +140,11 @@ proc eco_size_clock_drivers {limit} {
     if {![string is double -strict $slew] || $slew <= $limit} continue
     foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       set cell [get_cells -of_objects $driver]
-      dict set drivers [get_full_name $cell] [list $cell [get_full_name $pin] $slew]
+      dict set drivers [get_full_name $cell] [list $cell [get_full_name $pin] $slew [get_nets -of_objects $pin]]
     }
   }
   dict for {name entry} $drivers {
-    lassign $entry cell pin slew
+    lassign $entry cell pin slew net
     set master [get_property $cell ref_name]
     if {![regexp {^(BUF|INV)x(\w+?)_(ASAP7_75t_\w+)$} $master -> kind size flavour]} {
       puts [format "eco: %s at %.1f ps, driver %s (%s) not sized" $pin $slew $name $master]
@@ -129,7 +159,7 @@ proc eco_size_clock_drivers {limit} {
       }
     }
     if {$bigger eq ""} {
-      puts [format "eco: %s at %.1f ps, driver %s (%s) has no larger size" $pin $slew $name $master]
+      eco_split_clock_net $net $limit
       continue
     }
     replace_cell $cell $bigger
@@ -230,10 +260,11 @@ if {$step eq "repair"} {
     repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
   }
 
-  # Size up the drivers of register clock pins over 60 ps at SS. Sign-off
-  # holds them to 60 ps at TT; routed, their slew is mostly wire, and r14's
-  # one pin over that limit read 61.69 ps at TT and 66.8 ps at SS, the next
-  # ones 58.2 ps at SS and less.
+  # Size up the drivers of register clock pins over 60 ps at SS, or split
+  # their net where the driver is at its largest. Sign-off holds them to
+  # 60 ps at TT; routed, their slew is mostly wire, and r14's one pin over
+  # that limit read 61.69 ps at TT and 66.8 ps at SS, the next ones 58.2 ps
+  # at SS and less.
   if {$corner eq "slow"} {
     for {set round 0} {$round < 3 && [eco_size_clock_drivers 60.0] > 0} {incr round} {}
   }
