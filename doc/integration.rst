@@ -25,10 +25,11 @@ running divider and ``clk_sw_phase`` ever disagree, the block sets
 The east ports are timed against ``clk_sw`` as generated inside the block.
 The crossbar's clock at the far end must be balanced to it at the top, with
 the crossbar clock's insertion matched to the block's ``clk_sw`` insertion
-(390 ps budget, 420 ps limit).
+(420 ps limit, 331.7 ps at SS in r16).
 
-The clocks reach the registers with these insertions from the pins (r15,
-extracted, the block's clock report without derate):
+The clocks reach the registers with these insertions from the pins (r16,
+extracted, the block's clock report, midway between the early and the late
+arrival):
 
 .. list-table::
    :header-rows: 1
@@ -38,21 +39,20 @@ extracted, the block's clock report without derate):
      - FF, min / mean / max (ps)
      - Limit at SS (ps)
    * - ``clk_link``
-     - 360.2 / 387.1 / 432.8
-     - 248.4 / 263.6 / 292.7
+     - 285.8 / 308.3 / 334.5
+     - 201.2 / 218.2 / 243.2
      - 350
-   * - ``clk_sw``, divider included
-     - 367.6 / 389.3 / 420.6
-     - 234.7 / 247.5 / 267.7
+   * - ``clk_sw``, gate copy included
+     - 292.1 / 310.1 / 331.7
+     - 203.5 / 218.3 / 241.5
      - 420
-   * - ``clk_rb``, divider included
-     - 342.9 / 387.4 / 415.6
-     - 212.1 / 242.4 / 268.3
+   * - ``clk_rb``, gate copy included
+     - 288.1 / 309.1 / 326.4
+     - 200.7 / 217.8 / 230.9
      - 420
 
-The SS limits of ``clk_link`` and ``clk_sw`` are missed, by 82.8 and
-0.6 ps, and stand open; ``clk_rb`` meets its limit. The east port budgets
-count from the mean ``clk_sw`` arrival (389.3 ps at SS).
+Every limit is met. The east port budgets count from the mean ``clk_sw``
+arrival (310.1 ps at SS).
 
 Balance the crossbar's clock to the block's ``clk_sw`` at the east pins:
 its insertion at the crossbar's flops, seen from the common point of the
@@ -183,12 +183,11 @@ Scan
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 stitched by location after placement, 1,258 to 1,259 flops long (20,143
-scan flops in all, r15). Every flop shifts on ``scan_clk`` while ``scan_mode``
+scan flops in all, r16). Every flop shifts on ``scan_clk`` while ``scan_mode``
 is high, since the two clock muxes then select it and every divided clock
 gate is open, and ``scan_en`` selects the scan inputs and holds every clock
-gate open. Three lockup latches
-(``scan_lockup_4_0``, ``scan_lockup_4_1``, ``scan_lockup_10_0``) sit where
-chains 4 and 10 pass from one clock tree to another, each clocked from the
+gate open. One lockup latch (``scan_lockup_14_0``) sits where chain 14
+passes from the ``pclk`` tree to the ``clk_link`` tree, clocked from the
 leaf net of the flop before it. The chains invert, since the scan flops
 have only a QN output. The eight flops with an asynchronous set or reset
 (the ``presetn`` synchronizer, the divider's three flops, its two phase
@@ -206,12 +205,12 @@ the edges, on M4 (west and east) and M5 (north). The block's ``VDD`` and
 ``VSS`` pins are 16 straps each on M9, and the top grid must join them
 there along their length.
 
-Sign-off's static drop on r15 is 1.08% on ``VDD`` and 0.95% on ``VSS``,
+Sign-off's static drop on r16 is 1.12% (7.85 mV) at worst,
 against the block's 3% share. It assumes ideal supplies over the 16 M9 pin
 straps of each rail, the workload run's activity and 5 mW in each SRAM, so
 your grid and bumps add their own drop on top.
 
-The block draws 94.2 mW at TT in the workload run (r15, sign-off's power
+The block draws 90.6 mW at TT in the workload run (r16, sign-off's power
 check), with the SRAMs at 5 mW each. This is an estimate, since the SRAM
 figure is the specification's and the activity comes from a run without
 cell delays.
@@ -353,11 +352,12 @@ clock-to-output 545.4 ps in the SS model against 572.7 ps, and
 derate that the models leave out, as said above. The east arcs that the
 script measures equal the model's to 0.05 ps.
 
-The ``shift`` models leave ``scan_en`` free. Held at 1, it holds every clock
-gate open, and OpenSTA then passes no clock edge through the gate, which
-would leave most chains without arcs at ``scan_in`` and ``scan_out``. With
-``scan_en`` free the shift models also hold the capture paths from the
-functional ports, timed on ``scan_clk``.
+The ``shift`` models leave ``scan_en`` and ``scan_mode`` free and hold the
+clock mux selects instead. Held at 1, either holds every clock gate open,
+and OpenSTA then passes no clock edge through the gate, which would leave
+most chains without arcs at ``scan_in`` and ``scan_out``. With both free
+the shift models also hold the capture paths from the functional ports,
+timed on ``scan_clk``.
 
 ``usakos_llr.v`` has no tap, filler or decap cells and serves simulation
 and timing. ``usakos_llr_pg.v`` has every cell with its supply pins and

@@ -36,6 +36,20 @@ proc east_ps {seconds} {
   return [expr {$seconds * 1e12}]
 }
 
+# Return the clock that a check end captures on. A divided clock gate's
+# enable is checked on clk_link, with multicycle paths that put the check on
+# the gate's own clk_sw or clk_rb edge, so it counts as that clock.
+proc east_capture_clock {end} {
+  set pin [get_full_name [$end pin]]
+  if {[string match {*g_sw.u_cell*/ENA} $pin]} {
+    return clk_sw
+  }
+  if {[string match {*g_rb.u_cell*/ENA} $pin]} {
+    return clk_rb
+  }
+  return [get_name [$end target_clk]]
+}
+
 # Worst setup (max) or hold (min) margin of an input against the edge that
 # starts the capture clock, from the check path ends that the port reaches.
 # Returns {margin clocks}, margin in seconds.
@@ -56,7 +70,7 @@ proc east_input_margin {port rf side} {
     if {$worst eq "" || $margin > $worst} {
       set worst $margin
     }
-    dict incr clocks [get_name [$end target_clk]]
+    dict incr clocks [east_capture_clock $end]
   }
   return [list $worst $clocks]
 }

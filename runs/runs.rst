@@ -9,8 +9,9 @@ Hold is the worst hold slack at SS and FF. Figures that involve the SRAM
 rest on its typical-only view and are estimates. The RTL was the same from
 eab680c to r07 and changed at bd14352 for r08, at 4826741 for r10 and at
 4793b40 for r11 (a simulation-only assertion, which synthesis leaves out)
-and at b50c23d for r13 (copies of the transmit lane selects).
-``runs/signoff.csv`` holds the figures of r15.
+and at b50c23d for r13 (copies of the transmit lane selects), and at
+3d2bf66 for r16 (the divided clocks gated from the ``clk_link`` tree).
+``runs/signoff.csv`` holds the figures of r16.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +167,14 @@ and at b50c23d for r13 (copies of the transmit lane selects).
      - 0 (global route)
      - 0 after detailed routing; none judged (sign-off DRC); LVS passes
      - 133,728 cells, 66.38% utilization
+   * - :doc:`r16_one_clock_tree`
+     - 3d2bf66
+     - one clock tree for the three link clocks, synthesis to GDS from a
+       new build folder with the ECO (flow of a4ace9c), whole sign-off:
+       SIGNOFF PASS, clock report PASS at SS and FF
+     - +25.3 at SS (func), +3,891.8 (shift)
+     - 0
+     - +25.0 / +6.7 (func), +16.9 / +6.7 (shift)
+     - 0 (global route)
+     - 0 after detailed routing; none judged (sign-off DRC); LVS passes
+     - 111,703 cells, 62.87% utilization
