@@ -344,13 +344,18 @@ Clock-to-output uses the latest arrival only, as the tool does, so the
 fast model is optimistic for hold at the top by the spread of the east
 output registers' clock arrivals.
 
-In r15 the models are faster than the block's own ``report_checks`` in
-the same session by 25 to 36 ps at SS and 16 to 21 ps at FF on the sample
-arcs that ``flow/views_east.tcl`` prints (for example ``xb_ig_data[0]``
-clock-to-output 545.4 ps in the SS model against 572.7 ps, and
-``xb_eg_data[0]`` hold 121.8 against 139.4 ps at FF), which is the 5% OCV
-derate that the models leave out, as said above. The east arcs that the
-script measures equal the model's to 0.05 ps.
+In r16 the models are faster than the block's own ``report_checks`` in
+the same session by 23.5 to 34.9 ps at SS and 14.9 to 21.7 ps at FF on the
+sample arcs that ``flow/views_east.tcl`` prints (for example
+``xb_eg_data[0]`` setup -67.8 ps in the SS model against -43.3 ps, and hold
+117.7 against 133.8 ps at FF), which is the 5% OCV derate that the models
+leave out, as said above. The east arcs that the script measures equal the
+model's to 0.05 ps. ``xb_ig_ready`` also reaches the ingress port's divided
+clock gates, whose enables are checked on ``clk_link``, so
+``write_timing_model`` gives it arcs of its own beside the measured ones.
+Its own hold arc (88.8 ps at SS, 95.1 ps at FF) is below the measured one
+(147.0 and 128.0 ps), so make sure that your timer applies every arc of the
+pin, or take the measured figure.
 
 The ``shift`` models leave ``scan_en`` and ``scan_mode`` free and hold the
 clock mux selects instead. Held at 1, either holds every clock gate open,

@@ -2,8 +2,11 @@ r16: one clock tree for the three link clocks
 =============================================
 
 r16 is the first run with the divided clocks gated from the ``clk_link``
-tree (RTL of 3d2bf66, flow of 0a36241), from synthesis to GDS in a new
-build folder, and then ``make signoff SIGNOFF_FLAGS=--record``. It is the
+tree (RTL of 3d2bf66, flow of 74618f3), from synthesis to GDS in a new
+build folder, and then ``make signoff SIGNOFF_FLAGS=--record``. The flow
+stages up to the route ran with the tree of 0a36241, the ECO and final
+stages with the clock-net split and orientation check of a4ace9c, and the
+views with the east-port script of 74618f3. It is the
 fifth attempt at the insertion limits and the first that changes the
 clock architecture (design review C1).
 
@@ -159,8 +162,19 @@ measurement of ``flow/views_east.tcl`` wants every east input captured
 by ``clk_sw`` alone, and ``xb_ig_ready`` now also reaches the ingress
 port's divided gate enables, which are checked on ``clk_link`` with the
 multicycle paths that put the check on the ``clk_sw`` edge. The script now
-counts a divided gate's enable as its own clock, and ``make views`` on the
-same database then built every view and passed the views check.
+counts a divided gate's enable as its own clock. ``make signoff
+SIGNOFF_FLAGS=--release`` on the same database, every flow stage kept by
+its stamp, then built every view and passed the views check (8 of 8), and
+every own script passed again::
+
+    PASS  slack        45 of 45 items passed, 466 s
+    PASS  gatesim      24 of 24 items passed, 1290 s
+    PASS  mutants      2 of 2 items passed, 1708 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS usakos_llr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: PASS (9 of 9) ``xb_ig_ready`` now has ``write_timing_model``'s own arcs
+against ``clk_link`` beside the measured ones, and its own hold arc is
+58.2 ps below the measured one at SS (integration notes).
 
 .. list-table::
    :header-rows: 1

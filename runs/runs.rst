@@ -170,8 +170,9 @@ and at b50c23d for r13 (copies of the transmit lane selects), and at
    * - :doc:`r16_one_clock_tree`
      - 3d2bf66
      - one clock tree for the three link clocks, synthesis to GDS from a
-       new build folder with the ECO (flow of a4ace9c), whole sign-off:
-       SIGNOFF PASS, clock report PASS at SS and FF
+       new build folder with the ECO (flow of 74618f3), whole sign-off:
+       SIGNOFF PASS, clock report PASS at SS and FF; then ``make signoff
+       SIGNOFF_FLAGS=--release``: SIGNOFF PASS and 9 of 9 own checks
      - +25.3 at SS (func), +3,891.8 (shift)
      - 0
      - +25.0 / +6.7 (func), +16.9 / +6.7 (shift)
