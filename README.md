@@ -194,7 +194,7 @@ written in a session with its corner alone, from the constraints without
 SPEF, the SDC of both modes, the crossing-skew reports at SS and FF, and
 `manifest.txt` with the SHA-256 of each. What the top level needs is in
 `doc/integration.rst`, with r16's figures. Release 1.2 is commit
-RELEASE_COMMIT, tagged `v1.2`; release 1.1 stays buildable at 39a9923
+debe1ee, tagged `v1.2`; release 1.1 stays buildable at 39a9923
 (`v1.1`).
 
 Changes against release 1.1: the divided clocks gated from one `clk_link`
