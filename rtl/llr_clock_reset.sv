@@ -21,6 +21,7 @@ module llr_clock_reset #(
   output logic pclk_g,
   output logic rst_link,
   output logic rst_sw,
+  output logic rst_sw_next,
   output logic rst_rb,
   output logic link_sw_end,
   output logic link_rb_end,
@@ -275,6 +276,7 @@ module llr_clock_reset #(
   // bypass the sequencer in scan mode
   assign rst_link = scan_mode ? ~rst_n : rst_link_q;
   assign rst_sw = scan_mode ? ~rst_n : rst_sw_q;
+  assign rst_sw_next = scan_mode ? ~rst_n : reset_hold;
   assign rst_rb = scan_mode ? ~rst_n : rst_rb_q;
 
 endmodule

@@ -7,6 +7,7 @@ module llr_eg_port
   input  logic clk_sw,
   input  logic gate_phase,
   input  logic rst_sw,
+  input  logic rst_sw_next,
   input  logic scan_en,
   input  logic link_up,
 
@@ -173,9 +174,11 @@ module llr_eg_port
     end
   end
 
-  // drive the handshake, credit and link outputs from flops
+  // Drive the handshake, credit and link outputs from flops. They clear on
+  // the clk_sw edge that registers rst_sw, from the hold that feeds it, so
+  // that the crossbar never completes a transfer with a domain in reset.
   always_ff @(posedge clk_sw) begin
-    if (rst_sw) begin
+    if (rst_sw || rst_sw_next) begin
       xb_eg_ready <= 1'b0;
       xb_eg_link_up <= 1'b0;
       xb_eg_credit_valid <= 1'b0;

@@ -8,6 +8,7 @@ module llr_rx_buffer
   input  logic gate_phase,
   input  logic rst_link,
   input  logic rst_sw,
+  input  logic rst_sw_next,
   input  logic link_sw_end,
   input  logic scan_en,
 
@@ -448,8 +449,9 @@ module llr_rx_buffer
 
   assign xb_ig_data = {output_high, output_low};
 
+  // xb_ig_valid clears with the east outputs of the egress port
   always_ff @(posedge clk_sw) begin
-    if (rst_sw || !link_up_sw) begin
+    if (rst_sw || rst_sw_next || !link_up_sw) begin
       xb_ig_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (xb_ig_ready || !xb_ig_valid) begin

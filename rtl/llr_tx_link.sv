@@ -80,6 +80,8 @@ module llr_tx_link
   logic [LINK_W-1:0] beat;
   logic [LINK_W-1:0] chunk;
   logic [LINK_W-1:0] beat_q;
+  logic beat_kept;
+  logic [LINK_W-1:0] beat_out;
   logic [CRC_W-1:0] data_term;
   logic [CRC_W-1:0] data_term_q;
   logic [CRC_W-1:0] state_term;
@@ -226,12 +228,17 @@ module llr_tx_link
     crc_state <= crc_next;
   end
 
-  // register the pins, with the CRC in the top of beat 7
+  // Register the pins, with the CRC in the top of beat 7. The data is zero
+  // whenever the beat is not valid, because beat_q still holds a slot that
+  // rst_link cut off. The CRC side of the mux is left as short as it was.
+  assign beat_kept = valid_q & ~rst_link;
+  assign beat_out = beat_kept ? beat_q : '0;
+
   always_ff @(posedge clk_link) begin
-    if (last_q && valid_q) begin
-      pcs_tx_data <= {crc_next, beat_q[TAIL_LSB-1:0]};
+    if (last_q && beat_kept) begin
+      pcs_tx_data <= {crc_next, beat_out[TAIL_LSB-1:0]};
     end else begin
-      pcs_tx_data <= beat_q;
+      pcs_tx_data <= beat_out;
     end
   end
 

@@ -66,6 +66,7 @@ module usakos_llr
   logic pclk_g;
   logic rst_link;
   logic rst_sw;
+  logic rst_sw_next;
   logic rst_rb;
   logic link_sw_end;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -157,6 +158,7 @@ module usakos_llr
     .pclk_g(pclk_g),
     .rst_link(rst_link),
     .rst_sw(rst_sw),
+    .rst_sw_next(rst_sw_next),
     .rst_rb(rst_rb),
     .link_sw_end(link_sw_end),
     .link_rb_end(link_rb_end),
@@ -170,6 +172,7 @@ module usakos_llr
     .clk_sw(clk_sw),
     .gate_phase(sw_phase[0]),
     .rst_sw(rst_sw),
+    .rst_sw_next(rst_sw_next),
     .scan_en(scan_en),
     .link_up(link_up),
     .xb_eg_valid(xb_eg_valid),
@@ -343,6 +346,7 @@ module usakos_llr
     .gate_phase(sw_phase[2]),
     .rst_link(rst_link),
     .rst_sw(rst_sw),
+    .rst_sw_next(rst_sw_next),
     .link_sw_end(link_sw_end),
     .scan_en(scan_en),
     .beat_valid(rx_beat_valid),
