@@ -441,7 +441,7 @@ an old acknowledge.
 ``rst_n`` is synchronized on ``clk_link`` by two flops. When the sequencer
 sees the synchronized request, it asserts all three domain resets at once
 while the divided clocks still run, so the east handshake outputs clear
-synchronously on a ``clk_sw`` edge. The divider runs for four or five more
+synchronously on a ``clk_sw`` edge. The divider runs for four more
 ``clk_rb`` edges and then parks at count 3 with both divided clocks low. The
 table counts ``clk_link`` rising edges after ``rst_n`` falls and gives the
 worst case.
@@ -466,17 +466,18 @@ worst case.
        edge, because their flops take the hold that feeds ``rst_sw``.
    * - 5 to 8
      - ``rst_rb`` is registered at the first ``clk_rb`` edge after edge 4.
-   * - 9 to 25
-     - Four more ``clk_rb`` edges (five when ``rst_rb`` was registered at
-       edge 5) with every domain reset asserted and every clock running.
-   * - 25 to 28
-     - The counter steps on to 3 and parks. Both divided clocks stay low.
+   * - 9 to 24
+     - Four more ``clk_rb`` edges with every domain reset asserted and every
+       clock running.
+   * - 24 to 27
+     - The counter steps on to 3 and parks, 19 edges after the one that
+       registered ``rst_rb``. Both divided clocks stay low.
 
 The divider parks only once ``rst_sw`` and ``rst_rb`` have been clocked in
 and a ``clk_link`` register sees the east handshake outputs
 (``xb_eg_ready``, ``xb_eg_credit_valid``, ``xb_eg_link_up`` and
 ``xb_ig_valid``) all low. In an entry from a running link both hold long
-before edge 25, so the table is unchanged. After power-up the sequencer
+before edge 24, so the table is unchanged. After power-up the sequencer
 flops can start in any state and claim an entry already finished, and this
 test keeps the divided clocks running until the east pin flops have been
 cleared.
