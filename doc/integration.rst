@@ -61,11 +61,11 @@ budgets assume that it does. ``clk_sw_phase`` is timed on ``clk_link``
 with 400 ps outside the block, like the west ports.
 
 ``scan_mode`` may change only while ``clk_link`` and ``scan_clk`` are both
-low, and you must apply ``rst_n`` after leaving scan mode. If ``clk_link``
-cannot be parked low, note that the scan mux cuts a high ``clk_link``
-pulse short when ``scan_mode`` rises, and every open gate passes that short
-pulse. Hold ``scan_en`` low whenever ``scan_mode`` is low, since it opens
-every clock gate.
+low, and you must apply ``presetn`` as well as ``rst_n`` after leaving scan
+mode. If ``clk_link`` cannot be parked low, note that the scan mux cuts a
+high ``clk_link`` pulse short when ``scan_mode`` rises, and every open gate
+passes that short pulse. Hold ``scan_en`` low whenever ``scan_mode`` is low,
+since it opens every clock gate.
 
 Resets
 ------
@@ -192,8 +192,10 @@ leaf net of the flop before it. The chains invert, since the scan flops
 have only a QN output. The eight flops with an asynchronous set or reset
 (the ``presetn`` synchronizer, the divider's three flops, its two phase
 registers and the ``clk_sw_phase`` pin flop) are on no chain. Change
-``scan_mode`` only with ``clk_link`` and ``scan_clk`` low, and apply
-``rst_n`` after scan mode. A scan shift leaves ``own_epoch`` arbitrary, as
+``scan_mode`` only with ``clk_link`` and ``scan_clk`` low. After scan mode
+you must apply ``presetn`` as well as ``rst_n``, because a shift loads the
+APB side's access state, response registers and handshake request too, and
+only ``presetn`` clears them. A scan shift leaves ``own_epoch`` arbitrary, as
 power-up does, which the protocol allows.
 
 Keep-outs and supply

@@ -48,12 +48,17 @@ West, PCS/FEC
      - 1
      - ``clk_link``
      - A beat is present. It may be low between flits and inside a flit.
+       ``pcs_rx_sof``, ``pcs_rx_fec_err`` and ``pcs_rx_data`` carry no
+       meaning while it is low.
    * - ``pcs_rx_sof``
      - in
      - 1
      - ``clk_link``
      - Marks beat 0 of a flit. A flit without exactly eight valid beats
-       before the next ``pcs_rx_sof`` is a bad flit.
+       before the next ``pcs_rx_sof`` is a bad flit. If the ninth beat comes
+       after a cycle with ``pcs_rx_valid`` low, however, the first eight
+       beats stand as a flit of their own, and the later beats count as one
+       CRC error.
    * - ``pcs_rx_fec_err``
      - in
      - 1
@@ -419,7 +424,7 @@ Register fields
        next transition to UP. The transmitter always follows the
        ``selective`` bit of the cells it receives.
    * - ``CTRL.coalesce_count``
-     - Good data flits received before a control cell is wanted, 1 to 8,
+     - Good data flits accepted before a control cell is wanted, 1 to 8,
        with 0 read as 8. Applied at once. If the count already reached is
        at or above the new value, a cell is wanted at once.
    * - ``ACK_TIMER``
@@ -477,23 +482,26 @@ value clears it.
      - control cells sent, start cells included
    * - 0x18C
      - ``RX_DATA_FLITS``
-     - good data flits delivered to the crossbar
+     - good data flits accepted for the crossbar, counted at their verdict
    * - 0x190
      - ``RX_CTRL_CELLS``
      - good control cells received
    * - 0x194
      - ``RX_CRC_ERRORS``
-     - flits with a CRC mismatch and no FEC flag, flits with a wrong beat
-       count, and flits of type 00 or 11
+     - flits with a CRC mismatch, a wrong beat count or type 00 or 11, and
+       no ``pcs_rx_fec_err`` on their first eight beats
    * - 0x198
      - ``RX_FEC_ERRORS``
-     - flits with ``pcs_rx_fec_err`` on any beat
+     - flits with ``pcs_rx_fec_err`` on any of their first eight beats
    * - 0x19C
      - ``RX_SEQ_ERRORS``
-     - good data flits discarded for their number while UP
+     - good data flits discarded for their number while UP, and in
+       selective mode the good flits that open a new missing range, but
+       not the flits counted in ``RX_DROPS``
    * - 0x1A0
      - ``RX_DROPS``
-     - good data flits dropped because the store was full
+     - good data flits dropped because the store was full, whatever their
+       number
    * - 0x1A4
      - ``NAKS_SENT``
      - control cells sent with ``nak_count`` above 0
@@ -555,7 +563,7 @@ resource in the same cycle or while one is in flight.
    * - credit load at the transition to UP and a gain or take
      - Cannot meet, because gains and takes happen only while UP.
    * - ingress credit returned in the cycle a control cell's content is
-       captured
+       loaded
      - The order is free. The credit is in that cell or the next.
    * - slot wanted by a control cell, a replay and a fresh flit
      - Control cell first, then the replay, then the fresh flit.
@@ -574,7 +582,9 @@ resource in the same cycle or while one is in flight.
    * - selective NAK arriving during a replay
      - Each accepted range is appended to the table. If the table cannot
        take every range of the cell, none is appended, the table is
-       cleared, and the transmitter goes back to the oldest NAK'd number.
+       cleared, and the transmitter goes back to the oldest number NAK'd
+       since its replay engine was last idle or last went back (the oldest
+       unacknowledged number if that one has been acknowledged).
    * - replay timeout and a NAK in the same cycle
      - The timeout wins and goes back to the oldest unacknowledged flit,
        which covers the NAK.

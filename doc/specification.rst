@@ -313,7 +313,9 @@ and the reset synchronizers are bypassed so that the domain resets follow
 the ``rst_n`` pin, which the tester holds high. ``scan_mode`` may change
 only while ``clk_link`` and ``scan_clk`` are both low, so each mux switches
 between two low clocks and no gate latch is open on a high clock. You must
-apply ``rst_n`` after leaving scan mode and before any traffic.
+apply ``presetn`` as well as ``rst_n`` after leaving scan mode and before any
+traffic, because a shift also loads the APB side's access state, response
+registers and handshake request, and only ``presetn`` clears them.
 
 The divider's three flops (two count flops and the run flop), the phase
 registers and the ``clk_sw_phase`` pin flop are clocked from the
@@ -665,7 +667,8 @@ data flit.
      - sender in INIT has seen the far end's ``init``, or sender is UP
    * - ``selective``
      - [31]
-     - 1 when the ranges are selective NAKs, 0 for a go-back NAK
+     - 1 when the ranges are selective NAKs, 0 for a go-back NAK, and 0 in
+       start cells
    * - range 0 first, last
      - [41:32], [51:42]
      - first NAK'd range, inclusive
@@ -690,8 +693,8 @@ data flit.
 
 A go-back NAK is ``nak_count`` 1, ``selective`` 0 and range 0 equal to
 {*n*, *n*}, where *n* is the NAK'd number. Ranges at or above ``nak_count``
-are zero. The ``selective`` bit of every cell gives the sender's receive
-mode. A receiver reads a ``nak_count`` of 5 to 7 as 4.
+are zero. The ``selective`` bit of every cell from an UP end gives the
+sender's receive mode. A receiver reads a ``nak_count`` of 5 to 7 as 4.
 
 CRC-64
 ------
@@ -744,9 +747,9 @@ which means next sequence number 0, nothing outstanding, expected number 0,
 an empty receive map, cumulative credit counts of 0, and link credits equal
 to ``CREDIT_INIT`` for each VC.
 
-Each end also keeps a 4-bit ``own_epoch``, which it increments at every
-entry to INIT (at the release of ``rst_n``, when ``CTRL.enable`` is cleared,
-and at a restart), and a 4-bit ``peer_epoch``. Every cell carries
+Each end also keeps a 4-bit ``own_epoch``, which it increments at the
+release of ``rst_n``, whenever ``CTRL.enable`` is cleared (in INIT as
+well) and at a restart, and a 4-bit ``peer_epoch``. Every cell carries
 ``epoch`` = ``own_epoch`` and ``echo`` = ``peer_epoch``, and ``echo`` has a
 meaning only when ``init_ack`` is 1. The epoch lets an end tell a start cell
 of the far end's latest start from one sent before it. ``own_epoch`` is the
@@ -812,14 +815,16 @@ send.
 
 An ACK is accepted when ``ack_seq`` lies from the oldest unacknowledged
 number up to the next number to send, inclusive. It releases every flit
-before ``ack_seq``. A NAK is checked against the window that its own
-cell's ACK leaves. A range is in that window when its first number is not
-ahead of its last, every number in it has been sent, and none is before the
-oldest unacknowledged number once the ACK is applied. A go-back NAK is
-accepted when its range is in the window, and a selective NAK only when
-every range that it lists is, otherwise the whole NAK is ignored. Any other
-ACK or NAK is stale or out of window, and it is ignored without being
-counted. The ACK and a go-back of one cell take effect on the same
+before ``ack_seq``. A place that an accepted ACK frees is open to the
+decisions from the second ``clk_sw`` cycle after the ACK is applied, one
+cycle after a go-back pointer loaded with it. A NAK is checked against the
+window that its own cell's ACK leaves. A range is in that window when its
+first number is not ahead of its last, every number in it has been sent, and
+none is before the oldest unacknowledged number once the ACK is applied. A
+go-back NAK is accepted when its range is in the window, and a selective NAK
+only when every range that it lists is, otherwise the whole NAK is ignored.
+Any other ACK or NAK is stale or out of window, and it is ignored without
+being counted. The ACK and a go-back of one cell take effect on the same
 ``clk_sw`` edge.
 
 Go-back mode
@@ -852,14 +857,19 @@ Selective mode
 
 With ``CTRL.selective`` 1 the receiver delivers every good new data flit in
 its window as it arrives and records it in a 128-bit received map. The
-expected number advances over every received number in order. When a good
+expected number steps over one received number per ``clk_link`` cycle, so
+the ACK can lag the fill of a long range by about as many cycles as the
+range has numbers. When a good
 flit arrives ahead of the highest number received so far plus one, the
-numbers between form a new missing range, and a NAK is wanted at once. A
+numbers between form a new missing range, and a NAK is wanted. A
 NAK is also wanted when a flit is dropped for a full store, when a bad flit
 arrives while any range is missing, and when the NAK timer expires with a
-range missing. A cell that carries a NAK lists the missing ranges found by
-a scan of the received map from the expected number, oldest first, four at
-most. A range NAK'd before is therefore NAK'd again, and the transmitter
+range missing. When a NAK is wanted, a scan of the received map runs from
+the expected number, one number per ``clk_link`` cycle, up to the highest
+number received or the fourth range, and the cell is wanted when the scan
+ends. Ranges that the expected number has passed by the time the cell is
+loaded are left out, and one that it has entered starts at the expected
+number. A range NAK'd before is therefore NAK'd again, and the transmitter
 replays it again, which the receiver's map absorbs as duplicates. Good
 flits behind the expected number or already in the map are discarded, and
 they and the good flits that open a new range are counted as sequence
@@ -869,8 +879,12 @@ kept in this mode.
 The transmitter appends each accepted range to a table of ``NAK_RANGES``
 entries (8, see Size) and replays the ranges in order. When
 a range arrives at a full table, the transmitter clears the table and goes
-back to the oldest NAK'd number, which is the oldest of the table's
-ranges and the cell's own, as in go-back mode. The test for a full table
+back to the oldest number NAK'd since its replay engine was last idle or
+last went back, or to the oldest unacknowledged number if that one has been
+acknowledged, as in go-back mode. This covers the range being replayed, so
+no NAK'd flit is lost, but it can take in ranges already replayed. A
+running go-back from an older number is left to run instead, and the table
+is kept. The test for a full table
 does not count an entry popped in the same cycle, so it can fall back one
 entry early. A range whose numbers have
 all been acknowledged by the time it is reached is skipped, and one that has
@@ -933,7 +947,7 @@ Control cells
 
 A control cell is wanted in any of these cases:
 
-* ``CTRL.coalesce_count`` good data flits have been received since the last
+* ``CTRL.coalesce_count`` good data flits have been accepted since the last
   cell (1 to 8, and 0 means 8),
 * a new NAK is wanted,
 * the NAK timer expires with a NAK outstanding, which repeats the NAK,
@@ -951,8 +965,10 @@ it fires or a cell carries the NAK. The refresh timer restarts with every
 cell, so it fires after ``REFRESH_TIMER`` slots without one. A timer fires
 when its count reaches its register value, so a value of 0 fires it without
 waiting a slot. A cell carries NAK ranges only while a NAK is pending, and
-sending the cell clears the trigger, the pending NAK and the coalescing
-count.
+loading the cell clears the trigger, the pending NAK and the coalescing
+count. Because the content is loaded when the cell becomes wanted (see
+Transmit path), its ACK and credit counts can be up to two slots old at the
+decision that sends it.
 
 Merge
 ~~~~~
@@ -964,7 +980,7 @@ credit on its VC and a free place in the window. An idle slot drives
 
 While UP, a control cell never takes two slots in a row. The decision after
 a control slot ignores ``ctl_want``, because that signal is cleared only
-when the cell's content is captured, after the next decision has been made.
+when the gearbox takes the cell, after the next decision has been made.
 In selective mode the next range waits in a register stage behind the
 current one and is promoted right after the decision that takes the
 current range's last flit, so consecutive ranges replay with no idle slot.
@@ -1046,12 +1062,15 @@ cycle 18 carries the CRC in bits [255:192]. Slot *N* + 1 follows in cycle
 ``issue_valid`` rises.
 
 A control slot uses the same cycles. The replay buffer leaves the chip
-enable low, and in cycle 9 the gearbox builds beat 0 from the cell content
-of ``llr_ack_ctrl`` and pulses ``ctl_taken``. The content is captured at
-edge 10, a ``clk_sw`` edge, so ``ctl_want`` is low again from cycle 10
-unless a new trigger has arrived. Beats 1 to 6 of a cell are zero, and
-beat 7 holds only the CRC. An idle slot drives ``pcs_tx_valid`` and
-``pcs_tx_sof`` low and ``pcs_tx_data`` to zero for its eight beats.
+enable low, and in cycle 9 the gearbox builds beat 0 from the cell register
+of ``llr_ack_ctrl`` and pulses ``ctl_taken``. The ACK, NAK ranges and credit
+counts are loaded into that register when the cell becomes wanted, less than
+two slots before the decision that sends it, and a change after the load
+goes in a later cell. ``ctl_want`` falls at edge 11 unless another cell is
+wanted, whose content is then loaded at that edge. Beats 1 to 6 of a cell
+are zero, and beat 7 holds only the CRC. An idle slot drives
+``pcs_tx_valid`` and ``pcs_tx_sof`` low and ``pcs_tx_data`` to zero for its
+eight beats.
 
 The staging releases each word as it is written, so the builder takes a new
 flit every slot.
@@ -1067,7 +1086,15 @@ verdict a few cycles after the last beat. A flit with ``pcs_rx_fec_err`` on
 any beat counts as an FEC error, and a flit with a CRC mismatch and no FEC
 flag counts as a CRC error. A flit of type 00 or 11 with a good CRC is
 handled as a CRC error. Good control cells go to ``llr_ack_ctrl``. Good data
-flits go to the three-flit store.
+flits go to the three-flit store. While UP the receiver accepts a good data
+flit for the crossbar when its number is the expected one in go-back mode,
+or a new number in its window (the 128 numbers from the expected one) in
+selective mode, and in both modes only if the store has room for it. An
+accepted flit is counted in ``RX_DATA_FLITS`` at its verdict, and the others
+are discarded. Valid beats that come after reset and before the first
+``pcs_rx_sof`` make one bad flit, counted in ``RX_CRC_ERRORS``, or in
+``RX_FEC_ERRORS`` if one of its first eight beats carries
+``pcs_rx_fec_err``.
 
 Valid beats after the eighth and before the next ``pcs_rx_sof`` belong to
 the flit that the eighth beat ended. They are not written to the store, and
@@ -1728,7 +1755,10 @@ The model's writer decided these points, which the design follows:
 * in go-back mode a flit ahead of the expected number raises one NAK and a
   flit behind it is dropped silently as a duplicate,
 * a go-back run is replayed before the table, and a full table sends the
-  go-back pointer to the lowest of the table's first numbers, the new
+  go-back pointer to the oldest number NAK'd since the replay engine was
+  last idle or last went back (the oldest unacknowledged number if that one
+  has been acknowledged), unless a running go-back pointer is older. The
+  model itself takes the lowest of the table's first numbers, the new
   ranges and a running go-back pointer.
 
 The model lets an ACK move a running replay pointer up to the oldest
@@ -1858,9 +1888,9 @@ The model's writer decided these points, which the design follows:
   the fall-back target of a full table uses the offset taken with its cell,
   because a target taken against a newer oldest number lost a NAK'd flit in
   the model,
-* the floor of the NAK'd numbers is cleared only by a go-back load, and a
-  floor that has been acknowledged counts as the oldest unacknowledged
-  number,
+* the floor of the NAK'd numbers is cleared by a go-back load (and in the
+  design also while the replay engine is idle), and a floor that has been
+  acknowledged counts as the oldest unacknowledged number,
 * ranges appended in the cycle of a timeout load are discarded, because the
   go-back from the oldest flit covers them.
 
