@@ -1745,7 +1745,7 @@ delivers duplicates.
      - serious
      - Confirms the refresh timer. With it every check passes.
 
-The model's writer decided these points, which the design follows:
+The model settles these points, and the design follows them:
 
 * a cell that sets ``peer_seen`` can also bring the end UP,
 * a cell is wanted at once after the transition to UP, and on a start cell
@@ -1878,7 +1878,7 @@ and a go-back ignore test of greater-or-equal instead of greater.
        were taken, as stated in Selective mode, so the run is at most a few
        duplicates. With that rule both runs pass.
 
-The model's writer decided these points, which the design follows:
+The model settles these points, and the design follows them:
 
 * the replay pointer keeps its value when a run ends, so right after a
   go-back load its registered offset still belongs to the previous run,
