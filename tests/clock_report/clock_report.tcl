@@ -128,11 +128,13 @@ proc clock_path {pin} {
   error "more than 200 cells ahead of [get_full_name $pin]"
 }
 
-# Take each register's latency at its rising edge midway between the
-# early and late arrival. Flops clocked from the clk_link port through buffers alone are
-# the divider, whose tree is deliberately the shortest, and are listed
-# apart.
+# Take each register's insertion as its late arrival at the rising edge,
+# with the SDC's OCV derate, and its latency for skew midway between the
+# early and the late arrival. Flops clocked from the clk_link port through
+# buffers alone are the divider, whose tree is deliberately the shortest,
+# and are listed apart.
 set latency [dict create]
+set insertion [dict create]
 set clock_pin [dict create]
 set domain [dict create]
 set divider {}
@@ -158,6 +160,7 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   dict set latency $name [expr {($early + $late) / 2.0}]
+  dict set insertion $name $late
   dict set clock_pin [string range $name 0 [expr {[string last / $name] - 1}]] $name
   set root [tree_root $iterm]
   if {$clock eq "clk_link" && $root eq "clk_link"} {
@@ -180,29 +183,38 @@ foreach clock {clk_link clk_sw clk_rb pclk} {
     continue
   }
   set pins [dict get $domain $clock]
-  set values [lmap pin $pins {dict get $latency $pin}]
+
+  # insertion, late arrival
+  set values [lmap pin $pins {dict get $insertion $pin}]
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   set late_pin [lindex $pins [lsearch -exact -real $values $high]]
-  set early_pin [lindex $pins [lsearch -exact -real $values $low]]
   dict set latest $clock $late_pin
   if {[dict exists $limits insertion_$clock]} {
     set limit [dict get $limits insertion_$clock]
-    puts [format "clock: %-8s insertion min %.1f max %.1f mean %.1f ps over %d registers, limit %s: %s" \
+    puts [format "clock: %-8s insertion, late arrival, min %.1f max %.1f mean %.1f ps over %d registers, limit %s: %s" \
       $clock $low $high $mean [llength $pins] $limit [verdict [expr {$high <= $limit}]]]
   } else {
-    puts [format "clock: %-8s insertion min %.1f max %.1f mean %.1f ps over %d registers, no limit" \
+    puts [format "clock: %-8s insertion, late arrival, min %.1f max %.1f mean %.1f ps over %d registers, no limit" \
       $clock $low $high $mean [llength $pins]]
   }
+
+  # skew, midway latency
+  set values [lmap pin $pins {dict get $latency $pin}]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set late_pin [lindex $pins [lsearch -exact -real $values $high]]
+  set early_pin [lindex $pins [lsearch -exact -real $values $low]]
+  puts [format "clock: %-8s latency, midway, min %.1f max %.1f ps" $clock $low $high]
   set limit [dict get $limits skew]
   puts [format "clock: %-8s skew %.1f ps (%s to %s), limit %s: %s" \
     $clock [expr {$high - $low}] $early_pin $late_pin $limit [verdict [expr {$high - $low <= $limit}]]]
 }
 foreach {label pins} [list SRAM $srams divider $divider] {
   if {[llength $pins]} {
-    set values [lmap pin $pins {dict get $latency $pin}]
-    puts [format "clock: %-8s %d clock pins at %.1f to %.1f ps" $label [llength $pins] \
+    set values [lmap pin $pins {dict get $insertion $pin}]
+    puts [format "clock: %-8s %d clock pins at %.1f to %.1f ps late arrival" $label [llength $pins] \
       [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   }
 }
