@@ -1700,8 +1700,8 @@ not liveness under fairness, so it shows that no state is a trap.
      - 13 s
      - pass
    * - selective, data one way, credits 2, two resets
-     - 4,472,852
-     - 113 s
+     - 4,558,154
+     - 128 s
      - pass
 
 Each run reaches a full NAK table, all credits out, a reset of one end in
@@ -1758,9 +1758,10 @@ The model settles these points, and the design follows them:
 * a go-back run is replayed before the table, and a full table sends the
   go-back pointer to the oldest number NAK'd since the replay engine was
   last idle or last went back (the oldest unacknowledged number if that one
-  has been acknowledged), unless a running go-back pointer is older. The
-  model itself takes the lowest of the table's first numbers, the new
-  ranges and a running go-back pointer.
+  has been acknowledged), unless a running go-back pointer is older, in
+  which case the go-back runs on and the table is kept. The model's
+  receiver NAKs from its expected number, which is also the ACK, so in the
+  model this target is always the oldest unacknowledged number.
 
 The model lets an ACK move a running replay pointer up to the oldest
 unacknowledged flit and asserts that a released flit is never replayed. The
@@ -1837,8 +1838,8 @@ staged add up to the link credits in every cycle.
      - 136 s
      - pass
    * - selective
-     - 1,071,103
-     - 56 s
+     - 926,532
+     - 48 s
      - pass
 
 Five mutants stop with their errors within 5 s: a timeout load that tests
@@ -1889,9 +1890,9 @@ The model settles these points, and the design follows them:
   the fall-back target of a full table uses the offset taken with its cell,
   because a target taken against a newer oldest number lost a NAK'd flit in
   the model,
-* the floor of the NAK'd numbers is cleared by a go-back load (and in the
-  design also while the replay engine is idle), and a floor that has been
-  acknowledged counts as the oldest unacknowledged number,
+* the floor of the NAK'd numbers is cleared by a go-back load and while the
+  replay engine is idle, and a floor that has been acknowledged counts as
+  the oldest unacknowledged number,
 * ranges appended in the cycle of a timeout load are discarded, because the
   go-back from the oldest flit covers them.
 

@@ -588,9 +588,11 @@ begin
         target_off := o.d1_off.first[0];
       end;
     elsif o.d1.naks > 0 then
-      -- an acknowledged floor counts as oldest
+      -- Use the floor captured with the offsets, because an idle engine or
+      -- a go-back load may have cleared the live one since. An acknowledged
+      -- floor counts as oldest.
       minimum := SEQ_SPACE;
-      if o.floor_valid then
+      if !isundefined(o.d1_off.floor) then
         if o.d1_off.floor < o.outstanding_q then
           minimum := o.d1_off.floor;
         else
@@ -625,7 +627,7 @@ begin
           valid_count := valid_count + 1;
         end;
       end;
-      if valid_count > 0 then
+      if first_valid < CELL_RANGES then
         n.d3_valid := true;
         n.d3_count := valid_count;
         n.d3_target := minimum_seq;
@@ -647,8 +649,10 @@ begin
     undefine n.d3_target_off;
   end;
 
-  -- D3: append or fall back
+  -- D3: floor, then append or fall back
   if o.d3_valid & !load then
+    n.floor_valid := true;
+    n.floor := o.d3_target;
     if o.used + o.d3_count > NAK_RANGES then
       load := true;
       target := o.d3_target;
@@ -667,17 +671,11 @@ begin
         end;
       end;
       n.used := o.used + o.d3_count;
-      n.floor_valid := true;
-      if o.floor_valid then
-        if offset(o.floor, o.oldest) < offset(o.d3_target, o.oldest) then
-          n.floor := o.floor;
-        else
-          n.floor := o.d3_target;
-        end;
-      else
-        n.floor := o.d3_target;
-      end;
     end;
+  elsif !o.cur_valid & !o.next_valid & o.used = 0 then
+    -- drop the floor while the engine is idle
+    n.floor_valid := false;
+    undefine n.floor;
   end;
 
   -- timeout

@@ -83,6 +83,10 @@ type
     used: 0..TABLE;
     want: boolean;
 
+    -- oldest number NAK'd since the replay engine was last idle or went back
+    floor_valid: boolean;
+    floor: tag_t;
+
     expected: tag_t;
     received: array [1..WINDOW-1] of boolean;
     nak_open: boolean;
@@ -162,6 +166,8 @@ begin
   undefine n.ranges;
   n.used := 0;
   n.want := false;
+  n.floor_valid := false;
+  undefine n.floor;
   n.expected := 0;
   for i: 1..WINDOW-1 do
     n.received[i] := false;
@@ -232,6 +238,15 @@ begin
   return m;
 end;
 
+-- forget the floor once the replay engine is idle
+procedure idle_floor(var n: node_t);
+begin
+  if !n.goback & n.used = 0 then
+    n.floor_valid := false;
+    undefine n.floor;
+  end;
+end;
+
 -- drop NAK ranges and the go-back pointer below the window
 procedure prune(var n: node_t);
 var
@@ -265,6 +280,15 @@ begin
   end;
   n.ranges := table;
   n.used := kept;
+
+  -- An acknowledged floor stands for the oldest unacknowledged flit. Move it
+  -- there at once, which merges states that differ only in a released floor.
+  if n.floor_valid then
+    if tag_offset(n.floor, n.oldest) >= outstanding(n) then
+      n.floor := n.oldest;
+    end;
+  end;
+  idle_floor(n);
 end;
 
 -- apply a received cell's ACK, NAK and credits to the transmitter
@@ -273,7 +297,7 @@ var
   step: seq_t;
   first: seq_t;
   last: seq_t;
-  oldest_nak: tag_t;
+  target: tag_t;
   gain: count_t;
 begin
   step := seq_offset(m.ack, n.oldest);
@@ -289,26 +313,30 @@ begin
       assert m.first = m.last & m.first = m.ack "go-back NAK is not the ACK";
       n.goback := true;
       n.pointer := tag_add(n.oldest, first);
-    elsif n.used < TABLE then
-      n.ranges[n.used].first := tag_add(n.oldest, first);
-      n.ranges[n.used].last := tag_add(n.oldest, last);
-      n.used := n.used + 1;
     else
-      oldest_nak := tag_add(n.oldest, first);
-      for i: 0..TABLE-1 do
-        if tag_offset(n.ranges[i].first, n.oldest) < tag_offset(oldest_nak, n.oldest) then
-          oldest_nak := n.ranges[i].first;
+      -- lower the floor
+      target := tag_add(n.oldest, first);
+      if n.floor_valid then
+        if tag_offset(n.floor, n.oldest) < first then
+          target := n.floor;
         end;
       end;
-      if n.goback then
-        if tag_offset(n.pointer, n.oldest) < tag_offset(oldest_nak, n.oldest) then
-          oldest_nak := n.pointer;
-        end;
+      n.floor_valid := true;
+      n.floor := target;
+
+      -- append, or go back to the floor unless an older go-back runs
+      if n.used < TABLE then
+        n.ranges[n.used].first := tag_add(n.oldest, first);
+        n.ranges[n.used].last := tag_add(n.oldest, last);
+        n.used := n.used + 1;
+      elsif !(n.goback & tag_offset(n.pointer, n.oldest) < tag_offset(target, n.oldest)) then
+        n.goback := true;
+        n.pointer := target;
+        n.used := 0;
+        undefine n.ranges;
+        n.floor_valid := false;
+        undefine n.floor;
       end;
-      n.goback := true;
-      n.pointer := oldest_nak;
-      n.used := 0;
-      undefine n.ranges;
     end;
   end;
 
@@ -522,6 +550,9 @@ begin
         if n.goback then
           n.pointer := tag_offset(n.pointer, shift);
         end;
+        if n.floor_valid then
+          n.floor := tag_offset(n.floor, shift);
+        end;
         for i: 0..TABLE-1 do
           if i < n.used then
             n.ranges[i].first := tag_offset(n.ranges[i].first, shift);
@@ -615,6 +646,7 @@ ruleset e: end_t do
           n.ranges[0].first := tag_add(tag, 1);
         end;
       end;
+      idle_floor(n);
       assert tag_offset(tag, n.oldest) < outstanding(n) "replayed flit outside the window";
       push(out, data(n, tag));
     end;
@@ -688,6 +720,8 @@ ruleset e: end_t do
       n.pointer := n.oldest;
       n.used := 0;
       undefine n.ranges;
+      n.floor_valid := false;
+      undefine n.floor;
     end;
 
     -- crossbar frees an ingress buffer
