@@ -950,9 +950,21 @@ every cell. The NAK timer runs while a NAK is outstanding and restarts when
 it fires or a cell carries the NAK. The refresh timer restarts with every
 cell, so it fires after ``REFRESH_TIMER`` slots without one. A timer fires
 when its count reaches its register value, so a value of 0 fires it without
-waiting a slot. A cell carries NAK ranges only while a NAK is pending, and
-sending the cell clears the trigger, the pending NAK and the coalescing
-count.
+waiting a slot.
+
+The content of a cell is loaded when the cell becomes wanted, not when the
+gearbox takes it, and the load clears the trigger, the pending NAK and the
+coalescing count. A cell carries NAK ranges only while a NAK is pending, and
+in selective mode only once the scan of the received map has ended. A cell
+loaded while the scan runs therefore carries none and leaves the NAK
+pending. In selective mode a bad flit or an expiry of the NAK timer adds no
+range, so a NAK already pending, or a loaded NAK cell that the gearbox has
+not yet taken, answers it. Every other trigger that arrives after a cell is
+loaded and before it is sent is answered by the next cell, and so is a new
+missing range or a flit dropped for a full store once the scan has begun. A
+NAK whose ranges have all been received before its cell is loaded is
+dropped without a cell, unless its scan stopped at four ranges, in which
+case the map is scanned again.
 
 Merge
 ~~~~~

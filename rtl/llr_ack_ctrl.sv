@@ -135,6 +135,7 @@ module llr_ack_ctrl
   logic walk;
   logic missing;
   logic seq_error;
+  logic range_event;
   logic nak_event;
 
   assign offset = verdict_seq - expected;
@@ -162,9 +163,11 @@ module llr_ack_ctrl
   always_comb begin
     if (selective) begin
       seq_error = up && good_data && !store_drop && (!accept || beyond_limit);
-      nak_event = up && (accept && beyond_limit || lost_accept || bad_flit && missing);
+      range_event = up && (accept && beyond_limit || lost_accept);
+      nak_event = range_event || up && bad_flit && missing;
     end else begin
       seq_error = up && good_data && !store_drop && !accept;
+      range_event = 1'b0;
       nak_event = up && !nak_wait && (bad_flit || lost_accept || good_data && !accept && in_window);
     end
   end
@@ -278,6 +281,8 @@ module llr_ack_ctrl
   // selective NAK ranges, found by a scan of the received map
   logic nak_pending;
   logic nak_again;
+  logic nak_unsent;
+  logic nak_drop;
   logic scan_busy;
   logic scan_done;
   logic scan_open;
@@ -287,15 +292,18 @@ module llr_ack_ctrl
   logic [2:0] scan_count;
   logic [SEQ_W-1:0] range_first [NAK_CELL_RANGES];
   logic [SEQ_W-1:0] range_last [NAK_CELL_RANGES];
+  logic [SEQ_W-1:0] range_end;
   logic scan_missing;
   logic scan_behind;
   logic scan_stop;
+  logic ranges_gone;
   logic nak_ready;
 
   assign scan_behind = scan_position - expected >= SEQ_W'(WINDOW);
   assign scan_missing = !scan_behind && !received[scan_position[INDEX_W-1:0]];
   assign scan_stop = scan_position == scan_end || scan_count == 3'(NAK_CELL_RANGES);
-  assign nak_ready = nak_pending && (selective ? scan_done : nak_wait);
+  assign nak_ready = nak_pending && (selective ? scan_done && !ranges_gone : nak_wait);
+  assign nak_drop = scan_done && ranges_gone;
 
   always_ff @(posedge clk_link) begin
     if (rst_link || !up || !selective) begin
@@ -317,7 +325,7 @@ module llr_ack_ctrl
         scan_open <= 1'b0;
         scan_count <= scan_count + 3'd1;
       end
-    end else if (take_cell && nak_in_cell) begin
+    end else if (take_cell && nak_in_cell || nak_drop) begin
       scan_done <= 1'b0;
     end else if (nak_pending && !scan_done) begin
       scan_busy <= 1'b1;
@@ -334,12 +342,35 @@ module llr_ack_ctrl
       if (scan_open && (scan_stop || !scan_missing)) begin
         range_first[scan_count[1:0]] <= scan_first;
         range_last[scan_count[1:0]] <= scan_position - SEQ_W'(1);
+        range_end <= scan_position;
       end
     end else begin
       scan_position <= expected;
       scan_end <= limit;
     end
   end
+
+  // Judge the newest range one cycle ahead, so that no subtraction lies on
+  // the cell load. A step of the expected number, seen on its lowest bit,
+  // then passes a range that ends at it.
+  logic [SEQ_W-1:0] newest_end;
+  logic [SEQ_W-1:0] newest_ahead;
+  logic newest_found;
+  logic ranges_behind;
+  logic ranges_at_expected;
+  logic expected_lsb;
+
+  assign newest_found = scan_open || scan_count != 3'd0;
+  assign newest_end = scan_open ? scan_position : range_end;
+  assign newest_ahead = newest_end - expected;
+
+  always_ff @(posedge clk_link) begin
+    ranges_behind <= !newest_found || newest_ahead == '0 || newest_ahead > SEQ_W'(WINDOW);
+    ranges_at_expected <= newest_ahead == SEQ_W'(1);
+    expected_lsb <= expected[0];
+  end
+
+  assign ranges_gone = ranges_behind || ranges_at_expected && expected[0] != expected_lsb;
 
   // Drop the ranges that the cumulative ACK has passed since the scan and
   // cut the first one left at the expected number, because the scan can end
@@ -349,7 +380,6 @@ module llr_ack_ctrl
   logic [SEQ_W-1:0] open_first [NAK_CELL_RANGES];
   logic [2:0] range_drop;
   logic [2:0] open_count;
-  logic ranges_gone;
   logic [NAK_CELL_RANGES*CC_RANGE_W-1:0] open_ranges;
 
   for (genvar k = 0; k < NAK_CELL_RANGES; k++) begin : g_range_open
@@ -367,7 +397,6 @@ module llr_ack_ctrl
   end
 
   assign open_count = scan_count - range_drop;
-  assign ranges_gone = selective && open_count == 3'd0 && missing;
 
   // open ranges in cell order, unused ones zero
   for (genvar k = 0; k < NAK_CELL_RANGES; k++) begin : g_cell_range
@@ -378,16 +407,29 @@ module llr_ack_ctrl
   end
 
   // NAK requests, consumed by the cell that carries them
+  // In selective mode a bad flit or the NAK timer adds no range, so a NAK
+  // that is pending, or loaded and not yet taken, answers it. A NAK whose
+  // ranges have all arrived is dropped, but a scan cut at four ranges runs
+  // again.
   always_ff @(posedge clk_link) begin
     if (rst_link || !up) begin
       nak_pending <= 1'b0;
       nak_again <= 1'b0;
-    end else if (take_cell && nak_in_cell) begin
-      nak_pending <= nak_again || nak_event || nak_fire || ranges_gone;
-      nak_again <= 1'b0;
+      nak_unsent <= 1'b0;
     end else begin
-      nak_pending <= nak_pending || nak_event || nak_fire;
-      nak_again <= nak_again || (scan_busy || scan_done) && (nak_event || nak_fire);
+      if (take_cell) begin
+        nak_unsent <= nak_in_cell && selective;
+      end else if (ctl_taken) begin
+        nak_unsent <= 1'b0;
+      end
+      if (take_cell && nak_in_cell || nak_drop) begin
+        nak_pending <= nak_again || range_event || !selective && (nak_event || nak_fire)
+                       || nak_drop && scan_count == 3'(NAK_CELL_RANGES);
+        nak_again <= 1'b0;
+      end else begin
+        nak_pending <= nak_pending || range_event || (nak_event || nak_fire) && !nak_unsent;
+        nak_again <= nak_again || nak_pending && range_event;
+      end
     end
   end
 
