@@ -354,9 +354,7 @@ only on edges that are not ``clk_rb`` edges (enable ``~link_rb_end``) and
 holds for four cycles. A register that changed on a shared edge would be
 captured there in a zero-delay netlist simulation but only one ``clk_sw``
 cycle later in RTL simulation and in silicon, where the divided clocks
-come from the ``clk_link`` tree, and this rule keeps the three in agreement. A
-one-cycle ``clk_sw`` pulse read by ``clk_link`` logic spans two
-``clk_link`` cycles and is counted once, when ``link_sw_end`` is high.
+come from the ``clk_link`` tree, and this rule keeps the three in agreement.
 Captures from ``clk_sw`` or ``clk_rb`` into ``clk_link`` need no such
 rule. A multicycle path is used only
 where an enable qualifies the capture and a testbench assertion shows it.
@@ -945,7 +943,7 @@ A control cell is wanted in any of these cases:
 
 In INIT a cell is wanted in every slot, and one more is wanted right after
 the transition to UP. The timers count slots. The ACK timer runs while the
-ACK or a credit count differs from the last cell sent and restarts with
+ACK or a credit count differs from that in the last cell and restarts with
 every cell. The NAK timer runs while a NAK is outstanding and restarts when
 it fires or a cell carries the NAK. The refresh timer restarts with every
 cell, so it fires after ``REFRESH_TIMER`` slots without one. A timer fires

@@ -25,7 +25,6 @@ module llr_ack_ctrl
   output logic deliver,
 
   input  logic [NUM_VC-1:0][CREDIT_W-1:0] ig_credit_count,
-  input  logic ig_credit_seen,
 
   output logic link_up,
   output logic link_up_sw,
@@ -252,11 +251,8 @@ module llr_ack_ctrl
       end else if (slot_end && refresh_slots != '1) begin
         refresh_slots <= refresh_slots + TIMER_W'(1);
       end
-      if (take_cell) begin
-        credit_changed <= 1'b0;
-      end else if (ig_credit_seen && link_sw_end) begin
-        credit_changed <= 1'b1;
-      end
+      // The compare still sees the previous cell's counts in the load cycle.
+      credit_changed <= !take_cell && ig_credit_count != ctl_cell.credits;
     end
   end
 

@@ -135,7 +135,9 @@ module usakos_llr
   logic deliver;
   logic store_drop;
   logic [NUM_VC-1:0][CREDIT_W-1:0] ig_credit_count;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic ig_credit_seen;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign scan_out = '0;
 
@@ -386,7 +388,6 @@ module usakos_llr
     .store_drop(store_drop),
     .deliver(deliver),
     .ig_credit_count(ig_credit_count),
-    .ig_credit_seen(ig_credit_seen),
     .link_up(link_up),
     .link_up_sw(link_up_sw),
     .link_restart(link_restart),
