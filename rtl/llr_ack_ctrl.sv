@@ -561,14 +561,16 @@ module llr_ack_ctrl
     event_now = '0;
     event_now.rx_data_flit = deliver;
     event_now.rx_ctrl_cell = good_ctrl;
-    event_now.rx_crc_error = verdict_valid && verdict_crc_error;
-    event_now.rx_fec_error = verdict_valid && verdict_fec_error;
+    event_now.rx_crc_error = {1'b0, verdict_valid && verdict_crc_error};
+    event_now.rx_fec_error = {1'b0, verdict_valid && verdict_fec_error};
     event_now.rx_seq_error = seq_error;
     event_now.rx_drop = good_data && store_drop;
     event_now.nak_sent = ctl_taken && ctl_cell.nak_count != 3'd0;
     event_now.link_restart = go_init;
   end
 
+  // Add the CRC and FEC counts of the two clk_link cycles. Every other event
+  // comes at most once in a clk_sw cycle.
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
       event_pending <= '0;
@@ -576,6 +578,8 @@ module llr_ack_ctrl
     end else if (load_edge) begin
       event_pending <= '0;
       events <= event_pending | event_now;
+      events.rx_crc_error <= event_pending.rx_crc_error + event_now.rx_crc_error;
+      events.rx_fec_error <= event_pending.rx_fec_error + event_now.rx_fec_error;
     end else begin
       event_pending <= event_pending | event_now;
     end

@@ -88,7 +88,7 @@ module llr_apb_regs
   logic [4:0] irq_enable;
   logic [4:0] irq_set;
   logic irq_pending;
-  logic [COUNTERS-1:0] event_count;
+  logic [COUNTERS-1:0][1:0] event_count;
   logic [31:0] counter [COUNTERS];
   logic ctrl_enable;
   logic ctrl_selective;
@@ -347,22 +347,28 @@ module llr_apb_regs
   end
 
   // count events in register order
-  assign event_count = {events.link_restart, events.eg_format_error, events.replay_timeout,
-                        events.nak_received, events.nak_sent, events.rx_drop,
-                        events.rx_seq_error, events.rx_fec_error, events.rx_crc_error,
-                        events.rx_ctrl_cell, events.rx_data_flit, events.tx_ctrl_cell,
-                        events.tx_replay_flit, events.tx_data_flit};
+  assign event_count = {{1'b0, events.link_restart}, {1'b0, events.eg_format_error},
+                        {1'b0, events.replay_timeout}, {1'b0, events.nak_received},
+                        {1'b0, events.nak_sent}, {1'b0, events.rx_drop},
+                        {1'b0, events.rx_seq_error}, events.rx_fec_error, events.rx_crc_error,
+                        {1'b0, events.rx_ctrl_cell}, {1'b0, events.rx_data_flit},
+                        {1'b0, events.tx_ctrl_cell}, {1'b0, events.tx_replay_flit},
+                        {1'b0, events.tx_data_flit}};
 
   // Clear a counter on any write to it. The write wins over an increment in
   // the same cycle, which is lost.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic [32:0] sum;
+
+    assign sum = {1'b0, counter[i]} + 33'(event_count[i]);
+
     always_ff @(posedge clk_sw) begin
       if (rst_sw) begin
         counter[i] <= '0;
       end else if (write_strobe && request_index == INDEX_COUNTER + 6'(i)) begin
         counter[i] <= '0;
-      end else if (event_count[i] && counter[i] != '1) begin
-        counter[i] <= counter[i] + 32'd1;
+      end else if (event_count[i] != 2'd0) begin
+        counter[i] <= sum[31:0] | {32{sum[32]}};
       end
     end
   end

@@ -59,8 +59,9 @@ package llr_pkg;
     logic tx_ctrl_cell;
     logic rx_data_flit;
     logic rx_ctrl_cell;
-    logic rx_crc_error;
-    logic rx_fec_error;
+    // two bad flits can be judged in one clk_sw cycle, so these carry a count
+    logic [1:0] rx_crc_error;
+    logic [1:0] rx_fec_error;
     logic rx_seq_error;
     logic rx_drop;
     logic nak_sent;
