@@ -356,9 +356,7 @@ only on edges that are not ``clk_rb`` edges (enable ``~link_rb_end``) and
 holds for four cycles. A register that changed on a shared edge would be
 captured there in a zero-delay netlist simulation but only one ``clk_sw``
 cycle later in RTL simulation and in silicon, where the divided clocks
-come from the ``clk_link`` tree, and this rule keeps the three in agreement. A
-one-cycle ``clk_sw`` pulse read by ``clk_link`` logic spans two
-``clk_link`` cycles and is counted once, when ``link_sw_end`` is high.
+come from the ``clk_link`` tree, and this rule keeps the three in agreement.
 Captures from ``clk_sw`` or ``clk_rb`` into ``clk_link`` need no such
 rule. A multicycle path is used only
 where an enable qualifies the capture and a testbench assertion shows it.
@@ -960,16 +958,27 @@ A control cell is wanted in any of these cases:
 
 In INIT a cell is wanted in every slot, and one more is wanted right after
 the transition to UP. The timers count slots. The ACK timer runs while the
-ACK or a credit count differs from the last cell sent and restarts with
+ACK or a credit count differs from that in the last cell and restarts with
 every cell. The NAK timer runs while a NAK is outstanding and restarts when
 it fires or a cell carries the NAK. The refresh timer restarts with every
 cell, so it fires after ``REFRESH_TIMER`` slots without one. A timer fires
 when its count reaches its register value, so a value of 0 fires it without
-waiting a slot. A cell carries NAK ranges only while a NAK is pending, and
-loading the cell clears the trigger, the pending NAK and the coalescing
-count. Because the content is loaded when the cell becomes wanted (see
-Transmit path), its ACK and credit counts can be up to two slots old at the
-decision that sends it.
+waiting a slot.
+
+The content of a cell is loaded when the cell becomes wanted, not when the
+gearbox takes it, and the load clears the trigger, the pending NAK and the
+coalescing count. Its ACK and credit counts can therefore be up to two
+slots old at the decision that sends it (see Transmit path). A cell carries
+NAK ranges only while a NAK is pending, and in selective mode only once the
+scan of the received map has ended. A cell loaded while the scan runs
+therefore carries none and leaves the NAK pending. In selective mode a bad
+flit or an expiry of the NAK timer adds no range, so a NAK already pending,
+or a loaded NAK cell that the gearbox has not yet taken, answers it. Every
+other trigger that arrives after a cell is loaded and before it is sent is
+answered by the next cell, and so is a new missing range or a flit dropped
+for a full store once the scan has begun. A NAK whose ranges have all been
+received before its cell is loaded is dropped without a cell, unless its
+scan stopped at four ranges, in which case the map is scanned again.
 
 Merge
 ~~~~~
