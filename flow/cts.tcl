@@ -288,8 +288,8 @@ foreach inst [$block getInsts] {
 # Return the mean late arrival, in ps, at the register clock pins of a
 # clock. The estimate is made again first, so that new and swapped cells
 # count.
-proc cts_mean_arrival {clock} {
-  estimate_parasitics -placement
+proc cts_mean_arrival {clock {source placement}} {
+  estimate_parasitics -$source
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
@@ -298,6 +298,56 @@ proc cts_mean_arrival {clock} {
   }
   return [expr {$count ? $sum / $count : 0.0}]
 }
+
+# Route every tree net above the leaf drivers (buffers and inverters as its
+# only loads) at twice the width and spacing on M4 to M7. On the global
+# route of r16's tree, the trunk from the entry buffer alone took 53 ps of
+# wire with 162 ps of slew at the root buffer at SS, and the nets to the
+# leaf buffers 32 ps with 99 ps. Widened, the latest register came 50 ps
+# earlier there (396.1 to 346.2 ps late arrival).
+create_ndr -name clock_wide -width {M4:M7 *2} -spacing {M4:M7 *2}
+set wide 0
+set nets [list $mux(link) $mux(pclk)]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    set loads 0
+    set tree_loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        incr tree_loads
+        set net_out [[$inst findITerm Y] getNet]
+        if {$net_out ne "NULL"} {
+          lappend next $net_out
+        }
+      }
+    }
+    if {$loads && $loads == $tree_loads} {
+      assign_ndr -ndr clock_wide -net [$net getName]
+      incr wide
+    }
+  }
+  set nets [lsort -unique $next]
+}
+puts "cts: $wide upper tree nets at twice the width and spacing"
+
+# Measure on a global route how much the wide nets take off the mean
+# arrival of clk_link and of pclk, which the placement estimate cannot see.
+# The clk_link tree gains more, and the pclk tree is matched to clk_link
+# below with that difference, so that the two stay level once routed.
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7
+set_routing_layers -clock M4-M7
+global_route
+foreach clock {clk_link pclk} {
+  set wide_gain($clock) [expr {[cts_mean_arrival $clock global_routing] - [cts_mean_arrival $clock]}]
+  puts [format "cts: %s mean arrival %+.1f ps on the global route against the placement estimate" \
+    $clock $wide_gain($clock)]
+}
+set pclk_offset [expr {$wide_gain(clk_link) - $wide_gain(pclk)}]
 
 
 foreach clock {clk_link clk_sw clk_rb} {
@@ -309,7 +359,7 @@ foreach clock {clk_link clk_sw clk_rb} {
 # the pclk registers, about 220 ps ahead of the others, missed hold on up
 # to 528 paths into the other trees and at apb_irq.
 set tolerance 10.0
-set link_mean [cts_mean_arrival clk_link]
+set link_mean [expr {[cts_mean_arrival clk_link] + $pclk_offset}]
 set mean [cts_mean_arrival pclk]
 set start $mean
 set added 0
@@ -326,7 +376,7 @@ while {$mean < $link_mean - $tolerance && $added < 16} {
   incr added
   set mean [cts_mean_arrival pclk]
 }
-puts [format "cts: pclk mean arrival %.1f ps, was %.1f, %d delay buffers" $mean $start $added]
+puts [format "cts: pclk mean arrival %.1f ps, was %.1f, aimed at %.1f, %d delay buffers" $mean $start $link_mean $added]
 
 # Delay the early leaves of the tree towards the latest tenth of its
 # registers, in two passes towards the first pass's aim. The gate copies
