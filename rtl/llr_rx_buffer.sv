@@ -15,10 +15,8 @@ module llr_rx_buffer
   input  logic beat_valid,
   input  logic [2:0] beat_index,
   input  logic beat_last,
-  input  logic beat_abort,
   input  logic [LINK_W-1:0] beat_data,
 
-  input  logic verdict_valid,
   input  logic [VC_W-1:0] verdict_vc,
   input  logic deliver,
   output logic store_drop,
@@ -35,7 +33,6 @@ module llr_rx_buffer
   input  logic [VC_W-1:0] xb_ig_credit_vc,
 
   output logic [NUM_VC-1:0][CREDIT_W-1:0] ig_credit_count,
-  output logic ig_credit_seen,
   output events_t events
 );
 
@@ -70,12 +67,14 @@ module llr_rx_buffer
   end
 
   // writer
+  // Only a kept flit moves the write place on, at its verdict, so a flit that
+  // is dropped, short, bad or discarded leaves its place to the next one.
+  // Beats 0 and 1 wait in the first and second beat registers and go into
+  // part 0 with beat 2, by which time the flit before has its verdict.
   logic write_lap;
   logic [1:0] write_slot;
-  logic claimed;
+  logic data_flit;
   logic dropped;
-  logic start_lap;
-  logic [1:0] start_slot;
   logic [1:0] entry;
   logic [4:0] target;
   logic [4:0] read_position;
@@ -83,9 +82,10 @@ module llr_rx_buffer
   logic entry_free;
   logic start;
   logic data_type;
-  logic claim;
+  logic check;
   logic drop_now;
   logic write_now;
+  logic kept;
   logic [1:0] next_slot;
   logic next_lap;
 
@@ -102,41 +102,66 @@ module llr_rx_buffer
     end
   end
 
-  // A flit cut short by an early sof still owns its slot.
-  assign start_lap = beat_abort && claimed ? next_lap : write_lap;
-  assign start_slot = beat_abort && claimed ? next_slot : write_slot;
-
-  // check the entry against the read position
-  assign target = ring_index(start_lap, start_slot, entry);
+  // check each part against the read position as its first beat arrives
+  // Part 1 is checked for parts 0 and 1 together, since the reader frees
+  // parts in order.
+  assign target = ring_index(write_lap, write_slot, entry);
   assign read_position = ring_index(read_lap_link, read_slot_link, read_entry_link);
   assign distance = {1'b0, target} - {1'b0, read_position} + (target < read_position ? 6'd24 : 6'd0);
   assign entry_free = distance < 6'd12;
 
-  assign claim = start && data_type && entry_free;
-  assign drop_now = beat_valid && !beat_index[0] && (start ? data_type && !entry_free : claimed && !dropped && !entry_free);
-  assign write_now = beat_valid && (start ? claim : claimed && !dropped && !drop_now);
+  assign check = beat_valid && data_flit && !dropped && entry != 2'd0 && !beat_index[0];
+  assign drop_now = check && !entry_free;
+  assign write_now = beat_valid && data_flit && !dropped && entry != 2'd0 && !drop_now;
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link) begin
+      data_flit <= 1'b0;
+      dropped <= 1'b0;
+    end else if (start) begin
+      data_flit <= data_type;
+      dropped <= 1'b0;
+    end else if (drop_now) begin
+      dropped <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
       write_lap <= 1'b0;
       write_slot <= 2'd0;
-      claimed <= 1'b0;
-      dropped <= 1'b0;
-    end else if (beat_valid) begin
-      if (start) begin
-        claimed <= claim;
-        dropped <= drop_now;
-        write_lap <= start_lap;
-        write_slot <= start_slot;
-      end else begin
-        dropped <= dropped || drop_now;
-      end
-      if (beat_last && claimed) begin
-        write_lap <= next_lap;
-        write_slot <= next_slot;
-        claimed <= 1'b0;
-      end
+    end else if (kept) begin
+      write_lap <= next_lap;
+      write_slot <= next_slot;
     end
+  end
+
+  // hold beats 0 and 1
+  logic first_clock;
+  logic second_clock;
+  logic [LINK_W-1:HEADER_W] first_beat;
+  logic [LINK_W-1:0] second_beat;
+
+  llr_icg first_gate (
+    .clk(clk_link),
+    .enable(start && data_type),
+    .test_enable(scan_en),
+    .gated_clk(first_clock)
+  );
+
+  llr_icg second_gate (
+    .clk(clk_link),
+    .enable(beat_valid && beat_index == 3'd1 && data_flit),
+    .test_enable(scan_en),
+    .gated_clk(second_clock)
+  );
+
+  always_ff @(posedge first_clock) begin
+    first_beat <= beat_data[LINK_W-1:HEADER_W];
+  end
+
+  always_ff @(posedge second_clock) begin
+    second_beat <= beat_data;
   end
 
   // store, written per 256-bit half and read per 512-bit entry
@@ -152,7 +177,11 @@ module llr_rx_buffer
       logic [LINK_W-1:0] high_half;
 
       for (genvar h = 0; h < 2; h++) begin : g_half
-        assign write_half[h] = write_now && start_slot == 2'(s) && entry == 2'(e) && beat_index[0] == 1'(h);
+        if (e == 0) begin : g_held
+          assign write_half[h] = write_now && write_slot == 2'(s) && beat_index == 3'd2;
+        end else begin : g_direct
+          assign write_half[h] = write_now && write_slot == 2'(s) && entry == 2'(e) && beat_index[0] == 1'(h);
+        end
       end
 
       // header and CRC fields are never stored, so they leave as zero
@@ -168,7 +197,7 @@ module llr_rx_buffer
         );
 
         always_ff @(posedge bank_clock) begin
-          bank <= beat_data[LINK_W-1:HEADER_W];
+          bank <= first_beat;
         end
 
         assign low_half = {bank, {HEADER_W{1'b0}}};
@@ -218,7 +247,7 @@ module llr_rx_buffer
         );
 
         always_ff @(posedge bank_clock) begin
-          bank <= beat_data;
+          bank <= e == 0 ? second_beat : beat_data;
         end
 
         assign high_half = bank;
@@ -228,65 +257,43 @@ module llr_rx_buffer
     end
   end
 
-  // close pipeline, aligned with the verdict two cycles after the close
-  logic close_now;
-  logic close_dropped;
-  logic [1:0] pipe_valid;
-  logic [1:0] pipe_claimed;
+  // close pipeline, aligned with the verdict two cycles after the last beat
+  logic [1:0] pipe_whole;
   logic [1:0] pipe_dropped;
-  logic [1:0] pipe_slot_first;
-  logic [1:0] pipe_slot;
-
-  assign close_now = beat_last || beat_abort;
-  assign close_dropped = beat_last ? dropped || drop_now : dropped;
 
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
-      pipe_valid <= '0;
-      pipe_claimed <= '0;
+      pipe_whole <= '0;
       pipe_dropped <= '0;
     end else begin
-      pipe_valid <= {pipe_valid[0], close_now};
-      pipe_claimed <= {pipe_claimed[0], close_now && claimed};
-      pipe_dropped <= {pipe_dropped[0], close_now && close_dropped};
+      pipe_whole <= {pipe_whole[0], beat_last && data_flit && !dropped};
+      pipe_dropped <= {pipe_dropped[0], beat_last && dropped};
     end
   end
 
-  always_ff @(posedge clk_link) begin
-    pipe_slot_first <= write_slot;
-    pipe_slot <= pipe_slot_first;
-  end
-
   assign store_drop = pipe_dropped[1];
+  assign kept = pipe_whole[1] && deliver;
 
-  // slot descriptors, one toggle per verdict
+  // slot descriptors, one toggle per kept flit
   // clk_sw logic reads them, so they load only on edges that are not clk_sw
-  // edges; a verdict in a link_sw_end cycle waits one cycle in the hold.
-  logic verdict_now;
-  logic verdict_deliver;
+  // edges; a flit kept in a link_sw_end cycle waits one cycle in the hold.
   logic hold_valid;
   logic [1:0] hold_slot;
-  logic hold_deliver;
   logic [VC_W-1:0] hold_vc;
   logic [SLOTS-1:0] verdict_toggle;
-  logic [SLOTS-1:0] slot_deliver;
   logic [VC_W-1:0] slot_vc [SLOTS];
-
-  assign verdict_now = pipe_valid[1] && pipe_claimed[1];
-  assign verdict_deliver = verdict_valid && deliver && !pipe_dropped[1];
 
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
       hold_valid <= 1'b0;
     end else begin
-      hold_valid <= verdict_now && link_sw_end;
+      hold_valid <= kept && link_sw_end;
     end
   end
 
   always_ff @(posedge clk_link) begin
-    if (verdict_now && link_sw_end) begin
-      hold_slot <= pipe_slot;
-      hold_deliver <= verdict_deliver;
+    if (kept && link_sw_end) begin
+      hold_slot <= write_slot;
       hold_vc <= verdict_vc;
     end
   end
@@ -295,16 +302,14 @@ module llr_rx_buffer
     logic direct;
     logic held;
 
-    assign direct = verdict_now && !link_sw_end && pipe_slot == 2'(s);
+    assign direct = kept && !link_sw_end && write_slot == 2'(s);
     assign held = hold_valid && hold_slot == 2'(s);
 
     always_ff @(posedge clk_link) begin
       if (rst_link) begin
         verdict_toggle[s] <= 1'b0;
-        slot_deliver[s] <= 1'b0;
       end else if (direct || held) begin
         verdict_toggle[s] <= !verdict_toggle[s];
-        slot_deliver[s] <= held ? hold_deliver : verdict_deliver;
       end
     end
 
@@ -320,16 +325,13 @@ module llr_rx_buffer
 
   // descriptors seen from the clk_sw side
   logic [SLOTS-1:0] toggle_sw;
-  logic [SLOTS-1:0] deliver_sw;
   logic [VC_W-1:0] vc_sw [SLOTS];
 
   always_ff @(posedge clk_sw) begin
     if (rst_sw) begin
       toggle_sw <= '0;
-      deliver_sw <= '0;
     end else begin
       toggle_sw <= verdict_toggle;
-      deliver_sw <= slot_deliver;
     end
   end
 
@@ -353,14 +355,13 @@ module llr_rx_buffer
 
   assign available = toggle_sw[read_slot_sw] != read_toggle[read_slot_sw];
   assign active = read_entry_sw != 2'd0;
-  assign push = link_up_sw && !skid_valid && (active || available && deliver_sw[read_slot_sw]);
+  assign push = link_up_sw && !skid_valid && (active || available);
   assign push_vc = active ? read_vc : vc_sw[read_slot_sw];
   assign push_last = read_entry_sw == 2'd3;
   assign push_data = entry_word[{read_slot_sw, read_entry_sw}];
 
-  // leave a slot after its last beat, on a discard, or when flushing
-  assign advance = push && push_last || !active && available && (!link_up_sw || !deliver_sw[read_slot_sw])
-                   || active && !link_up_sw;
+  // leave a slot after its last beat, or when flushing
+  assign advance = push && push_last || !link_up_sw && (active || available);
 
   always_ff @(posedge clk_sw) begin
     if (rst_sw) begin
@@ -499,14 +500,6 @@ module llr_rx_buffer
   end
 
   assign credit_count = credit_valid && link_up_pin_last;
-
-  always_ff @(posedge clk_sw) begin
-    if (rst_sw || !link_up_pin) begin
-      ig_credit_seen <= 1'b0;
-    end else begin
-      ig_credit_seen <= credit_count;
-    end
-  end
 
   for (genvar v = 0; v < NUM_VC; v++) begin : g_credit
     logic [CREDIT_W-1:0] count;

@@ -15,7 +15,6 @@ module llr_rx_link
   output logic beat_valid,
   output logic [2:0] beat_index,
   output logic beat_last,
-  output logic beat_abort,
   output logic [LINK_W-1:0] beat_data,
 
   output logic verdict_valid,
@@ -109,6 +108,7 @@ module llr_rx_link
   logic extra;
   logic first_extra;
   logic start;
+  logic beat_abort;
 
   assign index = in_sof ? 3'd0 : next_index;
   assign extra = in_valid && !in_sof && complete;

@@ -123,7 +123,6 @@ module usakos_llr
   logic rx_beat_valid;
   logic [2:0] rx_beat_index;
   logic rx_beat_last;
-  logic rx_beat_abort;
   logic [LINK_W-1:0] rx_beat_data;
   logic verdict_valid;
   logic verdict_good;
@@ -136,9 +135,6 @@ module usakos_llr
   logic deliver;
   logic store_drop;
   logic [NUM_VC-1:0][CREDIT_W-1:0] ig_credit_count;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic ig_credit_seen;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   assign scan_out = '0;
 
@@ -329,7 +325,6 @@ module usakos_llr
     .beat_valid(rx_beat_valid),
     .beat_index(rx_beat_index),
     .beat_last(rx_beat_last),
-    .beat_abort(rx_beat_abort),
     .beat_data(rx_beat_data),
     .verdict_valid(verdict_valid),
     .verdict_good(verdict_good),
@@ -354,9 +349,7 @@ module usakos_llr
     .beat_valid(rx_beat_valid),
     .beat_index(rx_beat_index),
     .beat_last(rx_beat_last),
-    .beat_abort(rx_beat_abort),
     .beat_data(rx_beat_data),
-    .verdict_valid(verdict_valid),
     .verdict_vc(verdict_vc),
     .deliver(deliver),
     .store_drop(store_drop),
@@ -369,7 +362,6 @@ module usakos_llr
     .xb_ig_credit_valid(xb_ig_credit_valid),
     .xb_ig_credit_vc(xb_ig_credit_vc),
     .ig_credit_count(ig_credit_count),
-    .ig_credit_seen(ig_credit_seen),
     .events(rx_buffer_events)
   );
 
