@@ -1464,15 +1464,20 @@ the mux output in SLVT buffers down to the gate copies and the ungated
 ``clk_link`` registers, with an x24 entry buffer at the mux. Every register
 is therefore one cell below the tree's last buffer level, a gate copy or a
 leaf buffer, and the three link clocks share every level above the copies.
-Delay buffers in front of the early leaf drivers bring the registers to
-within about 60 ps of the latest tenth. The ``pclk`` tree is delayed to the
-mean arrival of ``clk_link``. In ``func`` its timing is free, since
+Every tree net above the leaf drivers is routed at twice the width and
+spacing on M4 to M7, which halves the resistance of the trunk and of the
+long nets to the leaf buffers. Delay buffers in front of the early leaf
+drivers bring the registers to within about 60 ps of the latest tenth. The
+``pclk`` tree is delayed to the mean arrival of ``clk_link``, measured on a
+global route, because the placement estimate does not see the wide nets and
+they take more off the ``clk_link`` tree. In ``func`` its timing is free, since
 ``pclk`` is asynchronous, but in shift every tree runs on ``scan_clk`` and
 an early ``pclk`` tree gives hold misses into the others.
 
 Insertion is measured from the ``clk_link`` pin to each register's clock
-pin, midway between the early and the late arrival, which at SS lies about
-30 ps below the late arrival with 5% OCV. For the divided clocks it
+pin as the late arrival at SS with 5% OCV, the condition of the limits.
+Skew within a domain and at the crossings is taken from the latency midway
+between the early and the late arrival. For the divided clocks insertion
 includes the gate copy, which replaces the former divider, its
 clock-to-output and its scan mux. The latest path is budgeted stage by
 stage in late arrival at SS, on placement parasitics with clock wires on
