@@ -1134,8 +1134,16 @@ beat in flight.
 Store allowance
 ~~~~~~~~~~~~~~~
 
-The table follows flit *k*, whose beat 0 is written into the store at cycle
-0, and flit *k* + 3, which arrives three slots later at the full rate. *V*
+The store has three places, and they are taken in turn by the flits that
+the store keeps, so a kept flit reuses the place of the third kept flit
+before it. A data flit that is dropped, short, bad or discarded leaves its
+place to the next flit. Beats 0 and 1 of a data flit wait in two registers
+and are written into part 0 with beat 2, because the verdict of the flit
+before is known only then.
+
+The table follows flit *k*, whose beat 0 reaches the store at cycle
+0, and flit *k* + 3, the third kept flit after it, which arrives three
+slots later at the full rate. *V*
 is the verdict latency after the last beat and *H* the hop from the verdict
 to the first ingress beat at the east pins, both in ``clk_link`` cycles.
 The plan allows *V* = 3 and *H* up to 6.
@@ -1151,15 +1159,15 @@ The plan allows *V* = 3 and *H* up to 6.
    * - flit *k* ingress beat *m* leaves, with ``xb_ig_ready`` high
      - 7 + *V* + *H* + 2 *m*
    * - flit *k* + 3 writes the two link beats that reuse part *m*
-     - 24 + 2 *m*
+     - 24 + 2 *m*, and 26 for part 0
 
-Part *m* is free for flit *k* + 3 with a slack of 17 - *V* - *H* cycles,
-which is at least 8 ``clk_link`` cycles. The store therefore absorbs four
-``clk_sw`` cycles of ``xb_ig_ready`` low while data flits arrive at the full
-rate. Every received slot that delivers nothing (a control cell, an idle
-slot, a discarded flit) gives back four more. A flit that still finds its
-part of the store in use is dropped whole, counted in ``RX_DROPS`` and
-handled as missing.
+Part *m* is free for flit *k* + 3 with a slack of 17 - *V* - *H* cycles
+(two more for part 0), which is at least 8 ``clk_link`` cycles. The store
+therefore absorbs four ``clk_sw`` cycles of ``xb_ig_ready`` low while data
+flits arrive at the full rate. Every received slot that delivers nothing (a
+control cell, an idle slot, a bad or discarded data flit) gives back four
+more. A flit that still finds its part of the store in use is dropped
+whole, counted in ``RX_DROPS`` and handled as missing.
 
 Throughput
 ----------
