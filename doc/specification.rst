@@ -1488,8 +1488,9 @@ Skew within a domain and at the crossings is taken from the latency midway
 between the early and the late arrival. For the divided clocks insertion
 includes the gate copy, which replaces the former divider, its
 clock-to-output and its scan mux. The latest path is budgeted stage by
-stage in late arrival at SS, on placement parasitics with clock wires on
-M5, against the figures of r16's tree stage:
+stage in late arrival at SS, on the tree stage's global route, whose
+estimate counts the wide nets, against the figures of r17's tree stage
+(latest ``clk_sw`` register, which has no delay buffer):
 
 .. list-table::
    :header-rows: 1
@@ -1497,48 +1498,47 @@ M5, against the figures of r16's tree stage:
 
    * - Stage
      - Budget
-     - r16 tree stage
+     - r17 tree stage
      - Running total
    * - ``clk_link`` pin and scan mux (AO22) driving the entry buffer
      - 35 ps
-     - 32.5 ps
-     - 32.5 ps
+     - 32.9 ps
+     - 32.9 ps
    * - entry buffer beside the mux
      - 30 ps
-     - 29.5 ps
-     - 62.0 ps
-   * - trunk from the north edge to the tree's root buffer
-     - 95 ps
-     - 94.7 ps
-     - 156.7 ps
-   * - three tree levels, SLVT x12 and x24 buffers with their wires
+     - 29.8 ps
+     - 62.7 ps
+   * - wide trunk from the north edge and the tree's root buffer
+     - 75 ps
+     - 69.1 ps
+     - 131.8 ps
+   * - three tree levels, SLVT x12 and x24 buffers with their wide nets
      - 115 ps
      - 112.2 ps
-     - 268.9 ps
-   * - leaf buffer, six gate copies within 30 um
-     - 72 ps
-     - 75.5 ps
-     - 344.4 ps
+     - 244.0 ps
+   * - wide net to the leaf buffer and the leaf buffer, six gate copies
+       within 30 um
+     - 65 ps
+     - 63.2 ps
+     - 307.2 ps
    * - gate copy (SLVT x8) and its leaf net
-     - 33 ps
-     - 33.2 ps
-     - 377.6 ps
-   * - total, late arrival
-     - 380 ps
-     - 377.6 ps
-     -
-   * - total, midway latency as judged
-     - 350 ps
-     - 348.2 ps
+     - 40 ps
+     - 38.4 ps
+     - 345.6 ps
+   * - total, late arrival on the global route
+     - 360 ps
+     - 345.6 ps
      -
 
-Routing took r15's latest register 14 ps below its figure after the tree
-and hold stages (447.0 to 432.8 ps), so the routed figure is expected at
-about 335 ps, and those 14 ps are the margin. The budget was set from r16's first tree trials. The trunk and the
-leaf stage are the long ones. Repeaters on the trunk every 60 um made it
-slower (three x24 stages of 36 ps), and the builder's default clustering of
-the gate copies, four to a leaf buffer over up to 168 um, took 86 to 102 ps
-at the leaf stage.
+On the same estimate, r16's tree (narrow nets) put its latest register at
+396.1 ps, and routing and extraction took r16 to 362.9 ps. The routed
+figure is therefore expected near 315 ps, which leaves about 35 ps to the
+limit. The trunk and the net to the leaf buffers are the long wires. At
+single width the trunk alone took 53 ps of wire with 162 ps of slew at the
+root buffer. Repeaters on the trunk every 60 um made it slower (three x24
+stages of 36 ps), and the builder's default clustering of the gate copies,
+four to a leaf buffer over up to 168 um, took 86 to 102 ps at the leaf
+stage.
 
 The limits stay 350 ps on ``clk_link`` and 420 ps on ``clk_sw`` and
 ``clk_rb``. Since the divided clocks now take ``clk_link``'s path, the
@@ -1600,14 +1600,15 @@ detailed route; it is off unless ``LLR_ECO=1`` is given.
      - Design budget
      - Limit
      - Margin
-   * - insertion, ``clk_link``, routed
-     - 336 ps
+   * - insertion, ``clk_link``, routed, late arrival
+     - 320 ps
      - 350 ps
-     - 14 ps
-   * - insertion, ``clk_sw`` and ``clk_rb``, gate copy included, routed
-     - 336 ps
+     - 30 ps
+   * - insertion, ``clk_sw`` and ``clk_rb``, gate copy included, routed,
+       late arrival
+     - 320 ps
      - 420 ps
-     - 84 ps
+     - 100 ps
    * - skew at every crossing among the link clocks, SS and FF
      - 50 ps
      - 80 ps
