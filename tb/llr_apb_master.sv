@@ -104,6 +104,7 @@ module llr_apb_master (
     if (!cut) begin
       rdata = apb_prdata;
       error = apb_pslverr;
+      if (write && !error) usakos_llr_tb.u_ref.register_written(address, wdata);
     end
     @(negedge pclk);
     accesses++;

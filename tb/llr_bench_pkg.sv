@@ -44,6 +44,11 @@ package llr_bench_pkg;
   localparam int IRQ_RX_DROP = 3;
   localparam int IRQ_EG_FORMAT = 4;
 
+  // flits that the link channel sends ahead of a chosen data flit
+  localparam int EXTRA_SHORT = 0;
+  localparam int EXTRA_BAD = 1;
+  localparam int EXTRA_COPY = 2;
+
   // payload tag, in bits the link fields never use
   localparam int TAG_LSB = 16;
   localparam int TAG_W = 32;

@@ -41,6 +41,9 @@ module llr_crossbar_model
 
   // state
   logic armed = 1'b0;
+  int reset_fall_cycle = -1;
+  logic reset_quiet_failed = 1'b0;
+  int ig_part_cycle [4];
   logic link_up = 1'b0;
   int epoch = 0;
   int tick_count = 0;
@@ -163,6 +166,7 @@ module llr_crossbar_model
     end
     else if (xb_ig_vc !== ig_cur_vc) usakos_llr_tb.fail($sformatf("ingress: VC changed inside a flit (%0d then %0d)", ig_cur_vc, xb_ig_vc));
     ig_cur_flit[512 * ig_beat +: 512] = xb_ig_data;
+    ig_part_cycle[ig_beat] = usakos_llr_tb.link_cycle + 2;
     ig_beats++;
     if (xb_ig_last !== (ig_beat == 3)) usakos_llr_tb.fail($sformatf("ingress: last is %b on beat %0d", xb_ig_last, ig_beat));
     if (ig_beat == 3 || xb_ig_last === 1'b1) begin
@@ -188,6 +192,18 @@ module llr_crossbar_model
     tick_count++;
     east_sample = east_outputs();
     up_now = xb_eg_link_up === 1'b1;
+
+    // check that the east handshake outputs and xb_eg_link_up are low from the
+    // clk_sw edge that registers rst_sw on
+    // rst_n falls half a clk_link cycle from any edge, so the synchronizer
+    // shows it after edge 2 and rst_sw is registered at the first clk_sw edge
+    // from edge 4 on.
+    if (reset_fall_cycle >= 0 && usakos_llr_tb.link_cycle >= reset_fall_cycle + 4 && !reset_quiet_failed
+        && (xb_eg_ready !== 1'b0 || xb_eg_credit_valid !== 1'b0 || xb_ig_valid !== 1'b0 || xb_eg_link_up !== 1'b0)) begin
+      reset_quiet_failed = 1'b1;
+      usakos_llr_tb.fail($sformatf("east: %0d clk_link edges into rst_n, past the clk_sw edge that registers rst_sw, the crossbar sees xb_eg_ready %b, xb_eg_credit_valid %b, xb_ig_valid %b, xb_eg_link_up %b",
+                                   usakos_llr_tb.link_cycle - reset_fall_cycle, xb_eg_ready, xb_eg_credit_valid, xb_ig_valid, xb_eg_link_up));
+    end
 
     // check that nothing moves while the link is down
     if (armed && !up_now) begin
@@ -283,6 +299,7 @@ module llr_crossbar_model
       ig_stall_ticks--;
     end
     else if (ig_ready_percent < 100 && $urandom_range(99) >= ig_ready_percent) ready_drive = 1'b0;
+    if (!ready_drive && link_up) usakos_llr_tb.u_ref.ig_stalled = 1'b1;
     xb_ig_ready = ready_drive;
     ig_prev_valid = xb_ig_valid === 1'b1;
     ig_prev_taken = ready_drive;
@@ -317,6 +334,18 @@ module llr_crossbar_model
     if (armed && link_up && east_outputs() !== east_sample)
       usakos_llr_tb.fail("east outputs changed between clk_sw edges, so clk_sw is not aligned with clk_sw_phase");
   endtask
+
+  // return the oldest held ingress credit at the next clk_sw edge
+  function automatic logic release_credit();
+    if (credit_queue_due.size() == 0) return 1'b0;
+    credit_queue_due[0] = tick_count;
+    return 1'b1;
+  endfunction
+
+  // return every held ingress credit from now on
+  function automatic void release_all_credits();
+    foreach (credit_queue_due[i]) credit_queue_due[i] = tick_count;
+  endfunction
 
   // wait until every offered flit has gone and every credit is back
   function automatic logic idle();

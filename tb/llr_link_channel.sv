@@ -13,6 +13,7 @@ module llr_link_channel
 );
 
   typedef struct packed {
+    logic extra;
     logic bad;
     logic valid;
     logic sof;
@@ -21,6 +22,14 @@ module llr_link_channel
   } beat_t;
 
   typedef enum int {PASS, DROP, FLIP, FEC, TRUNC, RETYPE, LONG, LATE} action_t;
+
+  // a flit sent ahead of a chosen data flit, with no idle beat between
+  typedef struct {
+    int before_seq;
+    int kind;
+    int beats;
+    logic fec;
+  } extra_t;
 
   // one-shot faults for the next flits of each kind
   int drop_data = 0;
@@ -53,6 +62,10 @@ module llr_link_channel
   logic drop_all_ctrl = 1'b0;
   logic drop_all_data = 1'b0;
   int drop_seqs [$];
+  int flip_seqs [$];
+  extra_t extras [$];
+  int watch_seq = -1;
+  int watch_cycle = -1;
   int drop_nak_cells = 0;
   int flip_credit_cells = 0;
 
@@ -69,6 +82,8 @@ module llr_link_channel
   int in_bad_bit = 0;
   logic in_busy = 1'b0;
   flit_t in_flit = '0;
+  flit_t in_copy = '0;
+  flit_t last_data_flit = '0;
 
   int out_beat = 0;
   flit_t out_flit = '0;
@@ -77,6 +92,7 @@ module llr_link_channel
   logic out_complete = 1'b0;
   logic out_late = 1'b0;
   logic out_extra = 1'b0;
+  int out_beat_cycle [8];
 
   // totals
   int dropped_data = 0;
@@ -89,6 +105,10 @@ module llr_link_channel
   int retyped = 0;
   int lengthened = 0;
   int late_extras = 0;
+  int extras_sent = 0;
+  int extras_after_idle = 0;
+  int extra_cycles [$];
+  logic last_push_valid = 1'b0;
   int flits_out = 0;
 
   initial begin
@@ -119,6 +139,12 @@ module llr_link_channel
         if (int'(beat0[9:0]) == drop_seqs[i]) begin
           drop_seqs.delete(i);
           return DROP;
+        end
+      end
+      foreach (flip_seqs[i]) begin
+        if (int'(beat0[9:0]) == flip_seqs[i]) begin
+          flip_seqs.delete(i);
+          return FLIP;
         end
       end
       if (drop_data > 0) begin
@@ -189,6 +215,49 @@ module llr_link_channel
     return PASS;
   endfunction
 
+  // send the extras listed for this data flit just ahead of its first beat
+  // A short extra repeats the header beat, so it is a data flit cut short by
+  // the next start of flit. A bad or copied extra is the data flit before.
+  // Extras wait for the first copy of their flit that the channel passes.
+  function automatic void push_extras(logic [255:0] beat0);
+    beat_t e;
+    int i;
+    if (beat0[HDR_TYPE_LSB +: 2] != TYPE_DATA) return;
+    foreach (extras[j]) if (extras[j].before_seq == int'(beat0[9:0]) && !last_push_valid) begin
+      extras_after_idle++;
+      break;
+    end
+    i = 0;
+    while (i < extras.size()) begin
+      if (extras[i].before_seq != int'(beat0[9:0])) begin
+        i++;
+        continue;
+      end
+      for (int k = 0; k < (extras[i].kind == EXTRA_SHORT ? extras[i].beats : 8); k++) begin
+        e = '0;
+        e.extra = 1'b1;
+        e.valid = 1'b1;
+        e.sof = k == 0;
+        e.fec = extras[i].fec && k == 0;
+        if (extras[i].kind == EXTRA_SHORT) e.data = k == 0 ? beat0 : {8{$urandom}};
+        else e.data = last_data_flit[256 * k +: 256];
+        if (extras[i].kind == EXTRA_BAD && k == 3) e.data[17] = ~e.data[17];
+        pipe.push_back(e);
+      end
+      extras_sent++;
+      extras.delete(i);
+    end
+  endfunction
+
+  function automatic void add_extra(int before_seq, int kind, int beats, logic fec);
+    extra_t e;
+    e.before_seq = before_seq % 1024;
+    e.kind = kind;
+    e.beats = beats;
+    e.fec = fec;
+    extras.push_back(e);
+  endfunction
+
   // take one beat from the source, once per clk_link cycle
   task automatic push(logic valid, logic sof, logic [255:0] data);
     beat_t b;
@@ -197,6 +266,7 @@ module llr_link_channel
     if (valid === 1'b1) begin
       if (sof === 1'b1) begin
         in_action = choose(data);
+        if (in_action != DROP) push_extras(data);
         in_beat = 0;
         in_busy = 1'b1;
         in_bad_beat = in_action == TRUNC ? $urandom_range(7, 1) : in_action == LONG ? $urandom_range(6) : $urandom_range(7);
@@ -247,13 +317,16 @@ module llr_link_channel
         pipe.push_back(b);
         pipe.push_back('0);
       end
+      in_copy[256 * in_beat +: 256] = data;
       in_beat++;
       if (in_beat == 8) begin
         in_busy = 1'b0;
         in_action = PASS;
+        if (in_copy[HDR_TYPE_LSB +: 2] == TYPE_DATA) last_data_flit = in_copy;
       end
     end
     pipe.push_back(b);
+    last_push_valid = valid === 1'b1;
   endtask
 
   // drive the next beat into pcs_rx
@@ -287,13 +360,16 @@ module llr_link_channel
     if (b.valid && !b.sof && out_beat == 0 && out_complete) begin
       if (out_late && !out_extra) begin
         late_extras++;
-        usakos_llr_tb.u_ref.rx_short_flit();
+        usakos_llr_tb.u_ref.rx_short_flit(1'b0);
       end
       out_extra = 1'b1;
     end
     if (b.valid && (b.sof || out_beat != 0)) begin
       if (b.sof) begin
-        if (out_beat != 0) usakos_llr_tb.u_ref.rx_short_flit();
+        if (out_beat != 0) usakos_llr_tb.u_ref.rx_short_flit(out_fec);
+        if (watch_cycle < 0 && !b.extra && b.data[HDR_TYPE_LSB +: 2] == TYPE_DATA && int'(b.data[9:0]) == watch_seq)
+          watch_cycle = usakos_llr_tb.link_cycle;
+        if (b.extra) extra_cycles.push_back(usakos_llr_tb.link_cycle);
         out_complete = 1'b0;
         out_beat = 0;
         out_flit = '0;
@@ -301,6 +377,7 @@ module llr_link_channel
         out_bad = 1'b0;
       end
       out_flit[256 * out_beat +: 256] = b.data;
+      out_beat_cycle[out_beat] = usakos_llr_tb.link_cycle;
       out_fec = out_fec | b.fec;
       out_bad = out_bad | b.bad;
       out_beat++;
@@ -310,7 +387,7 @@ module llr_link_channel
         out_late = 1'b0;
         out_extra = 1'b0;
         flits_out++;
-        if (out_bad) usakos_llr_tb.u_ref.rx_short_flit();
+        if (out_bad) usakos_llr_tb.u_ref.rx_short_flit(out_fec);
         else usakos_llr_tb.u_ref.rx_flit(out_flit, out_fec);
       end
     end

@@ -73,8 +73,36 @@ module llr_ref_model;
 
   // receiver model
   logic [9:0] rx_expected = '0;
+  logic [9:0] rx_limit = '0;
   logic rx_map [SEQ_SPACE];
   int rx_time [SEQ_SPACE];
+  logic ig_stalled = 1'b0;
+
+  // timer and coalescing settings, and the lowest of each since the last cell from an UP end
+  int cfg_ack_timer = 64;
+  int cfg_refresh_timer = 1024;
+  int cfg_coalesce_reg = 8;
+  int low_ack_timer = 64;
+  int low_refresh_timer = 1024;
+  int low_coalesce = 8;
+  int last_up_cell_cycle = -1;
+  ctrl_cell_t last_up_cell;
+  int peer_start_cycle = -1000;
+  int accepted_cycles [$];
+  int untriggered_cells = 0;
+
+  // arrivals and departures of data flits, recorded for the store check
+  logic store_watch = 1'b0;
+  int arrival_tag [$];
+  int arrival_seq [$];
+  int arrival_beat_cycle [$];
+  int departure_tag [$];
+  int departure_part_cycle [$];
+
+  // cells sent, recorded for the directed cell checks
+  logic log_cells = 1'b0;
+  int cell_log_cycle [$];
+  ctrl_cell_t cell_log [$];
 
   // delivery scoreboard
   flit_t source_flit [$];
@@ -197,7 +225,9 @@ module llr_ref_model;
   function automatic void rx_clear();
     rx_clear_cycle = now;
     rx_expected = '0;
+    rx_limit = '0;
     peer_ack = '0;
+    last_up_cell_cycle = -1;
     for (int s = 0; s < SEQ_SPACE; s++) begin
       rx_map[s] = 1'b0;
       nak_seen[s] = 1'b0;
@@ -226,6 +256,34 @@ module llr_ref_model;
     for (int v = 0; v < NUM_VC; v++) credit_init[v] = '0;
     for (int i = 0; i < NUM_COUNTERS; i++) count[i] = 0;
     nak_received_unsure = 0;
+    ig_stalled = 1'b0;
+    cfg_ack_timer = 64;
+    cfg_refresh_timer = 1024;
+    cfg_coalesce_reg = 8;
+    low_ack_timer = 64;
+    low_refresh_timer = 1024;
+    low_coalesce = 8;
+  endfunction
+
+  // follow a register write seen on the APB bus
+  function automatic void register_written(logic [11:0] address, logic [31:0] value);
+    int coalesce;
+    case (address)
+      REG_CTRL: begin
+        coalesce = value[7:4] == 0 ? 8 : int'(value[7:4]);
+        cfg_coalesce_reg = coalesce;
+        if (coalesce < low_coalesce) low_coalesce = coalesce;
+      end
+      REG_ACK_TIMER: begin
+        cfg_ack_timer = int'(value[15:0]);
+        if (cfg_ack_timer < low_ack_timer) low_ack_timer = cfg_ack_timer;
+      end
+      REG_REFRESH_TIMER: begin
+        cfg_refresh_timer = int'(value[15:0]);
+        if (cfg_refresh_timer < low_refresh_timer) low_refresh_timer = cfg_refresh_timer;
+      end
+      default: ;
+    endcase
   endfunction
 
   function automatic void set_enable(logic enable);
@@ -338,6 +396,10 @@ module llr_ref_model;
       fail($sformatf("ingress: flit 0x%08h delivered out of order in go-back mode (number %0d, %0d expected)", tag, index - epoch_first[k], order_pointer[k] - epoch_first[k]));
     if (index > last_index[k]) last_index[k] = index;
     if (trace) usakos_llr_tb.note($sformatf("ingress flit number %0d of the epoch", index - epoch_first[k]));
+    if (store_watch) begin
+      departure_tag.push_back(tag);
+      for (int m = 0; m < 4; m++) departure_part_cycle.push_back(usakos_llr_tb.u_xbar.ig_part_cycle[m]);
+    end
     source_delivered[index] = 1'b1;
     delivered_total++;
     count[CNT_RX_DATA]++;
@@ -417,6 +479,10 @@ module llr_ref_model;
     int d;
     c = read_cell(f);
     if (trace) usakos_llr_tb.note({"pcs_tx cell: ", cell_text(c)});
+    if (log_cells) begin
+      cell_log_cycle.push_back(tx_sof_cycle);
+      cell_log.push_back(c);
+    end
     tx_cells++;
     if (last_cell_cycle >= 0) cell_interval = tx_sof_cycle - last_cell_cycle;
     last_cell_cycle = tx_sof_cycle;
@@ -481,6 +547,7 @@ module llr_ref_model;
       tx_naks++;
       count[CNT_NAK_SENT]++;
     end
+    cell_trigger_check(c);
     if (ack_check_off) return;
 
     // check the ACK against what arrived
@@ -521,6 +588,35 @@ module llr_ref_model;
         end
       end
     end
+  endfunction
+
+  // check that a cell from an UP end answers a trigger
+  // The windows are wide enough for the load of a cell some slots before it
+  // leaves, so only a cell with no trigger at all fails.
+  function automatic void cell_trigger_check(ctrl_cell_t c);
+    int gap;
+    int flits;
+    logic same;
+    string what;
+    if (last_up_cell_cycle >= 0 && !ack_check_off && dut_up && c.nak_count == 0) begin
+      gap = tx_sof_cycle - last_up_cell_cycle;
+      same = c.ack_seq == last_up_cell.ack_seq && c.credits == last_up_cell.credits;
+      while (accepted_cycles.size() > 0 && accepted_cycles[0] <= last_up_cell_cycle - 32) void'(accepted_cycles.pop_front());
+      flits = 0;
+      foreach (accepted_cycles[i]) if (accepted_cycles[i] <= tx_sof_cycle - 8) flits++;
+      if (flits < low_coalesce && (same || gap < 8 * low_ack_timer - 40) && gap < 8 * low_refresh_timer - 40
+          && peer_start_cycle < last_up_cell_cycle - 32) begin
+        untriggered_cells++;
+        what = same ? "the same ACK and credit counts" : $sformatf("ACK %0d", c.ack_seq);
+        fail($sformatf("pcs_tx: control cell with %s and no NAK, %0d cycles after the last one (ACK %0d), with no trigger: %0d good flits received, ACK_TIMER %0d, REFRESH_TIMER %0d",
+                       what, gap, last_up_cell.ack_seq, flits, low_ack_timer, low_refresh_timer));
+      end
+    end
+    last_up_cell_cycle = tx_sof_cycle;
+    last_up_cell = c;
+    low_ack_timer = cfg_ack_timer;
+    low_refresh_timer = cfg_refresh_timer;
+    low_coalesce = cfg_coalesce_reg;
   endfunction
 
   function automatic void tx_data_flit(flit_t f);
@@ -621,8 +717,11 @@ module llr_ref_model;
   endfunction
 
   // a flit cut short by the next start of flit, or one beat too long, is bad
-  function automatic void rx_short_flit();
-    if (armed) count[CNT_RX_CRC]++;
+  // A flagged beat makes it an FEC error, as for a flit of eight beats.
+  function automatic void rx_short_flit(logic fec);
+    if (!armed) return;
+    if (fec) count[CNT_RX_FEC]++;
+    else count[CNT_RX_CRC]++;
   endfunction
 
   function automatic void rx_cell(flit_t f);
@@ -636,6 +735,7 @@ module llr_ref_model;
 
     // follow the link state with the epoch rules
     if (dut_up && c.init) begin
+      peer_start_cycle = now;
       if (c.epoch != mirror_peer_epoch) begin
         dut_up = 1'b0;
         dut_peer_seen = 1'b1;
@@ -718,7 +818,15 @@ module llr_ref_model;
     int d;
     s = flit_seq(f);
     if (!dut_up) return;
+    if (store_watch) begin
+      arrival_tag.push_back(int'(flit_tag(f)));
+      arrival_seq.push_back(int'(s));
+      for (int b = 0; b < 8; b++) arrival_beat_cycle.push_back(usakos_llr_tb.u_channel.out_beat_cycle[b]);
+    end
     last_rx_data_cycle = now;
+
+    // count every good flit for the coalescing trigger when some may have been dropped
+    if (drops_possible) accepted_cycles.push_back(now);
     if (trace) usakos_llr_tb.note($sformatf("pcs_rx data flit %0d", s));
     if (!rx_selective) begin
       if (s == rx_expected) begin
@@ -732,8 +840,11 @@ module llr_ref_model;
       else count[CNT_RX_SEQ]++;
       return;
     end
+    // a good flit beyond the highest one received opens a range and counts as a sequence error
     d = seq_diff(s, rx_expected);
     if (d < WINDOW && !rx_map[s]) begin
+      if (d > seq_diff(rx_limit, rx_expected)) count[CNT_RX_SEQ]++;
+      if (d >= seq_diff(rx_limit, rx_expected)) rx_limit = s + 1;
       rx_map[s] = 1'b1;
       rx_time[s] = now;
       if (window_on) window_rx_flits++;
@@ -746,8 +857,84 @@ module llr_ref_model;
     else count[CNT_RX_SEQ]++;
   endfunction
 
+  // start recording arrivals and departures for the store check
+  function automatic void store_watch_begin();
+    arrival_tag.delete();
+    arrival_seq.delete();
+    arrival_beat_cycle.delete();
+    departure_tag.delete();
+    departure_part_cycle.delete();
+    store_watch = 1'b1;
+  endfunction
+
+  // check every flit dropped for a full store against the place it reuses
+  // The store keeps flits in places taken in turn by the flits that it keeps,
+  // so a flit reuses the place of the third kept flit before it. Part m of
+  // that place is surely free once the crossbar has taken ingress beat m, so
+  // a flit dropped although every such beat was taken before its own link
+  // beat 2m reached pcs_rx had a place. In selective mode the kept flits
+  // leave in arrival order, so a flit that arrived before a kept one and
+  // never left was dropped. Returns the number of flits dropped.
+  function automatic int store_watch_end();
+    int arrivals;
+    logic kept [$];
+    int kept_order [$];
+    int last_kept;
+    int dropped;
+    int owner;
+    int slack;
+    logic free;
+    logic duplicate;
+    store_watch = 1'b0;
+    arrivals = arrival_tag.size();
+    for (int i = 0; i < arrivals; i++) kept.push_back(1'b0);
+
+    // the kept arrival of a flit is its last one before it left
+    for (int d = 0; d < departure_tag.size(); d++) begin
+      int found;
+      found = -1;
+      for (int i = 0; i < arrivals; i++)
+        if (arrival_tag[i] == departure_tag[d] && arrival_beat_cycle[8 * i + 7] < departure_part_cycle[4 * d]) found = i;
+      if (found >= 0) kept[found] = 1'b1;
+    end
+    last_kept = -1;
+    for (int i = 0; i < arrivals; i++) if (kept[i]) last_kept = i;
+
+    dropped = 0;
+    for (int i = 0; i < last_kept; i++) begin
+      if (kept[i]) begin
+        kept_order.push_back(i);
+        continue;
+      end
+      duplicate = 1'b0;
+      foreach (kept_order[j]) if (arrival_tag[kept_order[j]] == arrival_tag[i]) duplicate = 1'b1;
+      if (duplicate) continue;
+      dropped++;
+      if (kept_order.size() < 3) continue;
+      owner = kept_order[kept_order.size() - 3];
+      free = 1'b1;
+      slack = 1000;
+      for (int m = 0; m < 4; m++) begin
+        int taken;
+        taken = -1;
+        for (int d = 0; d < departure_tag.size(); d++)
+          if (departure_tag[d] == arrival_tag[owner] && departure_part_cycle[4 * d] > arrival_beat_cycle[8 * owner + 7]) begin
+            taken = departure_part_cycle[4 * d + m];
+            break;
+          end
+        if (taken < 0 || taken > arrival_beat_cycle[8 * i + 2 * m]) free = 1'b0;
+        else if (arrival_beat_cycle[8 * i + 2 * m] - taken < slack) slack = arrival_beat_cycle[8 * i + 2 * m] - taken;
+      end
+      if (free)
+        fail($sformatf("store: flit %0d dropped for a full store, although the crossbar had taken every part of flit %0d, whose place it reuses, at least %0d cycles before flit %0d reached pcs_rx",
+                       arrival_seq[i], arrival_seq[owner], slack, arrival_seq[i]));
+    end
+    return dropped;
+  endfunction
+
   // a cell must follow every coalesce_count good flits, within the issue latency
   function automatic void coalesce_check();
+    if (!drops_possible) accepted_cycles.push_back(now);
     rx_data_since_cell++;
     if (!drops_possible && !ack_check_off && rx_data_since_cell > cfg_coalesce + coalesce_slack)
       fail($sformatf("pcs_tx: no control cell after %0d good flits received, coalesce_count %0d", rx_data_since_cell, cfg_coalesce));

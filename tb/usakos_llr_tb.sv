@@ -75,6 +75,8 @@ module usakos_llr_tb;
   logic [7:0] credit_setting [NUM_VC];
   int watchdog_ns = 100000;
   logic sw_phase_shift = 1'b0;
+  logic tx_zero_check = 1'b0;
+  logic tx_zero_failed = 1'b0;
 
   usakos_llr dut (
     .clk_link (clk_link),
@@ -238,6 +240,16 @@ module usakos_llr_tb;
     end
   end
 
+  // check that pcs_tx_data is zero whenever pcs_tx_valid is low, in reset too
+  always @(negedge clk_link) begin
+    if (tx_zero_check && !tx_zero_failed && pcs_tx_valid !== 1'b1 && pcs_tx_data !== '0) begin
+      tx_zero_failed = 1'b1;
+      fail($sformatf("pcs_tx: pcs_tx_data not zero with pcs_tx_valid low, %0d clk_link cycles after rst_n fell", link_cycle - rst_fall_cycle));
+    end
+  end
+
+  always @(posedge rst_n) u_xbar.reset_fall_cycle = -1;
+
   // stop a run that hangs
   initial begin
     if ($value$plusargs("watchdog_ns=%d", watchdog_ns)) ;
@@ -334,6 +346,9 @@ module usakos_llr_tb;
     rst_n = 1'b0;
     rst_fall_cycle = link_cycle;
     u_ref.armed = 1'b0;
+    u_xbar.reset_fall_cycle = u_xbar.armed ? link_cycle : -1;
+    u_xbar.reset_quiet_failed = 1'b0;
+    tx_zero_failed = 1'b0;
     fork
       begin
         cycles(6);
@@ -344,6 +359,7 @@ module usakos_llr_tb;
         if (loopback) u_channel.drop_partial();
         u_ref.armed = 1'b1;
         u_xbar.armed = 1'b1;
+        tx_zero_check = 1'b1;
       end
     join_none
   endtask
@@ -436,8 +452,10 @@ module usakos_llr_tb;
   endtask
 
   // compare the counter registers with the bench's own counts
+  // With xb_ig_ready high since rst_n, no flit may be dropped.
   task automatic check_counters(logic [NUM_COUNTERS-1:0] exact);
     logic [31:0] value;
+    if (!u_ref.ig_stalled) exact = exact | (1 << CNT_RX_DROP) | (1 << CNT_RX_SEQ) | (1 << CNT_RX_DATA);
     for (int i = 0; i < NUM_COUNTERS; i++) begin
       reg_read(REG_COUNTERS + 12'(4 * i), value);
       if (i == CNT_NAK_RECEIVED && exact[i]) begin
@@ -563,6 +581,8 @@ module usakos_llr_tb;
     step($sformatf("%0d flits replayed, %0d NAKs applied", u_ref.tx_replays, u_ref.rx_naks_applied));
     if (u_ref.tx_replays == 0) fail("no flit was replayed");
     check_counters(EXACT_LOSSY);
+    short_pair_case();
+    short_store_case(1'b0);
   endtask
 
   // selective replay, its latency and the resume after it
@@ -596,6 +616,8 @@ module usakos_llr_tb;
     drain(8000);
     step($sformatf("%0d flits replayed, %0d NAKs applied", u_ref.tx_replays, u_ref.rx_naks_applied));
     check_counters(EXACT_LOSSY);
+    short_store_case(1'b1);
+    nak_burst_case();
   endtask
 
   // every kind of fault, both modes, crafted cells from a far end
@@ -842,6 +864,8 @@ module usakos_llr_tb;
     reg_read(REG_IRQ_STATUS, value);
     if (value[IRQ_RX_DROP] !== 1'b1) fail("IRQ_STATUS.rx_drop not set after drops");
     if (apb_irq !== 1'b1) fail("apb_irq low with rx_drop pending and enabled");
+    allowance_case();
+    drop_place_case();
   endtask
 
   // full window, replay timeout and the sequence wrap
@@ -955,6 +979,7 @@ module usakos_llr_tb;
     u_channel.drop_data = 2;
     cycles(3000);
     drain(8000);
+    ack_timer_case();
   endtask
 
   // run traffic for a while after a reset and check it drains
@@ -1098,6 +1123,7 @@ module usakos_llr_tb;
     step("scan shift, then rst_n, then traffic");
     u_ref.armed = 1'b0;
     u_xbar.armed = 1'b0;
+    tx_zero_check = 1'b0;
     @(negedge scan_clk);
     @(negedge clk_link);
     scan_mode = 1'b1;
@@ -1122,6 +1148,8 @@ module usakos_llr_tb;
     traffic_check(40);
     drain(6000);
     check_counters(EXACT_ALL);
+    reset_traffic_case();
+    reset_start_cell_case();
   endtask
 
   // one end restarts alone against a far end
@@ -1694,6 +1722,347 @@ module usakos_llr_tb;
     if (missing != 0) fail($sformatf("%0d of flits %0d..%0d not replayed within %0d cycles", missing, first, first + 10'(count - 1), limit));
   endtask
 
+  // read a counter register
+  task automatic counter_read(int index, output int value);
+    logic [31:0] data;
+    reg_read(REG_COUNTERS + 12'(4 * index), data);
+    value = int'(data);
+  endtask
+
+  // send the queued extras with the channel delay raised by delay cycles,
+  // then stop traffic until the channel has shed the added beats again
+  task automatic extras_round(int delay, int beats);
+    int waited;
+    u_channel.add_delay = delay;
+    traffic_on();
+    waited = 0;
+    while (u_channel.extras.size() != 0 && waited < 2000) begin
+      cycles(8);
+      waited += 8;
+    end
+    if (u_channel.extras.size() != 0) fail($sformatf("%0d extra flits not sent within %0d cycles", u_channel.extras.size(), waited));
+    cycles(120);
+    u_xbar.eg_enable = 1'b0;
+    u_channel.cut_delay = delay + beats;
+    waited = 0;
+    while ((u_channel.cut_delay != 0 || u_ref.eg_queue.size() != 0 || u_ref.undelivered() != 0) && waited < 2000) begin
+      cycles(8);
+      waited += 8;
+    end
+  endtask
+
+  // link phase of the last extra flit at pcs_rx, counted from the slot start on pcs_tx
+  function automatic int extra_phase();
+    if (u_channel.extra_cycles.size() == 0) return -1;
+    return (u_channel.extra_cycles[$] - u_ref.tx_grid + 80) % 8;
+  endfunction
+
+  // short flits between good ones, with xb_ig_ready high throughout
+  task automatic short_store_case(logic selective);
+    int drops;
+    int drops_before;
+    int beats;
+    logic [9:0] base;
+    logic [31:0] value;
+    string pattern;
+    step($sformatf("short data flits between good ones at each link phase, %s, xb_ig_ready high", selective ? "selective" : "go-back"));
+    reg_write(REG_IRQ_STATUS, 32'h1F);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int phase = 0; phase < 8; phase++) begin
+        counter_read(CNT_RX_DROP, drops_before);
+        base = u_ref.next_fresh + 10'd3;
+        case (kind)
+          0: begin
+            u_channel.add_extra(base + 1, EXTRA_SHORT, 1, 1'b0);
+            u_channel.add_extra(base + 1, EXTRA_SHORT, 1, 1'b0);
+            beats = 2;
+            pattern = "good, 1 beat, 1 beat, good, good";
+          end
+          1: begin
+            u_channel.add_extra(base + 1, EXTRA_SHORT, 2, 1'b0);
+            u_channel.add_extra(base + 2, EXTRA_SHORT, 2, 1'b0);
+            beats = 4;
+            pattern = "good, 2 beats, good, 2 beats, good";
+          end
+          default: begin
+            u_channel.add_extra(base + 1, EXTRA_SHORT, 1, 1'b0);
+            u_channel.add_extra(base + 2, EXTRA_SHORT, 4, 1'b0);
+            beats = 5;
+            pattern = "good, 1 beat, good, 4 beats, good";
+          end
+        endcase
+        extras_round(phase, beats);
+        counter_read(CNT_RX_DROP, drops);
+        if (drops != drops_before)
+          fail($sformatf("RX_DROPS rose by %0d with xb_ig_ready high, flits %s from %0d at link phase %0d",
+                         drops - drops_before, pattern, base, extra_phase()));
+      end
+    end
+    if (u_channel.extras_after_idle != 0) note($sformatf("%0d short flit groups followed an idle beat", u_channel.extras_after_idle));
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[IRQ_RX_DROP] !== 1'b0) fail("IRQ_STATUS.rx_drop set with xb_ig_ready high");
+    check_counters(EXACT_ALL);
+  endtask
+
+  // a short data flit cut by a one-beat flit, so two verdicts fall one cycle apart
+  task automatic short_pair_case();
+    int crc_before;
+    int fec_before;
+    int crc;
+    int fec;
+    int model_crc;
+    int model_fec;
+    int phases;
+    logic [9:0] base;
+    for (int flagged = 0; flagged < 2; flagged++) begin
+      step($sformatf("a data flit of 1 to 7 beats cut by a one-beat flit, at each link phase, %s", flagged ? "both with a flagged beat" : "no beat flagged"));
+      counter_read(CNT_RX_CRC, crc_before);
+      counter_read(CNT_RX_FEC, fec_before);
+      model_crc = u_ref.count[CNT_RX_CRC];
+      model_fec = u_ref.count[CNT_RX_FEC];
+      phases = 0;
+      for (int phase = 0; phase < 8; phase++) begin
+        int beats;
+        beats = 1 + phase % 7;
+        base = u_ref.next_fresh + 10'd4;
+        u_channel.add_extra(base, EXTRA_SHORT, beats, flagged);
+        u_channel.add_extra(base, EXTRA_SHORT, 1, flagged);
+        extras_round((phase - beats + 8) % 8, beats + 1);
+        phases |= 1 << extra_phase();
+      end
+      if (phases != 8'hFF) fail($sformatf("one-beat flits reached pcs_rx at link phases 0x%02h only", phases));
+      counter_read(CNT_RX_CRC, crc);
+      counter_read(CNT_RX_FEC, fec);
+      if (crc - crc_before != u_ref.count[CNT_RX_CRC] - model_crc || fec - fec_before != u_ref.count[CNT_RX_FEC] - model_fec)
+        fail($sformatf("RX_CRC_ERRORS rose by %0d and RX_FEC_ERRORS by %0d over 8 pairs of short flits, %0d and %0d expected",
+                       crc - crc_before, fec - fec_before, u_ref.count[CNT_RX_CRC] - model_crc, u_ref.count[CNT_RX_FEC] - model_fec));
+    end
+    check_counters(EXACT_ALL);
+  endtask
+
+  // stalls within the allowance, with flits between flits 3 and 4 that deliver nothing
+  // The stall starts from the arrival of flit 1 at pcs_rx up to 18 cycles
+  // later, so the slots that deliver nothing fall inside or after it.
+  task automatic allowance_case();
+    int drops_before;
+    int drops;
+    int waited;
+    logic [9:0] base;
+    step("eight flits at the full rate from an empty store, bad or discarded flits between flits 3 and 4, xb_ig_ready low for 4 + 4 per such flit clk_sw cycles");
+    link_reset(RESET_CYCLES);
+    wait_link_registers();
+    reg_write(REG_ACK_TIMER, 8);
+    link_setup(24, 1'b1, 8);
+    u_ref.drops_possible = 1'b0;
+    for (int kind = EXTRA_BAD; kind <= EXTRA_COPY; kind++) begin
+      for (int extra = 1; extra <= 2; extra++) begin
+        for (int offset = 0; offset <= 18; offset += 6) begin
+          string what;
+          what = kind == EXTRA_BAD ? "bad flits" : "discarded flits";
+          cycles(160);
+          counter_read(CNT_RX_DROP, drops_before);
+          base = u_ref.next_fresh;
+          for (int k = 0; k < extra; k++) u_channel.add_extra(base + 3, kind, 8, 1'b0);
+          u_channel.watch_seq = base;
+          u_channel.watch_cycle = -1;
+          u_xbar.eg_budget = 8;
+          u_xbar.eg_enable = 1'b1;
+          waited = 0;
+          while (u_channel.watch_cycle < 0 && waited < 1000) begin
+            cycles(1);
+            waited++;
+          end
+          while (link_cycle < u_channel.watch_cycle + offset) cycles(1);
+          u_xbar.ig_stall_ticks = 4 + 4 * extra;
+          wait_delivered(8, 2000);
+          u_channel.cut_delay = 8 * extra;
+          cycles(100);
+          counter_read(CNT_RX_DROP, drops);
+          if (drops != drops_before)
+            fail($sformatf("%0d flits dropped with xb_ig_ready low for %0d clk_sw cycles from %0d cycles after flit %0d reached pcs_rx, %0d %s between flits %0d and %0d",
+                           drops - drops_before, 4 + 4 * extra, offset, base, extra, what, base + 10'd2, base + 10'd3));
+        end
+      end
+    end
+    if (u_channel.extras_after_idle != 0) note($sformatf("%0d extra flits followed an idle beat", u_channel.extras_after_idle));
+    drain(4000);
+    check_counters(EXACT_ALL);
+    reg_write(REG_ACK_TIMER, 64);
+  endtask
+
+  // long stalls at the full rate in selective mode, each drop checked against its place
+  task automatic drop_place_case();
+    int drops_before;
+    int drops;
+    int dropped;
+    int total;
+    step("selective at the full rate, xb_ig_ready low for 12 to 15 clk_sw cycles, each drop checked against the place it reuses");
+    u_ref.drops_possible = 1'b1;
+    traffic_on();
+    wait_delivered(40, 8000);
+    total = 0;
+    for (int stall = 12; stall <= 15; stall++) begin
+      for (int offset = 0; offset < 8; offset += 2) begin
+        counter_read(CNT_RX_DROP, drops_before);
+        while ((link_cycle - u_ref.tx_grid + 80) % 8 != offset) cycles(1);
+        u_ref.store_watch_begin();
+        cycles(80);
+        u_xbar.ig_stall_ticks = stall;
+        cycles(400);
+        dropped = u_ref.store_watch_end();
+        total += dropped;
+        counter_read(CNT_RX_DROP, drops);
+        if (drops - drops_before != dropped)
+          fail($sformatf("RX_DROPS rose by %0d over a stall of %0d clk_sw cycles, %0d flits never left the store", drops - drops_before, stall, dropped));
+      end
+    end
+    step($sformatf("%0d flits dropped over 16 stalls", total));
+    if (total == 0) fail("no flit dropped over 16 stalls of 12 to 15 clk_sw cycles, case not reached");
+    drain(8000);
+  endtask
+
+  // four bad flits in a row while a range is missing, the missing flit right after
+  task automatic nak_burst_case();
+    int waited;
+    int start;
+    int naks;
+    int untriggered;
+    logic [9:0] base;
+    step("selective, timers 3000 slots: flit n lost, the following flits good, then four bad flits and the replay of n");
+    link_reset(RESET_CYCLES);
+    wait_link_registers();
+    reg_write(REG_ACK_TIMER, 3000);
+    reg_write(REG_NAK_TIMER, 3000);
+    reg_write(REG_REFRESH_TIMER, 3000);
+    link_setup(24, 1'b1, 8);
+    cycles(200);
+    base = u_ref.next_fresh;
+    u_channel.drop_seqs = '{int'(base)};
+    for (int k = 0; k < 4; k++) u_channel.add_extra(base, EXTRA_BAD, 8, 1'b0);
+    u_ref.cell_log.delete();
+    u_ref.cell_log_cycle.delete();
+    u_ref.log_cells = 1'b1;
+    traffic_on();
+    waited = 0;
+    while (u_channel.extras.size() != 0 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    u_xbar.eg_enable = 1'b0;
+    start = link_cycle;
+    untriggered = u_ref.untriggered_cells;
+    if (u_channel.extras.size() != 0) fail($sformatf("no replay of flit %0d within %0d cycles", base, waited));
+    cycles(600);
+    u_ref.log_cells = 1'b0;
+    if (u_ref.rx_map[base] !== 1'b1 && u_ref.rx_expected == base) fail($sformatf("flit %0d not received after the bad flits", base));
+
+    // the replay of n entered the channel just behind the bad flits
+    naks = 0;
+    foreach (u_ref.cell_log[i]) begin
+      if (u_ref.cell_log_cycle[i] < start || u_ref.cell_log[i].nak_count == 0) continue;
+      naks++;
+      if (naks == 1 && (u_ref.cell_log[i].nak_count != 1 || u_ref.cell_log[i].ranges[0].first != base || u_ref.cell_log[i].ranges[0].last != base))
+        fail($sformatf("the NAK after four bad flits is %s, a NAK of %0d..%0d expected", u_ref.cell_text(u_ref.cell_log[i]), base, base));
+      if (naks > 1)
+        fail($sformatf("NAK %0d, %0d cycles after the replay of %0d entered the channel behind four bad flits: %s",
+                       naks, u_ref.cell_log_cycle[i] - start, base, u_ref.cell_text(u_ref.cell_log[i])));
+    end
+    if (u_ref.untriggered_cells != untriggered)
+      fail($sformatf("%0d cells with no trigger followed four bad flits and the replay of %0d", u_ref.untriggered_cells - untriggered, base));
+    if (naks == 0) fail("no NAK answered four bad flits with a range missing");
+    reg_write(REG_ACK_TIMER, 64);
+    reg_write(REG_NAK_TIMER, 256);
+    reg_write(REG_REFRESH_TIMER, 1024);
+    u_channel.cut_delay = 32;
+    drain(4000);
+    check_counters(EXACT_ALL);
+  endtask
+
+  // a second ingress credit returned around the load of the cell that the first one asks for
+  // A calibration round gives the time from a credit to its cell on pcs_tx,
+  // and the second credit then steps by one clk_sw cycle over the 24 cycles
+  // before that cell.
+  task automatic ack_timer_case();
+    int timers [3];
+    int latency;
+    int start;
+    int seen;
+    int repeats;
+    step("ACK_TIMER 8, 11 and 15 slots, a second ingress credit in each clk_sw cycle before the cell that the first one asks for");
+    link_reset(RESET_CYCLES);
+    wait_link_registers();
+    reg_write(REG_REFRESH_TIMER, 3000);
+    link_setup(24, 1'b0, 8);
+    u_xbar.ig_credit_delay = 1000000;
+    u_xbar.eg_budget = 80;
+    u_xbar.eg_enable = 1'b1;
+    wait_delivered(80, 4000);
+    timers = '{8, 11, 15};
+    foreach (timers[t]) begin
+      reg_write(REG_ACK_TIMER, timers[t]);
+      cycles(16 * timers[t] + 200);
+      u_ref.cell_log.delete();
+      u_ref.cell_log_cycle.delete();
+      u_ref.log_cells = 1'b1;
+      latency = -1;
+      for (int round = -1; round < 12; round++) begin
+        while ((link_cycle - u_ref.tx_grid + 80) % 8 > 1 || link_cycle % 2 != 0) cycles(1);
+        start = link_cycle;
+        seen = u_ref.cells_seen;
+        void'(u_xbar.release_credit());
+        if (round >= 0) begin
+          while (link_cycle < start + latency - 24 + 2 * round) cycles(1);
+          void'(u_xbar.release_credit());
+          cycles(latency + 8 * timers[t] + 64 - (link_cycle - start));
+        end
+        else begin
+          while (u_ref.cells_seen == seen && link_cycle - start < 8 * timers[t] + 200) cycles(1);
+          latency = u_ref.last_cell_cycle - start;
+          step($sformatf("ACK_TIMER %0d: the cell follows an ingress credit after %0d cycles", timers[t], latency));
+          cycles(8 * timers[t] + 64);
+        end
+      end
+      u_ref.log_cells = 1'b0;
+      repeats = 0;
+      for (int i = 1; i < u_ref.cell_log.size(); i++)
+        if (u_ref.cell_log[i].nak_count == 0 && u_ref.cell_log[i].ack_seq == u_ref.cell_log[i - 1].ack_seq
+            && u_ref.cell_log[i].credits == u_ref.cell_log[i - 1].credits) repeats++;
+      if (repeats != 0)
+        fail($sformatf("ACK_TIMER %0d: %0d of %0d cells carry the ACK and credit counts of the cell before them and no NAK",
+                       timers[t], repeats, u_ref.cell_log.size()));
+    end
+    u_xbar.release_all_credits();
+    u_xbar.ig_credit_delay = 2;
+    reg_write(REG_ACK_TIMER, 64);
+    reg_write(REG_REFRESH_TIMER, 1024);
+    drain(4000);
+    check_counters(EXACT_ALL);
+  endtask
+
+  // rst_n with traffic both ways, falling on an even and on an odd clk_link edge
+  task automatic reset_traffic_case();
+    step("rst_n with traffic both ways, falling after an even and after an odd clk_link edge");
+    for (int parity = 0; parity < 2; parity++) begin
+      link_setup(16, 1'b0, 8);
+      traffic_on();
+      wait_delivered(30, 8000);
+      while (!(xb_eg_valid === 1'b1 && xb_ig_valid === 1'b1 && xb_eg_link_up === 1'b1 && (link_cycle + 1) % 2 == parity)) cycles(1);
+      link_reset(RESET_CYCLES);
+      wait_link_registers();
+    end
+  endtask
+
+  // rst_n of the shortest length at each slot phase while start cells go out
+  task automatic reset_start_cell_case();
+    step("rst_n of 32 cycles at each slot phase while start cells go out");
+    for (int phase = 0; phase < 8; phase++) begin
+      while (!u_ref.tx_grid_known) cycles(1);
+      while ((link_cycle + 1 - u_ref.tx_grid + 80) % 8 != phase) cycles(1);
+      link_reset(RESET_CYCLES);
+      wait_link_registers();
+    end
+  endtask
+
   // run the selected test
   initial begin
     for (int v = 0; v < NUM_VC; v++) credit_setting[v] = '0;
@@ -1712,6 +2081,7 @@ module usakos_llr_tb;
     if (loopback) u_channel.drop_partial();
     u_ref.armed = 1'b1;
     u_xbar.armed = 1'b1;
+    tx_zero_check = 1'b1;
     rst_n = 1'b1;
     apb_reset_release();
     u_far.restart();
