@@ -79,6 +79,7 @@ module llr_apb_master (
     apb_paddr = address;
     apb_pwdata = wdata;
     setup_cycle = pclk_cycle + 1;
+    if (write) usakos_llr_tb.u_ref.register_written(address, wdata, 1'b0);
     @(negedge pclk);
     apb_penable = 1'b1;
     waited = 0;
@@ -104,7 +105,7 @@ module llr_apb_master (
     if (!cut) begin
       rdata = apb_prdata;
       error = apb_pslverr;
-      if (write && !error) usakos_llr_tb.u_ref.register_written(address, wdata);
+      if (write && !error) usakos_llr_tb.u_ref.register_written(address, wdata, 1'b1);
     end
     @(negedge pclk);
     accesses++;

@@ -266,21 +266,25 @@ module llr_ref_model;
   endfunction
 
   // follow a register write seen on the APB bus
-  function automatic void register_written(logic [11:0] address, logic [31:0] value);
-    int coalesce;
+  // The link side can apply a write at any time before pready, so the
+  // lowest values already take it when the access starts.
+  function automatic void register_written(logic [11:0] address, logic [31:0] value, logic done);
+    int setting;
     case (address)
       REG_CTRL: begin
-        coalesce = value[7:4] == 0 ? 8 : int'(value[7:4]);
-        cfg_coalesce_reg = coalesce;
-        if (coalesce < low_coalesce) low_coalesce = coalesce;
+        setting = value[7:4] == 0 ? 8 : int'(value[7:4]);
+        if (done) cfg_coalesce_reg = setting;
+        if (setting < low_coalesce) low_coalesce = setting;
       end
       REG_ACK_TIMER: begin
-        cfg_ack_timer = int'(value[15:0]);
-        if (cfg_ack_timer < low_ack_timer) low_ack_timer = cfg_ack_timer;
+        setting = int'(value[15:0]);
+        if (done) cfg_ack_timer = setting;
+        if (setting < low_ack_timer) low_ack_timer = setting;
       end
       REG_REFRESH_TIMER: begin
-        cfg_refresh_timer = int'(value[15:0]);
-        if (cfg_refresh_timer < low_refresh_timer) low_refresh_timer = cfg_refresh_timer;
+        setting = int'(value[15:0]);
+        if (done) cfg_refresh_timer = setting;
+        if (setting < low_refresh_timer) low_refresh_timer = setting;
       end
       default: ;
     endcase

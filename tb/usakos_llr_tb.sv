@@ -1842,10 +1842,16 @@ module usakos_llr_tb;
 
   // stalls within the allowance, with flits between flits 3 and 4 that deliver nothing
   // The stall starts from the arrival of flit 1 at pcs_rx up to 18 cycles
-  // later, so the slots that deliver nothing fall inside or after it.
+  // later, so the slots that deliver nothing fall inside or after it. A
+  // dropped new flit shows as a NAK and a replay. A discarded copy that finds
+  // its place in use may count as a drop or as a sequence error, but once.
   task automatic allowance_case();
     int drops_before;
     int drops;
+    int seq_before;
+    int seq;
+    int naks;
+    int replays;
     int waited;
     logic [9:0] base;
     step("eight flits at the full rate from an empty store, bad or discarded flits between flits 3 and 4, xb_ig_ready low for 4 + 4 per such flit clk_sw cycles");
@@ -1858,9 +1864,14 @@ module usakos_llr_tb;
       for (int extra = 1; extra <= 2; extra++) begin
         for (int offset = 0; offset <= 18; offset += 6) begin
           string what;
+          int copies;
           what = kind == EXTRA_BAD ? "bad flits" : "discarded flits";
+          copies = kind == EXTRA_COPY ? extra : 0;
           cycles(160);
           counter_read(CNT_RX_DROP, drops_before);
+          counter_read(CNT_RX_SEQ, seq_before);
+          naks = u_ref.tx_naks;
+          replays = u_ref.tx_replays;
           base = u_ref.next_fresh;
           for (int k = 0; k < extra; k++) u_channel.add_extra(base + 3, kind, 8, 1'b0);
           u_channel.watch_seq = base;
@@ -1878,15 +1889,17 @@ module usakos_llr_tb;
           u_channel.cut_delay = 8 * extra;
           cycles(100);
           counter_read(CNT_RX_DROP, drops);
-          if (drops != drops_before)
-            fail($sformatf("%0d flits dropped with xb_ig_ready low for %0d clk_sw cycles from %0d cycles after flit %0d reached pcs_rx, %0d %s between flits %0d and %0d",
-                           drops - drops_before, 4 + 4 * extra, offset, base, extra, what, base + 10'd2, base + 10'd3));
+          counter_read(CNT_RX_SEQ, seq);
+          if (u_ref.tx_naks != naks || u_ref.tx_replays != replays || drops - drops_before + seq - seq_before != copies || drops - drops_before > copies)
+            fail($sformatf("flit dropped with xb_ig_ready low for %0d clk_sw cycles from %0d cycles after flit %0d reached pcs_rx, %0d %s between flits %0d and %0d: %0d NAKs, %0d replays, RX_DROPS +%0d, RX_SEQ_ERRORS +%0d",
+                           4 + 4 * extra, offset, base, extra, what, base + 10'd2, base + 10'd3, u_ref.tx_naks - naks, u_ref.tx_replays - replays,
+                           drops - drops_before, seq - seq_before));
         end
       end
     end
     if (u_channel.extras_after_idle != 0) note($sformatf("%0d extra flits followed an idle beat", u_channel.extras_after_idle));
     drain(4000);
-    check_counters(EXACT_ALL);
+    check_counters(EXACT_LOSSY);
     reg_write(REG_ACK_TIMER, 64);
   endtask
 
