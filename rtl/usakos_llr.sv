@@ -66,6 +66,7 @@ module usakos_llr
   logic pclk_g;
   logic rst_link;
   logic rst_sw;
+  logic rst_sw_next;
   logic rst_rb;
   logic link_sw_end;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -122,7 +123,6 @@ module usakos_llr
   logic rx_beat_valid;
   logic [2:0] rx_beat_index;
   logic rx_beat_last;
-  logic rx_beat_abort;
   logic [LINK_W-1:0] rx_beat_data;
   logic verdict_valid;
   logic verdict_good;
@@ -135,7 +135,6 @@ module usakos_llr
   logic deliver;
   logic store_drop;
   logic [NUM_VC-1:0][CREDIT_W-1:0] ig_credit_count;
-  logic ig_credit_seen;
 
   assign scan_out = '0;
 
@@ -157,6 +156,7 @@ module usakos_llr
     .pclk_g(pclk_g),
     .rst_link(rst_link),
     .rst_sw(rst_sw),
+    .rst_sw_next(rst_sw_next),
     .rst_rb(rst_rb),
     .link_sw_end(link_sw_end),
     .link_rb_end(link_rb_end),
@@ -170,6 +170,7 @@ module usakos_llr
     .clk_sw(clk_sw),
     .gate_phase(sw_phase[0]),
     .rst_sw(rst_sw),
+    .rst_sw_next(rst_sw_next),
     .scan_en(scan_en),
     .link_up(link_up),
     .xb_eg_valid(xb_eg_valid),
@@ -324,7 +325,6 @@ module usakos_llr
     .beat_valid(rx_beat_valid),
     .beat_index(rx_beat_index),
     .beat_last(rx_beat_last),
-    .beat_abort(rx_beat_abort),
     .beat_data(rx_beat_data),
     .verdict_valid(verdict_valid),
     .verdict_good(verdict_good),
@@ -343,14 +343,13 @@ module usakos_llr
     .gate_phase(sw_phase[2]),
     .rst_link(rst_link),
     .rst_sw(rst_sw),
+    .rst_sw_next(rst_sw_next),
     .link_sw_end(link_sw_end),
     .scan_en(scan_en),
     .beat_valid(rx_beat_valid),
     .beat_index(rx_beat_index),
     .beat_last(rx_beat_last),
-    .beat_abort(rx_beat_abort),
     .beat_data(rx_beat_data),
-    .verdict_valid(verdict_valid),
     .verdict_vc(verdict_vc),
     .deliver(deliver),
     .store_drop(store_drop),
@@ -363,7 +362,6 @@ module usakos_llr
     .xb_ig_credit_valid(xb_ig_credit_valid),
     .xb_ig_credit_vc(xb_ig_credit_vc),
     .ig_credit_count(ig_credit_count),
-    .ig_credit_seen(ig_credit_seen),
     .events(rx_buffer_events)
   );
 
@@ -386,7 +384,6 @@ module usakos_llr
     .store_drop(store_drop),
     .deliver(deliver),
     .ig_credit_count(ig_credit_count),
-    .ig_credit_seen(ig_credit_seen),
     .link_up(link_up),
     .link_up_sw(link_up_sw),
     .link_restart(link_restart),
