@@ -453,16 +453,21 @@ module usakos_llr_tb;
 
   // compare the counter registers with the bench's own counts
   // With xb_ig_ready high since rst_n, no flit may be dropped.
+  // A count that the bench takes during the read may be in the value or not.
   task automatic check_counters(logic [NUM_COUNTERS-1:0] exact);
     logic [31:0] value;
+    int counted;
     if (!u_ref.ig_stalled) exact = exact | (1 << CNT_RX_DROP) | (1 << CNT_RX_SEQ) | (1 << CNT_RX_DATA);
     for (int i = 0; i < NUM_COUNTERS; i++) begin
+      counted = u_ref.count[i];
       reg_read(REG_COUNTERS + 12'(4 * i), value);
       if (i == CNT_NAK_RECEIVED && exact[i]) begin
-        if (value < u_ref.count[i] || value > u_ref.count[i] + u_ref.nak_received_unsure)
+        if (value < counted || value > u_ref.count[i] + u_ref.nak_received_unsure)
           fail($sformatf("counter %s reads %0d, bench counted %0d and %0d more that may count", counter_name(i), value, u_ref.count[i], u_ref.nak_received_unsure));
       end
-      else if (exact[i] && value != u_ref.count[i])
+      else if (exact[i] && counted != u_ref.count[i] && (value < counted || value > u_ref.count[i]))
+        fail($sformatf("counter %s reads %0d, bench counted %0d to %0d during the read", counter_name(i), value, counted, u_ref.count[i]));
+      else if (exact[i] && counted == u_ref.count[i] && value != u_ref.count[i])
         fail($sformatf("counter %s reads %0d, bench counted %0d", counter_name(i), value, u_ref.count[i]));
       else if (!exact[i] && u_ref.count[i] > 0 && value == 0)
         fail($sformatf("counter %s reads 0, bench counted %0d", counter_name(i), u_ref.count[i]));
