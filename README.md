@@ -12,61 +12,53 @@ credits travel in control cells. `clk_sw` (500 MHz) and `clk_rb` (250 MHz)
 are divided on the block from `clk_link`, and an APB port on `pclk` holds
 the timers, thresholds and counters.
 
-![layout](runs/r16_layout.png)
+![layout](runs/r17_layout.png)
 
-r16 is **signed off**. `clk_sw` and `clk_rb` are gated from the one
-`clk_link` tree at copies of their clock gates, so the three link clocks
-share every tree level above the copies. `make signoff
-SIGNOFF_FLAGS=--release` on r16 ends with `signoff run --release` in
-SIGNOFF PASS (29 groups pass, `record` among them, the rest not
-applicable) and every own script passing, the clock report at SS among
-them: insertion 334.5 / 331.7 / 326.4 ps against 350 / 420 / 420, which
-release 1.1 missed (`runs/r16_one_clock_tree.rst`). The first `make
-signoff` of r16 had failed on the views alone, whose east-port script
-then learned the divided gates. `signoff/pending` is empty. r16 is
-the RTL of 3d2bf66 with the flow of 74618f3, built from synthesis in a new
-build folder. The picture is r16's routed block with the supplies hidden.
-
-Release 1.1 (r15) was not signed off against its specification. Its
-`signoff run` passed, but its own clock report failed on insertion at SS,
-so its `make signoff` ended in FAIL.
+r17 is @@STATUS@@. It is release 1.2's block with six RTL repairs found at
+the ports and a clock tree whose upper nets are routed wide on M6 and M7,
+laid out once from synthesis (`runs/r17_repairs_wide_tree.rst`). The clock
+report now judges insertion on the late arrival at SS with 5% OCV, the
+condition of the limits, where release 1.2 took the latency midway between
+the early and the late arrival. On that measure r16 put its latest
+`clk_link` register at 362.9 ps, over the 350 ps limit, so release 1.2 was
+not within its insertion limit. @@SIGNOFF_SENTENCE@@
 
 ## Targets and results
 
 Figures are extracted, at SS with 5% OCV unless a row says otherwise, from
-r15 (`runs/r15_hold_fix_signoff.rst`) and r16
-(`runs/r16_one_clock_tree.rst`), both with the ECO, and from the bench on
+r16 (`runs/r16_one_clock_tree.rst`) and r17
+(`runs/r17_repairs_wide_tree.rst`), both with the ECO, and from the bench on
 each run's RTL.
 
-| target | limit | r15 (release 1.1) | r16 |
+| target | limit | r16 (release 1.2) | r17 |
 |---|---|---|---|
-| setup, `func`, SS | slack >= 0 | +4.1 ps; TT +237.5 ps | +25.3 ps; TT +258.2 ps |
-| setup, `shift`, SS | slack >= 0 | +48.6 ps | +3,891.8 ps |
-| hold, `func`, SS / TT / FF | slack >= 0 | +24.4 / +17.7 / +8.7 ps | +25.0 / +16.0 / +6.7 ps |
-| hold, `shift`, SS / TT / FF | slack >= 0 | +10.2 / +6.5 / +6.5 ps | +16.9 / +13.8 / +6.7 ps |
-| insertion clk_link / clk_sw / clk_rb, SS | <= 350 / 420 / 420 ps | **432.8 / 420.6 ps**, 415.6 ps | 334.5 / 331.7 / 326.4 ps |
-| insertion, FF | <= 350 / 420 / 420 ps | 292.7 / 267.7 / 268.3 ps | 243.2 / 241.5 / 230.9 ps |
-| skew within each domain, SS | <= 80 ps | 72.7 / 53.0 / 72.7 ps | 48.7 / 39.5 / 38.3 ps |
-| crossing skew, SS / FF | <= 80 ps | 51.0 / 67.3 ps | 27.9 / 25.7 ps |
-| clock-pin slew, TT | <= 60 ps (sign-off) | 49.02 ps | 44.49 ps |
-| slew, SS | <= 250 ps | met | met |
-| SLVT share of cells | <= 28% | 24.37% (32,593 of 133,728) | 15.00% (16,755 of 111,703) |
-| outline | 1.6:1, long sides west and east, 52% | die 174.096 x 275.400 um (47,946 um2), 52.14% at the floorplan, 65.84% routed | same outline, 52.15% at the floorplan, 62.33% routed |
+| setup, `func`, SS | slack >= 0 | +25.3 ps; TT +258.2 ps | @@SETUP@@ |
+| setup, `shift`, SS | slack >= 0 | +3,891.8 ps | @@SHIFTSETUP@@ |
+| hold, `func`, SS / TT / FF | slack >= 0 | +25.0 / +16.0 / +6.7 ps | @@HOLD@@ |
+| hold, `shift`, SS / TT / FF | slack >= 0 | +16.9 / +13.8 / +6.7 ps | @@SHIFTHOLD@@ |
+| insertion clk_link / clk_sw / clk_rb, SS, late arrival | <= 350 / 420 / 420 ps | **362.9 ps** (`clk_link`; the report judged the midway latency, 334.5 / 331.7 / 326.4 ps) | @@INS_SS@@ |
+| insertion, FF, late arrival | <= 350 / 420 / 420 ps | not measured (midway 243.2 / 241.5 / 230.9 ps) | @@INS_FF@@ |
+| skew within each domain, SS, midway latency | <= 80 ps | 48.7 / 39.5 / 38.3 ps | @@SKEW@@ |
+| crossing skew, SS / FF, midway latency | <= 80 ps | 27.9 / 25.7 ps | @@CROSS@@ |
+| clock-pin slew, TT | <= 60 ps (sign-off) | 44.49 ps | @@CLKSLEW@@ |
+| slew, SS | <= 250 ps | met | @@SLEW@@ |
+| SLVT share of cells | <= 28% | 15.00% (16,755 of 111,703) | @@SLVT@@ |
+| outline | 1.6:1, long sides west and east, 52% | die 174.096 x 275.400 um (47,946 um2), 52.15% at the floorplan, 62.33% routed | @@OUTLINE@@ |
 | routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supplies on M8 and M9 | same |
-| static IR drop, 5 mW per SRAM | <= 3% per rail | 1.08% (7.57 mV) | 1.12% (7.85 mV) |
-| DRC, LVS | clean | clean; LVS passes | clean; LVS passes |
-| power, workload at TT | reported | 94.2 mW, estimate | 90.6 mW, estimate |
-| size | about 50,000 cells planned | 74,089 cells at synthesis, 133,728 routed | 74,081 at synthesis, 111,703 routed |
-| register match (`signoff` rtl) | every register matched | met | met |
-| gate simulation | every run passes | passes (24 of 24) | passes (24 of 24) |
-| scan shift through every chain | passes | 16 of 16 chains | 16 of 16 chains |
-| divider phase, four-state reset check | passes | passes | passes |
+| static IR drop, 5 mW per SRAM | <= 3% per rail | 1.12% (7.85 mV) | @@IR@@ |
+| DRC, LVS | clean | clean; LVS passes | @@DRC@@ |
+| power, workload at TT | reported | 90.6 mW, estimate | @@POWER@@ |
+| size | about 50,000 cells planned | 74,081 cells at synthesis, 111,703 routed | 75,649 at synthesis, @@CELLS@@ routed |
+| register match (`signoff` rtl) | every register matched | met | @@RTLMATCH@@ |
+| gate simulation | every run passes | passes (24 of 24) | @@GATESIM@@ |
+| scan shift through every chain | passes | 16 of 16 chains | @@SCAN@@ |
+| divider phase, four-state reset check | passes | passes | @@DIV@@ |
 | `tx_cycles_per_flit`, `rx_cycles_per_flit` | <= 8.0 | 8.0, 8.0 | 8.0, 8.0 |
 | `replay_resume_idle_beats` | 0 | 0 | 0 |
 | `nak_to_replay_cycles` | <= 32 | 31 | 31 |
 | bench runs | every run passes | 17 of 17 `signoff` bench items | 17 of 17 |
-| mutants | 85% / 70% of control | 27 of 30, 17 of 20 | 26 of 30, 17 of 20 |
-| coverage | 90% lines and branches | 99.7% lines, 99.2% branches | 99.7% lines, 99.2% branches |
+| mutants | 85% / 70% of control | 26 of 30, 17 of 20 | 26 of 30, 16 of 20 |
+| coverage | 90% lines and branches | 99.7% lines, 99.2% branches | 99.8% lines, 99.4% branches |
 
 Figures that involve the SRAM rest on its typical-only timing view and are
 estimates, and so does the power figure. Flat timing across a hierarchy
@@ -74,41 +66,56 @@ does not apply, since the block is one flat level.
 
 ## Closed and open
 
-Closed in r16, against r15: clock insertion at SS, the last open target.
-The divided clocks no longer come from a divider flop through their own
-scan muxes and trees. Each divided register hangs on a copy of a clock gate
-(`llr_div_gate`) on the `clk_link` tree, enabled by the phase term of its
-clock, and only `clk_link` and `pclk` keep a scan mux. The tree is built
-from the `clk_link` mux down to about 1,600 gate copies and the ungated
-registers, with its entry buffer fixed beside the mux and the copies
-clustered six to a leaf buffer within 30 um, and the latest path is
-budgeted stage by stage in the specification. At the tree stage the
-latest register fell from release 1.1's 494.4 ps to 348.2 ps, and the hold
-stage put 9,372 chain buffers where r15 had 28,628. The flow's shift timing
-holds the clock mux selects rather than `scan_mode`, which now opens every
-divided gate, and the ECO splits a clock net whose driver has no larger
-size (seven `pclk` synchronizer pins at 80.4 ps at SS in r16).
+Repaired in r17, each with a bench step that fails on release 1.2's RTL
+and passes on r17's (`tb/README.rst`):
 
-Open: nothing in `signoff/pending`.
+- The east handshake outputs and `xb_eg_link_up` clear on the `clk_sw`
+  edge that registers `rst_sw`, from the sequencer's hold, not one `clk_sw`
+  cycle later.
+- The receive store gives a place only to the flits that it keeps. A
+  short, bad, dropped or discarded flit leaves its place to the next one,
+  so no flit is dropped while `xb_ig_ready` stays high and the store
+  allowance holds as specified. The two beat registers that this needs add
+  about 480 flops.
+- In selective mode a burst of bad flits is answered by one NAK cell, and
+  no cell goes out for a NAK whose ranges have all arrived.
+- The ACK timer compares the credit counts with the last cell's, so no
+  cell follows with nothing changed.
+- `pcs_tx_data` is zero whenever `pcs_tx_valid` is low, in `rst_n` too.
+- Two bad flits judged in one `clk_sw` cycle count twice in
+  `RX_CRC_ERRORS` or `RX_FEC_ERRORS`.
+
+Insertion is judged on the late arrival. The tree's nets above the leaf
+drivers are routed at twice the width and spacing on M6 and M7, the `pclk`
+tree is matched to `clk_link` on a global route, and the latest path is
+budgeted stage by stage in the specification.
+
+Open: @@OPEN@@
 
 Weaknesses, listed and not fixed:
 
 - A ninth received beat after an idle cycle counts as a CRC error of its
   own while the eight beats before it stay delivered (design review B1).
+- A good flit that is discarded for its number and finds its place in the
+  store in use is counted in `RX_DROPS`, as the counter table says, not in
+  `RX_SEQ_ERRORS`.
 - The RTL keeps a copy of each phase register for every unit with gates
   of its own, but synthesis merges them, so one register per clock drives
   all of its gate enables through repair buffers.
-- The hold stage's shift query reads 5,000 paths and left out 192 func
-  inputs between the `pclk` and `clk_link` trees at 25.9 to 40.0 ps in
-  r16, short of the 40 ps target between trees (sign-off's shift hold is
-  +6.7 ps at FF).
+- The hold stage's shift query reads 5,000 paths, so some func inputs
+  between the `pclk` and `clk_link` trees can stay under the 40 ps target
+  between trees before routing (192 in r16).
 - The tree stage fixes its entry buffers beside the muxes without their
   row's orientation, and the final stage flips them in place.
-- Two mutants of the new clock RTL survive the held bench (26 of 30
-  against release 1.1's 27), listed in `tb/README.rst`.
+- The tree stage matches `pclk` to `clk_link` on a global route with the
+  wide nets on M4 to M7, and the route stage then keeps them on M6 and M7,
+  which takes more off `clk_link` than off `pclk` (12.5 ps apart on the
+  global route, left to the ECO's shift hold repair).
+- Eight mutants survive (26 of 30 and 16 of 20), listed in
+  `tb/README.rst` with what a test would need. No new test for them was
+  added in r17.
 - The flow's shift view leaves `scan_en` free and so also closes capture
-  on `scan_clk`, which no sign-off mode times. On r16 that cost no chain
-  buffers.
+  on `scan_clk`, which no sign-off mode times.
 
 ## RTL freeze
 
@@ -131,9 +138,11 @@ own copy of the four lane-select registers, since r12's worst setup paths
 started at one of them (`u_tx_link.data_lane[0]`, 256 mux gates behind
 three buffers). Commit 3d2bf66, used by r16, gates the divided clocks from
 the `clk_link` tree (design review C1 and rows N1 to N9), since the clock
-report had failed insertion at SS through four tree attempts. Ports and
-behaviour at the pins are unchanged, and the bench, which is held as
-released, passes unchanged.
+report had failed insertion at SS through four tree attempts. Commit
+cee8b93, used by r17, repairs six faults found at the ports against the
+specification and the interface (commits dc1456f, 1fa1ccb, 8b093e9,
+39cd8b6 and cee8b93), and the bench has a step for each that fails on
+release 1.2's RTL. Ports are unchanged.
 
 ## Tools
 
@@ -153,7 +162,7 @@ Debian. No item of `signoff/pending` is a fault of the `signoff` command.
 | `make divider`, `make xcheck` | the divider-phase simulation and the four-state reset check |
 | `make flow-place`, `make flow-check`, `make early` | the flow to placement, the floorplan and scan check, the early sign-off |
 | `make flow-final` | the flow to GDS: tree, hold repair in both modes, route, the ECO stage on the routed database (extraction at SS and FF, func repair at both, shift hold repair at FF, one detailed route), final report and GDS; `LLR_ECO=0` leaves the ECO out |
-| `make signoff` | the flow to GDS, then side by side the own scripts on the final database, the hand-off views and the whole `signoff run` (about four hours from a clean checkout: r16 took 2 min of synthesis, 12 of placement, 12 of tree, 11 of hold repair, 48 of routing, 50 of ECO, 5 of the final stage and 29 of sign-off); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the flow to GDS, then side by side the own scripts on the final database, the hand-off views and the whole `signoff run` (about four hours from a clean checkout: r17 took @@TIMES@@); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make views` | the hand-off views in `build/views`: GDS, abstract LEF, Liberty for each corner and mode, netlists, SPEF, SDC, the crossing-skew report, then the views check |
 | `make flow-picture` | the layout picture of the routed block, supplies hidden, in `build/flow/layout.png` |
 
