@@ -24,12 +24,11 @@ running divider and ``clk_sw_phase`` ever disagree, the block sets
 
 The east ports are timed against ``clk_sw`` as generated inside the block.
 The crossbar's clock at the far end must be balanced to it at the top, with
-the crossbar clock's insertion matched to the block's ``clk_sw`` insertion
-(420 ps limit, 331.7 ps at SS in r16).
+the crossbar clock's insertion matched to the block's ``clk_sw`` insertion.
 
-The clocks reach the registers with these insertions from the pins (r16,
-extracted, the block's clock report, midway between the early and the late
-arrival):
+The clocks reach the registers with these insertions from the pins (r17,
+extracted, the block's clock report, late arrival with 5% OCV, which is the
+condition of the limits):
 
 .. list-table::
    :header-rows: 1
@@ -39,20 +38,20 @@ arrival):
      - FF, min / mean / max (ps)
      - Limit at SS (ps)
    * - ``clk_link``
-     - 285.8 / 308.3 / 334.5
-     - 201.2 / 218.2 / 243.2
+     - @@L_SS@@
+     - @@L_FF@@
      - 350
    * - ``clk_sw``, gate copy included
-     - 292.1 / 310.1 / 331.7
-     - 203.5 / 218.3 / 241.5
+     - @@S_SS@@
+     - @@S_FF@@
      - 420
    * - ``clk_rb``, gate copy included
-     - 288.1 / 309.1 / 326.4
-     - 200.7 / 217.8 / 230.9
+     - @@R_SS@@
+     - @@R_FF@@
      - 420
 
-Every limit is met. The east port budgets count from the mean ``clk_sw``
-arrival (310.1 ps at SS).
+@@INS_RESULT@@ The east port budgets count from the mean ``clk_sw``
+arrival (@@SW_MEAN@@ ps at SS).
 
 Balance the crossbar's clock to the block's ``clk_sw`` at the east pins:
 its insertion at the crossbar's flops, seen from the common point of the
@@ -388,5 +387,3 @@ What the block's checks do not cover
 - Scan test coverage. The chains are flushed in simulation, but no ATPG
   was run.
 - IR drop with real bumps, and dynamic drop.
-- The clock insertion at SS of ``clk_link`` and ``clk_sw``, which misses
-  its limits (see Clocks) and which the top's clock budget must allow for.
