@@ -5,7 +5,10 @@ Usakos-LLR is one flat hard block, ``usakos_llr``, placed at the die edge
 for each switch port. Its west edge faces the port's PCS/FEC and its east
 edge faces the run to the central crossbar. This document lists what you
 must provide and respect when you place it in the chip. Port meanings and
-registers are in the interface specification.
+registers are in the interface specification. The figures below are those
+of release 1.2 (r16), the last signed-off layout. The RTL after it carries
+repairs at the ports that have been laid out but not yet signed off (see
+the README), so the views of a later release will replace these figures.
 
 Clocks
 ------
@@ -26,32 +29,35 @@ The east ports are timed against ``clk_sw`` as generated inside the block.
 The crossbar's clock at the far end must be balanced to it at the top, with
 the crossbar clock's insertion matched to the block's ``clk_sw`` insertion.
 
-The clocks reach the registers with these insertions from the pins (r17,
-extracted, the block's clock report, late arrival with 5% OCV, which is the
-condition of the limits):
+The clocks of release 1.2 (r16, extracted, the block's clock report) reach
+the registers with the latencies below, taken midway between the early and
+the late arrival. The limits are on the late arrival with 5% OCV, and on
+that measure the latest ``clk_link`` register is at 362.9 ps at SS,
+12.9 ps over its 350 ps limit, so release 1.2 misses the ``clk_link``
+insertion limit. Allow for it in the top's clock budget.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - SS, min / mean / max (ps)
-     - FF, min / mean / max (ps)
-     - Limit at SS (ps)
+     - SS, midway, min / mean / max (ps)
+     - FF, midway, min / mean / max (ps)
+     - Limit at SS, late arrival (ps)
    * - ``clk_link``
-     - @@L_SS@@
-     - @@L_FF@@
+     - 285.8 / 308.3 / 334.5
+     - 201.2 / 218.2 / 243.2
      - 350
    * - ``clk_sw``, gate copy included
-     - @@S_SS@@
-     - @@S_FF@@
+     - 292.1 / 310.1 / 331.7
+     - 203.5 / 218.3 / 241.5
      - 420
    * - ``clk_rb``, gate copy included
-     - @@R_SS@@
-     - @@R_FF@@
+     - 288.1 / 309.1 / 326.4
+     - 200.7 / 217.8 / 230.9
      - 420
 
-@@INS_RESULT@@ The east port budgets count from the mean ``clk_sw``
-arrival (@@SW_MEAN@@ ps at SS).
+The east port budgets count from the mean ``clk_sw`` arrival (310.1 ps at
+SS).
 
 Balance the crossbar's clock to the block's ``clk_sw`` at the east pins:
 its insertion at the crossbar's flops, seen from the common point of the

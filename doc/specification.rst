@@ -1531,9 +1531,12 @@ estimate counts the wide nets, against the figures of r17's tree stage
      -
 
 On the same estimate, r16's tree (narrow nets) put its latest register at
-396.1 ps, and routing and extraction took r16 to 362.9 ps. The routed
-figure is therefore expected near 315 ps, which leaves about 35 ps to the
-limit. The trunk and the net to the leaf buffers are the long wires. At
+396.1 ps, and routing and extraction took r16 to 362.9 ps. The route stage
+then keeps the wide nets on M6 and M7 at twice the width and gives them the
+default width on M4 and M5, where twice the width broke the LEF's
+rectangles-only rule at the vias. On that route the tree stage's latest
+register reads 322.0 ps, and r17's routed database, before its ECO, reads
+330.7 ps extracted, 19.3 ps under the limit. The trunk and the net to the leaf buffers are the long wires. At
 single width the trunk alone took 53 ps of wire with 162 ps of slew at the
 root buffer. Repeaters on the trunk every 60 um made it slower (three x24
 stages of 36 ps), and the builder's default clustering of the gate copies,

@@ -11,7 +11,8 @@ eab680c to r07 and changed at bd14352 for r08, at 4826741 for r10 and at
 4793b40 for r11 (a simulation-only assertion, which synthesis leaves out)
 and at b50c23d for r13 (copies of the transmit lane selects), and at
 3d2bf66 for r16 (the divided clocks gated from the ``clk_link`` tree).
-``runs/signoff.csv`` holds the figures of r16.
+``runs/signoff.csv`` holds the figures of r16. The RTL changed at
+cee8b93 for r17 (six repairs at the ports).
 
 .. list-table::
    :header-rows: 1
@@ -179,3 +180,16 @@ and at b50c23d for r13 (copies of the transmit lane selects), and at
      - 0 (global route)
      - 0 after detailed routing; none judged (sign-off DRC); LVS passes
      - 111,703 cells, 62.87% utilization
+   * - :doc:`r17_repairs_wide_tree`
+     - cee8b93
+     - six RTL repairs and wide upper tree nets on M6 and M7, synthesis
+       to the ECO stage from a new build folder (flow of 4cd7b95); the
+       first route, wide on M4 to M7, stopped on Rect Only markers;
+       stopped in the ECO's detailed route, no sign-off
+     - -95.0 at SS (func) routed before the ECO, +10.3 after its SS
+       repair on the old wires
+     - not read
+     - +29.8 / +5.2 (func) before the ECO, -16.3 at FF (shift)
+     - 0 (global route)
+     - 0 after detailed routing; sign-off DRC and LVS not run
+     - not measured

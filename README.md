@@ -12,47 +12,55 @@ credits travel in control cells. `clk_sw` (500 MHz) and `clk_rb` (250 MHz)
 are divided on the block from `clk_link`, and an APB port on `pclk` holds
 the timers, thresholds and counters.
 
-![layout](runs/r17_layout.png)
+![layout](runs/r16_layout.png)
 
-r17 is @@STATUS@@. It is release 1.2's block with six RTL repairs found at
-the ports and a clock tree whose upper nets are routed wide on M6 and M7,
-laid out once from synthesis (`runs/r17_repairs_wide_tree.rst`). The clock
-report now judges insertion on the late arrival at SS with 5% OCV, the
-condition of the limits, where release 1.2 took the latency midway between
-the early and the late arrival. On that measure r16 put its latest
-`clk_link` register at 362.9 ps, over the 350 ps limit, so release 1.2 was
-not within its insertion limit. @@SIGNOFF_SENTENCE@@
+The RTL at the head of the repository is release 1.2's with six repairs
+found at the ports, and it is **not signed off**. Its layout, r17, reached
+the ECO stage in this checkout's flow (`runs/r17_repairs_wide_tree.rst`)
+but has had no `signoff run`, so no release is declared for it. Release 1.2
+(r16, picture above) is the last signed-off layout, and it is of the RTL
+before the repairs.
+
+The clock report now judges insertion on the late arrival at SS with 5%
+OCV, the condition of the limits, where release 1.2 was judged on the
+latency midway between the early and the late arrival. On that measure
+r16's latest `clk_link` register is at 362.9 ps, 12.9 ps over the 350 ps
+limit, so release 1.2 misses its `clk_link` insertion limit. r17's routed
+database, before its ECO, reads 330.7 / 330.2 / 328.8 ps for `clk_link`,
+`clk_sw` and `clk_rb` at SS, since the tree's upper nets are now routed at
+twice the width and spacing on M6 and M7.
 
 ## Targets and results
 
 Figures are extracted, at SS with 5% OCV unless a row says otherwise, from
-r16 (`runs/r16_one_clock_tree.rst`) and r17
-(`runs/r17_repairs_wide_tree.rst`), both with the ECO, and from the bench on
-each run's RTL.
+r16 with its ECO (`runs/r16_one_clock_tree.rst`), from r17's routed
+database before its ECO, read by the ECO's own extraction and the clock
+report (`runs/r17_repairs_wide_tree.rst`), and from the bench on each run's
+RTL. r17 has had no `signoff run`.
 
 | target | limit | r16 (release 1.2) | r17 |
 |---|---|---|---|
-| setup, `func`, SS | slack >= 0 | +25.3 ps; TT +258.2 ps | @@SETUP@@ |
-| setup, `shift`, SS | slack >= 0 | +3,891.8 ps | @@SHIFTSETUP@@ |
-| hold, `func`, SS / TT / FF | slack >= 0 | +25.0 / +16.0 / +6.7 ps | @@HOLD@@ |
-| hold, `shift`, SS / TT / FF | slack >= 0 | +16.9 / +13.8 / +6.7 ps | @@SHIFTHOLD@@ |
-| insertion clk_link / clk_sw / clk_rb, SS, late arrival | <= 350 / 420 / 420 ps | **362.9 ps** (`clk_link`; the report judged the midway latency, 334.5 / 331.7 / 326.4 ps) | @@INS_SS@@ |
-| insertion, FF, late arrival | <= 350 / 420 / 420 ps | not measured (midway 243.2 / 241.5 / 230.9 ps) | @@INS_FF@@ |
-| skew within each domain, SS, midway latency | <= 80 ps | 48.7 / 39.5 / 38.3 ps | @@SKEW@@ |
-| crossing skew, SS / FF, midway latency | <= 80 ps | 27.9 / 25.7 ps | @@CROSS@@ |
-| clock-pin slew, TT | <= 60 ps (sign-off) | 44.49 ps | @@CLKSLEW@@ |
-| slew, SS | <= 250 ps | met | @@SLEW@@ |
-| SLVT share of cells | <= 28% | 15.00% (16,755 of 111,703) | @@SLVT@@ |
-| outline | 1.6:1, long sides west and east, 52% | die 174.096 x 275.400 um (47,946 um2), 52.15% at the floorplan, 62.33% routed | @@OUTLINE@@ |
+| setup, `func`, SS | slack >= 0 | +25.3 ps; TT +258.2 ps | -95.0 ps routed before the ECO (counter paths of `u_apb_regs`); +10.3 ps after the ECO's SS repair, on the old wires, not signed off |
+| setup, `shift`, SS | slack >= 0 | +3,891.8 ps | not run |
+| hold, `func`, SS / TT / FF | slack >= 0 | +25.0 / +16.0 / +6.7 ps | +29.8 ps SS, +5.2 ps FF routed before the ECO; TT not run |
+| hold, `shift`, SS / TT / FF | slack >= 0 | +16.9 / +13.8 / +6.7 ps | -16.3 ps FF at 2 func inputs routed before the ECO, which adds chains there; SS and TT not run |
+| insertion clk_link / clk_sw / clk_rb, SS, late arrival | <= 350 / 420 / 420 ps | **362.9 ps** (`clk_link`; midway 334.5 / 331.7 / 326.4 ps, which release 1.2 judged) | 330.7 / 330.2 / 328.8 ps, routed before the ECO |
+| insertion, FF, late arrival | <= 350 / 420 / 420 ps | not measured (midway 243.2 / 241.5 / 230.9 ps) | not run |
+| skew within each domain, SS, midway latency | <= 80 ps | 48.7 / 39.5 / 38.3 ps | 37.6 / 33.1 / 34.3 ps, routed before the ECO |
+| crossing skew, SS / FF, midway latency | <= 80 ps | 27.9 / 25.7 ps | 27.9 ps at SS, routed before the ECO; FF not run |
+| clock-pin slew, TT | <= 60 ps (sign-off) | 44.49 ps | not run |
+| slew, SS | <= 250 ps | met | 2 violations left after the ECO's SS repair, on the old wires |
+| SLVT share of cells | <= 28% | 15.00% (16,755 of 111,703) | not run |
+| outline | 1.6:1, long sides west and east, 52% | die 174.096 x 275.400 um (47,946 um2), 52.15% at the floorplan, 62.33% routed | same outline; routed utilization not measured |
 | routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supplies on M8 and M9 | same |
-| static IR drop, 5 mW per SRAM | <= 3% per rail | 1.12% (7.85 mV) | @@IR@@ |
-| DRC, LVS | clean | clean; LVS passes | @@DRC@@ |
-| power, workload at TT | reported | 90.6 mW, estimate | @@POWER@@ |
-| size | about 50,000 cells planned | 74,081 cells at synthesis, 111,703 routed | 75,649 at synthesis, @@CELLS@@ routed |
-| register match (`signoff` rtl) | every register matched | met | @@RTLMATCH@@ |
-| gate simulation | every run passes | passes (24 of 24) | @@GATESIM@@ |
-| scan shift through every chain | passes | 16 of 16 chains | @@SCAN@@ |
-| divider phase, four-state reset check | passes | passes | @@DIV@@ |
+| static IR drop, 5 mW per SRAM | <= 3% per rail | 1.12% (7.85 mV) | not run |
+| DRC, LVS | clean | clean; LVS passes | detailed route ended with no router marker; sign-off DRC and LVS not run |
+| power, workload at TT | reported | 90.6 mW, estimate | not run |
+| size | about 50,000 cells planned | 74,081 cells at synthesis, 111,703 routed | 75,649 at synthesis |
+| register match (`signoff` rtl) | every register matched | met | not run |
+| gate simulation | every run passes | passes (24 of 24) | not run |
+| scan shift through every chain | passes | 16 of 16 chains | not run |
+| divider phase, four-state reset check | passes | passes | passes on the RTL (divider phase, four-state reset check) |
 | `tx_cycles_per_flit`, `rx_cycles_per_flit` | <= 8.0 | 8.0, 8.0 | 8.0, 8.0 |
 | `replay_resume_idle_beats` | 0 | 0 | 0 |
 | `nak_to_replay_cycles` | <= 32 | 31 | 31 |
@@ -90,7 +98,25 @@ drivers are routed at twice the width and spacing on M6 and M7, the `pclk`
 tree is matched to `clk_link` on a global route, and the latest path is
 budgeted stage by stage in the specification.
 
-Open: @@OPEN@@
+Open:
+
+- r17 is not signed off. `make signoff SIGNOFF_FLAGS="--release --record"`
+  has not been run on it, and the hand-off views, `runs/signoff.csv` and
+  the integration notes are still release 1.2's. Its flow was stopped in
+  the ECO stage's detailed route.
+- Before the ECO, func setup at SS was -95.0 ps on 105 endpoints, all of
+  them `u_apb_regs` counter bits. They are launched on `clk_link` by the
+  event counts of `llr_ack_ctrl`, which now count two errors in one
+  `clk_sw` cycle, and the 2-bit add with saturation in `llr_apb_regs` and
+  two hold delay cells (278 ps) on the same paths leave less than the one
+  `clk_link` cycle that these crossings get. The ECO's SS repair read
+  +10.3 ps afterwards on the old wires. Registering the event counts on
+  `clk_sw` ahead of the counters would give these paths a whole `clk_sw`
+  cycle, at one cycle more of counter latency.
+- Release 1.2 misses its `clk_link` insertion limit on the late arrival
+  (362.9 ps against 350), as said above.
+- `signoff/pending` is empty, because no item of a signed-off design is
+  waived; the items above belong to a layout that has not been signed off.
 
 Weaknesses, listed and not fixed:
 
@@ -162,7 +188,7 @@ Debian. No item of `signoff/pending` is a fault of the `signoff` command.
 | `make divider`, `make xcheck` | the divider-phase simulation and the four-state reset check |
 | `make flow-place`, `make flow-check`, `make early` | the flow to placement, the floorplan and scan check, the early sign-off |
 | `make flow-final` | the flow to GDS: tree, hold repair in both modes, route, the ECO stage on the routed database (extraction at SS and FF, func repair at both, shift hold repair at FF, one detailed route), final report and GDS; `LLR_ECO=0` leaves the ECO out |
-| `make signoff` | the flow to GDS, then side by side the own scripts on the final database, the hand-off views and the whole `signoff run` (about four hours from a clean checkout: r17 took @@TIMES@@); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the flow to GDS, then side by side the own scripts on the final database, the hand-off views and the whole `signoff run` (about four hours from a clean checkout: r16 took 2 min of synthesis, 12 of placement, 12 of tree, 11 of hold repair, 48 of routing, 50 of ECO, 5 of the final stage and 29 of sign-off, and r17's global route took 18 minutes and its detailed route 68); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make views` | the hand-off views in `build/views`: GDS, abstract LEF, Liberty for each corner and mode, netlists, SPEF, SDC, the crossing-skew report, then the views check |
 | `make flow-picture` | the layout picture of the routed block, supplies hidden, in `build/flow/layout.png` |
 
