@@ -300,12 +300,18 @@ proc cts_mean_arrival {clock {source placement}} {
 }
 
 # Route every tree net above the leaf drivers (buffers and inverters as its
-# only loads) at twice the width and spacing on M4 to M7. On the global
+# only loads) at twice the width and spacing on M6 and M7, where the route
+# stage keeps them, and at twice the spacing on M4 and M5, where twice the
+# width broke the rectangles-only rule at the vias in r17. On the global
 # route of r16's tree, the trunk from the entry buffer alone took 53 ps of
 # wire with 162 ps of slew at the root buffer at SS, and the nets to the
 # leaf buffers 32 ps with 99 ps. Widened, the latest register came 50 ps
 # earlier there (396.1 to 346.2 ps late arrival).
 create_ndr -name clock_wide -width {M4:M7 *2} -spacing {M4:M7 *2}
+foreach name {M4 M5} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  [[$block findNonDefaultRule clock_wide] getLayerRule $layer] setWidth [$layer getWidth]
+}
 set wide 0
 set nets [list $mux(link) $mux(pclk)]
 while {[llength $nets]} {
@@ -340,7 +346,7 @@ puts "cts: $wide upper tree nets at twice the width and spacing"
 # below with that difference, so that the two stay level once routed.
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7
-set_routing_layers -clock M4-M7
+set_routing_layers -clock M6-M7
 global_route
 foreach clock {clk_link pclk} {
   set wide_gain($clock) [expr {[cts_mean_arrival $clock global_routing] - [cts_mean_arrival $clock]}]

@@ -89,6 +89,7 @@ module llr_apb_regs
   logic [4:0] irq_set;
   logic irq_pending;
   logic [COUNTERS-1:0][1:0] event_count;
+  logic [COUNTERS-1:0][1:0] event_count_q;
   logic [31:0] counter [COUNTERS];
   logic ctrl_enable;
   logic ctrl_selective;
@@ -355,19 +356,30 @@ module llr_apb_regs
                         {1'b0, events.tx_ctrl_cell}, {1'b0, events.tx_replay_flit},
                         {1'b0, events.tx_data_flit}};
 
+  // Register the counts before the adders. The events come from clk_link
+  // registers, and the crossing leaves one clk_link cycle, which the 2-bit
+  // add with saturation behind the hold delay cells did not meet in r17.
+  always_ff @(posedge clk_sw) begin
+    if (rst_sw) begin
+      event_count_q <= '0;
+    end else begin
+      event_count_q <= event_count;
+    end
+  end
+
   // Clear a counter on any write to it. The write wins over an increment in
   // the same cycle, which is lost.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic [32:0] sum;
 
-    assign sum = {1'b0, counter[i]} + 33'(event_count[i]);
+    assign sum = {1'b0, counter[i]} + 33'(event_count_q[i]);
 
     always_ff @(posedge clk_sw) begin
       if (rst_sw) begin
         counter[i] <= '0;
       end else if (write_strobe && request_index == INDEX_COUNTER + 6'(i)) begin
         counter[i] <= '0;
-      end else if (event_count[i] != 2'd0) begin
+      end else if (event_count_q[i] != 2'd0) begin
         counter[i] <= sum[31:0] | {32{sum[32]}};
       end
     end

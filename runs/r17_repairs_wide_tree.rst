@@ -109,9 +109,10 @@ one ``clk_link`` cycle later. The worst path holds two hold delay cells
 2-bit add and saturation, which the repair of two errors in one ``clk_sw``
 cycle brought in. The ECO's SS repair read +10.3 ps afterwards, on the old
 wires, with two slew violations, and the six clock pins moved to a buffer
-of their own (56.1 ps). The fast corner was met, and shift hold at FF was
--16.3 ps at two func inputs before its repair. The run was stopped in the
-ECO's detailed route, so none of this is signed off.
+of their own (56.1 ps). The fast corner was met. Shift hold at FF was
+-16.3 ps at two func inputs, and after six chain buffers -13.8 ps. The run
+was stopped at the start of the ECO's detailed route, so none of this is
+signed off.
 
 Left open or not run
 --------------------
@@ -119,9 +120,13 @@ Left open or not run
 - ``make signoff SIGNOFF_FLAGS="--release --record"`` on r17: not run.
   The views, ``runs/signoff.csv`` and the integration notes are release
   1.2's.
-- The counter paths above. Registering the event counts on ``clk_sw`` in
-  ``llr_apb_regs`` before the add would give them a whole ``clk_sw`` cycle.
-- ``pclk`` was matched on a route with the wide nets on M4 to M7.
+- The counter paths above. After r17 the RTL registers the event counts on
+  ``clk_sw`` in ``llr_apb_regs`` before the add, which gives them a whole
+  ``clk_sw`` cycle (bench 12 of 12 runs on it), not yet laid out.
+- ``pclk`` was matched on a route with the wide nets on M4 to M7. After
+  r17 the tree stage measures on the route stage's layers, not yet laid
+  out.
+- The shift hold at FF, -13.8 ps after the ECO's shift repair.
 - The tree stage's own clock report reads the placement estimate, which
   leaves out the wide nets.
 

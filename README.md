@@ -110,9 +110,11 @@ Open:
   `clk_sw` cycle, and the 2-bit add with saturation in `llr_apb_regs` and
   two hold delay cells (278 ps) on the same paths leave less than the one
   `clk_link` cycle that these crossings get. The ECO's SS repair read
-  +10.3 ps afterwards on the old wires. Registering the event counts on
-  `clk_sw` ahead of the counters would give these paths a whole `clk_sw`
-  cycle, at one cycle more of counter latency.
+  +10.3 ps afterwards on the old wires. The RTL after r17 registers the
+  event counts on `clk_sw` ahead of the counters, which gives the adders a
+  whole `clk_sw` cycle for one cycle more of counter latency, and the tree
+  stage now measures the `pclk` match on the route that r17 got (wide nets
+  on M6 and M7 only). Neither is laid out yet.
 - Release 1.2 misses its `clk_link` insertion limit on the late arrival
   (362.9 ps against 350), as said above.
 - `signoff/pending` is empty, because no item of a signed-off design is
@@ -133,10 +135,10 @@ Weaknesses, listed and not fixed:
   between trees before routing (192 in r16).
 - The tree stage fixes its entry buffers beside the muxes without their
   row's orientation, and the final stage flips them in place.
-- The tree stage matches `pclk` to `clk_link` on a global route with the
-  wide nets on M4 to M7, and the route stage then keeps them on M6 and M7,
-  which takes more off `clk_link` than off `pclk` (12.5 ps apart on the
-  global route, left to the ECO's shift hold repair).
+- r17's tree stage matched `pclk` to `clk_link` on a global route with the
+  wide nets on M4 to M7, and its route stage then kept them on M6 and M7,
+  which took more off `clk_link` than off `pclk` (12.5 ps apart on the
+  global route). The ECO's shift repair left -13.8 ps of hold at FF.
 - Eight mutants survive (26 of 30 and 16 of 20), listed in
   `tb/README.rst` with what a test would need. No new test for them was
   added in r17.
