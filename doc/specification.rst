@@ -121,6 +121,10 @@ select.
      - 11,236 um2
      - 11,236 um2
 
+The RTL of r17 (commit cee8b93) gave 75,649 cells with the eight SRAMs,
+20,650 flops and 70 clock gates, of which about 480 flops are the receive
+store's two beat registers.
+
 The table keeps the estimates for each unit, before scan. A unit that has
 been synthesized alone has its cell count beside the estimate. Each of those
 runs mapped one unit by itself with its own settings, so these counts are

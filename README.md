@@ -170,7 +170,9 @@ report had failed insertion at SS through four tree attempts. Commit
 cee8b93, used by r17, repairs six faults found at the ports against the
 specification and the interface (commits dc1456f, 1fa1ccb, 8b093e9,
 39cd8b6 and cee8b93), and the bench has a step for each that fails on
-release 1.2's RTL. Ports are unchanged.
+release 1.2's RTL. Ports are unchanged. Commit 05cd744 registers the
+event counts ahead of the counters after r17's setup miss on those paths,
+and no run has laid it out yet.
 
 ## Tools
 
