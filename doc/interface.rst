@@ -602,8 +602,9 @@ resource in the same cycle or while one is in flight.
        The far end discards these flits as duplicates.
    * - received flit with valid beats after the eighth and before the
        next ``pcs_rx_sof``
-     - One bad flit, counted once in ``RX_CRC_ERRORS`` and handled as
-       missing. If the ninth beat comes after a cycle with ``pcs_rx_valid``
+     - One bad flit, counted once, in ``RX_FEC_ERRORS`` if one of its first
+       eight beats carries ``pcs_rx_fec_err`` and in ``RX_CRC_ERRORS``
+       otherwise, and handled as missing. If the ninth beat comes after a cycle with ``pcs_rx_valid``
        low, the first eight beats have already been delivered as a good
        flit, and the later beats count as one CRC error of their own.
    * - ``xb_ig_ready`` low with the receive store full

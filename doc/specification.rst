@@ -839,7 +839,8 @@ data flit ahead of the expected number, it wants one NAK of the expected
 number and then discards every data flit until the expected one arrives.
 While that NAK is outstanding, the NAK timer repeats it. A good data flit
 behind the expected number is a duplicate and is discarded without a NAK.
-Flits discarded for their number are counted as sequence errors.
+Flits discarded for their number are counted as sequence errors, except
+a flit dropped for a full store, which is counted in ``RX_DROPS``.
 
 The transmitter obeys the ``selective`` bit of each received cell. On a
 go-back NAK of *n* it moves its read pointer back to *n* and replays every
@@ -876,7 +877,8 @@ number. A range NAK'd before is therefore NAK'd again, and the transmitter
 replays it again, which the receiver's map absorbs as duplicates. Good
 flits behind the expected number or already in the map are discarded, and
 they and the good flits that open a new range are counted as sequence
-errors. Order across a NAK'd range is not
+errors, unless the store was full, which counts them in ``RX_DROPS``.
+Order across a NAK'd range is not
 kept in this mode.
 
 The transmitter appends each accepted range to a table of ``NAK_RANGES``
