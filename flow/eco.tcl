@@ -249,7 +249,9 @@ read_spef $spef
 if {$step eq "repair"} {
 
   # Repair slew at the slow corner, against 220 ps to leave room under the
-  # SDC's 250, then setup there, then hold. None removes a buffer, since
+  # SDC's 250, then setup there with 15 ps of margin, since the changed nets
+  # are read on placement estimates until the ECO's route (r18 reached
+  # +5.2 ps on them with 5 ps), then hold. None removes a buffer, since
   # the incremental global router stops on a removed cell (GRT-0703).
   set_dont_use $::env(DONT_USE_CELLS)
   if {$corner eq "slow" && $slew > 0} {
@@ -257,7 +259,7 @@ if {$step eq "repair"} {
     repair_design -verbose
   }
   if {$corner eq "slow" && $setup < 0} {
-    repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin 15 -skip_buffer_removal -verbose
   }
 
   # Size up the drivers of register clock pins over 60 ps at SS, or split
@@ -281,7 +283,10 @@ if {$step eq "repair"} {
 
   # Chain SLVT buffers at each func input short of 5 ps, as the hold stage
   # does, each stage counted at 8 ps at FF and 25 ps of func setup at SS,
-  # and no chain taking a pin's func setup below 10 ps.
+  # and no chain taking a pin's func setup below 10 ps. Time the pins again
+  # after each round and chain again where they are still short: in r18 the
+  # two pins short after routing gained 4.7 ps a stage, not 8, and four
+  # stages left shift hold at -6.1 ps.
   set func_slack [dict create]
   set file [open $slack_file]
   while {[gets $file line] >= 0} {
@@ -290,28 +295,39 @@ if {$step eq "repair"} {
   close $file
   set chained 0
   set capped 0
-  foreach {pin slack} [eco_shift_misses 5] {
-    set name [get_full_name $pin]
-    if {![dict exists $func_slack $name]} {
-      error "eco: no func slack for $name"
+  set stages_at [dict create]
+  for {set round 0} {$round < 6} {incr round} {
+    set misses [eco_shift_misses 5]
+    set added 0
+    foreach {pin slack} $misses {
+      set name [get_full_name $pin]
+      if {![dict exists $func_slack $name]} {
+        error "eco: no func slack for $name"
+      }
+      set done [expr {[dict exists $stages_at $name] ? [dict get $stages_at $name] : 0}]
+      set stages [expr {int(ceil((5.0 - $slack) / 8.0))}]
+      set room [expr {int(floor(([dict get $func_slack $name] - 10.0) / 25.0)) - $done}]
+      if {$room < $stages} {
+        puts [format "eco: %s short %.1f ps, room for %d of %d stages" $name $slack [expr {max(0, $room)}] $stages]
+        set stages [expr {max(0, $room)}]
+        incr capped
+      }
+      puts [format "eco: round %d, %s short %.1f ps, func setup at SS %.1f ps, %d stages added to %d" \
+        $round $name $slack [dict get $func_slack $name] $stages $done]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [get_nets -of_objects $pin] -load_pins $pin \
+          -buffer_name eco_chain_$chained
+        incr chained
+        incr added
+      }
+      dict set stages_at $name [expr {$done + $stages}]
     }
-    set stages [expr {int(ceil((5.0 - $slack) / 8.0))}]
-    set room [expr {int(floor(([dict get $func_slack $name] - 10.0) / 25.0))}]
-    if {$room < $stages} {
-      puts [format "eco: %s short %.1f ps, room for %d of %d stages" $name $slack [expr {max(0, $room)}] $stages]
-      set stages [expr {max(0, $room)}]
-      incr capped
-    }
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [get_nets -of_objects $pin] -load_pins $pin \
-        -buffer_name eco_chain_$chained
-      incr chained
-    }
+    if {$added == 0} break
+    estimate_parasitics -placement
+    read_spef $spef
   }
-  estimate_parasitics -placement
-  read_spef $spef
-  puts [format "eco: %d chain buffers, %d pins cut short by func setup; shift hold %.1f ps" \
-    $chained $capped [sta::worst_slack -min]]
+  puts [format "eco: %d chain buffers in %d rounds, %d pins cut short by func setup; shift hold %.1f ps" \
+    $chained $round $capped [sta::worst_slack -min]]
 }
 
 # Legalize the new and resized cells alone. The others are locked, so
