@@ -283,10 +283,9 @@ if {$step eq "repair"} {
 
   # Chain SLVT buffers at each func input short of 5 ps, as the hold stage
   # does, each stage counted at 8 ps at FF and 25 ps of func setup at SS,
-  # and no chain taking a pin's func setup below 10 ps. Time the pins again
-  # after each round and chain again where they are still short: in r18 the
-  # two pins short after routing gained 4.7 ps a stage, not 8, and four
-  # stages left shift hold at -6.1 ps.
+  # and no chain taking a pin's func setup below 10 ps. The pins are timed
+  # again after each round and chained again where a stage gave less than
+  # the 8 ps counted.
   set func_slack [dict create]
   set file [open $slack_file]
   while {[gets $file line] >= 0} {
@@ -326,8 +325,26 @@ if {$step eq "repair"} {
     estimate_parasitics -placement
     read_spef $spef
   }
-  puts [format "eco: %d chain buffers in %d rounds, %d pins cut short by func setup; shift hold %.1f ps" \
-    $chained $round $capped [sta::worst_slack -min]]
+  set func_inputs [timing_func_inputs]
+  set func_worst 1e6
+  foreach {pin slack} [eco_shift_misses 50] {
+    set func_worst [expr {min($func_worst, $slack)}]
+  }
+  puts [format "eco: %d chain buffers in %d rounds, %d pins cut short by func setup; shift hold %.1f ps at func inputs" \
+    $chained $round $capped $func_worst]
+
+  # Then repair the rest, the scan inputs above all, with hold buffers, as
+  # the hold stage does. The func inputs are left to the chains above. In
+  # r18's first ECO the scan input of u_apb_regs.apb_pslverr, on the pclk
+  # tree, missed by 6.1 ps at FF and nothing here repaired it.
+  set_false_path -hold -to $func_inputs
+  set_dont_use $::env(DONT_USE_CELLS)
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  set other [sta::worst_slack -min]
+  if {$other < 10} {
+    repair_timing -hold -hold_margin 10 -verbose
+  }
+  puts [format "eco: shift hold elsewhere %.1f ps before repair, %.1f ps after" $other [sta::worst_slack -min]]
 }
 
 # Legalize the new and resized cells alone. The others are locked, so
