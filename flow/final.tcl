@@ -61,3 +61,24 @@ foreach inst [$block getInsts] {
   incr flipped
 }
 puts "final: $flipped cells flipped to their rows' orientation"
+
+# Draw the clock tree's wide nets (rule clock_wide, flow/cts.tcl) at three
+# times the layer width on M6 and M7. The deck forbids an even multiple of
+# the minimum width on these layers (M6.W.3, M7.W.3), and r18's first
+# sign-off found 130 and 16 wide wire ends there at twice the width. The
+# rule's doubled spacing left at least 64 nm beside and beyond each wide
+# wire, and the 16 nm that the wider wire takes on each side leaves 48 nm,
+# above the layers' minimum spacing of 32 nm and tip-to-tip spacing of
+# 40 nm.
+set tech [ord::get_db_tech]
+set wide_rule [$block findNonDefaultRule clock_wide]
+if {$wide_rule eq "NULL"} {
+  error "final: no clock_wide rule from the tree stage"
+}
+foreach name {M6 M7} {
+  set layer [$tech findLayer $name]
+  set rule [$wide_rule getLayerRule $layer]
+  set width [expr {3 * [$layer getWidth]}]
+  puts "final: clock_wide on $name from [$rule getWidth] to $width DBU"
+  $rule setWidth $width
+}
