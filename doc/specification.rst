@@ -121,9 +121,9 @@ select.
      - 11,236 um2
      - 11,236 um2
 
-The RTL of r17 (commit cee8b93) gave 75,649 cells with the eight SRAMs,
-20,650 flops and 70 clock gates, of which about 480 flops are the receive
-store's two beat registers.
+The RTL of r18 (commit 05cd744) gave 75,636 cells with the eight SRAMs,
+20,666 flops and 70 clock gates, of which about 480 flops are the receive
+store's two beat registers and 16 the registered event counts.
 
 The table keeps the estimates for each unit, before scan. A unit that has
 been synthesized alone has its cell count beside the estimate. Each of those
@@ -1541,8 +1541,10 @@ On the same estimate, r16's tree (narrow nets) put its latest register at
 then keeps the wide nets on M6 and M7 at twice the width and gives them the
 default width on M4 and M5, where twice the width broke the LEF's
 rectangles-only rule at the vias. On that route the tree stage's latest
-register reads 322.0 ps, and r17's routed database, before its ECO, reads
-330.7 ps extracted, 19.3 ps under the limit. The trunk and the net to the leaf buffers are the long wires. At
+register reads 322.0 ps, and r18's final database reads 335.4 ps
+extracted (mux 32.1, entry 26.4, trunk and root 69.9, three levels 112.6,
+leaf stage 54.2, gate copy 27.7, register pin 12.6), 14.6 ps under the
+limit. The trunk and the net to the leaf buffers are the long wires. At
 single width the trunk alone took 53 ps of wire with 162 ps of slew at the
 root buffer. Repeaters on the trunk every 60 um made it slower (three x24
 stages of 36 ps), and the builder's default clustering of the gate copies,

@@ -11,8 +11,10 @@ eab680c to r07 and changed at bd14352 for r08, at 4826741 for r10 and at
 4793b40 for r11 (a simulation-only assertion, which synthesis leaves out)
 and at b50c23d for r13 (copies of the transmit lane selects), and at
 3d2bf66 for r16 (the divided clocks gated from the ``clk_link`` tree).
-``runs/signoff.csv`` holds the figures of r16. The RTL changed at
-cee8b93 for r17 (six repairs at the ports).
+The RTL changed at cee8b93 for r17 (six repairs at the ports) and at
+05cd744 for r18 (event counts registered ahead of the counters).
+``runs/signoff.csv`` holds the figures of r16, since r18 is not signed
+off.
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +195,20 @@ cee8b93 for r17 (six repairs at the ports).
      - 0 (global route)
      - 0 after detailed routing; sign-off DRC and LVS not run
      - not measured
+   * - :doc:`r18_repairs_signoff`
+     - 05cd744
+     - r17's RTL with the event counts registered, synthesis to GDS from a
+       new build folder with the ECO's scan-input hold repair (b51a1cc),
+       then two ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF FAIL on
+       DRC M6.W.3 and M7.W.3 (wide clock wires at 64 nm), and with the
+       final stage drawing them at 96 nm (8764362) SIGNOFF FAIL on the
+       routing check's LEF spacing on M6 and M7; every other check and own
+       script passed
+     - +18.6 at SS (func), +3,898.7 (shift)
+     - not read
+     - +30.5 / +3.9 (func), +22.8 / +1.7 (shift)
+     - 0 (global route)
+     - route and ECO route ended with no router marker; deck: 146 (64 nm)
+       then 0 (96 nm); routing check: 232 spacing places (96 nm); LVS
+       passes
+     - 111,432 cells, 62.72% utilization

@@ -12,55 +12,65 @@ credits travel in control cells. `clk_sw` (500 MHz) and `clk_rb` (250 MHz)
 are divided on the block from `clk_link`, and an APB port on `pclk` holds
 the timers, thresholds and counters.
 
-![layout](runs/r16_layout.png)
+![layout](runs/r18_layout.png)
 
 The RTL at the head of the repository is release 1.2's with six repairs
-found at the ports, and it is **not signed off**. Its layout, r17, reached
-the ECO stage in this checkout's flow (`runs/r17_repairs_wide_tree.rst`)
-but has had no `signoff run`, so no release is declared for it. Release 1.2
-(r16, picture above) is the last signed-off layout, and it is of the RTL
-before the repairs.
+found at the ports and the event counts registered ahead of the counters,
+and it is **not signed off**. Its layout, r18 (`runs/r18_repairs_signoff.rst`,
+picture above), was built from synthesis by this checkout's flow and went
+through `make signoff SIGNOFF_FLAGS=--record` twice, and both sign-offs
+ended in SIGNOFF FAIL on the clock tree's wide wires on M6 and M7, with
+every own script passing both times and every other check of the second
+passing (the first was stopped once its DRC had failed). Routed at 64 nm, twice
+the layers' minimum width, they break the deck's width rule (M6.W.3 and
+M7.W.3, 146 wire ends). Drawn at 96 nm by the final stage after the route,
+they pass the deck but come closer than the LEF's 72 nm spacing for wires
+over 32 nm to their neighbours (routing check, 202 places on M6 and 30 on
+M7). The wide rule needs a legal width and its spacing before the route,
+which means a new tree and route; until then no release is declared, and
+release 1.2 (r16) stays the last signed-off layout, of the RTL before the
+repairs. The routing check's two items stand in `signoff/pending`.
 
-The clock report now judges insertion on the late arrival at SS with 5%
-OCV, the condition of the limits, where release 1.2 was judged on the
-latency midway between the early and the late arrival. On that measure
-r16's latest `clk_link` register is at 362.9 ps, 12.9 ps over the 350 ps
-limit, so release 1.2 misses its `clk_link` insertion limit. r17's routed
-database, before its ECO, reads 330.7 / 330.2 / 328.8 ps for `clk_link`,
-`clk_sw` and `clk_rb` at SS, since the tree's upper nets are now routed at
-twice the width and spacing on M6 and M7.
+Insertion is judged on the late arrival at SS with 5% OCV, the condition of
+the limits. On that measure r18's latest registers are at 335.4 / 330.1 /
+327.9 ps on `clk_link`, `clk_sw` and `clk_rb` (second sign-off), within the
+limits of 350 / 420 / 420 ps. Release 1.2 (r16) was judged on the latency midway between
+the early and the late arrival; on the late arrival its latest `clk_link`
+register is at 362.9 ps, 12.9 ps over the limit, so release 1.2 misses its
+`clk_link` insertion limit.
 
 ## Targets and results
 
-Figures are extracted, at SS with 5% OCV unless a row says otherwise, from
-r16 with its ECO (`runs/r16_one_clock_tree.rst`), from r17's routed
-database before its ECO, read by the ECO's own extraction and the clock
-report (`runs/r17_repairs_wide_tree.rst`), and from the bench on each run's
-RTL. r17 has had no `signoff run`.
+Figures are extracted, at SS with 5% OCV unless a row says otherwise: for
+r18 from its second `signoff run` (wide wires drawn at 96 nm), read from
+that run's reports, with its own scripts on the same final database and
+the bench on its RTL (`runs/r18_repairs_signoff.rst`), and for r16 from
+release 1.2's record (`runs/r16_one_clock_tree.rst`). r18 is not signed
+off, and `runs/signoff.csv` still holds r16's figures.
 
-| target | limit | r16 (release 1.2) | r17 |
+| target | limit | r16 (release 1.2) | r18, not signed off |
 |---|---|---|---|
-| setup, `func`, SS | slack >= 0 | +25.3 ps; TT +258.2 ps | -95.0 ps routed before the ECO (counter paths of `u_apb_regs`); +10.3 ps after the ECO's SS repair, on the old wires, not signed off |
-| setup, `shift`, SS | slack >= 0 | +3,891.8 ps | not run |
-| hold, `func`, SS / TT / FF | slack >= 0 | +25.0 / +16.0 / +6.7 ps | +29.8 ps SS, +5.2 ps FF routed before the ECO; TT not run |
-| hold, `shift`, SS / TT / FF | slack >= 0 | +16.9 / +13.8 / +6.7 ps | -16.3 ps FF at 2 func inputs routed before the ECO, which adds chains there; SS and TT not run |
-| insertion clk_link / clk_sw / clk_rb, SS, late arrival | <= 350 / 420 / 420 ps | **362.9 ps** (`clk_link`; midway 334.5 / 331.7 / 326.4 ps, which release 1.2 judged) | 330.7 / 330.2 / 328.8 ps, routed before the ECO |
-| insertion, FF, late arrival | <= 350 / 420 / 420 ps | not measured (midway 243.2 / 241.5 / 230.9 ps) | not run |
-| skew within each domain, SS, midway latency | <= 80 ps | 48.7 / 39.5 / 38.3 ps | 37.6 / 33.1 / 34.3 ps, routed before the ECO |
-| crossing skew, SS / FF, midway latency | <= 80 ps | 27.9 / 25.7 ps | 27.9 ps at SS, routed before the ECO; FF not run |
-| clock-pin slew, TT | <= 60 ps (sign-off) | 44.49 ps | not run |
-| slew, SS | <= 250 ps | met | 2 violations left after the ECO's SS repair, on the old wires |
-| SLVT share of cells | <= 28% | 15.00% (16,755 of 111,703) | not run |
-| outline | 1.6:1, long sides west and east, 52% | die 174.096 x 275.400 um (47,946 um2), 52.15% at the floorplan, 62.33% routed | same outline; routed utilization not measured |
+| setup, `func`, SS | slack >= 0 | +25.3 ps; TT +258.2 ps | +18.6 ps; TT +256.3 ps |
+| setup, `shift`, SS | slack >= 0 | +3,891.8 ps | +3,898.7 ps |
+| hold, `func`, SS / TT / FF | slack >= 0 | +25.0 / +16.0 / +6.7 ps | +30.5 / +17.4 / +3.9 ps |
+| hold, `shift`, SS / TT / FF | slack >= 0 | +16.9 / +13.8 / +6.7 ps | +22.8 / +14.1 / +1.7 ps |
+| insertion clk_link / clk_sw / clk_rb, SS, late arrival | <= 350 / 420 / 420 ps | **362.9 ps** (`clk_link`; midway 334.5 / 331.7 / 326.4 ps, which release 1.2 judged) | 335.4 / 330.1 / 327.9 ps |
+| insertion, FF, late arrival | <= 350 / 420 / 420 ps | not measured (midway 243.2 / 241.5 / 230.9 ps) | 233.9 / 228.9 / 226.6 ps |
+| skew within each domain, SS, midway latency | <= 80 ps | 48.7 / 39.5 / 38.3 ps | 40.5 / 27.8 / 30.0 ps |
+| crossing skew, SS / FF, midway latency | <= 80 ps | 27.9 / 25.7 ps | 25.7 / 17.7 ps |
+| clock-pin slew, TT | <= 60 ps (sign-off) | 44.49 ps | 43.37 ps |
+| slew, SS | <= 250 ps | met | met |
+| SLVT share of cells | <= 28% | 15.00% (16,755 of 111,703) | 10.66% (11,878 of 111,432) |
+| outline | 1.6:1, long sides west and east, 52% | die 174.096 x 275.400 um (47,946 um2), 52.15% at the floorplan, 62.33% routed | same die; 52.72% at the floorplan, 62.72% routed (route check) |
 | routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supplies on M8 and M9 | same |
-| static IR drop, 5 mW per SRAM | <= 3% per rail | 1.12% (7.85 mV) | not run |
-| DRC, LVS | clean | clean; LVS passes | detailed route ended with no router marker; sign-off DRC and LVS not run |
-| power, workload at TT | reported | 90.6 mW, estimate | not run |
-| size | about 50,000 cells planned | 74,081 cells at synthesis, 111,703 routed | 75,649 at synthesis |
-| register match (`signoff` rtl) | every register matched | met | not run |
-| gate simulation | every run passes | passes (24 of 24) | not run |
-| scan shift through every chain | passes | 16 of 16 chains | not run |
-| divider phase, four-state reset check | passes | passes | passes on the RTL (divider phase, four-state reset check) |
+| static IR drop, 5 mW per SRAM | <= 3% per rail | 1.12% (7.85 mV) | 1.22% (8.51 mV) |
+| DRC, LVS | clean | clean; LVS passes | first sign-off (64 nm): **fails** M6.W.3 and M7.W.3 (146); second (96 nm): deck clean, routing check **fails** LEF spacing on M6 and M7 (232); LVS passes in both |
+| power, workload at TT | reported | 90.6 mW, estimate | 90.1 mW, estimate |
+| size | about 50,000 cells planned | 74,081 cells at synthesis, 111,703 routed | 75,628 at synthesis, 111,432 routed |
+| register match (`signoff` rtl) | every register matched | met | met |
+| gate simulation | every run passes | passes (24 of 24) | passes (24 of 24) |
+| scan shift through every chain | passes | 16 of 16 chains | 16 of 16 chains |
+| divider phase, four-state reset check | passes | passes | passes on the RTL |
 | `tx_cycles_per_flit`, `rx_cycles_per_flit` | <= 8.0 | 8.0, 8.0 | 8.0, 8.0 |
 | `replay_resume_idle_beats` | 0 | 0 | 0 |
 | `nak_to_replay_cycles` | <= 32 | 31 | 31 |
@@ -74,8 +84,8 @@ does not apply, since the block is one flat level.
 
 ## Closed and open
 
-Repaired in r17, each with a bench step that fails on release 1.2's RTL
-and passes on r17's (`tb/README.rst`):
+Repaired in the RTL at the head (r18's), each with a bench step that
+fails on release 1.2's RTL and passes on the head's (`tb/README.rst`):
 
 - The east handshake outputs and `xb_eg_link_up` clear on the `clk_sw`
   edge that registers `rst_sw`, from the sequencer's hold, not one `clk_sw`
@@ -91,34 +101,24 @@ and passes on r17's (`tb/README.rst`):
   cell follows with nothing changed.
 - `pcs_tx_data` is zero whenever `pcs_tx_valid` is low, in `rst_n` too.
 - Two bad flits judged in one `clk_sw` cycle count twice in
-  `RX_CRC_ERRORS` or `RX_FEC_ERRORS`.
+  `RX_CRC_ERRORS` or `RX_FEC_ERRORS`. The counts are registered on
+  `clk_sw` ahead of the counters' adders, which gives the adders a whole
+  `clk_sw` cycle and makes a counter step one `clk_sw` cycle later.
 
 Insertion is judged on the late arrival. The tree's nets above the leaf
 drivers are routed at twice the width and spacing on M6 and M7, the `pclk`
-tree is matched to `clk_link` on a global route, and the latest path is
-budgeted stage by stage in the specification.
+tree is matched to `clk_link` on a global route with those layers, and the
+latest path is budgeted stage by stage in the specification.
 
 Open:
 
-- r17 is not signed off. `make signoff SIGNOFF_FLAGS="--release --record"`
-  has not been run on it, and the hand-off views, `runs/signoff.csv` and
-  the integration notes are still release 1.2's. Its flow was stopped in
-  the ECO stage's detailed route.
-- Before the ECO, func setup at SS was -95.0 ps on 105 endpoints, all of
-  them `u_apb_regs` counter bits. They are launched on `clk_link` by the
-  event counts of `llr_ack_ctrl`, which now count two errors in one
-  `clk_sw` cycle, and the 2-bit add with saturation in `llr_apb_regs` and
-  two hold delay cells (278 ps) on the same paths leave less than the one
-  `clk_link` cycle that these crossings get. The ECO's SS repair read
-  +10.3 ps afterwards on the old wires. The RTL after r17 registers the
-  event counts on `clk_sw` ahead of the counters, which gives the adders a
-  whole `clk_sw` cycle for one cycle more of counter latency, and the tree
-  stage now measures the `pclk` match on the route that r17 got (wide nets
-  on M6 and M7 only). Neither is laid out yet.
+- r18 is not signed off: the wide clock wires on M6 and M7 (above, and
+  `runs/r18_repairs_signoff.rst`). `signoff/pending` holds the routing
+  check's two spacing items of the second sign-off, which is the layout
+  that the head of the flow makes. The views, `runs/signoff.csv` and the
+  integration notes are still release 1.2's.
 - Release 1.2 misses its `clk_link` insertion limit on the late arrival
   (362.9 ps against 350), as said above.
-- `signoff/pending` is empty, because no item of a signed-off design is
-  waived; the items above belong to a layout that has not been signed off.
 
 Weaknesses, listed and not fixed:
 
@@ -135,13 +135,22 @@ Weaknesses, listed and not fixed:
   between trees before routing (192 in r16).
 - The tree stage fixes its entry buffers beside the muxes without their
   row's orientation, and the final stage flips them in place.
-- r17's tree stage matched `pclk` to `clk_link` on a global route with the
-  wide nets on M4 to M7, and its route stage then kept them on M6 and M7,
-  which took more off `clk_link` than off `pclk` (12.5 ps apart on the
-  global route). The ECO's shift repair left -13.8 ps of hold at FF.
+- Two `pclk` leaf nets of r18 reached 128.8 and 141.7 ps of slew at their
+  register clock pins once routed (SS), and the ECO moved those 13 pins behind
+  one new buffer on each net. The tree stage does not bound the routed slew of the
+  `pclk` leaves.
+- Detailed routing holds a few Rect Only markers on M6 for many
+  iterations before it clears them: 3 to 15 for some 30 iterations in
+  r18's route stage and 6 to 13 for about ten in its ECO's route.
+- The wide nets were routed at 64 nm on M6 and M7 and are drawn at 96 nm
+  by the final stage, after the route, since the deck forbids 64 nm there.
+  The router never saw the wider wires, and the LEF's width table for M6
+  and M7 (32, 160, 288, 416 and 544 nm) lists neither width; sign-off's
+  deck judges the drawn layout. The next layout should give the rule its
+  width before routing.
 - Eight mutants survive (26 of 30 and 16 of 20), listed in
   `tb/README.rst` with what a test would need. No new test for them was
-  added in r17.
+  added.
 - The flow's shift view leaves `scan_en` free and so also closes capture
   on `scan_clk`, which no sign-off mode times.
 
@@ -170,9 +179,9 @@ report had failed insertion at SS through four tree attempts. Commit
 cee8b93, used by r17, repairs six faults found at the ports against the
 specification and the interface (commits dc1456f, 1fa1ccb, 8b093e9,
 39cd8b6 and cee8b93), and the bench has a step for each that fails on
-release 1.2's RTL. Ports are unchanged. Commit 05cd744 registers the
-event counts ahead of the counters after r17's setup miss on those paths,
-and no run has laid it out yet.
+release 1.2's RTL. Ports are unchanged. Commit 05cd744, used by r18 and
+release 1.3, registers the event counts ahead of the counters after r17's
+setup miss on those paths.
 
 ## Tools
 
@@ -192,7 +201,7 @@ Debian. No item of `signoff/pending` is a fault of the `signoff` command.
 | `make divider`, `make xcheck` | the divider-phase simulation and the four-state reset check |
 | `make flow-place`, `make flow-check`, `make early` | the flow to placement, the floorplan and scan check, the early sign-off |
 | `make flow-final` | the flow to GDS: tree, hold repair in both modes, route, the ECO stage on the routed database (extraction at SS and FF, func repair at both, shift hold repair at FF, one detailed route), final report and GDS; `LLR_ECO=0` leaves the ECO out |
-| `make signoff` | the flow to GDS, then side by side the own scripts on the final database, the hand-off views and the whole `signoff run` (about four hours from a clean checkout: r16 took 2 min of synthesis, 12 of placement, 12 of tree, 11 of hold repair, 48 of routing, 50 of ECO, 5 of the final stage and 29 of sign-off, and r17's global route took 18 minutes and its detailed route 68); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the flow to GDS, then side by side the own scripts on the final database, the hand-off views and the whole `signoff run` (about five hours from a clean checkout: r18 took 2 min of synthesis, 17 of floorplan and placement, 45 of tree, 12 of hold repair, 97 of routing, about 95 of ECO, 8 of the final stage and 50 of sign-off); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `signoff run --release` must then run on its own, since `signoff` refuses `--release` with `--record` |
 | `make views` | the hand-off views in `build/views`: GDS, abstract LEF, Liberty for each corner and mode, netlists, SPEF, SDC, the crossing-skew report, then the views check |
 | `make flow-picture` | the layout picture of the routed block, supplies hidden, in `build/flow/layout.png` |
 
