@@ -1478,9 +1478,13 @@ the mux output in SLVT buffers down to the gate copies and the ungated
 ``clk_link`` registers, with an x24 entry buffer at the mux. Every register
 is therefore one cell below the tree's last buffer level, a gate copy or a
 leaf buffer, and the three link clocks share every level above the copies.
-Every tree net above the leaf drivers is routed at twice the width and
-spacing on M4 to M7, which halves the resistance of the trunk and of the
-long nets to the leaf buffers. Delay buffers in front of the early leaf
+Every tree net above the leaf drivers is routed at twice the spacing and,
+on M6 and M7, twice the width, which halves the resistance of the trunk and
+of the long nets to the leaf buffers. The final stage then draws those wires
+at three times the width on M6 and M7, since the deck forbids twice the
+minimum width there (M6.W.3, M7.W.3); drawn so, they break the LEF's 72 nm
+spacing beside wires over 32 nm, which is open (README). The rule's width
+and spacing are to be set to legal values at the tree stage. Delay buffers in front of the early leaf
 drivers bring the registers to within about 60 ps of the latest tenth. The
 ``pclk`` tree is delayed to the mean arrival of ``clk_link``, measured on a
 global route, because the placement estimate does not see the wide nets and

@@ -66,10 +66,11 @@ puts "final: $flipped cells flipped to their rows' orientation"
 # times the layer width on M6 and M7. The deck forbids an even multiple of
 # the minimum width on these layers (M6.W.3, M7.W.3), and r18's first
 # sign-off found 130 and 16 wide wire ends there at twice the width. The
-# rule's doubled spacing left at least 64 nm beside and beyond each wide
-# wire, and the 16 nm that the wider wire takes on each side leaves 48 nm,
-# above the layers' minimum spacing of 32 nm and tip-to-tip spacing of
-# 40 nm.
+# deck passes the wider wires, but the 16 nm that they take on each side
+# brings them under the LEF's 72 nm spacing beside wires over 32 nm, which
+# the router had kept: r18's second sign-off found 202 places on M6 and 30
+# on M7 (routing check, signoff/pending). The rule needs a legal width and
+# spacing at the tree stage, before the route, and this step goes then.
 set tech [ord::get_db_tech]
 set wide_rule [$block findNonDefaultRule clock_wide]
 if {$wide_rule eq "NULL"} {

@@ -106,7 +106,8 @@ fails on release 1.2's RTL and passes on the head's (`tb/README.rst`):
   `clk_sw` cycle and makes a counter step one `clk_sw` cycle later.
 
 Insertion is judged on the late arrival. The tree's nets above the leaf
-drivers are routed at twice the width and spacing on M6 and M7, the `pclk`
+drivers are routed at twice the width and spacing on M6 and M7 (and drawn
+at three times the width, which is open), the `pclk`
 tree is matched to `clk_link` on a global route with those layers, and the
 latest path is budgeted stage by stage in the specification.
 
