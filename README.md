@@ -146,9 +146,10 @@ Weaknesses, listed and not fixed:
 - The wide nets were routed at 64 nm on M6 and M7 and are drawn at 96 nm
   by the final stage, after the route, since the deck forbids 64 nm there.
   The router never saw the wider wires, and the LEF's width table for M6
-  and M7 (32, 160, 288, 416 and 544 nm) lists neither width; sign-off's
-  deck judges the drawn layout. The next layout should give the rule its
-  width before routing.
+  and M7 (32, 160, 288, 416 and 544 nm) lists neither width. The deck
+  passes the drawn wires and the routing check fails their spacing
+  (above). The next layout should give the rule its width and spacing
+  before routing.
 - Eight mutants survive (26 of 30 and 16 of 20), listed in
   `tb/README.rst` with what a test would need. No new test for them was
   added.
