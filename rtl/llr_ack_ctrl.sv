@@ -155,9 +155,11 @@ module llr_ack_ctrl
   assign lost_accept = accept && store_drop;
 
   // The received map is walked one bit a cycle behind the cumulative ACK,
-  // which is fast enough because flits arrive at most once per slot.
+  // which is fast enough because flits arrive at most once per slot. A range
+  // can be missing beyond the bits being walked, so a walk does not clear
+  // missing; a NAK wanted during a walk that ends at the limit finds no range.
   assign walk = up && selective && received[expected[INDEX_W-1:0]];
-  assign missing = selective ? limit != expected && !walk : nak_wait;
+  assign missing = selective ? limit != expected : nak_wait;
 
   always_comb begin
     if (selective) begin
