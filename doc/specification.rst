@@ -1790,9 +1790,9 @@ The model settles these points, and the design follows them:
 * a cell that sets ``peer_seen`` can also bring the end UP,
 * a cell is wanted at once after the transition to UP, and on a start cell
   of the paired far end received while UP,
-* the coalescing count counts delivered flits only,
+* the coalescing count counts accepted flits only,
 * a cell carries a NAK only when a NAK is due, and its ranges are those
-  open when the cell is taken, listed from the expected number upward,
+  open when the cell is loaded, listed from the expected number upward,
 * in go-back mode a flit ahead of the expected number raises one NAK and a
   flit behind it is dropped silently as a duplicate,
 * a go-back run is replayed before the table, and a full table sends the
