@@ -865,7 +865,9 @@ expected number steps over one received number per ``clk_link`` cycle, so
 the ACK can lag the fill of a long range by about as many cycles as the
 range has numbers. When a good
 flit arrives ahead of the highest number received so far plus one, the
-numbers between form a new missing range, and a NAK is wanted. A
+numbers between form a new missing range, and a NAK is wanted. A range
+counts as missing whenever the expected number is short of the highest
+number received plus one, also while it steps over received numbers. A
 NAK is also wanted when a flit is dropped for a full store, when a bad flit
 arrives while any range is missing, and when the NAK timer expires with a
 range missing. When a NAK is wanted, a scan of the received map runs from
