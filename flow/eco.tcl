@@ -9,6 +9,8 @@
 #            repair left there, and place and route them globally
 #   route    route every signal net again from its guide, once for all
 #            the repairs, and fill the rows
+#   check    extract the ECO's route at one corner and stop the flow if
+#            any pin is over the SDC's slew limit
 
 set step $::env(LLR_ECO_STEP)
 set reports $::env(REPORTS_DIR)
@@ -44,6 +46,30 @@ set block [ord::get_db_block]
 set corner $::env(CORNERS)
 set spef $::env(RESULTS_DIR)/5_eco_$corner.spef
 
+# Print every input pin over a slew, and return how many are over a limit.
+proc eco_slew_pins {limit shown} {
+  set over 0
+  set listed 0
+  set worst 0.0
+  foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} continue
+    set worst [expr {max($worst, $slew)}]
+    if {$slew <= $shown} continue
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set from [expr {[llength $driver] ? "[get_full_name $driver] ([get_property [get_cells -of_objects $driver] ref_name])" : "a port"}]
+    puts [format "eco: %s at %.1f ps, net %s from %s" [get_full_name $pin] $slew [get_full_name $net] $from]
+    incr listed
+    if {$slew > $limit} {
+      incr over
+    }
+  }
+  puts [format "eco: %d pins over %.0f ps, %d over %.0f ps, worst %.1f ps" $listed $shown $over $limit $worst]
+  set ::eco_worst_slew $worst
+  return $over
+}
+
 # Extract the routed wires in a session of its own and time the corner on
 # them. The extraction drops the router's minimum-area patches from the
 # database it runs on (27,136 on M2 once), and a detailed route after it
@@ -62,6 +88,20 @@ if {$step eq "extract"} {
   exit
 } elseif {$step eq "route"} {
   source $::env(LLR_ROOT)/flow/eco_route.tcl
+  exit
+} elseif {$step eq "check"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_eco_check_$corner.spef
+  read_spef $::env(RESULTS_DIR)/5_eco_check_$corner.spef
+  set over [eco_slew_pins 250 220]
+  if {$::eco_worst_slew < 20.0} {
+    error [format "eco: worst input slew %.1f ps at the %s corner, the route was not timed" $::eco_worst_slew $corner]
+  }
+  if {$over > 0} {
+    error "eco: $over pins over 250 ps at the $corner corner after the ECO's route"
+  }
+  puts "eco: no pin over 250 ps at the $corner corner after the ECO's route"
   exit
 } elseif {$step ni {repair shift}} {
   error "eco: unknown step $step"
@@ -233,9 +273,13 @@ proc eco_net_pins {block} {
   return $pins
 }
 
-# Take the fillers out and open the routing for changes. New and changed
-# nets are estimated by placement, and the extracted wires stand for the
-# others.
+# Take the fillers out and open the routing for changes. The extracted
+# wires stand for the unchanged nets. The repair steps estimate new and
+# changed nets on the global route, because on r19's filled route the
+# placement estimate read 46 ps at a D pin beside an SRAM that the
+# extraction read at 329 ps and the global route at 425 ps, and
+# repair_design left that net over the limit. The shift step's chains
+# are short and stay on the placement estimate.
 set before [eco_net_pins $block]
 remove_fillers
 set masters [dict create]
@@ -243,20 +287,27 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-estimate_parasitics -placement
+if {$step eq "repair"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 read_spef $spef
 
 if {$step eq "repair"} {
 
-  # Repair slew at the slow corner, against 220 ps to leave room under the
+  # Repair slew at the slow corner, against 200 ps to leave room under the
   # SDC's 250, then setup there with 15 ps of margin, since the changed nets
-  # are read on placement estimates until the ECO's route (r18 reached
+  # are read on estimates until the ECO's route (r18 reached
   # +5.2 ps on them with 5 ps), then hold. None removes a buffer, since
   # the incremental global router stops on a removed cell (GRT-0703).
   set_dont_use $::env(DONT_USE_CELLS)
   if {$corner eq "slow" && $slew > 0} {
-    set_max_transition 220 [current_design]
+    set_max_transition 200 [current_design]
     repair_design -verbose
+    for {set round 0} {$round < 2 && [eco_slew_pins 200 180] > 0} {incr round} {
+      repair_design -verbose
+    }
   }
   if {$corner eq "slow" && $setup < 0} {
     repair_timing -setup -setup_margin 15 -skip_buffer_removal -verbose

@@ -107,6 +107,8 @@ LLR_ECO ?= 1
 # then shift hold at FF, placing and globally routing the changes in each
 # session, and then routes every signal net once from its guide. It reads the filled route and writes 5_route.odb over
 # ORFS's copy of it, so that the stage can run again from the same start.
+# Its last session extracts that route at SS and fails the stage if a pin
+# is over the SDC's 250 ps slew limit.
 ECO_RUN = $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(LLR_ROOT)/flow/eco.tcl
 
 flow-eco: flow-route
@@ -122,7 +124,9 @@ ifeq ($(LLR_ECO),1)
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_8_eco_shift_fast CORNERS=fast LLR_ECO_STEP=shift \
 	  LLR_ECO_INPUT=5_7_eco_fast.odb LLR_ECO_OUTPUT=5_8_eco_shift_fast.odb && \
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_9_eco_route CORNERS=slow LLR_ECO_STEP=route \
-	  LLR_ECO_INPUT=5_8_eco_shift_fast.odb LLR_ECO_OUTPUT=5_route.odb,$(ECO_INPUTS),$(FLOW_RESULTS)/5_route.odb)
+	  LLR_ECO_INPUT=5_8_eco_shift_fast.odb LLR_ECO_OUTPUT=5_route.odb && \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_10_eco_check CORNERS=slow LLR_ECO_STEP=check \
+	  LLR_ECO_INPUT=5_route.odb,$(ECO_INPUTS),$(FLOW_RESULTS)/5_route.odb)
 else
 	@echo "flow: eco off, 5_route.odb is the filled route"
 	@cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
