@@ -1607,9 +1607,14 @@ there (sign-off holds those pins to 60 ps at TT, and routed they read about
 0.92 of their SS slew at TT), then func hold at FF and shift hold at FF on the FF
 extraction (the shift repair by chains at the func inputs within the func
 setup that the SS repair left), placing the new and resized cells with the
-others locked, and routes once for all. A detailed
+others locked, and routes once for all. The repair sessions read new and
+changed nets on the incremental global route, since the placement estimate
+reads a long net beside an SRAM at a seventh of its extracted slew, and
+repair signal slew at SS to 200 ps, 50 ps under the limit. A last session
+extracts the ECO's route at SS and fails the stage if any pin is over
+250 ps. A detailed
 route in a new session routes every net again, so the ECO costs a whole
-detailed route; it is off unless ``LLR_ECO=1`` is given.
+detailed route. It runs by default, and ``LLR_ECO=0`` leaves it out.
 
 .. list-table::
    :header-rows: 1
