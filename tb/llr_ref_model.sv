@@ -150,6 +150,7 @@ module llr_ref_model;
   int nak_interval = 0;
   int nak_cells_seen = 0;
   int last_rx_data_cycle = 0;
+  int last_rx_bad_cycle = -1;
   int rx_data_since_cell = 0;
   int coalesce_slack = 4;
   int max_outstanding = 0;
@@ -715,7 +716,10 @@ module llr_ref_model;
     good = crc_good(f) && !fec;
     if (fec) count[CNT_RX_FEC]++;
     else if (!crc_good(f) || kind == 2'b00 || kind == 2'b11) count[CNT_RX_CRC]++;
-    if (!good) return;
+    if (!good) begin
+      last_rx_bad_cycle = now;
+      return;
+    end
     if (kind == TYPE_CTRL) rx_cell(f);
     else if (kind == TYPE_DATA) rx_data(f);
   endfunction

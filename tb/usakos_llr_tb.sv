@@ -623,6 +623,8 @@ module usakos_llr_tb;
     check_counters(EXACT_LOSSY);
     short_store_case(1'b1);
     nak_burst_case();
+    walk_bad_flit_case();
+    walk_nak_timer_case();
   endtask
 
   // every kind of fault, both modes, crafted cells from a far end
@@ -1995,6 +1997,184 @@ module usakos_llr_tb;
     drain(4000);
     check_counters(EXACT_ALL);
   endtask
+
+  // a bad flit while the expected number steps over received flits, with a range missing beyond them
+  // The scan for the NAK starts no further back than the oldest missing number
+  // and runs one number a cycle to the highest number received. The cell then
+  // waits up to two slots for a decision, because the decision after a control
+  // slot ignores it, and its beat 0 is at the pins 13 cycles after the decision.
+  task automatic walk_bad_flit_case();
+    int start;
+    int waited;
+    int good_cycle;
+    int bad_cycle;
+    int bound;
+    int index;
+    logic paired;
+    logic [9:0] first;
+    logic [9:0] second;
+    step("selective, timers 3000 slots: flits n and n + 61 lost and NAK'd in one cell, n replayed good, then the replay of n + 61 bad while the expected number steps over n + 1 to n + 60");
+    reg_write(REG_ACK_TIMER, 3000);
+    reg_write(REG_NAK_TIMER, 3000);
+    reg_write(REG_REFRESH_TIMER, 3000);
+    first = u_ref.next_fresh + 10'd37;
+    second = first + 10'd61;
+
+    // n and its first replay lost, n + 61 lost and its replay corrupted
+    u_channel.drop_seqs = '{int'(first), int'(first), int'(second)};
+    u_channel.flip_seqs = '{int'(second)};
+    u_ref.cell_log.delete();
+    u_ref.cell_log_cycle.delete();
+    u_ref.log_cells = 1'b1;
+    start = link_cycle;
+    u_xbar.eg_budget = 102;
+    u_xbar.eg_enable = 1'b1;
+    waited = 0;
+    while (u_ref.last_rx_bad_cycle < start && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+    good_cycle = u_ref.rx_time[first];
+    bad_cycle = u_ref.last_rx_bad_cycle;
+    paired = 1'b0;
+    foreach (u_ref.cell_log[i]) if (single_ranges(u_ref.cell_log[i], first, second)) paired = 1'b1;
+    if (!paired) fail($sformatf("no cell NAK'd %0d and %0d together, case not reached", first, second));
+    if (bad_cycle < start || !u_ref.rx_map[first] || good_cycle < start || bad_cycle <= good_cycle || bad_cycle - good_cycle >= seq_diff(second, first) - 1)
+      fail($sformatf("no bad flit ended while the expected number stepped over %0d to %0d (flit %0d at cycle %0d, bad flit at %0d), case not reached",
+                     first + 10'd1, second - 10'd1, first, good_cycle, bad_cycle));
+
+    // verdict, scan, its start and end, two slots, decision to pins
+    bound = 3 + seq_diff(u_ref.rx_limit, first) + 2 + 16 + 13;
+    while (link_cycle < bad_cycle + bound + 16) cycles(1);
+    index = next_nak_cell(bad_cycle);
+    if (index < 0)
+      fail($sformatf("no NAK within %0d cycles (%0d allowed) of a bad flit that ended %0d cycles after flit %0d, with %0d missing",
+                     bound + 16, bound, bad_cycle - good_cycle, first, second));
+    else if (u_ref.cell_log_cycle[index] - bad_cycle > bound || !single_ranges(u_ref.cell_log[index], second, -1))
+      fail($sformatf("the first NAK after a bad flit with %0d missing leaves %0d cycles after it, at most %0d allowed: %s",
+                     second, u_ref.cell_log_cycle[index] - bad_cycle, bound, u_ref.cell_text(u_ref.cell_log[index])));
+    else step($sformatf("NAK of %0d leaves %0d cycles after the bad flit, at most %0d allowed", second, u_ref.cell_log_cycle[index] - bad_cycle, bound));
+    if (u_channel.drop_seqs.size() != 0 || u_channel.flip_seqs.size() != 0) fail($sformatf("flits %0d and %0d not lost as planned", first, second));
+
+    // Shorten the NAK timer to recover, because a slice that sent no NAK would
+    // wait 3000 slots for it.
+    reg_write(REG_NAK_TIMER, 24);
+    waited = 0;
+    while (!u_ref.rx_map[second] && waited < 2000) begin
+      cycles(8);
+      waited += 8;
+    end
+    u_ref.log_cells = 1'b0;
+    u_channel.drop_seqs.delete();
+    u_channel.flip_seqs.delete();
+    reg_write(REG_ACK_TIMER, 64);
+    reg_write(REG_NAK_TIMER, 256);
+    reg_write(REG_REFRESH_TIMER, 1024);
+    drain(4000);
+    check_counters(EXACT_ALL);
+  endtask
+
+  // the NAK timer while the expected number steps over received flits, with a range missing beyond them
+  // Every flit up to h2 + 1 must arrive before the timer repeats the NAK of h1
+  // alone. With a cell in one slot of nine, that allows at most 60 flits between.
+  task automatic walk_nak_timer_case();
+    localparam int TIMER = 96;
+    int gaps [3];
+    int delays [3];
+    int carry;
+    int again;
+    int interval;
+    int waited;
+    logic [9:0] first;
+    logic [9:0] second;
+    step($sformatf("selective, NAK timer %0d slots: flits h1 and h2 lost and NAK'd in one cell, h1 replayed good and h2 lost again, the NAK of h2 repeated %0d slots after that cell",
+                   TIMER, TIMER));
+    gaps = '{30, 45, 60};
+    delays = '{0, 56, 128};
+    reg_write(REG_NAK_TIMER, TIMER);
+    foreach (gaps[trial]) begin
+      reg_write(REG_ACK_TIMER, 3000);
+      reg_write(REG_REFRESH_TIMER, 3000);
+      first = u_ref.next_fresh + 10'd4;
+      second = first + 10'(gaps[trial] + 1);
+
+      // h1, h2 and the first replay of each lost
+      u_channel.drop_seqs = '{int'(first), int'(first), int'(second), int'(second)};
+      u_ref.cell_log.delete();
+      u_ref.cell_log_cycle.delete();
+      u_ref.log_cells = 1'b1;
+      u_xbar.eg_budget = seq_diff(second, first) + 7;
+      u_xbar.eg_enable = 1'b1;
+      carry = -1;
+      waited = 0;
+      while (carry < 0 && waited < 4000) begin
+        cycles(1);
+        waited++;
+        foreach (u_ref.cell_log[i]) if (carry < 0 && single_ranges(u_ref.cell_log[i], first, second)) carry = i;
+      end
+
+      // Hold the channel to delay the replay of h1. The NAK cell is still in
+      // the channel and is held as well, which doubles the delay of h1.
+      u_channel.add_delay = delays[trial];
+      again = -1;
+      waited = 0;
+      while (carry >= 0 && again < 0 && waited < 16 * TIMER + 800) begin
+        cycles(8);
+        waited += 8;
+        again = next_nak_cell(u_ref.cell_log_cycle[carry]);
+      end
+      if (carry < 0) fail($sformatf("no cell NAK'd %0d and %0d together, case not reached", first, second));
+      else if (again < 0) fail($sformatf("NAK of %0d not repeated within %0d cycles of the cell that carried it", second, waited));
+      else begin
+        interval = u_ref.cell_log_cycle[again] - u_ref.cell_log_cycle[carry];
+        if (!u_ref.rx_map[first] || u_ref.rx_time[first] < u_ref.cell_log_cycle[carry] || u_ref.rx_time[first] > u_ref.cell_log_cycle[again]
+            || u_channel.drop_seqs.size() != 0)
+          fail($sformatf("flit %0d not back, or %0d not lost again, before the repeat, case not reached", first, second));
+
+        // The timer restarts when the carrying cell is loaded, and a cell can
+        // reach the pins one or two slots after its load, so allow a slot either way.
+        if (interval < 8 * (TIMER - 1) || interval > 8 * (TIMER + 1) || !single_ranges(u_ref.cell_log[again], second, -1))
+          fail($sformatf("gap %0d, flit %0d back %0d cycles after the cell that NAK'd it with %0d: the next NAK follows after %0d cycles, NAK_TIMER is %0d slots: %s",
+                         gaps[trial], first, u_ref.rx_time[first] - u_ref.cell_log_cycle[carry], second, interval, TIMER, u_ref.cell_text(u_ref.cell_log[again])));
+        else step($sformatf("gap %0d, flit %0d back %0d cycles after the cell: NAK of %0d repeated after %0d cycles",
+                            gaps[trial], first, u_ref.rx_time[first] - u_ref.cell_log_cycle[carry], second, interval));
+      end
+
+      // recover, then shed the held beats
+      waited = 0;
+      while (!u_ref.rx_map[second] && waited < 4000) begin
+        cycles(8);
+        waited += 8;
+      end
+      u_ref.log_cells = 1'b0;
+      u_channel.drop_seqs.delete();
+      reg_write(REG_ACK_TIMER, 64);
+      reg_write(REG_REFRESH_TIMER, 1024);
+      drain(4000);
+      u_channel.cut_delay = delays[trial];
+      waited = 0;
+      while (u_channel.cut_delay != 0 && waited < 2000) begin
+        cycles(8);
+        waited += 8;
+      end
+    end
+    reg_write(REG_NAK_TIMER, 256);
+    check_counters(EXACT_ALL);
+  endtask
+
+  // index of the first logged NAK cell after a cycle, or -1
+  function automatic int next_nak_cell(int after);
+    foreach (u_ref.cell_log[i])
+      if (u_ref.cell_log_cycle[i] > after && u_ref.cell_log[i].nak_count != 0) return i;
+    return -1;
+  endfunction
+
+  // a NAK of the single number first and, unless second is -1, of second
+  function automatic logic single_ranges(ctrl_cell_t c, logic [9:0] first, int second);
+    if (c.nak_count != (second < 0 ? 3'd1 : 3'd2)) return 1'b0;
+    if (c.ranges[0].first != first || c.ranges[0].last != first) return 1'b0;
+    return second < 0 || c.ranges[1].first == 10'(second) && c.ranges[1].last == 10'(second);
+  endfunction
 
   // a second ingress credit returned around the load of the cell that the first one asks for
   // A calibration round gives the time from a credit to its cell on pcs_tx,
