@@ -50,6 +50,8 @@ module llr_far_end;
   int good_since_cell = 0;
   logic nak_wanted = 1'b0;
   logic nak_done = 1'b0;
+  int nak_timer_slots = 96;
+  int nak_slots = 0;
   logic [7:0] credit_count [NUM_VC];
   logic changed = 1'b0;
   int slots_since_cell = 0;
@@ -163,6 +165,16 @@ module llr_far_end;
     flit_t payload;
     slot_valid = 1'b0;
     slots_since_cell++;
+
+    // NAK timer, so that a lost NAK cell is sent again
+    if (nak_wanted && nak_done) begin
+      nak_slots++;
+      if (nak_slots >= nak_timer_slots) begin
+        nak_done = 1'b0;
+        nak_slots = 0;
+      end
+    end
+    else nak_slots = 0;
     if (up && seq_diff(next_seq, oldest) != 0) slots_since_progress++;
     if (up && slots_since_progress > timeout_slots && !replaying) begin
       replaying = 1'b1;

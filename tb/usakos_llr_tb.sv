@@ -764,10 +764,20 @@ module usakos_llr_tb;
     u_channel.drop_ctrl_percent = 0;
     u_channel.flip_ctrl_percent = 0;
     cycles(1000);
+
+    // Wait until the far end wants no NAK, because a crafted cell copies the
+    // far end's own NAK, which the slice must answer with a replay.
+    waited = 0;
+    while (u_far.nak_wanted && waited < 4000) begin
+      cycles(8);
+      waited += 8;
+    end
+    if (u_far.nak_wanted) fail($sformatf("far end still wants flit %0d after %0d cycles", u_far.expected, waited));
     for (int round = 0; round < 4; round++) begin
       replays = u_ref.tx_replays;
       u_ref.expect_no_replay = 1'b1;
       c = u_far.current_cell();
+      if (c.nak_count != 0) fail($sformatf("round %0d: the far end wants flit %0d, so the crafted cell carries a live NAK", round, u_far.expected));
       case (round)
         0: c.ack_seq = u_far.expected - 10'd40;
         1: c.ack_seq = u_ref.next_fresh + 10'd300;
