@@ -123,7 +123,8 @@ select.
 
 The RTL of commit 05cd744 (r18 and r19) gave 75,636 cells with the eight SRAMs,
 20,666 flops and 70 clock gates, of which about 480 flops are the receive
-store's two beat registers and 16 the registered event counts.
+store's two beat registers and 16 the registered event counts. The RTL of
+commit d31c94c (r20) gave 75,929 cells.
 
 The table keeps the estimates for each unit, before scan. A unit that has
 been synthesized alone has its cell count beside the estimate. Each of those
@@ -1489,7 +1490,7 @@ M7.W.3) and the LEF's width table for the two layers lists 32, 160, 288,
 The wide wires cut the resistance of the trunk and of the long nets to the
 leaf buffers. A net that the global router cannot fit on the rule is routed
 at the default width, with a GRT-0273 warning (one net to a leaf buffer in
-r19). Delay buffers in front of the early leaf
+the route stage of r20). Delay buffers in front of the early leaf
 drivers bring the registers to within about 60 ps of the latest tenth. The
 ``pclk`` tree is delayed to the mean arrival of ``clk_link``, measured on a
 global route, because the placement estimate does not see the wide nets and
@@ -1549,9 +1550,9 @@ On the same estimate, r16's tree (narrow nets) put its latest register at
 396.1 ps, and routing and extraction took r16 to 362.9 ps. The route stage
 then keeps the wide nets on M6 and M7 and gives them the default width on
 M4 and M5, where twice the width broke the LEF's rectangles-only rule at
-the vias. r19's final database reads 334.0 ps extracted (mux 32.0, entry
-27.1, trunk and root 68.5, three levels 111.8, leaf stage 53.8, gate copy
-28.4, register pin 12.4), 16.0 ps under the limit. The trunk and the net
+the vias. r20's final database reads 342.4 ps extracted (mux 32.0, entry
+26.8, trunk and root 65.2, three levels 102.5, leaf stage 76.1, gate copy
+30.8, register pin 9.1), 7.6 ps under the limit. The trunk and the net
 to the leaf buffers are the long wires. At
 single width the trunk alone took 53 ps of wire with 162 ps of slew at the
 root buffer. Repeaters on the trunk every 60 um made it slower (three x24

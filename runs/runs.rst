@@ -13,8 +13,9 @@ and at b50c23d for r13 (copies of the transmit lane selects), and at
 3d2bf66 for r16 (the divided clocks gated from the ``clk_link`` tree).
 The RTL changed at cee8b93 for r17 (six repairs at the ports) and at
 05cd744 for r18 (event counts registered ahead of the counters), which
-r19 lays out again. ``runs/signoff.csv`` holds the figures of r16, since
-neither r18 nor r19 is signed off.
+r19 lays out again, and at d31c94c for r20 (a range missing during the
+walk in selective mode). ``runs/signoff.csv`` holds the figures of r16,
+since none of r18, r19 and r20 is signed off.
 
 .. list-table::
    :header-rows: 1
@@ -225,3 +226,15 @@ neither r18 nor r19 is signed off.
      - 0 (global route)
      - route and ECO route ended with no router marker; deck clean; routing check clean; LVS passes
      - 112,082 cells, 62.82% utilization
+   * - :doc:`r20_walk_slew`
+     - d31c94c
+     - synthesis to GDS with the ECO's slew repair on the global route and
+       its slew check (bc640ca), then ``signoff run --only electrical`` and
+       ``--only slack``: every slew item passes (worst 206.1 ps at SS);
+       ``make signoff`` not run
+     - +11.4 at SS (func), +3,782.6 (shift)
+     - not read
+     - +24.4 / +7.0 (func), +24.4 / +7.0 (shift)
+     - 0 (global route)
+     - route and ECO route ended with no router marker; deck not run
+     - 114,433 cells, 63.26% utilization

@@ -12,36 +12,35 @@ credits travel in control cells. `clk_sw` (500 MHz) and `clk_rb` (250 MHz)
 are divided on the block from `clk_link`, and an APB port on `pclk` holds
 the timers, thresholds and counters.
 
-![layout](runs/r19_layout.png)
+![layout](runs/r20_layout.png)
 
-The RTL at the head of the repository is release 1.2's with six repairs
+The RTL at the head of the repository is release 1.2's with seven repairs
 found at the ports and the event counts registered ahead of the counters,
-and it is **not signed off**. Its latest layout, r19
-(`runs/r19_wide_rule.rst`, picture above), was built by this checkout's
-flow from the tree stage on, on r18's synthesis and placement, which their
-stamps kept since their inputs are unchanged. `make signoff
-SIGNOFF_FLAGS=--record` ended in SIGNOFF FAIL on the electrical check's
-signal slew: four pins at SS (three at TT and FF) over the 250 ps limit, up
-to 322.4 ps, on long nets beside the SRAMs; the ECO stage's repair left six
-pins over its own 220 ps, and the stage goes on with them. Every other
-check of the run passed (25 groups; the routing check found no spacing
-fault at the wide wires and failed only on the two pending rows that r18
-had left, now removed), and every own script passed: views (views check 8
-of 8), scan shift through 16 of 16 chains, clock report at SS and FF, SLVT
-share, route check, four-state reset check and divider phase. The six slew
-items stand in `signoff/pending`. No release is declared, `signoff run
---release` was not run, and release 1.2 (r16) stays the last signed-off
-layout, of the RTL before the repairs.
+and it is **not signed off**. Its latest layout, r20
+(`runs/r20_walk_slew.rst`, picture above), was built by this checkout's
+flow from synthesis, with the ECO stage's slew repair now judged on the
+global route and a slew check of the ECO's route at SS that stops the flow
+on any pin over 250 ps. The flow ended with that check passing: no pin of
+the ECO's route is over 220 ps at SS, and the worst reads 206.1 ps.
+`signoff run` with `--only electrical` and with `--only slack`, which are
+no sign-off, passed every slew, capacitance and fanout item at SS, TT and
+FF and every slack item (func setup +11.4 ps at SS, hold +7.0 ps at FF).
+`make signoff` has not been run on r20, so the deck, LVS, IR drop, power,
+gate simulation, views and record are not judged for it. Release 1.2 (r16)
+stays the last signed-off layout, of the RTL before the repairs.
 
-r18, the layout before it, failed on the clock tree's wide wires on M6 and
-M7, first at 64 nm (deck M6.W.3 and M7.W.3), then widened to 96 nm after
-the route (LEF spacing); r19's tree stage gives them 160 nm and the LEF's
-72 nm spacing before the route (`runs/r18_repairs_signoff.rst`).
+r19, the layout before it, was signed off with `--record` and ended in
+SIGNOFF FAIL on signal slew only: four pins at SS (three at TT and FF)
+over the 250 ps limit, up to 322.4 ps, on long nets beside the SRAMs that
+the ECO's repair had judged on placement estimates
+(`runs/r19_wide_rule.rst`). Every other check of that run and every own
+script passed. The r19 column below gives its figures.
 
 Insertion is judged on the late arrival at SS with 5% OCV, the condition of
-the limits. On that measure r19's latest registers are at 334.0 / 329.5 /
-329.5 ps on `clk_link`, `clk_sw` and `clk_rb`, within the limits of
-350 / 420 / 420 ps. Release 1.2 (r16) was judged on the latency midway
+the limits. On that measure the own clock report puts r20's latest
+registers at 342.4 / 335.0 / 326.4 ps on `clk_link`, `clk_sw` and
+`clk_rb`, within the limits of 350 / 420 / 420 ps (r19: 334.0 / 329.5 /
+329.5 ps). Release 1.2 (r16) was judged on the latency midway
 between the early and the late arrival; on the late arrival its latest
 `clk_link` register is at 362.9 ps, 12.9 ps over the limit, so release 1.2
 misses its `clk_link` insertion limit.
@@ -91,7 +90,7 @@ does not apply, since the block is one flat level.
 
 ## Closed and open
 
-Repaired in the RTL at the head (r18's), each with a bench step that
+Repaired in the RTL at the head (r20's), each with a bench step that
 fails on release 1.2's RTL and passes on the head's (`tb/README.rst`):
 
 - The east handshake outputs and `xb_eg_link_up` clear on the `clk_sw`
@@ -107,6 +106,10 @@ fails on release 1.2's RTL and passes on the head's (`tb/README.rst`):
 - The ACK timer compares the credit counts with the last cell's, so no
   cell follows with nothing changed.
 - `pcs_tx_data` is zero whenever `pcs_tx_valid` is low, in `rst_n` too.
+- In selective mode a range beyond the received numbers that the expected
+  number steps over still counts as missing, so a bad flit during the
+  steps asks for a NAK and the NAK timer keeps running. The two steps for
+  this also fail on the RTL of 05cd744.
 - Two bad flits judged in one `clk_sw` cycle count twice in
   `RX_CRC_ERRORS` or `RX_FEC_ERRORS`. The counts are registered on
   `clk_sw` ahead of the counters' adders, which gives the adders a whole
@@ -120,13 +123,12 @@ specification.
 
 Open:
 
-- r19 is not signed off: signal slew over 250 ps on four pins at SS
-  (above, and `runs/r19_wide_rule.rst`), the six items in
-  `signoff/pending`. The ECO stage repairs slew with `repair_design` and
-  goes on with pins left over its own 220 ps (six in r19); it needs a slew
-  step judged on the extracted wires, and a new ECO route. The
-  views, `runs/signoff.csv` and the integration notes are still release
-  1.2's.
+- r20 is not signed off: `make signoff SIGNOFF_FLAGS=--record` and then
+  `signoff run --release` must run on it. Until then the views,
+  `runs/signoff.csv` and the integration notes are release 1.2's, and the
+  targets table gives r19's sign-off figures. `signoff/pending` is empty,
+  since `signoff run --only electrical` on r20 passed every slew item and
+  failed only on r19's six slew rows, now removed.
 - Release 1.2 misses its `clk_link` insertion limit on the late arrival
   (362.9 ps against 350), as said above.
 
@@ -145,17 +147,17 @@ Weaknesses, listed and not fixed:
   between trees before routing (192 in r16).
 - The tree stage fixes its entry buffers beside the muxes without their
   row's orientation, and the final stage flips them in place.
-- Two `pclk` leaf nets reached up to 210.6 ps of slew at their register
-  clock pins once routed in r19 (SS; 141.7 ps in r18), and the ECO moved
-  those 13 pins behind one new buffer on each net. The tree stage does not bound the routed slew of the
-  `pclk` leaves.
+- The tree stage does not bound the routed slew of the `pclk` leaves at
+  their register clock pins. Two leaf nets reached 210.6 ps in r19 and one
+  74.5 ps in r20 (SS), and the ECO moved those pins behind a new buffer on
+  each net.
 - Detailed routing starts with Rect Only markers on the wide wires (256
   on M6 and 120 on M7 after r19's first pass) and holds one marker for
   several iterations before it clears it (seven in each of r19's routes).
 - The global router drops the wide rule from a net that it cannot fit
   (GRT-0273), which is then routed at the default width: three nets on
   the tree stage's global route and one
-  (`clknet_4_13__leaf_clk_link_g_regs`) in the route stage in r19. The
+  (`clknet_5_20__leaf_clk_link_g`) in the route stage in r20. The
   tree stage does not read which nets lost the rule.
 - The final stage's step that drew r18's wide wires at 96 nm after the
   route is not needed with the rule set at the tree stage; it stays
@@ -194,7 +196,9 @@ specification and the interface (commits dc1456f, 1fa1ccb, 8b093e9,
 39cd8b6 and cee8b93), and the bench has a step for each that fails on
 release 1.2's RTL. Ports are unchanged. Commit 05cd744, used by r18 and
 r19, registers the event counts ahead of the counters after r17's
-setup miss on those paths.
+setup miss on those paths. Commit d31c94c, used by r20, keeps a range
+missing while the expected number steps over received numbers, after two
+bench steps showed a bad flit and the NAK timer lost during the steps.
 
 ## Tools
 
@@ -213,8 +217,8 @@ Debian. No item of `signoff/pending` is a fault of the `signoff` command.
 | `make model` | the two Murphi protocol models (outside CI, about 10 minutes) |
 | `make divider`, `make xcheck` | the divider-phase simulation and the four-state reset check |
 | `make flow-place`, `make flow-check`, `make early` | the flow to placement, the floorplan and scan check, the early sign-off |
-| `make flow-final` | the flow to GDS: tree, hold repair in both modes, route, the ECO stage on the routed database (extraction at SS and FF, func repair at both, shift hold repair at FF, one detailed route), final report and GDS; `LLR_ECO=0` leaves the ECO out |
-| `make signoff` | the flow to GDS, then side by side the own scripts on the final database, the hand-off views and the whole `signoff run` (about six hours from a clean checkout: r18 took 2 min of synthesis and 17 of floorplan and placement, r19 58 of tree, 14 of hold repair, 96 of routing, 104 of ECO, 9 of the final stage and about 50 of sign-off); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `signoff run --release` must then run on its own, since `signoff` refuses `--release` with `--record` |
+| `make flow-final` | the flow to GDS: tree, hold repair in both modes, route, the ECO stage on the routed database (extraction at SS and FF, func repair at both, shift hold repair at FF, one detailed route, and a slew check of that route at SS that stops the flow on any pin over 250 ps), final report and GDS; `LLR_ECO=0` leaves the ECO out |
+| `make signoff` | the flow to GDS, then side by side the own scripts on the final database, the hand-off views and the whole `signoff run` (about six hours from a clean checkout: r20 took 3 min of synthesis, 17 of floorplan and placement, 64 of tree, 16 of hold repair, 95 of routing, 90 of ECO and 8 of the final stage, and r19's sign-off about 50); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `signoff run --release` must then run on its own, since `signoff` refuses `--release` with `--record` |
 | `make views` | the hand-off views in `build/views`: GDS, abstract LEF, Liberty for each corner and mode, netlists, SPEF, SDC, the crossing-skew report, then the views check |
 | `make flow-picture` | the layout picture of the routed block, supplies hidden, in `build/flow/layout.png` |
 
