@@ -25,8 +25,10 @@ the ECO's route is over 220 ps at SS, and the worst reads 206.1 ps.
 `signoff run` with `--only electrical` and with `--only slack`, which are
 no sign-off, passed every slew, capacitance and fanout item at SS, TT and
 FF and every slack item (func setup +11.4 ps at SS, hold +7.0 ps at FF).
-`make signoff` has not been run on r20, so the deck, LVS, IR drop, power,
-gate simulation, views and record are not judged for it. Release 1.2 (r16)
+A third partial run passed LVS, power and IR drop (1.05% on VDD, an
+estimate), and the own scan-shift script passed all 16 chains.
+`make signoff` has not been run on r20, so the deck, the routing check,
+gate simulation, equivalence, views and record are not judged for it. Release 1.2 (r16)
 stays the last signed-off layout, of the RTL before the repairs.
 
 r19, the layout before it, was signed off with `--record` and ended in
