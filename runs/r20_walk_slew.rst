@@ -161,16 +161,16 @@ The slack check passed 45 of 45 items: func setup +11.4 ps at SS (TT
 shift setup +3,782.6 ps at SS, and shift hold as in func.
 
 A third run, ``--only clocks,lvs,ir,power``, passed LVS (7 of 7 items),
-power (5 of 5) and IR drop (2 of 2; 1.05% or 7.32 mV on VDD and 1.00% on
-VSS, estimates since they rest on the SRAM's typical view). Its clocks
-check had not ended when this record was written. The own scan-shift
+power (5 of 5; 91.0 mW) and IR drop (2 of 2; 1.05% or 7.32 mV on VDD and
+1.00% on VSS), the power and IR figures being estimates since they rest on
+the SRAM's typical view. Its clocks check passed 19 of 19 items, with the
+worst register clock pin at 51.4 ps at TT (limit 60). The own scan-shift
 script passed all 16 chains (1,278 to 1,292 flops).
 
 Not run
 -------
 
 ``make signoff`` has not been run on r20, so the deck, the routing check,
-the clock checks, gate simulation, equivalence, the views and the record
-are not judged, and ``signoff run --release`` has not run either. The bench,
+gate simulation, equivalence, the views and the record are not judged, and ``signoff run --release`` has not run either. The bench,
 mutants and coverage ran on the head's RTL with ``make ci-verif``
 (``tb/README.rst``).

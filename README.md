@@ -25,8 +25,9 @@ the ECO's route is over 220 ps at SS, and the worst reads 206.1 ps.
 `signoff run` with `--only electrical` and with `--only slack`, which are
 no sign-off, passed every slew, capacitance and fanout item at SS, TT and
 FF and every slack item (func setup +11.4 ps at SS, hold +7.0 ps at FF).
-A third partial run passed LVS, power and IR drop (1.05% on VDD, an
-estimate), and the own scan-shift script passed all 16 chains.
+A third partial run passed LVS, the clock checks (clock-pin slew 51.4 ps
+at TT), power and IR drop (1.05% on VDD, an estimate), and the own
+scan-shift script passed all 16 chains.
 `make signoff` has not been run on r20, so the deck, the routing check,
 gate simulation, equivalence, views and record are not judged for it. Release 1.2 (r16)
 stays the last signed-off layout, of the RTL before the repairs.
