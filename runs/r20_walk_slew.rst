@@ -144,33 +144,78 @@ trunk and root, 102.5 in three levels, 76.1 at the leaf buffer (r19: 53.8),
 30.8 in the gate copy and 9.1 at the pin. The leaf stage is the one that
 grew.
 
-Partial sign-off runs
----------------------
+Sign-off
+--------
 
-``signoff run`` ran with ``--only electrical`` and with ``--only slack``
-on the final database, each in a folder of its own. These are no sign-off.
-Every slew, capacitance and fanout item passed in both modes at SS, TT
-and FF, and the electrical check failed only on the six slew rows that
-r19 had left in ``signoff/pending``, which are removed::
+Before ``make signoff``, ``signoff run`` ran with ``--only electrical``,
+``--only slack`` and ``--only clocks,lvs,ir,power`` on the final database,
+each in a folder of its own. The electrical check failed only on the six
+slew rows that r19 had left in ``signoff/pending``, which are removed::
 
     slew/func/SS pass 0 pins over; worst u_replay_buffer.g_group[3].word_q[22]$_DFF_P_/D 0.2061 ns (at most 0.25)
     fail pending/slew/func/SS: nothing fails under the pending row usakos_llr:electrical:slew/func/SS: remove the row
 
-The slack check passed 45 of 45 items: func setup +11.4 ps at SS (TT
-+264.9, FF +346.6), func hold +24.4 / +12.9 / +7.0 ps at SS / TT / FF,
-shift setup +3,782.6 ps at SS, and shift hold as in func.
+``make signoff SIGNOFF_FLAGS=--record`` then ran on a clean checkout of
+e40282a, with ``build`` linked to r20's build folder. Every flow stage was
+kept by its stamp, and the sign-off run and the own scripts took 31
+minutes side by side. It ended::
 
-A third run, ``--only clocks,lvs,ir,power``, passed LVS (7 of 7 items),
-power (5 of 5; 91.0 mW) and IR drop (2 of 2; 1.05% or 7.32 mV on VDD and
-1.00% on VSS), the power and IR figures being estimates since they rest on
-the SRAM's typical view. Its clocks check passed 19 of 19 items, with the
-worst register clock pin at 51.4 ps at TT (limit 60). The own scan-shift
-script passed all 16 chains (1,278 to 1,292 flops).
+    SIGNOFF PASS usakos_llr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    signoff: PASS
 
-Not run
--------
+``lock`` was not applicable in that checkout, which has no lock beside it,
+and ``record`` wrote the 19 figures of ``runs/signoff.csv``. Every own
+script passed: views (8 of 8 checks), scan shift, clock report at SS and
+FF, SLVT share, route check, the four-state reset check and the divider
+phase. Figures from that run's reports:
 
-``make signoff`` has not been run on r20, so the deck, the routing check,
-gate simulation, equivalence, the views and the record are not judged, and ``signoff run --release`` has not run either. The bench,
-mutants and coverage ran on the head's RTL with ``make ci-verif``
-(``tb/README.rst``).
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r20
+   * - slack
+     - 45 of 45: func setup +11.4 ps at SS (TT +264.9, FF +346.6), func
+       hold +24.4 / +12.9 / +7.0 ps at SS / TT / FF, shift setup
+       +3,782.6 ps at SS, shift hold as in func
+   * - electrical
+     - 19 of 19: worst slew 206.1 ps at SS, 179.5 ps at TT, 177.2 ps at FF
+   * - clocks
+     - 19 of 19: worst register clock pin 51.4 ps at TT (limit 60); port
+       skew at SS 18.2 ps on ``clk_link`` (limit 50), 17.8 ps on
+       ``clk_sw`` (limit 100)
+   * - drc
+     - 3 of 3: deck of 258 rules, no marker; GDS and database agree
+   * - routing
+     - 6 of 6: no open of 116,133 signal nets, no short, no rule
+       violation, nothing above M7
+   * - lvs
+     - 7 of 7
+   * - equiv, rtl
+     - 6 of 6 and 7 of 7: all 20,675 registers' next states proved equal
+       to the synthesised netlist; 20,538 of 20,710 proved equal to the
+       RTL, an item that passes as the check reads it, and no difference
+       from the RTL in 64 random runs of 20,000 cycles
+   * - gatesim
+     - 24 of 24: every bench run on the synthesised and the final netlist
+   * - power, ir
+     - 91.0 mW at TT (46.4 in the SRAMs, 17.3 in the clock network); drop
+       1.05% (7.32 mV) on VDD and 1.00% (7.02 mV) on VSS, both estimates
+   * - bench, mutants, coverage
+     - 17 of 17; 26 of 30 and 16 of 20; 99.8% of lines and 99.4% of
+       branches
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release``
+ran at 3f9576c in the working checkout, with ``runs/signoff.csv`` renewed
+and every flow stage kept by its stamp, in 29 minutes. It ended::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS usakos_llr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: PASS
+
+``lock`` passed (2 of 2) against the locked limits, ``record`` found
+``runs/signoff.csv`` equal to the run's figures, and every own script
+passed again. r20 is release 1.3.

@@ -14,8 +14,8 @@ and at b50c23d for r13 (copies of the transmit lane selects), and at
 The RTL changed at cee8b93 for r17 (six repairs at the ports) and at
 05cd744 for r18 (event counts registered ahead of the counters), which
 r19 lays out again, and at d31c94c for r20 (a range missing during the
-walk in selective mode). ``runs/signoff.csv`` holds the figures of r16,
-since none of r18, r19 and r20 is signed off.
+walk in selective mode). ``runs/signoff.csv`` holds the figures of r20,
+release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -229,12 +229,12 @@ since none of r18, r19 and r20 is signed off.
    * - :doc:`r20_walk_slew`
      - d31c94c
      - synthesis to GDS with the ECO's slew repair on the global route and
-       its slew check (bc640ca), then ``signoff run --only electrical`` and
-       ``--only slack``: every slew item passes (worst 206.1 ps at SS);
-       ``make signoff`` not run
+       its slew check (bc640ca), then ``make signoff
+       SIGNOFF_FLAGS=--record``: SIGNOFF PASS, every own script passes;
+       ``signoff run --release``: SIGNOFF PASS, 29 groups (release 1.3)
      - +11.4 at SS (func), +3,782.6 (shift)
      - not read
      - +24.4 / +7.0 (func), +24.4 / +7.0 (shift)
      - 0 (global route)
-     - route and ECO route ended with no router marker; deck not run
+     - route and ECO route ended with no router marker; deck clean; routing check clean; LVS passes
      - 114,433 cells, 63.26% utilization

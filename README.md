@@ -15,67 +15,50 @@ the timers, thresholds and counters.
 ![layout](runs/r20_layout.png)
 
 The RTL at the head of the repository is release 1.2's with seven repairs
-found at the ports and the event counts registered ahead of the counters,
-and it is **not signed off**. Its latest layout, r20
-(`runs/r20_walk_slew.rst`, picture above), was built by this checkout's
-flow from synthesis, with the ECO stage's slew repair now judged on the
-global route and a slew check of the ECO's route at SS that stops the flow
-on any pin over 250 ps. The flow ended with that check passing: no pin of
-the ECO's route is over 220 ps at SS, and the worst reads 206.1 ps.
-`signoff run` with `--only electrical` and with `--only slack`, which are
-no sign-off, passed every slew, capacitance and fanout item at SS, TT and
-FF and every slack item (func setup +11.4 ps at SS, hold +7.0 ps at FF).
-A third partial run passed LVS, the clock checks (clock-pin slew 51.4 ps
-at TT), power and IR drop (1.05% on VDD, an estimate), and the own
-scan-shift script passed all 16 chains.
-`make signoff` has not been run on r20, so the deck, the routing check,
-gate simulation, equivalence, views and record are not judged for it. Release 1.2 (r16)
-stays the last signed-off layout, of the RTL before the repairs.
-
-r19, the layout before it, was signed off with `--record` and ended in
-SIGNOFF FAIL on signal slew only: four pins at SS (three at TT and FF)
-over the 250 ps limit, up to 322.4 ps, on long nets beside the SRAMs that
-the ECO's repair had judged on placement estimates
-(`runs/r19_wide_rule.rst`). Every other check of that run and every own
-script passed. The r19 column below gives its figures.
+found at the ports and the event counts registered ahead of the counters.
+Its layout r20 (`runs/r20_walk_slew.rst`, picture above) is release 1.3.
+It was built by this checkout's flow from synthesis, and `make signoff
+SIGNOFF_FLAGS=--record` on it ended in SIGNOFF PASS (27 groups pass; lock,
+frozen, antenna, rebuilt, levels, faults and record not applicable) with
+every own script and the views check passing. `signoff run --release` on
+the same database, in a run of its own, ended in SIGNOFF PASS as well
+(see Release 1.3 below). No target of the specification is open.
 
 Insertion is judged on the late arrival at SS with 5% OCV, the condition of
 the limits. On that measure the own clock report puts r20's latest
 registers at 342.4 / 335.0 / 326.4 ps on `clk_link`, `clk_sw` and
-`clk_rb`, within the limits of 350 / 420 / 420 ps (r19: 334.0 / 329.5 /
-329.5 ps). Release 1.2 (r16) was judged on the latency midway
-between the early and the late arrival; on the late arrival its latest
-`clk_link` register is at 362.9 ps, 12.9 ps over the limit, so release 1.2
-misses its `clk_link` insertion limit.
+`clk_rb`, within the limits of 350 / 420 / 420 ps. Release 1.2 (r16) was
+judged on the latency midway between the early and the late arrival; on
+the late arrival its latest `clk_link` register is at 362.9 ps, 12.9 ps
+over the limit, so release 1.2 misses its `clk_link` insertion limit.
 
 ## Targets and results
 
 Figures are extracted, at SS with 5% OCV unless a row says otherwise: for
-r19 from its `make signoff SIGNOFF_FLAGS=--record`, read from that run's
-reports, with its own scripts on the same final database and the bench
-on its RTL (`runs/r19_wide_rule.rst`), and for r16 from release 1.2's
-record (`runs/r16_one_clock_tree.rst`). r19 is not signed off, and
-`runs/signoff.csv` still holds r16's figures.
+r20 from its `make signoff SIGNOFF_FLAGS=--record`, read from that run's
+reports, with its own scripts on the same final database
+(`runs/r20_walk_slew.rst`), and for r16 from release 1.2's record
+(`runs/r16_one_clock_tree.rst`). `runs/signoff.csv` holds r20's figures.
 
-| target | limit | r16 (release 1.2) | r19, not signed off |
+| target | limit | r16 (release 1.2) | r20 (release 1.3) |
 |---|---|---|---|
-| setup, `func`, SS | slack >= 0 | +25.3 ps; TT +258.2 ps | +18.7 ps; TT +257.1 ps |
-| setup, `shift`, SS | slack >= 0 | +3,891.8 ps | +3,899.9 ps |
-| hold, `func`, SS / TT / FF | slack >= 0 | +25.0 / +16.0 / +6.7 ps | +30.9 / +17.4 / +8.0 ps |
-| hold, `shift`, SS / TT / FF | slack >= 0 | +16.9 / +13.8 / +6.7 ps | +30.9 / +17.4 / +8.0 ps |
-| insertion clk_link / clk_sw / clk_rb, SS, late arrival | <= 350 / 420 / 420 ps | **362.9 ps** (`clk_link`; midway 334.5 / 331.7 / 326.4 ps, which release 1.2 judged) | 334.0 / 329.5 / 329.5 ps |
-| insertion, FF, late arrival | <= 350 / 420 / 420 ps | not measured (midway 243.2 / 241.5 / 230.9 ps) | 232.3 / 230.7 / 228.2 ps |
-| skew within each domain, SS, midway latency | <= 80 ps | 48.7 / 39.5 / 38.3 ps | 41.9 / 25.0 / 27.5 ps |
-| crossing skew, SS / FF, midway latency | <= 80 ps | 27.9 / 25.7 ps | 28.5 / 22.7 ps |
-| clock-pin slew, TT | <= 60 ps (sign-off) | 44.49 ps | 42.82 ps |
-| slew, SS | <= 250 ps | met | **fails**: 4 pins over, up to 322.4 ps (3 at TT and FF) |
-| SLVT share of cells | <= 28% | 15.00% (16,755 of 111,703) | 11.17% (12,518 of 112,082) |
-| outline | 1.6:1, long sides west and east, 52% | die 174.096 x 275.400 um (47,946 um2), 52.15% at the floorplan, 62.33% routed | same die; 52.72% at the floorplan, 62.82% routed (route check) |
+| setup, `func`, SS | slack >= 0 | +25.3 ps; TT +258.2 ps | +11.4 ps; TT +264.9 ps |
+| setup, `shift`, SS | slack >= 0 | +3,891.8 ps | +3,782.6 ps |
+| hold, `func`, SS / TT / FF | slack >= 0 | +25.0 / +16.0 / +6.7 ps | +24.4 / +12.9 / +7.0 ps |
+| hold, `shift`, SS / TT / FF | slack >= 0 | +16.9 / +13.8 / +6.7 ps | +24.4 / +12.9 / +7.0 ps |
+| insertion clk_link / clk_sw / clk_rb, SS, late arrival | <= 350 / 420 / 420 ps | **362.9 ps** (`clk_link`; midway 334.5 / 331.7 / 326.4 ps, which release 1.2 judged) | 342.4 / 335.0 / 326.4 ps |
+| insertion, FF, late arrival | <= 350 / 420 / 420 ps | not measured (midway 243.2 / 241.5 / 230.9 ps) | 245.9 / 237.4 / 223.2 ps |
+| skew within each domain, SS, midway latency | <= 80 ps | 48.7 / 39.5 / 38.3 ps | 50.0 / 37.7 / 33.4 ps |
+| crossing skew, SS / FF, midway latency | <= 80 ps | 27.9 / 25.7 ps | 27.5 / 26.5 ps |
+| clock-pin slew, TT | <= 60 ps (sign-off) | 44.49 ps | 51.40 ps |
+| slew, SS | <= 250 ps | met | met, worst 206.1 ps |
+| SLVT share of cells | <= 28% | 15.00% (16,755 of 111,703) | 13.01% (14,891 of 114,433) |
+| outline | 1.6:1, long sides west and east, 52% | die 174.096 x 275.400 um (47,946 um2), 52.15% at the floorplan, 62.33% routed | same die; 52.77% at the floorplan, 63.26% routed (route check) |
 | routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supplies on M8 and M9 | same |
-| static IR drop, 5 mW per SRAM | <= 3% per rail | 1.12% (7.85 mV) | 1.21% (8.46 mV) |
-| DRC, LVS | clean | clean; LVS passes | deck clean, routing check clean; LVS passes |
-| power, workload at TT | reported | 90.6 mW, estimate | 90.2 mW, estimate |
-| size | about 50,000 cells planned | 74,081 cells at synthesis, 111,703 routed | 75,628 at synthesis, 112,082 routed |
+| static IR drop, 5 mW per SRAM | <= 3% per rail | 1.12% (7.85 mV) | 1.05% (7.32 mV) |
+| DRC, LVS | clean | clean; LVS passes | deck clean (258 rules), routing check clean; LVS passes |
+| power, workload at TT | reported | 90.6 mW, estimate | 91.0 mW, estimate |
+| size | about 50,000 cells planned | 74,081 cells at synthesis, 111,703 routed | 75,921 cells at synthesis, 114,433 routed |
 | register match (`signoff` rtl) | every register matched | met | met |
 | gate simulation | every run passes | passes (24 of 24) | passes (24 of 24) |
 | scan shift through every chain | passes | 16 of 16 chains | 16 of 16 chains |
@@ -93,8 +76,8 @@ does not apply, since the block is one flat level.
 
 ## Closed and open
 
-Repaired in the RTL at the head (r20's), each with a bench step that
-fails on release 1.2's RTL and passes on the head's (`tb/README.rst`):
+Repaired in the RTL at the head (r20's, release 1.3), each with a bench
+step that fails on release 1.2's RTL and passes on the head's (`tb/README.rst`):
 
 - The east handshake outputs and `xb_eg_link_up` clear on the `clk_sw`
   edge that registers `rst_sw`, from the sequencer's hold, not one `clk_sw`
@@ -124,16 +107,9 @@ tree stage, the `pclk` tree is matched to `clk_link` on a global route
 with those layers, and the latest path is budgeted stage by stage in the
 specification.
 
-Open:
-
-- r20 is not signed off: `make signoff SIGNOFF_FLAGS=--record` and then
-  `signoff run --release` must run on it. Until then the views,
-  `runs/signoff.csv` and the integration notes are release 1.2's, and the
-  targets table gives r19's sign-off figures. `signoff/pending` is empty,
-  since `signoff run --only electrical` on r20 passed every slew item and
-  failed only on r19's six slew rows, now removed.
-- Release 1.2 misses its `clk_link` insertion limit on the late arrival
-  (362.9 ps against 350), as said above.
+Open: no target and no item of `signoff/pending`, which is empty.
+Release 1.2 misses its `clk_link` insertion limit on the late arrival
+(362.9 ps against 350), as said above; release 1.3 replaces it.
 
 Weaknesses, listed and not fixed:
 
@@ -221,7 +197,7 @@ Debian. No item of `signoff/pending` is a fault of the `signoff` command.
 | `make divider`, `make xcheck` | the divider-phase simulation and the four-state reset check |
 | `make flow-place`, `make flow-check`, `make early` | the flow to placement, the floorplan and scan check, the early sign-off |
 | `make flow-final` | the flow to GDS: tree, hold repair in both modes, route, the ECO stage on the routed database (extraction at SS and FF, func repair at both, shift hold repair at FF, one detailed route, and a slew check of that route at SS that stops the flow on any pin over 250 ps), final report and GDS; `LLR_ECO=0` leaves the ECO out |
-| `make signoff` | the flow to GDS, then side by side the own scripts on the final database, the hand-off views and the whole `signoff run` (about six hours from a clean checkout: r20 took 3 min of synthesis, 17 of floorplan and placement, 64 of tree, 16 of hold repair, 95 of routing, 90 of ECO and 8 of the final stage, and r19's sign-off about 50); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `signoff run --release` must then run on its own, since `signoff` refuses `--release` with `--record` |
+| `make signoff` | the flow to GDS, then side by side the own scripts on the final database, the hand-off views and the whole `signoff run` (about six hours from a clean checkout: r20 took 3 min of synthesis, 17 of floorplan and placement, 64 of tree, 16 of hold repair, 95 of routing, 90 of ECO and 8 of the final stage, and its sign-off with `--record` 31); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `signoff run --release` must then run on its own, since `signoff` refuses `--release` with `--record` |
 | `make views` | the hand-off views in `build/views`: GDS, abstract LEF, Liberty for each corner and mode, netlists, SPEF, SDC, the crossing-skew report, then the views check |
 | `make flow-picture` | the layout picture of the routed block, supplies hidden, in `build/flow/layout.png` |
 
@@ -242,6 +218,43 @@ The test command is `make ci`.
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, records and `signoff.csv` |
 
+## Release 1.3
+
+Release 1.3 hands r20 to chip integration. Its design is the RTL of
+d31c94c with the flow of bc640ca (`runs/r20_walk_slew.rst`), laid out once
+from synthesis for all the repairs listed under Closed and open. `make
+signoff SIGNOFF_FLAGS=--record` on a clean checkout of e40282a,
+every flow stage kept by its stamp, ended in SIGNOFF PASS (27 groups pass)
+with every own script and the views check (8 of 8) passing, and renewed
+`runs/signoff.csv`. `make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_OUT=build/signoff/release` on the same database then ran `signoff
+run --release` on its own, which ended in SIGNOFF PASS (29 groups pass,
+`lock` and `record` among them; frozen, antenna, rebuilt, levels and
+faults not applicable), every own script passing again. No target of the specification
+is open.
+
+`make signoff` and then `make views` rebuild everything from a clean
+checkout into `build/views`: the GDS with the SRAM abstracts drawn in, the
+abstract LEF, Liberty models at SS and FF for `func` and `shift` (each
+written in a session with its corner alone, from the constraints without
+`set_driving_cell` and `set_load`), the netlists with and without physical
+cells, the SPEF, the SDC of both modes, the crossing-skew reports at SS and
+FF, and `manifest.txt` with the SHA-256 of each. What the top level needs
+is in `doc/integration.rst`, with r20's figures. Release 1.3 is the commit
+tagged `v1.3`.
+
+Changes against release 1.2: the seven repairs at the ports and the
+registered event counts (RTL); insertion judged on the late arrival at SS
+with 5% OCV (clock report); the tree's upper nets on a wide rule of 160 nm
+width and 72 nm spacing on M6 and M7, set at the tree stage, and `pclk`
+matched to `clk_link` on a global route with it (tree stage); shift hold
+chains at the scan inputs and setup repair with margin (ECO stage); and
+the ECO's slew repair on the global route with a slew check of its route
+(ECO stage). With them release 1.3 meets the `clk_link` insertion limit
+that release 1.2 missed (342.4 ps against 362.9 ps on the late arrival),
+for 2,730 more routed cells (114,433 against 111,703) and setup at SS of
++11.4 ps against +25.3 ps.
+
 ## Release 1.2
 
 Release 1.2 hands r16 to chip integration. Its design is the RTL of
@@ -260,8 +273,8 @@ abstract LEF, Liberty models at SS and FF for `func` and `shift` (each
 written in a session with its corner alone, from the constraints without
 `set_driving_cell`), the netlists with and without physical cells, the
 SPEF, the SDC of both modes, the crossing-skew reports at SS and FF, and
-`manifest.txt` with the SHA-256 of each. What the top level needs is in
-`doc/integration.rst`, with r16's figures. Release 1.2 is commit
+`manifest.txt` with the SHA-256 of each. Its integration notes, with r16's
+figures, are `doc/integration.rst` at that commit. Release 1.2 is commit
 debe1ee, tagged `v1.2`; release 1.1 stays buildable at 39a9923
 (`v1.1`).
 
