@@ -396,7 +396,10 @@ What the block's checks do not cover
 
 - Timing at the top. The models carry no derate, and the east arcs need
   the multicycle path given above. Flat timing of the block inside the
-  chip was not run.
+  chip was not run. The block's worst hold slack is +7.0 ps at FF and its
+  worst setup slack +11.4 ps at SS (r20, sign-off's slack check), which is
+  all the margin that the block leaves for a top whose own timing reads
+  its paths differently.
 - The SRAMs. Their timing view is typical only and is derated by 10% at
   SS and FF, their layout is an abstract, and their power is the 5 mW per
   SRAM of the specification.
