@@ -25,12 +25,10 @@ the same database, in a run of its own, ended in SIGNOFF PASS as well
 (see Release 1.3 below). No target of the specification is open.
 
 Insertion is judged on the late arrival at SS with 5% OCV, the condition of
-the limits. On that measure the own clock report puts r20's latest
-registers at 342.4 / 335.0 / 326.4 ps on `clk_link`, `clk_sw` and
-`clk_rb`, within the limits of 350 / 420 / 420 ps. Release 1.2 (r16) was
-judged on the latency midway between the early and the late arrival; on
-the late arrival its latest `clk_link` register is at 362.9 ps, 12.9 ps
-over the limit, so release 1.2 misses its `clk_link` insertion limit.
+the limits, and on that measure r20 meets all three clock limits (table
+below). Release 1.2 (r16) was judged on the latency midway between the
+early and the late arrival; on the late arrival it misses its `clk_link`
+insertion limit by 12.9 ps.
 
 ## Targets and results
 
@@ -108,8 +106,6 @@ with those layers, and the latest path is budgeted stage by stage in the
 specification.
 
 Open: no target and no item of `signoff/pending`, which is empty.
-Release 1.2 misses its `clk_link` insertion limit on the late arrival
-(362.9 ps against 350), as said above; release 1.3 replaces it.
 
 Weaknesses, listed and not fixed:
 
@@ -251,8 +247,7 @@ matched to `clk_link` on a global route with it (tree stage); shift hold
 chains at the scan inputs and setup repair with margin (ECO stage); and
 the ECO's slew repair on the global route with a slew check of its route
 (ECO stage). With them release 1.3 meets the `clk_link` insertion limit
-that release 1.2 missed (342.4 ps against 362.9 ps on the late arrival),
-for 2,730 more routed cells (114,433 against 111,703) and setup at SS of
+that release 1.2 missed, for 2,730 more routed cells (114,433 against 111,703) and setup at SS of
 +11.4 ps against +25.3 ps.
 
 ## Release 1.2
