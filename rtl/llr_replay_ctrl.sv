@@ -374,11 +374,22 @@ module llr_replay_ctrl
   logic d4_fallback;
   logic [WIN_W-1:0] d4_offset;
   logic [SEQ_W-1:0] d4_cur_offset;
+  logic [SEQ_W-1:0] d4_base;
   logic [SEQ_W-1:0] d4_seq;
+  logic [SEQ_W-1:0] ptr_offset;
+  logic [SEQ_W-1:0] fallback_ptr_offset;
+
+  // Offset of the flit that the replay issues next, against the oldest
+  // number that the NAK's offsets were taken against. cur_offset is taken
+  // from the pointer one cycle earlier, so in the cycle after a load it
+  // still holds the pointer before the load; the loaded pointer is measured
+  // directly then.
+  assign ptr_offset = cur_loaded ? cur_ptr - offset_base : cur_offset;
+  assign fallback_ptr_offset = cur_loaded ? cur_ptr - d4_base : d4_cur_offset;
 
   // A newer number that a running go-back will reach anyway is dropped.
-  assign nak_covered = cur_valid & cur_goback & (d2_first_offset[0] > cur_offset);
-  assign fallback_covered = cur_valid & cur_goback & (SEQ_W'(d4_offset) > d4_cur_offset);
+  assign nak_covered = cur_valid & cur_goback & (d2_first_offset[0] > ptr_offset);
+  assign fallback_covered = cur_valid & cur_goback & (SEQ_W'(d4_offset) > fallback_ptr_offset);
 
   // Register the fallback decision, so the table search and the pointer
   // load do not sit behind the minimum of the NAK'd numbers. The pointer
@@ -393,7 +404,8 @@ module llr_replay_ctrl
 
   always_ff @(posedge clk_sw) begin
     d4_offset <= nak_oldest.offset;
-    d4_cur_offset <= cur_offset;
+    d4_cur_offset <= ptr_offset;
+    d4_base <= offset_base;
     d4_seq <= nak_oldest.seq;
   end
 
