@@ -27,6 +27,8 @@ module llr_ref_model;
   logic replayed [SEQ_SPACE];
   logic log_replays = 1'b0;
   int replay_log [$];
+  int replay_log_cycle [$];
+  int rx_cell_log_cycle [$];
   logic trace = 1'b0;
 
   // transmit side, as seen at pcs_tx
@@ -672,7 +674,10 @@ module llr_ref_model;
       count[CNT_TX_REPLAY]++;
       tx_replays++;
       replayed[s] = 1'b1;
-      if (log_replays) replay_log.push_back(int'(s));
+      if (log_replays) begin
+        replay_log.push_back(int'(s));
+        replay_log_cycle.push_back(tx_sof_cycle);
+      end
       if (expect_no_replay) fail($sformatf("pcs_tx: flit %0d replayed where nothing was lost", s));
       if (d < 1 || d > WINDOW) fail($sformatf("pcs_tx: flit %0d is neither the next fresh one (%0d) nor within the window", s, next_fresh));
       else if (!sent_valid[s]) fail($sformatf("pcs_tx: replayed flit %0d was never sent", s));
@@ -739,6 +744,7 @@ module llr_ref_model;
     if (trace) usakos_llr_tb.note({"pcs_rx cell: ", cell_text(c)});
     count[CNT_RX_CTRL]++;
     rx_good_cells++;
+    if (log_replays) rx_cell_log_cycle.push_back(now);
     if (window_on && dut_up) window_rx_flits++;
 
     // follow the link state with the epoch rules

@@ -1711,6 +1711,7 @@ module usakos_llr_tb;
       u_far.craft(u_far.current_cell(), 0);
       cycles(100);
     end
+    timeout_nak_case();
     u_far.auto_cells = 1'b1;
     drain(4000);
     loopback = 1'b1;
@@ -1738,6 +1739,129 @@ module usakos_llr_tb;
     end while (missing != 0 && waited < limit);
     if (missing != 0) fail($sformatf("%0d of flits %0d..%0d not replayed within %0d cycles", missing, first, first + 10'(count - 1), limit));
   endtask
+
+  // go-back NAKs ahead of the oldest flit, swept over the replay timer's interval
+  // With no ACK progress the timeouts repeat every REPLAY_TIMEOUT slots, and
+  // only they go back to the oldest unacknowledged flit, because each NAK
+  // names a later one. A replay of the oldest flit must therefore follow
+  // every timeout. A NAK taken in the cycle after a timeout's load would
+  // replace that go-back and leave two intervals without one.
+  task automatic timeout_nak_case();
+    ctrl_cell_t c;
+    logic [9:0] oldest;
+    logic [9:0] named;
+    int interval;
+    int cells;
+    int start;
+    int stop;
+    int last_oldest;
+    int timeouts;
+    int offset;
+    int previous;
+    int waited;
+    step("go-back NAKs of the oldest flit + 1 to 4 with stale and out-of-window ACKs, one cell in each clk_sw cycle of the interval of REPLAY_TIMEOUT 2 to 6 slots");
+    for (int timeout = 2; timeout <= 6; timeout++) begin
+      interval = 8 * timeout;
+      cells = interval / 2;
+      for (int ahead = 1; ahead <= 4; ahead++) begin
+
+        // Send the flits before the short timeout is set, because its
+        // replays would take every slot and hold the fresh flits back.
+        send_and_hold(ahead + 1);
+        oldest = u_ref.peer_ack;
+        named = oldest + 10'(ahead);
+        if (u_ref.next_fresh != named + 10'd1)
+          fail($sformatf("flits %0d..%0d held where %0d..%0d were due", oldest, u_ref.next_fresh - 10'd1, oldest, named));
+        reg_write(REG_REPLAY_TIMEOUT, timeout);
+        u_ref.replay_log.delete();
+        u_ref.replay_log_cycle.delete();
+        u_ref.rx_cell_log_cycle.delete();
+        u_ref.log_replays = 1'b1;
+        start = link_cycle;
+
+        // Space the cells one interval and two clk_link cycles apart, so each
+        // meets the timer one clk_sw cycle later than the one before.
+        for (int i = 0; i < cells; i++) begin
+          c = u_far.current_cell();
+          c.ack_seq = i % 2 == 0 ? oldest - 10'd1 : oldest + 10'd534;
+          c.nak_count = 3'd1;
+          c.ranges[0] = '{first: named, last: named};
+          u_far.craft(c, i == 0 ? 0 : interval - 6);
+        end
+
+        // wait for the last cell and two intervals more
+        waited = 0;
+        while (u_far.crafted.size() != 0 && waited < 2 * cells * interval) begin
+          cycles(8);
+          waited += 8;
+        end
+        cycles(2 * interval + 64);
+        u_ref.log_replays = 1'b0;
+        stop = link_cycle;
+        if (u_ref.rx_cell_log_cycle.size() != cells)
+          fail($sformatf("REPLAY_TIMEOUT %0d: %0d of %0d NAK cells reached pcs_rx", timeout, u_ref.rx_cell_log_cycle.size(), cells));
+
+        // Check the oldest flit after each timeout, then the flits after it.
+        // One slot more than the interval is allowed, for a refresh cell in
+        // the slot of a timeout's replay.
+        last_oldest = start;
+        timeouts = 0;
+        previous = -1;
+        foreach (u_ref.replay_log[i]) begin
+          offset = seq_diff(10'(u_ref.replay_log[i]), oldest);
+          if (offset == 0) begin
+            if (u_ref.replay_log_cycle[i] - last_oldest > interval + 8) timeout_skip_fail(timeout, oldest, named, last_oldest, u_ref.replay_log_cycle[i]);
+            last_oldest = u_ref.replay_log_cycle[i];
+            timeouts++;
+          end
+          else if (previous == 0 && offset != 1)
+            fail($sformatf("REPLAY_TIMEOUT %0d, NAK of %0d: flit %0d replayed at cycle %0d right after the oldest flit %0d, %0d expected",
+                           timeout, named, u_ref.replay_log[i], u_ref.replay_log_cycle[i], oldest, oldest + 10'd1));
+          else if (previous >= 0 && offset > previous + 1)
+            fail($sformatf("REPLAY_TIMEOUT %0d, NAK of %0d: flit %0d replayed at cycle %0d after flit %0d, so flit %0d was skipped",
+                           timeout, named, u_ref.replay_log[i], u_ref.replay_log_cycle[i], oldest + 10'(previous), oldest + 10'(previous + 1)));
+          previous = offset;
+        end
+        if (stop - last_oldest > interval + 8) timeout_skip_fail(timeout, oldest, named, last_oldest, stop);
+        step($sformatf("REPLAY_TIMEOUT %0d, flits %0d..%0d held, NAK of %0d in %0d cells: %0d replays of %0d, %0d replays in all",
+                       timeout, oldest, named, named, cells, timeouts, oldest, u_ref.replay_log.size()));
+
+        // release the window
+        reg_write(REG_REPLAY_TIMEOUT, 1024);
+        u_far.craft(u_far.current_cell(), 0);
+        waited = 0;
+        while (u_ref.peer_ack != u_ref.next_fresh && waited < 400) begin
+          cycles(8);
+          waited += 8;
+        end
+        if (u_ref.peer_ack != u_ref.next_fresh)
+          fail($sformatf("window not released: oldest unacknowledged %0d, next fresh %0d", u_ref.peer_ack, u_ref.next_fresh));
+        cycles(64);
+      end
+    end
+  endtask
+
+  // report a timeout without a replay of the oldest flit
+  // The flit replayed in its place is the first one within a slot of the
+  // interval before the next replay of the oldest flit.
+  function automatic void timeout_skip_fail(int timeout, logic [9:0] oldest, logic [9:0] named, int from, int to);
+    int first;
+    string cells;
+    first = -1;
+    foreach (u_ref.replay_log[i])
+      if (first < 0 && u_ref.replay_log_cycle[i] > to - 8 * timeout - 8 && u_ref.replay_log_cycle[i] < to) first = i;
+    cells = "";
+    if (first >= 0)
+      foreach (u_ref.rx_cell_log_cycle[i])
+        if (u_ref.rx_cell_log_cycle[i] < u_ref.replay_log_cycle[first] && u_ref.rx_cell_log_cycle[i] >= u_ref.replay_log_cycle[first] - 16 * timeout - 8)
+          cells = {cells, cells == "" ? " " : " and ", $sformatf("%0d", u_ref.replay_log_cycle[first] - u_ref.rx_cell_log_cycle[i])};
+    if (first < 0)
+      fail($sformatf("REPLAY_TIMEOUT %0d, NAK of %0d: no replay of the oldest flit %0d for %0d cycles from cycle %0d, with a timeout every %0d",
+                     timeout, named, oldest, to - from, from, 8 * timeout));
+    else
+      fail($sformatf("REPLAY_TIMEOUT %0d, NAK of %0d: no replay of the oldest flit %0d for %0d cycles from cycle %0d, with a timeout every %0d; flit %0d replayed in its place at cycle %0d, NAK cells reached pcs_rx%s cycles before it",
+                     timeout, named, oldest, to - from, from, 8 * timeout, u_ref.replay_log[first], u_ref.replay_log_cycle[first], cells));
+  endfunction
 
   // read a counter register
   task automatic counter_read(int index, output int value);
