@@ -186,8 +186,13 @@ proc eco_size_clock_drivers {limit} {
   dict for {name entry} $drivers {
     lassign $entry cell pin slew net
     set master [get_property $cell ref_name]
+
+    # Split a clock gate's net instead, since no larger gate has the pins
+    # in place. In r21 one register 23 um from its gate copy
+    # (ICGx8DC_ASAP7_75t_SL) read 121.2 ps at SS on the routed wire.
     if {![regexp {^(BUF|INV)x(\w+?)_(ASAP7_75t_\w+)$} $master -> kind size flavour]} {
       puts [format "eco: %s at %.1f ps, driver %s (%s) not sized" $pin $slew $name $master]
+      eco_split_clock_net $net $limit
       continue
     }
     set at [lsearch -exact $steps $size]
