@@ -327,7 +327,11 @@ if {$step eq "repair"} {
     for {set round 0} {$round < 3 && [eco_size_clock_drivers 60.0] > 0} {incr round} {}
   }
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  if {$hold < 0} {
+
+  # Read hold again, since the setup repair speeds up data paths and a
+  # split delays the moved clock pins. r21's slow session read +25.1 ps of
+  # SS hold before them and -6.3 ps after.
+  if {$hold < 0 || [sta::worst_slack -min] < 0} {
     repair_timing -hold -hold_margin 3 -setup_margin 5 -verbose
   }
   puts [format "eco: after repair, setup %.1f ps, hold %.1f ps, %d slew violations" \
