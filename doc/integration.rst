@@ -6,7 +6,7 @@ for each switch port. Its west edge faces the port's PCS/FEC and its east
 edge faces the run to the central crossbar. This document lists what you
 must provide and respect when you place it in the chip. Port meanings and
 registers are in the interface specification. The figures below are those
-of release 1.3 (r20), read from its sign-off run, its own scripts and its
+of release 1.4 (r21), read from its sign-off run, its own scripts and its
 views on the final database and SPEF.
 
 Clocks
@@ -28,7 +28,7 @@ The east ports are timed against ``clk_sw`` as generated inside the block.
 The crossbar's clock at the far end must be balanced to it at the top, with
 the crossbar clock's insertion matched to the block's ``clk_sw`` insertion.
 
-The clocks of release 1.3 (r20, extracted, the block's clock report)
+The clocks of release 1.4 (r21, extracted, the block's clock report)
 reach the registers with the latencies below. Insertion is the late arrival
 with 5% OCV, the measure of the limits, and the latest register of each
 clock meets its limit at SS. Skew within a domain and at crossings is
@@ -43,29 +43,29 @@ judged on the latency midway between the early and the late arrival.
      - FF, late arrival, min / mean / max (ps)
      - Limit, late arrival (ps)
    * - ``clk_link``
-     - 284.7 / 307.6 / 342.4
-     - 264.7 / 314.7
-     - 193.6 / 211.1 / 245.9
+     - 287.5 / 314.0 / 337.1
+     - 267.7 / 310.2
+     - 196.9 / 216.0 / 237.2
      - 350
    * - ``clk_sw``, gate copy included
-     - 292.8 / 312.1 / 335.0
-     - 270.6 / 308.3
-     - 200.1 / 213.2 / 237.4
+     - 273.6 / 317.4 / 337.9
+     - 254.0 / 310.8
+     - 194.7 / 217.8 / 238.3
      - 420
    * - ``clk_rb``, gate copy included
-     - 290.1 / 308.9 / 326.4
-     - 268.9 / 302.3
-     - 197.0 / 211.1 / 223.2
+     - 294.1 / 316.0 / 332.2
+     - 271.9 / 307.8
+     - 200.8 / 216.9 / 227.0
      - 420
 
-The skew within each domain is 50.0 / 37.7 / 33.4 ps at SS and the worst
-crossing skew among the three clocks 27.5 ps at SS and 26.5 ps at FF, all
-against 80 ps. The SRAM clock pins are at 307.6 to 326.4 ps late arrival
+The skew within each domain is 42.6 / 56.8 / 35.9 ps at SS and the worst
+crossing skew among the three clocks 50.0 ps at SS and 34.7 ps at FF, all
+against 80 ps. The SRAM clock pins are at 315.1 to 332.2 ps late arrival
 at SS.
 
 The east port budgets count from the mean ``clk_sw`` arrival at the
-1,568 east port registers, which sign-off's clocks check reads at 288.0 ps
-at SS (spread 17.8 ps).
+1,569 east port registers, which sign-off's clocks check reads at 293.0 ps
+at SS (spread 39.1 ps).
 
 Balance the crossbar's clock to the block's ``clk_sw`` at the east pins:
 its insertion at the crossbar's flops, seen from the common point of the
@@ -195,11 +195,11 @@ Scan
 ----
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
-stitched by location after placement, 1,278 to 1,292 flops long (20,658
-scan flops in all, r20). Every flop shifts on ``scan_clk`` while ``scan_mode``
+stitched by location after placement, 1,288 to 1,292 flops long (20,668
+scan flops in all, r21). Every flop shifts on ``scan_clk`` while ``scan_mode``
 is high, since the two clock muxes then select it and every divided clock
 gate is open, and ``scan_en`` selects the scan inputs and holds every clock
-gate open. One lockup latch (``scan_lockup_13_0``) sits where chain 13
+gate open. One lockup latch (``scan_lockup_14_0``) sits where chain 14
 passes from the ``pclk`` tree to the ``clk_link`` tree, clocked from the
 leaf net of the flop before it. The chains invert, since the scan flops
 have only a QN output. The eight flops with an asynchronous set or reset
@@ -220,13 +220,13 @@ the edges, on M4 (west and east) and M5 (north). The block's ``VDD`` and
 ``VSS`` pins are 16 straps each on M9, and the top grid must join them
 there along their length.
 
-Sign-off's static drop on r20 is 1.05% (7.32 mV) on ``VDD`` and 1.00%
-(7.02 mV) on ``VSS`` at worst,
+Sign-off's static drop on r21 is 0.99% (6.92 mV) on ``VDD`` and 1.08%
+(7.54 mV) on ``VSS`` at worst,
 against the block's 3% share. It assumes ideal supplies over the 16 M9 pin
 straps of each rail, the workload run's activity and 5 mW in each SRAM, so
 your grid and bumps add their own drop on top.
 
-The block draws 91.0 mW at TT in the workload run (r20, sign-off's power
+The block draws 90.5 mW at TT in the workload run (r21, sign-off's power
 check), 46.4 mW of it in the SRAMs and 17.3 mW in the clock network, with the SRAMs at 5 mW each. This is an estimate, since the SRAM
 figure is the specification's and the activity comes from a run without
 cell delays.
@@ -360,19 +360,19 @@ Clock-to-output uses the latest arrival only, as the tool does, so the
 fast model is optimistic for hold at the top by the spread of the east
 output registers' clock arrivals.
 
-In r20 the models are faster than the block's own ``report_checks`` in
-the same session by 19.8 to 34.7 ps at SS and 12.5 to 20.5 ps at FF on the
+In r21 the models are faster than the block's own ``report_checks`` in
+the same session by 20.3 to 32.8 ps at SS and 13.0 to 19.2 ps at FF on the
 sample arcs that ``flow/views_east.tcl`` prints (for example
-``xb_eg_data[0]`` setup -58.3 ps in the SS model against -36.2 ps, and hold
-117.4 against 131.2 ps at FF), which is the 5% OCV derate that the models
+``xb_eg_data[0]`` setup -69.6 ps in the SS model against -46.7 ps, and hold
+134.4 against 147.4 ps at FF), which is the 5% OCV derate that the models
 leave out, as said above. On every sample arc but the hold of
 ``xb_ig_ready`` (below) the east arc that the script measures equals the
 model's, and the script's clock-to-output of ``pcs_tx_data[0]``, measured the
-same way, is within 0.07 ps of ``write_timing_model``'s over 7 loads.
+same way, is within 0.08 ps of ``write_timing_model``'s over 7 loads.
 ``xb_ig_ready`` also reaches the ingress port's divided clock gates, whose
 enables are checked on ``clk_link``, so ``write_timing_model`` gives it
-arcs of its own beside the measured ones. Its own hold arc (29.4 ps at SS,
-57.9 ps at FF) is below the measured one (154.1 and 129.8 ps), so make sure
+arcs of its own beside the measured ones. Its own hold arc (49.5 ps at SS,
+67.6 ps at FF) is below the measured one (180.5 and 144.9 ps), so make sure
 that your timer applies every arc of the pin, or take the measured figure.
 
 The ``shift`` models leave ``scan_en`` and ``scan_mode`` free and hold the
@@ -396,8 +396,9 @@ What the block's checks do not cover
 
 - Timing at the top. The models carry no derate, and the east arcs need
   the multicycle path given above. Flat timing of the block inside the
-  chip was not run. The block's worst hold slack is +7.0 ps at FF and its
-  worst setup slack +11.4 ps at SS (r20, sign-off's slack check), which is
+  chip was not run. The block's worst hold slack is +0.3 ps in shift and
+  +9.8 ps in func, both at FF, and its worst setup slack +15.8 ps at SS
+  (r21, sign-off's slack check), which is
   all the margin that the block leaves for a top whose own timing reads
   its paths differently.
 - The SRAMs. Their timing view is typical only and is derated by 10% at

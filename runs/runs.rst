@@ -14,8 +14,9 @@ and at b50c23d for r13 (copies of the transmit lane selects), and at
 The RTL changed at cee8b93 for r17 (six repairs at the ports) and at
 05cd744 for r18 (event counts registered ahead of the counters), which
 r19 lays out again, and at d31c94c for r20 (a range missing during the
-walk in selective mode). ``runs/signoff.csv`` holds the figures of r20,
-release 1.3.
+walk in selective mode) and at 8ace7af for r21 (a go-back NAK compared
+with the loaded pointer). ``runs/signoff.csv`` holds the figures of r21,
+release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -238,3 +239,16 @@ release 1.3.
      - 0 (global route)
      - route and ECO route ended with no router marker; deck clean; routing check clean; LVS passes
      - 114,433 cells, 63.26% utilization
+   * - :doc:`r21_goback_cover`
+     - 8ace7af
+     - synthesis to GDS, the ECO stage run three times on the route for a
+       register clock pin behind a gate copy and hold after the slow
+       repair (48d0854), then ``make signoff SIGNOFF_FLAGS=--record``:
+       SIGNOFF PASS, every own script passes; ``signoff run --release``:
+       SIGNOFF PASS, 29 groups (release 1.4)
+     - +15.8 at SS (func), +3,859.1 (shift)
+     - not read
+     - +32.1 / +9.8 (func), +11.1 / +0.3 (shift)
+     - 0 (global route)
+     - route and ECO route ended with no router marker; deck clean; routing check clean; LVS passes
+     - 114,458 cells, 63.29% utilization

@@ -12,51 +12,49 @@ credits travel in control cells. `clk_sw` (500 MHz) and `clk_rb` (250 MHz)
 are divided on the block from `clk_link`, and an APB port on `pclk` holds
 the timers, thresholds and counters.
 
-![layout](runs/r20_layout.png)
+![layout](runs/r21_layout.png)
 
-The RTL at the head of the repository is release 1.2's with seven repairs
+The RTL at the head of the repository is release 1.2's with eight repairs
 found at the ports and the event counts registered ahead of the counters.
-Its layout r20 (`runs/r20_walk_slew.rst`, picture above) is release 1.3.
-It was built by this checkout's flow from synthesis, and `make signoff
+Its layout r21 (`runs/r21_goback_cover.rst`, picture above) is release
+1.4. It was built by this checkout's flow from synthesis, and `make signoff
 SIGNOFF_FLAGS=--record` on it ended in SIGNOFF PASS (27 groups pass; lock,
 frozen, antenna, rebuilt, levels, faults and record not applicable) with
 every own script and the views check passing. `signoff run --release` on
 the same database, in a run of its own, ended in SIGNOFF PASS as well
-(see Release 1.3 below). No target of the specification is open.
+(see Release 1.4 below). No target of the specification is open.
 
 Insertion is judged on the late arrival at SS with 5% OCV, the condition of
-the limits, and on that measure r20 meets all three clock limits (table
-below). Release 1.2 (r16) was judged on the latency midway between the
-early and the late arrival; on the late arrival it misses its `clk_link`
-insertion limit by 12.9 ps.
+the limits, and on that measure r20 and r21 meet all three clock limits
+(table below).
 
 ## Targets and results
 
-Figures are extracted, at SS with 5% OCV unless a row says otherwise: for
-r20 from its `make signoff SIGNOFF_FLAGS=--record`, read from that run's
+Figures are extracted, at SS with 5% OCV unless a row says otherwise, from
+each layout's `make signoff SIGNOFF_FLAGS=--record`, read from that run's
 reports, with its own scripts on the same final database
-(`runs/r20_walk_slew.rst`), and for r16 from release 1.2's record
-(`runs/r16_one_clock_tree.rst`). `runs/signoff.csv` holds r20's figures.
+(`runs/r20_walk_slew.rst`, `runs/r21_goback_cover.rst`). `runs/signoff.csv`
+holds r21's figures.
 
-| target | limit | r16 (release 1.2) | r20 (release 1.3) |
+| target | limit | r20 (release 1.3) | r21 (release 1.4) |
 |---|---|---|---|
-| setup, `func`, SS | slack >= 0 | +25.3 ps; TT +258.2 ps | +11.4 ps; TT +264.9 ps |
-| setup, `shift`, SS | slack >= 0 | +3,891.8 ps | +3,782.6 ps |
-| hold, `func`, SS / TT / FF | slack >= 0 | +25.0 / +16.0 / +6.7 ps | +24.4 / +12.9 / +7.0 ps |
-| hold, `shift`, SS / TT / FF | slack >= 0 | +16.9 / +13.8 / +6.7 ps | +24.4 / +12.9 / +7.0 ps |
-| insertion clk_link / clk_sw / clk_rb, SS, late arrival | <= 350 / 420 / 420 ps | **362.9 ps** (`clk_link`; midway 334.5 / 331.7 / 326.4 ps, which release 1.2 judged) | 342.4 / 335.0 / 326.4 ps |
-| insertion, FF, late arrival | <= 350 / 420 / 420 ps | not measured (midway 243.2 / 241.5 / 230.9 ps) | 245.9 / 237.4 / 223.2 ps |
-| skew within each domain, SS, midway latency | <= 80 ps | 48.7 / 39.5 / 38.3 ps | 50.0 / 37.7 / 33.4 ps |
-| crossing skew, SS / FF, midway latency | <= 80 ps | 27.9 / 25.7 ps | 27.5 / 26.5 ps |
-| clock-pin slew, TT | <= 60 ps (sign-off) | 44.49 ps | 51.40 ps |
-| slew, SS | <= 250 ps | met | met, worst 206.1 ps |
-| SLVT share of cells | <= 28% | 15.00% (16,755 of 111,703) | 13.01% (14,891 of 114,433) |
-| outline | 1.6:1, long sides west and east, 52% | die 174.096 x 275.400 um (47,946 um2), 52.15% at the floorplan, 62.33% routed | same die; 52.77% at the floorplan, 63.26% routed (route check) |
+| setup, `func`, SS | slack >= 0 | +11.4 ps; TT +264.9 ps | +15.8 ps; TT +242.3 ps |
+| setup, `shift`, SS | slack >= 0 | +3,782.6 ps | +3,859.1 ps |
+| hold, `func`, SS / TT / FF | slack >= 0 | +24.4 / +12.9 / +7.0 ps | +32.1 / +19.4 / +9.8 ps |
+| hold and removal, `shift`, SS / TT / FF | slack >= 0 | +24.4 / +12.9 / +7.0 ps | +11.1 / +6.8 / +0.3 ps |
+| insertion clk_link / clk_sw / clk_rb, SS, late arrival | <= 350 / 420 / 420 ps | 342.4 / 335.0 / 326.4 ps | 337.1 / 337.9 / 332.2 ps |
+| insertion, FF, late arrival | <= 350 / 420 / 420 ps | 245.9 / 237.4 / 223.2 ps | 237.2 / 238.3 / 227.0 ps |
+| skew within each domain, SS, midway latency | <= 80 ps | 50.0 / 37.7 / 33.4 ps | 42.6 / 56.8 / 35.9 ps |
+| crossing skew, SS / FF, midway latency | <= 80 ps | 27.5 / 26.5 ps | 50.0 / 34.7 ps |
+| clock-pin slew, TT | <= 60 ps (sign-off) | 51.40 ps | 48.44 ps |
+| slew, SS | <= 250 ps | met, worst 206.1 ps | met, worst 202.6 ps |
+| SLVT share of cells | <= 28% | 13.01% (14,891 of 114,433) | 12.34% (14,128 of 114,458) |
+| outline | 1.6:1, long sides west and east, 52% | die 174.096 x 275.400 um (47,946 um2); 52.77% at the floorplan, 63.26% routed (route check) | same die; 52.76% at the floorplan, 63.29% routed |
 | routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supplies on M8 and M9 | same |
-| static IR drop, 5 mW per SRAM | <= 3% per rail | 1.12% (7.85 mV) | 1.05% (7.32 mV) |
-| DRC, LVS | clean | clean; LVS passes | deck clean (258 rules), routing check clean; LVS passes |
-| power, workload at TT | reported | 90.6 mW, estimate | 91.0 mW, estimate |
-| size | about 50,000 cells planned | 74,081 cells at synthesis, 111,703 routed | 75,921 cells at synthesis, 114,433 routed |
+| static IR drop, 5 mW per SRAM | <= 3% per rail | 1.05% (7.32 mV) | 1.08% (7.54 mV) |
+| DRC, LVS | clean | deck clean (258 rules), routing check clean; LVS passes | same |
+| power, workload at TT | reported | 91.0 mW, estimate | 90.5 mW, estimate |
+| size | about 50,000 cells planned | 75,921 cells at synthesis, 114,433 routed | 75,766 cells at synthesis, 114,458 routed |
 | register match (`signoff` rtl) | every register matched | met | met |
 | gate simulation | every run passes | passes (24 of 24) | passes (24 of 24) |
 | scan shift through every chain | passes | 16 of 16 chains | 16 of 16 chains |
@@ -65,8 +63,8 @@ reports, with its own scripts on the same final database
 | `replay_resume_idle_beats` | 0 | 0 | 0 |
 | `nak_to_replay_cycles` | <= 32 | 31 | 31 |
 | bench runs | every run passes | 17 of 17 `signoff` bench items | 17 of 17 |
-| mutants | 85% / 70% of control | 26 of 30, 17 of 20 | 26 of 30, 16 of 20 |
-| coverage | 90% lines and branches | 99.7% lines, 99.2% branches | 99.8% lines, 99.4% branches |
+| mutants | 85% / 70% of control | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 |
+| coverage | 90% lines and branches | 99.8% lines, 99.4% branches | 99.8% lines, 99.4% branches |
 
 Figures that involve the SRAM rest on its typical-only timing view and are
 estimates, and so does the power figure. Flat timing across a hierarchy
@@ -74,8 +72,10 @@ does not apply, since the block is one flat level.
 
 ## Closed and open
 
-Repaired in the RTL at the head (r20's, release 1.3), each with a bench
-step that fails on release 1.2's RTL and passes on the head's (`tb/README.rst`):
+Repaired in the RTL at the head (r21's, release 1.4), each with a bench
+step that passes on the head's RTL (`tb/README.rst`). The steps of the
+first seven fail on release 1.2's RTL. The last one's step fails on release
+1.3's RTL and was not run on release 1.2's, whose compare is the same.
 
 - The east handshake outputs and `xb_eg_link_up` clear on the `clk_sw`
   edge that registers `rst_sw`, from the sequencer's hold, not one `clk_sw`
@@ -98,6 +98,11 @@ step that fails on release 1.2's RTL and passes on the head's (`tb/README.rst`):
   `RX_CRC_ERRORS` or `RX_FEC_ERRORS`. The counts are registered on
   `clk_sw` ahead of the counters' adders, which gives the adders a whole
   `clk_sw` cycle and makes a counter step one `clk_sw` cycle later.
+- In go-back mode a NAK in the `clk_sw` cycle after a pointer load is
+  compared with the loaded pointer. A NAK of a number ahead of the oldest
+  unacknowledged flit, in a cell whose ACK is stale or out of the window,
+  no longer replaces a replay timeout's go-back, which left the flits
+  before it waiting a whole `REPLAY_TIMEOUT`.
 
 Insertion is judged on the late arrival. The tree's nets above the leaf
 drivers are routed at 160 nm with 72 nm spacing on M6 and M7, set at the
@@ -123,21 +128,31 @@ Weaknesses, listed and not fixed:
 - The tree stage fixes its entry buffers beside the muxes without their
   row's orientation, and the final stage flips them in place.
 - The tree stage does not bound the routed slew of the `pclk` leaves at
-  their register clock pins. Two leaf nets reached 210.6 ps in r19 and one
-  74.5 ps in r20 (SS), and the ECO moved those pins behind a new buffer on
-  each net.
+  their register clock pins. Two leaf nets reached 210.6 ps in r19, one
+  74.5 ps in r20 and one 92.6 ps in r21 (SS), and the ECO moved those pins
+  behind a new buffer on each net. Nor does it keep a register near its
+  gate copy. In r21 one register 23 um from its copy read 121.2 ps at SS,
+  and the ECO moved it behind a buffer as well.
 - Detailed routing starts with Rect Only markers on the wide wires (256
   on M6 and 120 on M7 after r19's first pass) and holds one marker for
   several iterations before it clears it (seven in each of r19's routes).
 - The global router drops the wide rule from a net that it cannot fit
-  (GRT-0273), which is then routed at the default width: three nets on
-  the tree stage's global route and one
-  (`clknet_5_20__leaf_clk_link_g`) in the route stage in r20. The
-  tree stage does not read which nets lost the rule.
+  (GRT-0273), which is then routed at the default width: five nets on
+  the tree stage's global route and four in the route stage in r21 (r20:
+  three and one). The tree stage does not read which nets lost the
+  rule.
 - The final stage's step that drew r18's wide wires at 96 nm after the
   route is not needed with the rule set at the tree stage; it stays
   outside the build in `flow/retired/widen_clock_wires.tcl`, which says
   at which commits it ran (8764362 to 52d2483).
+- The hold stage's shift repair is bounded by shift setup alone, and its
+  hold buffers can land on func paths. In r21 they took func setup at SS
+  on placement parasitics from +50.8 ps to -75.2 ps, in 57
+  `u_ack_ctrl.ctl_cell` endpoints, which the ECO's setup repair at SS
+  recovered.
+- Shift hold at FF has +0.3 ps in r21, on
+  `u_clock_reset.link_in_reset` to the first flop of the status
+  synchronizer in `u_apb_regs`.
 - Eight mutants survive (26 of 30 and 16 of 20), listed in
   `tb/README.rst` with what a test would need. No new test for them was
   added.
@@ -174,6 +189,9 @@ r19, registers the event counts ahead of the counters after r17's
 setup miss on those paths. Commit d31c94c, used by r20, keeps a range
 missing while the expected number steps over received numbers, after two
 bench steps showed a bad flit and the NAK timer lost during the steps.
+Commit 8ace7af, used by r21, compares a go-back NAK in the cycle after a
+replay pointer load with the loaded pointer, after a crafted cell showed a
+NAK cutting a timeout's replay.
 
 ## Tools
 
@@ -193,7 +211,7 @@ Debian. No item of `signoff/pending` is a fault of the `signoff` command.
 | `make divider`, `make xcheck` | the divider-phase simulation and the four-state reset check |
 | `make flow-place`, `make flow-check`, `make early` | the flow to placement, the floorplan and scan check, the early sign-off |
 | `make flow-final` | the flow to GDS: tree, hold repair in both modes, route, the ECO stage on the routed database (extraction at SS and FF, func repair at both, shift hold repair at FF, one detailed route, and a slew check of that route at SS that stops the flow on any pin over 250 ps), final report and GDS; `LLR_ECO=0` leaves the ECO out |
-| `make signoff` | the flow to GDS, then side by side the own scripts on the final database, the hand-off views and the whole `signoff run` (about six hours from a clean checkout: r20 took 3 min of synthesis, 17 of floorplan and placement, 64 of tree, 16 of hold repair, 95 of routing, 90 of ECO and 8 of the final stage, and its sign-off with `--record` 31); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `signoff run --release` must then run on its own, since `signoff` refuses `--release` with `--record` |
+| `make signoff` | the flow to GDS, then side by side the own scripts on the final database, the hand-off views and the whole `signoff run` (about five hours from a clean checkout: r21 took 2 min of synthesis, 12 of floorplan and placement, 50 of tree, 9 of hold repair, 76 of routing, 67 of ECO and 6 of the final stage, and its sign-off with `--record` 40); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `signoff run --release` must then run on its own, since `signoff` refuses `--release` with `--record` |
 | `make views` | the hand-off views in `build/views`: GDS, abstract LEF, Liberty for each corner and mode, netlists, SPEF, SDC, the crossing-skew report, then the views check |
 | `make flow-picture` | the layout picture of the routed block, supplies hidden, in `build/flow/layout.png` |
 
@@ -213,6 +231,32 @@ The test command is `make ci`.
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, records and `signoff.csv` |
+
+## Release 1.4
+
+Release 1.4 hands r21 to chip integration. Its design is the RTL of
+8ace7af with the flow of 48d0854 (`runs/r21_goback_cover.rst`), laid out
+once from synthesis. `make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout of 48d0854, every flow stage kept by its stamp, ended in SIGNOFF
+PASS (27 groups pass) with every own script and the views check (8 of 8)
+passing, and renewed `runs/signoff.csv`. `make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release` on the same
+database then ran `signoff run --release` on its own, which ended in
+SIGNOFF PASS (29 groups pass, `lock` and `record` among them; frozen,
+antenna, rebuilt, levels and faults not applicable), every own script
+passing again. No target of the specification is open.
+
+`make signoff` and then `make views` rebuild everything from a clean
+checkout into `build/views`, as for release 1.3. What the top level needs
+is in `doc/integration.rst`, with r21's figures. Release 1.4 is the commit
+tagged `v1.4`.
+
+Changes against release 1.3: the go-back NAK compared with the loaded
+pointer (RTL, `llr_replay_ctrl`, ten more flops); a register clock
+pin behind a clock gate copy moved to a buffer, and hold read again after
+the slow session's setup repair and clock-pin step (ECO stage). Setup at
+SS is +15.8 ps against +11.4 ps and `clk_link` insertion 337.1 ps against
+342.4 ps, while shift hold at FF fell from +7.0 ps to +0.3 ps.
 
 ## Release 1.3
 
@@ -235,9 +279,9 @@ abstract LEF, Liberty models at SS and FF for `func` and `shift` (each
 written in a session with its corner alone, from the constraints without
 `set_driving_cell` and `set_load`), the netlists with and without physical
 cells, the SPEF, the SDC of both modes, the crossing-skew reports at SS and
-FF, and `manifest.txt` with the SHA-256 of each. What the top level needs
-is in `doc/integration.rst`, with r20's figures. Release 1.3 is the commit
-tagged `v1.3`.
+FF, and `manifest.txt` with the SHA-256 of each. Its integration notes,
+with r20's figures, are `doc/integration.rst` at that commit. Release 1.3
+is commit 2ccba70, tagged `v1.3`.
 
 Changes against release 1.2: the seven repairs at the ports and the
 registered event counts (RTL); insertion judged on the late arrival at SS
