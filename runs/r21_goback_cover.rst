@@ -37,8 +37,8 @@ setup +50.8 ps. In shift at FF the chains took 6,724 buffers at 2,537 func
 inputs, 592 of them between trees (r20: 4,544 at 2,302, 190 between
 trees), and the repair 2,932 hold buffers. The last FF session's stand-in
 for SS setup read -42.7 ps (r20: +18.7). Timed at SS on placement
-parasitics, the stage's database read -75.2 ps at 57 func endpoints, all
-in ``u_ack_ctrl.ctl_cell``::
+parasitics, the stage's database read -75.2 ps, with 57 func endpoints
+under zero and the worst six of them in ``u_ack_ctrl.ctl_cell``::
 
     u_ack_ctrl.range_last[2][2]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)   68.7
     hold47636/Y (HB4xp67_ASAP7_75t_R)                              112.2
@@ -49,8 +49,8 @@ in ``u_ack_ctrl.ctl_cell``::
     u_ack_ctrl.ctl_cell[137]$_SDFF_PP0_/D                          slack -75.2
 
 ``hold20330`` and ``hold23354`` are from the func FF session and
-``hold47636`` from the shift FF session, whose repair sees only shift
-setup. ``repair_timing -setup -skip_buffer_removal`` at SS on a copy of
+``hold47636`` and the chain buffer from the shift FF session, whose
+repair sees only shift setup. ``repair_timing -setup -skip_buffer_removal`` at SS on a copy of
 that database resized two cells and reached +30.2 ps, so the route went
 ahead and the ECO's SS repair was left to take it.
 
@@ -65,7 +65,8 @@ ECO
 The SS extraction of the filled route read func setup -74.6 ps and hold
 +25.1 ps, with 550 slew violations and 12 register clock pins over 60 ps.
 The FF extraction read hold -0.3 ps. The ECO stage ran three times on
-this route, the first two stopped at the start of their detailed route:
+this route, and the first two were stopped before their detailed route
+got under way:
 
 - In the first run the clock-pin step left
   ``u_rx_buffer.g_slot[2].g_entry[0].g_high.bank[86]$_DFF_P_/CLK`` at

@@ -146,10 +146,11 @@ Weaknesses, listed and not fixed:
   outside the build in `flow/retired/widen_clock_wires.tcl`, which says
   at which commits it ran (8764362 to 52d2483).
 - The hold stage's shift repair is bounded by shift setup alone, and its
-  hold buffers can land on func paths. In r21 they took func setup at SS
-  on placement parasitics from +50.8 ps to -75.2 ps, in 57
-  `u_ack_ctrl.ctl_cell` endpoints, which the ECO's setup repair at SS
-  recovered.
+  hold buffers can land on func paths. In r21 func setup at SS on
+  placement parasitics fell from +50.8 ps after the slow session to
+  -75.2 ps after the shift sessions, at a `u_ack_ctrl.ctl_cell` input
+  behind one of their hold buffers, and the ECO's setup repair at SS
+  recovered it.
 - Shift hold at FF has +0.3 ps in r21, on
   `u_clock_reset.link_in_reset` to the first flop of the status
   synchronizer in `u_apb_regs`.
